@@ -1,0 +1,410 @@
+Corvallis-BSIC interface
+========================
+
+This document specifies what is seen at the ports of ``corvallis_bsic`` and
+in its register ring, fully enough to verify the block from it. The function
+behind the ports, with its exact arithmetic, is in the Corvallis-BSIC
+specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 7 11 8 50
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - core clock, 115 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - core reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - west
+     - ring clock, 20 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - ring reset, active low
+   * - ``smp_valid``
+     - in
+     - 1
+     - clk
+     - south
+     - a beat is offered in this cycle
+   * - ``smp_tag``
+     - in
+     - 5
+     - clk
+     - south
+     - carrier of the beat, 0 to 31
+   * - ``smp_data``
+     - in
+     - 96
+     - clk
+     - south
+     - four samples, oldest in bits 23:0; each sample is I in its upper 12
+       bits and Q in its lower 12, signed
+   * - ``tdma_frame``
+     - in
+     - 24
+     - clk
+     - south
+     - frame timer, sampled with every beat and copied into reports
+   * - ``fc_valid``
+     - out
+     - 1
+     - clk
+     - south
+     - a frequency correction is shown in this cycle
+   * - ``fc_data``
+     - out
+     - 21
+     - clk
+     - south
+     - carrier tag in bits 20:16, offset in bits 15:0
+   * - ``rpt_valid``
+     - out
+     - 1
+     - clk
+     - south
+     - a report entry is shown
+   * - ``rpt_data``
+     - out
+     - 64
+     - clk
+     - south
+     - the report entry
+   * - ``rpt_ready``
+     - in
+     - 1
+     - clk
+     - south
+     - the measurement buffer takes the entry in this cycle
+   * - ``cfg_si``
+     - in
+     - 1
+     - ring_clk
+     - west
+     - ring serial input
+   * - ``cfg_shift``
+     - in
+     - 1
+     - ring_clk
+     - west
+     - shift the ring by one bit
+   * - ``cfg_update``
+     - in
+     - 1
+     - ring_clk
+     - west
+     - copy the ring into the configuration register
+   * - ``cfg_capture``
+     - in
+     - 1
+     - ring_clk
+     - west
+     - load the status word into the ring
+   * - ``cfg_so``
+     - out
+     - 1
+     - ring_clk
+     - west
+     - ring serial output
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - west
+     - scan shift enable; low in functional mode
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - west
+     - test mode, bypasses the reset synchronizers; low in functional mode
+   * - ``scan_in``
+     - in
+     - 9
+     -
+     - west
+     - scan chain inputs (bit 8 is the ring chain)
+   * - ``scan_out``
+     - out
+     - 9
+     -
+     - west
+     - scan chain outputs
+
+Every input is registered at the boundary except ``rpt_ready``, and every
+output comes straight from a flip-flop. All values below refer to the port
+pins, cycle by cycle of the clock named.
+
+Port timing budgets (functional mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget outside the block
+   * - ``smp_*``, ``tdma_frame``
+     - input delay 3.5 ns of the 8.695 ns ``clk`` period
+   * - ``fc_*``, ``rpt_valid``, ``rpt_data``
+     - output delay 3.9 ns
+   * - ``rpt_ready``
+     - input delay 3.9 ns
+   * - ``cfg_*``
+     - 20 ns each way of the 50 ns ``ring_clk`` period
+
+Sample input
+------------
+
+A beat is offered by holding ``smp_valid`` high for one cycle with
+``smp_tag`` and ``smp_data``. There is no back-pressure. Consecutive beats
+must be at least four cycles apart (``smp_valid`` high in cycles t and t + 4
+at the closest), whatever their carriers, and two beats of one carrier may
+be that close. ``tdma_frame`` of the same cycle belongs to the beat.
+
+A beat is ignored when the core is in reset, when no configuration has been
+loaded since the core reset, or when its carrier is disabled. Beats of each
+carrier are processed in the order in which they arrive.
+
+Frequency-correction output
+---------------------------
+
+``fc_valid`` is high for one cycle for each FCCH declaration, with
+``fc_data = {tag, offset}``. The offset is the measured phase advance a
+sample less pi/4, in units of pi/32768 radians, signed. It appears some
+20 to 100 cycles after the declaring beat, later when declarations queue,
+and corrections keep the order of their declarations. When four
+declarations are already waiting, a further one gives no correction and is
+counted in the status word.
+
+Report output
+-------------
+
+An entry moves in every cycle in which ``rpt_valid`` and ``rpt_ready`` are
+both high. While ``rpt_valid`` is high and ``rpt_ready`` low, ``rpt_valid``
+and ``rpt_data`` hold. ``rpt_ready`` may change in any cycle and is not
+required to wait for ``rpt_valid``. In reset ``rpt_valid`` is low, and the
+entries in the queue are lost.
+
+.. list-table:: RSSI entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:62
+     - 01
+   * - 61:57
+     - carrier tag
+   * - 56:49
+     - RSSI, quarter-dB steps
+   * - 48:24
+     - zero
+   * - 23:0
+     - ``tdma_frame`` of the beat that closed the window
+
+.. list-table:: SB entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:62
+     - 10
+   * - 61:57
+     - carrier tag
+   * - 56
+     - CRC correct
+   * - 55:31
+     - information bits d(0) (bit 55) to d(24) (bit 31): BSIC and reduced
+       frame number in the order of 3GPP TS 45.003, section 4.7
+   * - 30:24
+     - burst timing, d - 84: the SCH training sequence starts at window
+       sample d
+   * - 23:0
+     - ``tdma_frame`` of the first beat of the capture window
+
+Entries of one carrier and type leave in the order in which they were made.
+An RSSI entry and an SB entry made in the same cycle leave SB first. Entries
+of different carriers leave in the order in which they were made, which
+follows from beat order and processing time, so a testbench should match
+RSSI entries per carrier and SB entries per carrier rather than in one
+global order.
+
+The queue holds 64 entries in its SRAM, plus the prefetch and output
+registers. An RSSI entry made while 62 or more entries are in the SRAM is
+dropped and counted. An SB entry is never dropped: it waits, and no new
+burst starts in the back end while it waits.
+
+Register ring
+-------------
+
+The ring is a 64-bit shift register ``ring[63:0]`` on ``ring_clk``, with
+``cfg_so = ring[0]``. The control inputs are registered, so each acts on the
+ring one ``ring_clk`` cycle after it is sampled at the pin. For a control
+sampled high at edge t, at edge t + 1:
+
+* ``cfg_capture``: ``ring`` is loaded with the status word;
+* ``cfg_shift`` (without ``cfg_capture``):
+  ``ring <= {cfg_si as sampled at edge t, ring[63:1]}``;
+* ``cfg_update``: the configuration register takes the value that ``ring``
+  holds at edge t, before any shift or capture of edge t + 1.
+
+So a configuration is written by 64 shifts, bit 0 first, followed by an
+update, and the status is read by a capture followed by 64 shifts, bit 0
+first on ``cfg_so``. A shift and an update may not be given in the same
+cycle. In ring reset ``cfg_so`` is low and the controls are ignored.
+
+Configuration word
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - coding
+     - default
+   * - 31:0
+     - carrier enable, bit c for carrier c
+     -
+     - all ones
+   * - 34:32
+     - RSSI window
+     - N = 4 + value, 4 to 8; values above 4 read as 4
+     - 4 (256 samples)
+   * - 38:35
+     - tone block
+     - B = 4 x value samples; values below 2 read as 2, above 10 as 10
+     - 8 (32 samples)
+   * - 41:39
+     - coherent blocks
+     - K = 1 + value
+     - 4 (K = 5)
+   * - 44:42
+     - tap shift
+     - S = 6 + value
+     - 2 (S = 8)
+   * - 63:45
+     - unused, ignored
+     -
+     - zero
+
+The default word is ``0x0000_0A44_FFFF_FFFF``.
+
+The configuration reaches the core some 6 ``ring_clk`` and 6 ``clk``
+cycles after the update (about 400 ns). A configuration load restarts every
+carrier (see the specification). A further update given before the previous
+one has reached the core is sent when that transfer ends, so only the last
+value is sure to take effect.
+
+Status word
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 11:0
+     - largest burst cycles since the core reset, handover to release,
+       saturating
+   * - 20:12
+     - largest latency cycles, channel estimate to report entry, saturating
+   * - 32:21
+     - largest wait cycles, full buffer to handover, saturating
+   * - 40:33
+     - SB reports made, modulo 256
+   * - 48:41
+     - SB reports with a CRC error, modulo 256
+   * - 54:49
+     - refused buffer reservations, saturating at 63
+   * - 60:55
+     - dropped RSSI reports, saturating at 63
+   * - 63:61
+     - dropped frequency corrections, saturating at 7
+
+All counters are cleared by the core reset. A capture shows a copy that is
+renewed every few hundred nanoseconds. After a ring reset the status reads
+zero until the first copy arrives.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect
+   * - ``rst_n`` low
+     - core state, report queue, buffers, counters and context valid flags
+       cleared; ``fc_valid`` and ``rpt_valid`` low; beats ignored. The ring
+       keeps its configuration.
+   * - ``rst_n`` rises
+     - the core leaves reset two ``clk`` cycles later and waits for a
+       configuration load, which the ring sends unasked. Beats before the
+       load lands are ignored, including one in the first cycle after the
+       rise.
+   * - ``ring_rst_n`` low
+     - ring, configuration register and ring status cleared to defaults;
+       ``cfg_so`` low; ring controls ignored. The core keeps running with
+       its current configuration.
+   * - ``ring_rst_n`` rises
+     - the ring leaves reset two ``ring_clk`` cycles later and sends the
+       default configuration to the core, which restarts its carriers. A
+       control in the first cycle after the rise is ignored.
+
+The number of updates given before either reset does not matter.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - resource
+     - outcome
+   * - context SRAM, two beats of one carrier four cycles apart
+     - the second beat sees the first beat's update (bypass)
+   * - context SRAM, beats of different carriers
+     - each carrier's words are independent; order is free
+   * - capture buffers, declarations
+     - granted or refused by the reservation rule of the specification
+       (waiting carrier first, then buffer A before B)
+   * - capture buffers, two full buffers
+     - the back end takes them in the order in which they filled
+   * - capture buffer, capture and read
+     - cannot meet: a buffer is read only once full, and written only while
+       reserved
+   * - survivor store, decoder and traceback
+     - cannot meet: the traceback runs after the burst's last decoder step
+   * - report queue, RSSI and SB entry in one cycle
+     - SB first, the RSSI entry one cycle later
+   * - report queue, full
+     - RSSI entries dropped at 62 or more, SB entries wait
+   * - back-pressure
+     - ``rpt_valid`` and ``rpt_data`` hold while ``rpt_ready`` is low
+   * - configuration load during traffic
+     - carriers restart; full buffers, back end and queue go on
+   * - arctangent queue, full
+     - declaration's correction dropped and counted; the buffer reservation
+       is not affected

@@ -1,0 +1,796 @@
+Corvallis-BSIC specification
+============================
+
+Corvallis-BSIC is the neighbor-cell BSIC and RSSI engine of a GSM/EDGE
+network-scanner chip. It receives complex baseband for 32 carriers from the
+channelizer, measures the power of every carrier, detects the
+frequency-correction burst (FCCH) of each carrier and returns its frequency
+offset to the channelizer, captures the synchronization burst (SCH) one
+frame later, equalizes and decodes it, and reports the BSIC and the reduced
+frame number. The block is one flat hard macro in IHP SG13G2, closed at
+115 MHz at the slow corner, with five SRAM macros.
+
+The ports, the register ring and the outcome of every contention seen at the
+ports are given in the Corvallis-BSIC interface document. This
+document gives the function of every unit with the exact arithmetic, so that
+the Python reference model and the RTL agree bit for bit, and
+the budgets, floorplan and clocking that the implementation follows.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   smp_* --> sample_frontend <--> carrier context (64x64)
+                 |  power_integrator --> RSSI reports --+
+                 |  tone_detector --> arctan_cordic --> fc_*
+                 v                                      |
+             capture_control --> capture buffer A, B (512x32)
+                 |                                      |
+             burst_sequencer --> correlator (CORR_LANES lanes)
+                                 channel_estimator      |
+                                 equalizer (SOVA)       |
+                                 decoder <--> survivor store (256x16)
+                                 sb_result --> SB reports
+                                                        v
+                                 report_queue (64x64) --> rpt_*
+   cfg_* <--> config_ring (ring_clk) <--> configuration and status
+
+Each beat carries four consecutive samples of one carrier. The front end
+reads the carrier's two context words, updates the RSSI and tone
+accumulators, and writes the words back. At the end of an RSSI window a
+report is queued. When the tone detector has seen K coherent blocks it
+declares an FCCH, queues the accumulated lag product for the arctangent, and
+asks capture control for a buffer. The carrier then counts beats down to the
+SCH window, and the window's 392 samples are written to the reserved buffer.
+A full buffer is handed to the back end, which correlates, estimates the
+channel, equalizes, decodes and reports, one burst at a time.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - function
+   * - ``sample_frontend``
+     - beat register, context read-modify-write with bypass, per-carrier valid
+       flags, sample terms, capture write requests
+   * - ``power_integrator``
+     - RSSI accumulation over 2^N samples and the conversion to quarter-dB
+   * - ``tone_detector``
+     - block accumulators, coherence test, declaration and capture countdown
+   * - ``arctan_cordic``
+     - declaration queue and vectoring CORDIC, drives ``fc_*``
+   * - ``capture_control``
+     - buffer reservation, capture writes, handover of full buffers, release
+   * - ``burst_sequencer``
+     - order of full buffers, phase control of the back end, clock-gate
+       enables, cycle counters
+   * - ``correlator``, ``correlator_lane``
+     - correlation of 96 offsets against the SCH training sequence
+   * - ``channel_estimator``
+     - window selection, surplus subtraction, tap scaling
+   * - ``equalizer``, ``eq_branch_metrics``, ``acs_array``, ``sova_exchange``
+     - 16-state soft-output Viterbi equalizer
+   * - ``decoder``, ``dec_branch_metrics``, ``acs_array``, ``traceback``
+     - 16-state soft-input Viterbi decoder of the SCH code
+   * - ``sb_result``
+     - CRC check and SB report entry
+   * - ``report_queue``
+     - FIFO of report entries on the 64x64 SRAM, output handshake
+   * - ``config_ring``
+     - register ring, configuration transfer, status collection
+   * - ``sram_64x64``, ``sram_512x32``, ``sram_256x16``, ``clock_gate``,
+       ``sync_2ff``, ``reset_sync``
+     - wrappers of SRAM macros, the clock-gate cell and synchronizers
+
+Notation
+--------
+
+Samples are complex, x = I + jQ, with I and Q signed 12-bit. ``>>`` is an
+arithmetic (flooring) right shift. ``sat_n(v)`` clamps v to the signed n-bit
+range. ``rnd_away(v, s)`` divides by 2^s and rounds to nearest with ties away
+from zero: ``(v + 2^(s-1)) >> s`` for v >= 0 and ``-((-v + 2^(s-1)) >> s)``
+for v < 0, and v itself for s = 0. Arithmetic "modulo 4096" keeps 12 bits.
+
+Configuration
+-------------
+
+The configuration is written through the register ring (see the interface
+document, section Register ring). The core uses these fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - symbol
+     - range
+     - reset value
+   * - carrier enable mask
+     - E
+     - 32 bits
+     - all ones
+   * - RSSI window
+     - N (window 2^N samples)
+     - 4 to 8
+     - 8
+   * - tone block length
+     - B (samples)
+     - 8 to 40, multiple of 4
+     - 32
+   * - coherent blocks to declare
+     - K
+     - 1 to 8
+     - 5
+   * - tap shift
+     - S
+     - 6 to 13
+     - 8
+
+Every configuration load restarts the carriers: all context valid flags are
+cleared, reservations of buffers that are not yet full are released, and the
+waiting carrier of the reservation rule is cleared. Full buffers, the back end
+and the report queue are not affected.
+
+Sample front end and carrier context
+------------------------------------
+
+A beat is accepted when ``smp_valid`` is high, the core is out of reset, a
+configuration has been loaded since the reset, and the carrier's bit of E is
+set. Other beats are dropped without any effect. The four samples of a beat
+are x0 (oldest) to x3.
+
+Context layout
+~~~~~~~~~~~~~~
+
+Each carrier c owns context words 2c and 2c+1 of the 64x64 context SRAM.
+The SRAM powers up unknown, so a flip-flop per carrier marks the context
+valid. It is cleared by the core reset and by every configuration load, and
+set by the first write. A context read of an invalid carrier returns zeros.
+
+.. list-table:: Word 2c
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 11:0
+     - previous sample, I
+     - signed 12
+   * - 33:12
+     - tone lag accumulator, real part (``lag_re``)
+     - signed 22
+   * - 57:34
+     - RSSI accumulator (``rssi_acc``)
+     - unsigned 24
+   * - 63:58
+     - RSSI beat count (``rssi_cnt``)
+     - unsigned 6
+
+.. list-table:: Word 2c+1
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 11:0
+     - previous sample, Q
+     - signed 12
+   * - 33:12
+     - tone lag accumulator, imaginary part (``lag_im``)
+     - signed 22
+   * - 54:34
+     - tone power accumulator (``pow_acc``)
+     - unsigned 21
+   * - 58:55
+     - tone block beat count (``blk_cnt``)
+     - unsigned 4
+   * - 61:59
+     - coherent block count (``coh_cnt``)
+     - unsigned 3
+   * - 63:62
+     - carrier state
+     - 0 search, 1 search disarmed, 2 reserved, 3 capture
+
+In the states reserved and capture the tone fields of word 2c+1 are
+overlaid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 21:12
+     - beats until the window opens (``countdown``), state reserved
+   * - 28:22
+     - beats captured so far (``cap_beat``), state capture
+   * - 29
+     - reserved buffer (0 for A, 1 for B)
+   * - 61:30
+     - zero
+
+All fields, used or not, are written with the values given here, so that the
+written words are fully defined.
+
+The widths follow from the bounds: a lag or power term is at most 2^15 in
+magnitude and a block holds at most 40 of them (22 bits signed, 21 bits
+unsigned), and an RSSI window holds at most 256 terms of at most 2^15
+(24 bits).
+
+Context pipeline
+~~~~~~~~~~~~~~~~
+
+The context SRAM is single-port and every accepted beat takes four accesses:
+read 2c, read 2c+1, write 2c, write 2c+1. Beats arrive at least four cycles
+apart, so the SRAM runs in a fixed four-cycle frame: two read slots for the
+newest beat and two write slots for the beat before it. A beat waits at most
+three cycles for the start of a frame. When the beat in the read slots is of
+the same carrier as the beat whose words are being written, the read data is
+replaced by the words being written (bypass), so back-to-back beats of one
+carrier see each other's updates. The per-beat arithmetic below is
+sequential in the samples of the beat, and the order in which different
+carriers are processed follows the order of their beats.
+
+Sample terms
+~~~~~~~~~~~~
+
+For each sample x_m of the beat (m = 0..3), with x_-1 the previous sample
+from the context (zero for an invalid context):
+
+* power term ``p_m = (I_m^2 + Q_m^2 + 128) >> 8``, unsigned, at most 32768;
+* lag terms of ``x_m * conj(x_(m-1))``:
+  ``lre_m = sat_16((I_m I_(m-1) + Q_m Q_(m-1) + 128) >> 8)`` and
+  ``lim_m = sat_16((Q_m I_(m-1) - I_m Q_(m-1) + 128) >> 8)``.
+
+The previous sample written back is x_3.
+
+Power integrator
+----------------
+
+Each beat adds p_0 to p_3 to ``rssi_acc`` and one to ``rssi_cnt``. When
+``rssi_cnt`` reaches 2^(N-2) beats, the window closes: an RSSI report is
+produced and both fields restart from zero with the next beat. The
+accumulated sum A is converted to quarter-dB steps:
+
+#. If A is zero, the RSSI is 0.
+#. e is the position of the leading one of A, and f the five bits below it
+   (``f = (A << (5 - e)) & 31`` for e < 5, ``(A >> (e - 5)) & 31``
+   otherwise).
+#. ``L = 32 e + T[f]`` with ``T[f] = round(32 log2(1 + f/32))``, the base-2
+   logarithm of A in steps of 1/32.
+#. ``M = L - 32 N``, the logarithm of the mean term.
+#. The RSSI is 0 for M <= 0 and ``min(255, (385 M + 512) >> 10)``
+   otherwise.
+
+The code is 40 log10 of the mean power term, within the table's
+resolution, so one step is 0.25 dB and code 0 stands for a mean term of one
+(256 squared sample units) or less.
+
+.. list-table:: Table T
+   :header-rows: 1
+
+   * - f
+     - T[f]
+   * - 0 to 7
+     - 0, 1, 3, 4, 5, 7, 8, 9
+   * - 8 to 15
+     - 10, 11, 13, 14, 15, 16, 17, 18
+   * - 16 to 23
+     - 19, 20, 21, 22, 22, 23, 24, 25
+   * - 24 to 31
+     - 26, 27, 27, 28, 29, 30, 31, 31
+
+No entry of T lies near a half, so the rounding rule does not matter.
+
+Tone detector
+-------------
+
+In the states search and search disarmed each beat adds its terms to the
+block: ``lag_re += lre_0 + .. + lre_3``, ``lag_im += lim_0 + .. + lim_3``,
+``pow_acc += p_0 + .. + p_3`` and ``blk_cnt += 1``. When ``blk_cnt`` reaches
+B/4, the block ends and is coherent when
+
+* ``pow_acc`` is not zero,
+* ``2 lag_re >= pow_acc``, and
+* ``2 lag_im >= pow_acc``,
+
+all evaluated on the sums that include the current beat. A clean FCCH tone
+advances by pi/4 a sample (a quarter of the symbol rate at two samples a
+symbol), so its lag sum is ``pow_acc * exp(j pi/4)`` and passes with a
+frequency offset of up to 15 degrees a sample. GMSK data gives lag sums near
+the real axis and noise gives small ones, and both fail.
+
+At the end of a block:
+
+* in state search disarmed, a block that is not coherent moves the carrier to
+  state search with ``coh_cnt = 0``;
+* in state search, a coherent block either raises ``coh_cnt`` or, when
+  ``coh_cnt + 1 = K``, declares an FCCH; a block that is not coherent sets
+  ``coh_cnt = 0``;
+* ``lag_re``, ``lag_im``, ``pow_acc`` and ``blk_cnt`` restart from zero.
+
+The block count runs from the carrier's first accepted beat after its
+context became invalid, so blocks start at beat boundaries and the first
+coherent block of the run starts at the detector's estimate of the FCCH
+start. That estimate lies within one block of the true start: a block that
+the burst covers only in part can pass or fail, depending on how much of it
+the burst covers.
+
+Declaration
+~~~~~~~~~~~
+
+A declaration passes (tag, ``lag_re``, ``lag_im``) of the declaring block to
+the arctangent queue and asks capture control for a buffer:
+
+* granted: the carrier moves to state reserved with
+  ``countdown = 613 - K B / 4`` and the granted buffer;
+* refused: the carrier moves to state search disarmed with ``coh_cnt = 0``,
+  so that the rest of the same burst does not declare again.
+
+Countdown and capture
+~~~~~~~~~~~~~~~~~~~~~
+
+In state reserved each beat with ``countdown`` at zero is the first beat of
+the window (the carrier moves to state capture with ``cap_beat = 0`` before
+the beat is written); otherwise ``countdown`` decreases by one. In state
+capture the beat's samples x_0 to x_3 are written to words 4 ``cap_beat`` + m
+of the reserved buffer, and ``cap_beat`` increases. The 98th beat fills the
+buffer (392 samples); the carrier then returns to state search with all tone
+fields zero, and the buffer is handed to the back end.
+
+The declaring beat ends the K-th coherent block, so the first coherent block
+started K B/4 - 1 beats before it. The window therefore opens
+2,500 - 48 samples after the start of the first coherent block: if that
+estimate equals the FCCH start, the SCH (one frame, 1,250 symbols, after the
+FCCH) starts at sample 48 of the window. The estimate can be up to 39
+samples early or late, which places the SCH between samples 9 and 87 of the
+window, and the correlator's search range covers all of these (see below).
+The RSSI accumulation and the previous sample continue in every state.
+
+Frequency correction
+--------------------
+
+``arctan_cordic`` holds a queue of four declarations. A declaration that
+finds the queue full is dropped and counted in the status word. The CORDIC
+takes one declaration at a time and runs 15 iterations, one a cycle, on
+24-bit signed x and y:
+
+* start: ``x = lag_re``, ``y = lag_im``, ``z = -8192``;
+* iteration i = 0..14: if y >= 0, ``x' = x + (y >> i)``,
+  ``y' = y - (x >> i)``, ``z' = z + A[i]``; otherwise ``x' = x - (y >> i)``,
+  ``y' = y + (x >> i)``, ``z' = z - A[i]``.
+
+``A[i] = round(atan(2^-i) * 32768 / pi)``: 8192, 4836, 2555, 1297, 651,
+326, 163, 81, 41, 20, 10, 5, 3, 1, 1. The result z is the angle of the lag
+sum less pi/4, in units of pi/32768 radians a sample, as a 16-bit signed
+word. It is sent as ``fc_data = {tag, z}`` with ``fc_valid`` high for one
+cycle. Corrections leave in the order of their declarations.
+
+Capture control
+---------------
+
+Capture control owns the two capture buffers. A buffer is free, reserved by
+one carrier (reserved or capturing), full (waiting for the back end) or in
+the back end. It also keeps at most one waiting carrier.
+
+A declaration of carrier c is granted or refused by this rule, where F is
+the number of free buffers:
+
+* the waiting carrier is c: granted if F >= 1, and the waiting carrier is
+  cleared; refused otherwise;
+* another carrier waits: granted if F >= 2 (one buffer stays for the waiting
+  carrier); refused otherwise, and the waiting carrier is kept;
+* no carrier waits: granted if F >= 1; refused otherwise, and c becomes the
+  waiting carrier.
+
+A grant takes buffer A if it is free, else B. Every refusal is counted in the
+status word. With three carriers whose bursts are frame-aligned, the rule
+gives each of them a report at least at every second burst occasion: the
+carrier refused once is served at the next occasion, while one of the other
+two is refused.
+
+Buffer sample words hold ``{8'b0, I, Q}``. The tdma_frame value of the beat
+that opens a window is kept with the buffer and reported with the burst.
+
+Burst sequencer
+---------------
+
+Full buffers are taken in the order in which they filled. A full buffer is
+handed over to the correlator when the back end is idle and no SB report is
+waiting to enter the report queue. The burst then runs through correlation,
+channel estimation, equalization, decoding and the report, and the buffer is
+released to capture control once the equalizer has read its last sample. The
+next burst's correlation can start at that point, while the decoder
+finishes the previous burst.
+
+The sequencer drives the enables of the three clock gates (correlator with
+channel estimator, equalizer, decoder), each high only while its phase runs,
+plus the cycles that its pipeline needs to drain.
+
+It measures three figures and keeps the largest of each since the core
+reset, for the status word:
+
+* burst cycles, from the handover to the release;
+* wait cycles, from the buffer becoming full to its handover;
+* latency cycles, from the registered channel estimate to the SB report
+  entering the report queue.
+
+Correlator
+----------
+
+The training sequence t_0..t_63 of the SCH is the extended training sequence
+of the synchronization burst (3GPP TS 45.002, Multiplexing and multiple
+access on the radio path, section 5.2.5), as the hexadecimal word
+``B962040F2D45761B`` with t_0 the most significant bit. Its symbols are
+``a_m = 1 - 2 t_m``. With the differential encoding of GSM, the modulated
+signal of raw bits d_n is close to ``j^n (1 - 2 d_n)`` passed through a
+short pulse, so the receiver's symbols are the raw bits, with the j^n
+rotation removed. The reference is ``ref_m = j^m a_m``.
+
+For an offset c (sample index in the buffer) the correlation is
+
+``C(c) = sum over m = 0..63 of r[c + 2m] * conj(ref_m)``
+
+with ``conj(ref_m) = j^-m a_m``, so each product is an I/Q swap and sign
+change of the sample: for m mod 4 = 0, 1, 2, 3 the rotated sample is
+(I, Q), (Q, -I), (-I, -Q), (-Q, I), then multiplied by a_m. C has 19-bit
+signed parts.
+
+The search covers the 96 offsets c = 84..179. A pass reads the samples
+r[b + 2i], i = 0..CORR_LANES+62, one a cycle, and lane l accumulates offset
+b + 2l from reads i = l..l+63. Passes take the even offsets first
+(b = 84, 84 + 2 CORR_LANES, ...) and then the odd ones (b = 85, ...);
+ceil(48 / CORR_LANES) passes cover each parity, and lanes that fall beyond
+offset 178 (even) or 179 (odd) are discarded. With four lanes a burst takes
+24 passes of 67 reads.
+
+Channel estimator
+-----------------
+
+The energy of an offset is ``e(c) = (C_I(c) >> 6)^2 + (C_Q(c) >> 6)^2`` and
+the energy of a five-tap window starting at d is
+``W(d) = e(d) + e(d+2) + e(d+4) + e(d+6) + e(d+8)``. The windows are
+examined in the order d = 84, 86, ..., 170, then 85, 87, ..., 171, and the
+first window with the largest energy is selected.
+
+Tap k (k = 0..4) of the selected window follows equation (1) of the
+reference paper on the software/hardware codesign of the MLSE equalizer
+for GSM/GPRS, section III.3.1, which sums only the 64 - k products that lie
+inside the training sequence. The full correlation C(d + 2k) holds k surplus
+products, which are subtracted:
+
+``T_k = C(d + 2k) - sum over m = 64-k..63 of r[d + 2k + 2m] * conj(ref_m)``.
+
+The surplus products use the four samples r[d + 128], r[d + 130],
+r[d + 132] and r[d + 134], which are read again after the selection. The
+taps are then ``tap_k = sat_8(rnd_away(T_k, S))`` for each of I and Q.
+
+The channel estimate is registered with the window start d. Its value
+``d - 84`` (0 to 87) is reported as the burst timing.
+
+Equalizer
+---------
+
+The equalizer runs over the 148 symbol positions n of the burst. Position n
+is sampled at buffer word ``w_n = d - 84 + 2n`` (0 to 381), so position 42,
+the first training symbol, falls on the selected window start.
+
+Received samples
+~~~~~~~~~~~~~~~~
+
+The sample is derotated by ``j^-q`` with ``q = (n + 2) mod 4`` (the rotation
+j^(n - 42) relative to the training sequence, as in the correlation), in
+13-bit parts, and scaled to the taps: ``y_n = (rotated sample) >> (S - 6)``
+for each part.
+
+Expected values
+~~~~~~~~~~~~~~~
+
+The taps are rotated by ``j^-k``: ``h_k = tap_k * j^-k`` (9-bit parts). For
+a branch index beta (five bits, b4 the newest symbol d_n down to b0 the
+oldest d_(n-4)) the expected value is
+
+``e(beta) = sum over k = 0..4 of (1 - 2 b_(4-k)) h_k``.
+
+Flipping all five bits negates e, so a table of 16 entries (b4 = 0) holds
+every value. The table is built once a burst from the registered taps.
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+``BM(beta) = min(1023, ((y_I - e_I)^2 + (y_Q - e_Q)^2) >> 4)``, 10 bits,
+saturating. At a known position the branch metric of every branch whose
+newest symbol differs from the known bit is 1023. The known positions are
+0, 1, 2 (tail, 0), 42 to 105 (training, t_(n-42)) and 145, 146, 147 (tail,
+0).
+
+Because the metric saturates once either part of the difference reaches 128
+in magnitude, an implementation needs only 7-bit squares, and the result is
+the same.
+
+Trellis
+~~~~~~~
+
+The state after position n is ``s = 8 d_n + 4 d_(n-1) + 2 d_(n-2) +
+d_(n-3)``. The new state s' has the two predecessors ``p_x = 2 (s' & 7) +
+x`` (x = 0, 1, the oldest bit), and the branch from p_x to s' has the index
+``beta = 2 s' + x``. The decoder's trellis is wired the same way, so both use
+``acs_array``.
+
+Add, compare, select
+~~~~~~~~~~~~~~~~~~~~
+
+State metrics are 12-bit modulo numbers, lower being better. For each s':
+
+* candidates ``c_x = (m(p_x) + BM(2 s' + x)) mod 4096``;
+* ``diff = (c_1 - c_0) mod 4096``; the decision is x = 0 when diff < 2048
+  (ties included) and x = 1 otherwise;
+* the metric difference is ``delta = diff`` for x = 0 and ``4096 - diff``
+  for x = 1;
+* clamp: with ``lim = (best(n-2) + 1024) mod 4096``, the selected candidate c
+  is replaced by lim when ``(c - lim) mod 4096`` lies in 1..2047.
+
+``best(n)`` is the metric of the best state after position n, found by
+modulo comparison with ties to the lower state number, and ``arg(n)`` is
+that state. Before position 0 all 16 metrics are zero, and best(-1) and
+best(-2) are zero.
+
+Proof of the bound. Let b_n be the true (unwrapped) best metric after
+position n. The best state at n-1 extends with a branch metric of at most
+1023, so b_n <= b_(n-1) + 1023. Every new metric is a candidate of at least
+b_(n-1) (branch metrics are not negative) or the clamp value b_(n-2) + 1024,
+which is above b_(n-1), so b_n >= b_(n-1). The clamp keeps every metric at
+most b_(n-2) + 1024, which is at most b_n + 1024. All metrics after
+position n therefore lie within [b_n, b_n + 1024], and every candidate at
+n + 1 within [b_n, b_n + 2047]. Two candidates thus differ by less than 2048,
+which is what the modulo compare resolves, and the clamp compare and the
+search for the best metric compare numbers that differ by less than 2048 as
+well. Without the clamp, five saturated branch metrics (5,115) can separate
+two candidates, and the compare keeps the wrong survivor.
+
+Soft output
+~~~~~~~~~~~
+
+Each state has a register-exchange row of 16 entries, index 0 for position
+n down to index 15 for position n - 15, each a hard bit and a 4-bit
+reliability. Before position 0, the row of state s holds the bits of s in
+entries 0 to 3 (entry i is bit 3 - i), zero hard bits elsewhere, and
+reliability 15 in every entry. For new state s' with selected predecessor p
+and the other predecessor q, ``r = min(15, delta >> 5)`` and
+
+* entry 0: hard bit d_n (bit 3 of s'), reliability 15;
+* entry i = 1..15: the hard bit of entry i-1 of p; its reliability is
+  ``min(rel_p, r)`` where the hard bits of entry i-1 of p and q differ,
+  and rel_p otherwise.
+
+After position n (n >= 15) the entry 15 of the row of state arg(n-2) gives
+position n - 15. After position 147, positions 133 to 147 are taken from the
+row of state arg(147). Only the 78 coded positions are passed on, in order:
+c(0..38) from positions 3 to 41 and c(39..77) from positions 106 to 144.
+Each leaves as a 5-bit signed soft bit, ``+rel`` for hard bit 0 and ``-rel``
+for hard bit 1 (a reliability of 0 gives 0).
+
+Decoder
+-------
+
+The SCH code (3GPP TS 45.003, Channel coding, section 4.7) carries 25
+information bits d(0..24), ten parity bits and four tail bits, u(0..38), in
+a rate-1/2 code of 16 states: ``c(2k) = u(k) + u(k-3) + u(k-4)`` and
+``c(2k+1) = u(k) + u(k-1) + u(k-3) + u(k-4)``, modulo 2, starting from
+state zero.
+
+The decoder takes the soft bits in pairs. For step k, state ``s = 8 u(k) +
+4 u(k-1) + 2 u(k-2) + u(k-3)`` and branch ``beta = 2 s' + x`` as in the
+equalizer, with bits b4 = u(k), b3 = u(k-1), b1 = u(k-3), b0 = u(k-4). The
+expected bits are ``g0 = b4 ^ b1 ^ b0`` and ``g1 = b4 ^ b3 ^ b1 ^ b0``, and
+
+``BM(beta) = cost(v(2k), g0) + cost(v(2k+1), g1)``
+
+where ``cost(v, g)`` is |v| when the sign bit of v differs from g and 0
+otherwise. Branch metrics are at most 30. The add, compare and select is the
+equalizer's without the clamp, starting from metric 0 for state 0 and 1023
+for the others.
+
+Proof of the bound. Every state can be reached from any state in four steps,
+so after step k >= 3 no metric exceeds the best metric of step k - 4 by more
+than 4 x 30 = 120. Before that the initial spread of 1023 plus at most four
+branch metrics (1,143) bounds it. Candidates therefore differ by at most
+1,173, under 2048, and no clamp is needed.
+
+The 16 decisions of step k are written to word k of the survivor store
+(bit s' is the decision of state s'). After step 38 the traceback starts at
+state 0 (the tail bits are zero): for k = 38 down to 0, u(k) is bit 3 of the
+current state s, and the next state is ``2 (s & 7) + x`` with x the bit s of
+word k.
+
+The parity check follows the same section: the remainder of
+``d(0) D^34 + .. + d(24) D^10 + p(0) D^9 + .. + p(9)`` divided by
+``g(D) = D^10 + D^8 + D^6 + D^5 + D^4 + D^2 + 1`` must be
+``1 + D + .. + D^9``, with p(i) = u(25 + i). The SB report carries d(0..24)
+as decoded, a CRC flag, the burst timing and the tdma_frame value of the
+window's first beat, whatever the outcome of the check. The BSIC and the
+reduced frame number are the information bits in the order of the standard.
+
+Report queue
+------------
+
+Two writers feed the queue: RSSI reports from the power integrator and SB
+reports from ``sb_result``. When both offer an entry in one cycle, the SB
+report is written first. An RSSI report is dropped, and counted, when the
+queue holds 62 or more entries. An SB report waits for space and is never
+dropped, and while it waits the burst sequencer hands over no new buffer.
+Entries leave in the order in which they were written.
+
+The output register holds the entry shown on ``rpt_data``. ``rpt_ready``
+drives its load enable directly, and a prefetch register behind it is loaded
+from the SRAM, so the port can move an entry in every cycle.
+
+Configuration ring and status
+-----------------------------
+
+The ring's shift and update registers run on ``ring_clk``. The configuration
+crosses to the core by a four-phase handshake: the ring holds the word in a
+transfer register and raises a request, the core loads the word and raises
+an acknowledge, the ring lowers the request, and the core lowers the
+acknowledge. The core also returns a loaded flag. The ring starts a transfer
+when an update is pending or when the synchronized loaded flag is low, and
+only when both request and synchronized acknowledge are low. So each side,
+on leaving its reset, causes exactly one transfer: after a core reset the
+loaded flag is low and the ring sends its current word, and after a ring
+reset the ring sends its default word. Neither depends on how many updates
+came before. The synchronizer flip-flops have no reset, so after a reset of
+one side they still show the other side's true state.
+
+The status word crosses the other way by a second four-phase handshake
+that repeats continuously: the core copies its counters into a snapshot when
+it sees the request, and the ring copies the snapshot into its status
+register when it sees the acknowledge. The status that a capture shifts out
+is therefore at most a few hundred nanoseconds old.
+
+Clocks and resets
+-----------------
+
+``clk`` (115 MHz) runs everything but the ring. ``ring_clk`` (20 MHz) runs
+the ring and is asynchronous to ``clk``. Each reset is asserted
+asynchronously and released through its own ``reset_sync`` (two flip-flops),
+which ``scan_mode`` bypasses. A core reset clears all core state and the
+report queue, and makes the core wait for a configuration load. A ring reset
+restores the default configuration, which then reaches the core by one
+transfer. The ring crossings are the only clock-domain crossings, and all go
+through ``sync_2ff``.
+
+Clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``) stop the correlator
+with the channel estimator, the equalizer and the decoder between bursts.
+Their test enable is ``scan_en``.
+
+Scan
+----
+
+Every flip-flop is replaced by a scan flip-flop (``sg13g2_sdfrbp_1``) after
+the floorplan and stitched by location after the first global placement
+into nine chains: eight on ``clk`` (gated branches included) and one on
+``ring_clk``. No chain crosses between the clocks, and no chain ends on the
+first stage of a synchronizer. ``scan_en`` selects shift, ``scan_in[8:0]``
+and ``scan_out[8:0]`` carry the chains, and ``scan_mode`` bypasses the reset
+synchronizers. Shift runs at 25 MHz on both clocks.
+
+Unit interfaces
+---------------
+
+The top ``corvallis_bsic`` instantiates the units below. ``sample_frontend``
+contains ``power_integrator``, ``tone_detector`` and the context SRAM.
+``capture_control`` contains both capture buffers. ``equalizer`` contains
+``eq_branch_metrics``, one ``acs_array`` with the clamp and
+``sova_exchange``. ``decoder`` contains ``dec_branch_metrics``, one
+``acs_array`` without the clamp, the survivor store and ``traceback``.
+``report_queue`` contains the queue SRAM. The correlator with the channel
+estimator, the equalizer and the decoder run on gated clocks. All other
+core units run on ``clk``.
+
+All signals below are active high and on the core clock, except where the
+ring clock is named. A pulse is high for one cycle. Every SRAM read is
+registered beside its macro, so read data appears two cycles after the
+request: a request in cycle t gives data in cycle t + 2.
+
+Configuration fields leave ``config_ring`` decoded and clamped:
+``cfg_enable[31:0]``, ``cfg_rssi_log2[3:0]`` (N, 4 to 8),
+``cfg_block_beats[3:0]`` (B/4, 2 to 10), ``cfg_coh_blocks[3:0]`` (K, 1 to 8)
+and ``cfg_tap_shift[3:0]`` (S, 6 to 13), with ``cfg_loaded`` (high from the
+first load after the core reset) and the pulse ``cfg_load``, which is high
+in the cycle in which new values appear.
+
+.. list-table:: Signals between units
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - signals
+     - from, to
+     - meaning
+   * - ``decl_valid``, ``decl_tag[4:0]``, ``decl_lag_re[21:0]``,
+       ``decl_lag_im[21:0]``
+     - front end to ``arctan_cordic``
+     - pulse per declaration with the declaring block's lag sums
+   * - ``resv_req``, ``resv_tag[4:0]``; ``resv_grant``, ``resv_buffer``
+     - front end to and from ``capture_control``
+     - reservation request (pulse) and its answer in the same cycle
+   * - ``cap_valid``, ``cap_buffer``, ``cap_beat[6:0]``,
+       ``cap_samples[95:0]``, ``cap_tag[4:0]``, ``cap_stamp[23:0]``
+     - front end to ``capture_control``
+     - pulse per captured beat; samples as on ``smp_data``; the stamp is the
+       beat's ``tdma_frame``. Capture control writes the four words in the
+       next four cycles
+   * - ``rssi_valid``, ``rssi_entry[63:0]``
+     - front end to ``report_queue``
+     - pulse per closed RSSI window with the complete report entry
+   * - ``full_valid``, ``full_buffer``, ``full_tag[4:0]``,
+       ``full_stamp[23:0]``
+     - ``capture_control`` to ``burst_sequencer``
+     - pulse when the last word of a window is written
+   * - ``release_valid``, ``release_buffer``
+     - ``burst_sequencer`` to ``capture_control``
+     - pulse when the buffer becomes free
+   * - ``rd_en``, ``rd_buffer``, ``rd_addr[8:0]``; ``rd_data[23:0]``
+     - ``burst_sequencer`` to ``capture_control``
+     - buffer read port; data two cycles after the request
+   * - ``corr_start``; ``corr_rd_en``, ``corr_rd_addr[8:0]``
+     - sequencer to and from ``correlator``
+     - start pulse, then the correlator's reads through the sequencer
+   * - ``pass_valid``, ``pass_base[7:0]``, ``pass_corr[38*CORR_LANES-1:0]``,
+       ``corr_done``
+     - ``correlator`` to ``channel_estimator``
+     - pulse at the end of each pass with the lane results (lane l in bits
+       38l+37:38l, I above Q, each 19-bit signed) and the offset of lane 0;
+       ``corr_done`` pulses after the last pass
+   * - ``est_rd_en``, ``est_rd_addr[8:0]``
+     - ``channel_estimator`` to sequencer
+     - the four surplus reads
+   * - ``est_valid``, ``est_taps[79:0]``, ``est_start[7:0]``
+     - ``channel_estimator`` to sequencer and ``equalizer``
+     - pulse when the taps are registered; tap k in bits 16k+15:16k, I above
+       Q, 8-bit signed; the start is d (84 to 171). Taps and start hold
+       until the next estimate
+   * - ``eq_start``; ``eq_rd_en``, ``eq_rd_addr[8:0]``; ``eq_read_done``
+     - sequencer to and from ``equalizer``
+     - start pulse, reads through the sequencer, pulse after the last read
+   * - ``soft_valid``, ``soft_bit[4:0]``
+     - ``equalizer`` to ``decoder``
+     - pulse per coded bit, c(0) first, 5-bit signed
+   * - ``dec_start``
+     - sequencer to ``decoder``
+     - pulse that resets the decoder for a new burst, at least one cycle
+       before the first soft bit
+   * - ``info_valid``, ``info_bits[34:0]``
+     - ``decoder`` to ``sb_result``
+     - pulse with u(0..34), u(k) in bit k
+   * - ``burst_tag[4:0]``, ``burst_stamp[23:0]``, ``burst_timing[6:0]``
+     - sequencer to ``sb_result``
+     - the current burst's carrier, window stamp and d - 84, held until the
+       next handover
+   * - ``sb_valid``, ``sb_entry[63:0]``; ``sb_ready``
+     - ``sb_result`` to and from ``report_queue``
+     - SB entry offered until accepted
+   * - ``sb_pending``
+     - ``sb_result`` to sequencer
+     - an SB entry is waiting
+   * - ``sb_written``
+     - ``report_queue`` to sequencer
+     - pulse when an SB entry is written
+   * - ``corr_clk_en``, ``eq_clk_en``, ``dec_clk_en``
+     - sequencer to the clock gates
+     - registered enables
+   * - event pulses ``ev_sb``, ``ev_crc_fail``, ``ev_refusal``,
+       ``ev_rssi_drop``, ``ev_fc_drop``; ``max_burst[11:0]``,
+       ``max_latency[8:0]``, ``max_wait[11:0]``
+     - units to ``config_ring``
+     - status counters are kept in the core half of ``config_ring``
+
+``acs_array`` has the parameter ``CLAMP`` and these ports: ``init`` (pulse
+that loads ``init_metrics[191:0]``, state s in bits 12s+11:12s), ``step``
+(pulse with ``bm[319:0]``, branch beta in bits 10 beta+9:10 beta), and the
+registered results of a step, valid in the cycle after it: ``metrics``,
+``decision[15:0]`` (bit s'), ``delta[175:0]`` (11 bits a state),
+``best_state[3:0]`` (arg(n-2) for the step just done, as the soft output
+needs).
