@@ -1,0 +1,259 @@
+from collections import deque
+from dataclasses import dataclass
+
+from model.receiver import (
+    DEFAULT_CONFIG_WORD, Config, CaptureControl, WINDOW_SAMPLES,
+    back_end, cordic, fc_word, frontend_words, status_word, unpack_beat,
+)
+
+BEAT, RING_WRITE, CORE_RESET, RING_RESET, DRAIN, STATUS, END = 0x00, 0x01, 0x02, 0x03, 0x04, 0x05, 0xFF
+
+CLOCK_NS = 8.695
+RING_NS = 50.0
+SETTLE_CYCLES = round(3000 / CLOCK_NS)
+IDLE_CYCLES = 200
+RING_WRITE_CYCLES = (700, 800)
+STATUS_CYCLES = (380, 460)
+
+# a correction is taken to need at most 40 cycles, and a declaration that could
+# find four waiting is rejected rather than modelled as dropped
+FC_SERVICE_CYCLES = 40
+FC_QUEUE = 4
+
+
+@dataclass(frozen=True)
+class Timing:
+    backend_cycles: int
+    beat_cycles: int
+    full_delay: int
+    declaration_delay: int
+    report_delay: int
+    slow_events: bool
+
+
+# The cycle count of the back end is not modelled. LATE releases buffers as late as
+# possible against the events and EARLY as early as possible, and a case is kept
+# only when both give the same outputs. A beat may take one cycle more when the
+# testbench counts its gap from the cycle after the beat.
+LATE = Timing(backend_cycles=2450, beat_cycles=0, full_delay=12, declaration_delay=0,
+              report_delay=600, slow_events=False)
+EARLY = Timing(backend_cycles=950, beat_cycles=1, full_delay=0, declaration_delay=12,
+               report_delay=0, slow_events=True)
+NOMINAL = Timing(backend_cycles=1900, beat_cycles=0, full_delay=6, declaration_delay=6,
+                 report_delay=200, slow_events=False)
+
+
+@dataclass
+class Event:
+    kind: int
+    gap: int = 0
+    tag: int = 0
+    frame: int = 0
+    data: int = 0
+    word: int = 0
+    length: int = 0
+    mask: int = 0
+    expected: int = 0
+
+    def encode(self):
+        if self.kind == BEAT:
+            arguments = (self.tag & 31) << 120 | (self.frame & 0xFFFFFF) << 96 | self.data
+        elif self.kind == RING_WRITE:
+            arguments = self.word
+        elif self.kind == CORE_RESET:
+            # the beat offered during the reset shares bits 31:0 with the length
+            beat = (self.data & ((1 << 96) - 1)) >> 32 << 32
+            arguments = (self.tag & 31) << 120 | beat | self.length & 0xFFFFFFFF
+        elif self.kind == RING_RESET:
+            arguments = self.length
+        elif self.kind == STATUS:
+            arguments = self.mask << 64 | self.expected
+        else:
+            arguments = 0
+        return self.kind << 152 | (self.gap & 0xFFFFFF) << 128 | arguments
+
+
+@dataclass
+class Burst:
+    buffer: int
+    tag: int
+    stamp: int
+    full_time: int
+    release_time: int = None
+
+
+class ModelError(Exception):
+    pass
+
+
+class Block:
+    def __init__(self, timing=NOMINAL):
+        self.timing = timing
+        self.end = 0
+        self.ring_word = DEFAULT_CONFIG_WORD
+        self.reports = []
+        self.fc = []
+        self.declarations = []
+        self.statuses = []
+        self.fc_done = []
+        self.reset_core()
+        self.load(self.ring_word)
+
+    # core state
+
+    def reset_core(self):
+        self.config = None
+        self.contexts = {}
+        self.capture = CaptureControl()
+        self.buffers = [[(0, 0)] * WINDOW_SAMPLES for _ in range(2)]
+        self.stamps = [0, 0]
+        self.full = deque()
+        self.active = None
+        self.backend_free = 0
+        self.sb_reports = 0
+        self.crc_errors = 0
+
+    def load(self, word):
+        self.config = Config.from_word(word)
+        self.contexts.clear()
+        self.capture.restart()
+
+    # back end
+
+    def advance(self, time):
+        while True:
+            if self.active is None and self.full:
+                burst = self.full[0]
+                start = max(burst.full_time, self.backend_free)
+                if start > time:
+                    return
+                self.full.popleft()
+                self.capture.hand_over(burst.buffer)
+                burst.release_time = start + self.timing.backend_cycles
+                self.active = burst
+                entry = back_end(self.buffers[burst.buffer], burst.tag, burst.stamp,
+                                 self.config.tap_shift)
+                self.sb_reports += 1
+                self.crc_errors += 0 if entry >> 56 & 1 else 1
+                self.reports.append((burst.release_time + self.timing.report_delay,
+                                     len(self.reports), entry))
+            elif self.active is not None and self.active.release_time <= time:
+                self.capture.release(self.active.buffer)
+                self.backend_free = self.active.release_time
+                self.active = None
+            else:
+                return
+
+    def pending_until(self):
+        """Time by which every burst now full has been reported."""
+        times = [time for time, _, _ in self.reports] + self.fc_done + [0]
+        free = self.backend_free
+        if self.active is not None:
+            free = self.active.release_time
+        for burst in self.full:
+            free = max(burst.full_time, free) + self.timing.backend_cycles
+            times.append(free + self.timing.report_delay)
+        return max(times)
+
+    def busy(self):
+        return self.active is not None or bool(self.full)
+
+    def free_at(self, time):
+        self.advance(time + self.timing.declaration_delay)
+        return self.capture.free_count()
+
+    # front end
+
+    def reserve(self, tag, time):
+        free, waiting = self.capture.free_count(), self.capture.waiting
+        buffer = self.capture.request(tag)
+        self.declarations.append((tag, buffer is not None, self.capture.waiting, free, waiting, time))
+        return buffer
+
+    def arctangent(self, tag, lag_re, lag_im, time):
+        waiting = [done for done in self.fc_done if done > time]
+        if len(waiting) >= FC_QUEUE:
+            raise ModelError(f"correction of carrier {tag} at cycle {time} may be dropped")
+        start = max([time] + waiting)
+        self.fc_done.append(start + FC_SERVICE_CYCLES)
+        self.fc.append(fc_word(tag, cordic(lag_re, lag_im)))
+
+    def beat(self, time, tag, frame, data):
+        declaration_time = time + self.timing.declaration_delay
+        self.advance(declaration_time)
+        if self.config is None or not (self.config.enable >> tag) & 1:
+            return
+        self.contexts[tag], result = frontend_words(
+            self.contexts.get(tag), unpack_beat(data), tag, frame, self.config,
+            lambda carrier: self.reserve(carrier, declaration_time))
+        if result.rssi is not None:
+            self.reports.append((time, len(self.reports), result.rssi))
+        if result.declaration is not None:
+            self.arctangent(*result.declaration, declaration_time)
+        if result.capture is not None:
+            buffer, index, captured, stamp = result.capture
+            self.buffers[buffer][4 * index:4 * index + 4] = captured
+            if index == 0:
+                self.stamps[buffer] = stamp
+        if result.full is not None:
+            self.capture.fill(result.full)
+            self.full.append(Burst(result.full, tag, self.stamps[result.full],
+                                   time + self.timing.full_delay))
+
+    # events
+
+    def duration(self, fast, slow):
+        return slow if self.timing.slow_events else fast
+
+    def status_word(self):
+        return status_word(sb_reports=self.sb_reports, crc_errors=self.crc_errors,
+                           refusals=self.capture.refusals)
+
+    def run(self, event):
+        """Apply one event; a drain or end with gap None gets the gap it needs."""
+        if event.gap is None:
+            self.advance(self.end)
+            event.gap = max(IDLE_CYCLES, self.pending_until() - self.end + 1)
+        start = self.end + event.gap
+        self.advance(start)
+
+        if event.kind == BEAT:
+            self.beat(start, event.tag, event.frame, event.data)
+            self.end = start + self.timing.beat_cycles
+
+        elif event.kind == RING_WRITE:
+            self.ring_word = event.word
+            self.check_tap_shift(event.word)
+            self.load(event.word)
+            self.end = start + self.duration(*RING_WRITE_CYCLES)
+
+        elif event.kind == CORE_RESET:
+            if self.busy() or self.pending_until() > start:
+                raise ModelError(f"core reset at cycle {start} would lose outputs")
+            self.reset_core()
+            self.load(self.ring_word)
+            self.end = start + event.length + self.duration(SETTLE_CYCLES, SETTLE_CYCLES + 60)
+
+        elif event.kind == RING_RESET:
+            self.ring_word = DEFAULT_CONFIG_WORD
+            self.check_tap_shift(self.ring_word)
+            self.load(self.ring_word)
+            ring_cycles = event.length * RING_NS / CLOCK_NS
+            self.end = start + round(ring_cycles) + self.duration(SETTLE_CYCLES, SETTLE_CYCLES + 60)
+
+        elif event.kind in (DRAIN, END):
+            self.advance(10 ** 9)
+            self.end = max(start, self.pending_until()) + IDLE_CYCLES
+
+        elif event.kind == STATUS:
+            if self.busy() or self.pending_until() > start:
+                raise ModelError(f"status check at cycle {start} precedes back-end outputs")
+            self.statuses.append(self.status_word())
+            self.end = start + self.duration(*STATUS_CYCLES)
+
+    def check_tap_shift(self, word):
+        if self.busy() and Config.from_word(word).tap_shift != self.config.tap_shift:
+            raise ModelError("tap shift changes while a burst waits for the back end")
+
+    def report_entries(self):
+        return [entry for _, _, entry in sorted(self.reports)]
