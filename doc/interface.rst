@@ -154,7 +154,9 @@ Ports
      - scan chain outputs
 
 Every input is registered at the boundary except ``rpt_ready``, and every
-output comes straight from a flip-flop. All values below refer to the port
+output comes straight from a flip-flop. ``fc_data`` is zero in every cycle
+in which ``fc_valid`` is low, and ``rpt_data`` is zero in every cycle in
+which ``rpt_valid`` is low. All values below refer to the port
 pins, cycle by cycle of the clock named.
 
 Port timing budgets (functional mode):

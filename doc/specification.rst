@@ -566,8 +566,10 @@ and the other predecessor q, ``r = min(15, delta >> 5)`` and
   ``min(rel_p, r)`` where the hard bits of entry i-1 of p and q differ,
   and rel_p otherwise.
 
-After position n (n >= 15) the entry 15 of the row of state arg(n-2) gives
-position n - 15. After position 147, positions 133 to 147 are taken from the
+After position n (n >= 15) the entry 15 of the row of state arg(n) gives
+position n - 15. The row of a state other than the best one, such as
+arg(n - 2), can belong to a path that has not merged with the best path
+within 15 positions after clamped steps, and then gives wrong bits. After position 147, positions 133 to 147 are taken from the
 row of state arg(147). Only the 78 coded positions are passed on, in order:
 c(0..38) from positions 3 to 41 and c(39..77) from positions 106 to 144.
 Each leaves as a 5-bit signed soft bit, ``+rel`` for hard bit 0 and ``-rel``
@@ -792,5 +794,78 @@ that loads ``init_metrics[191:0]``, state s in bits 12s+11:12s), ``step``
 (pulse with ``bm[319:0]``, branch beta in bits 10 beta+9:10 beta), and the
 registered results of a step, valid in the cycle after it: ``metrics``,
 ``decision[15:0]`` (bit s'), ``delta[175:0]`` (11 bits a state),
-``best_state[3:0]`` (arg(n-2) for the step just done, as the soft output
-needs).
+``best_state[3:0]`` (arg(n-2)) and ``current_best_state[3:0]`` (the
+state with the best of the registered metrics, which is arg(n) once step n
+is registered).
+
+Budgets
+-------
+
+Cycles per burst
+~~~~~~~~~~~~~~~~
+
+A burst occupies the back end from the handover of its buffer to the
+correlator until the release of the buffer after the equalizer's last read.
+With L = ``CORR_LANES`` lanes a pass takes 63 + L reads, and each parity
+takes ceil(48 / L) passes. The estimator adds about 20 cycles (window energy
+of the last pass, four surplus reads, subtraction, rounding), and the
+equalizer reads 148 samples after building its table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - passes
+     - correlation reads
+     - burst cycles, estimated
+   * - 2
+     - 48
+     - 3,120
+     - about 3,300
+   * - 4
+     - 24
+     - 1,608
+     - about 1,790
+   * - 8
+     - 12
+     - 852
+     - about 1,030
+
+The goal is 1,900 cycles at the planned four lanes.
+
+Latency
+~~~~~~~
+
+From the registered channel estimate to the SB report in the queue, without
+contention:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - expected-value table
+     - 2
+   * - first reads and branch-metric pipeline
+     - 6
+   * - equalizer, 148 positions
+     - 148
+   * - flush of positions 133 to 144
+     - 14
+   * - last decoder steps and the survivor store write
+     - 4
+   * - traceback, 39 reads and the SRAM latency
+     - 41
+   * - CRC and report entry
+     - 2
+   * - report queue write
+     - 1
+   * - total (limit 300)
+     - 218
+
+Clocks of the ring
+~~~~~~~~~~~~~~~~~~
+
+A configuration takes 66 ``ring_clk`` cycles to shift and update, and then
+about two ring and four core cycles per handshake phase. The status copy is
+renewed about every 12 ring cycles.

@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan of Corvallis-BSIC was reviewed against the requirements before any
+design work, by working concrete cases through it. Each finding below gives
+the failing case, its severity, the fix that the specification now carries
+(or the reason for none) and the test or run that covers it. Bench runs are
+named by their ``+test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 28 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Equalizer state metrics wrap. Two candidates can differ by five
+       saturated branch metrics (5,115), past the 2,047 that a 12-bit modulo
+       compare resolves. Taps (40, 40, 40, 0, 0) without noise keep the wrong
+       survivor.
+     - serious
+     - Each new metric is clamped to the best metric of two steps earlier
+       plus 1,024, compared beside the candidate compare. The bound is
+       proved in the specification, section Equalizer, for both trellises.
+     - Bench run ``saturation`` (clean bursts at the largest taps decode
+       with a correct CRC). Model test of the clamped equalizer against a
+       wide-metric Viterbi on the same bursts.
+   * - R2
+     - A registered ``rpt_ready`` acts one cycle late: a falling ready loses
+       an entry and a rising ready duplicates one.
+     - serious
+     - ``rpt_ready`` is the one unregistered input. It drives the output
+       register's load enable, with the prefetch register as second stage.
+     - Bench run ``backpressure`` with ``rpt_ready`` in single-cycle pulses
+       and drops, long stalls and random patterns, against a scoreboard.
+   * - R3
+     - The context SRAM powers up unknown, so the first beat of each carrier
+       reads X in four-state simulation, or random state in silicon, which
+       can start a spurious capture.
+     - serious
+     - A valid flip-flop per carrier, cleared by the core reset and by
+       every configuration load. An invalid context reads as zeros.
+     - Bench runs ``core_reset_even`` and ``core_reset_odd`` (beat in the
+       first cycle after the reset); gate-level runs from random memory
+       contents (sign-off gatesim); the four-state reset simulation.
+   * - R4
+     - The toggle handshake from ring to core depends on the parity of the
+       update count: after an even number of updates a core reset leaves
+       the core on defaults while the ring holds programmed values.
+     - serious
+     - Four-phase handshakes with a loaded flag. Each side, leaving its
+       reset, causes exactly one transfer, and the core ignores samples
+       until its first load lands.
+     - Bench runs ``core_reset_even``, ``core_reset_odd``,
+       ``ring_reset_even`` and ``ring_reset_odd``, each checking the
+       configuration in effect through the outputs.
+   * - R5
+     - A capture window timed from the declaration, or from a late first
+       block, opens after the SCH has started and misses its training
+       sequence.
+     - serious
+     - The detector's estimate is the start of the first coherent block.
+       The window opens at that estimate plus 2,500 less 48 samples, and
+       the correlator searches offsets 84 to 179, which covers an estimate
+       up to 39 samples early or late.
+     - Bench run ``fcch_offsets`` (an FCCH at every sample offset within a
+       detector block, each SCH decoded).
+   * - R6
+     - The carrier context does not fit: full-precision fields need 147 bits
+       of the 128 that two words hold.
+     - serious
+     - Lag and power terms are rounded to 16 bits before accumulating, the
+       RSSI window is at most 256 samples, and the capture fields overlay
+       the tone fields. The specification gives the layout of both words.
+     - Bench run ``saturation`` at B = 40 and N = 8 with full-scale
+       samples; layout tables in the specification.
+   * - R7
+     - Frame-aligned carriers starve: three co-sited carriers open their
+       windows within one beat round, and the third is refused at every
+       occasion because the timing repeats.
+     - serious
+     - A buffer is reserved at the declaration, one frame ahead. A refused
+       carrier becomes the waiting carrier and is served at the next
+       occasion. Refusals are counted in the status word.
+     - Bench run ``aligned`` (three frame-aligned carriers over several
+       occasions, each reported at least every second occasion); model
+       test of the rule.
+   * - R8
+     - The two 64x64 macros (784.48 um wide) cannot share the north row with
+       halos at the planned width.
+     - serious
+     - The report queue's 64x64 stands on the south edge at the east end,
+       mirrored (MX). The north row holds context, survivor store and
+       capture buffer A, and capture buffer B stands at the east edge.
+     - First placement (macros legal, congestion and SRAM pin wire
+       lengths, in the run record); floorplan target check in CI.
+   * - R9
+     - A 60 um channel under the top row lies inside the halos, so SRAM
+       outputs, tie and hold cells have no rows, and a 697 um wire from an
+       output pin breaks its 64 fF load limit.
+     - serious
+     - Channels below pin edges that face a macro are at least 120 um.
+     - Floorplan target check in CI (channel widths); sign-off electrical
+       check on the SRAM output nets after routing.
+   * - R10
+     - Two lanes give 48 passes of 68 cycles plus 178 (3,442 cycles), and
+       counting from a full buffer includes the wait for the correlator
+       (3,690 at four lanes in a queued case).
+     - serious
+     - Passes run back to back. Burst cycles count from the handover to the
+       release, and the wait is kept apart in the status word. The goal is
+       1,900 for four lanes and is set again if the first synthesis moves
+       ``CORR_LANES``.
+     - Bench run ``workload`` (``FIGURE burst_cycles``,
+       ``FIGURE wait_cycles``); sign-off goals.
+   * - R11
+     - Equation (1) of the reference sums 64 - k products for tap k, while a
+       full correlation adds k products from past the training sequence
+       (tap 4 off by up to 3.9 LSB).
+     - moderate
+     - The surplus products are subtracted after the window selection, from
+       four extra reads.
+     - Model test of the taps against equation (1) computed directly; bench
+       runs against the model.
+   * - R12
+     - SRAM input hold binds at the slow corner too (data hold 0.97 ns
+       against 0.35 ns clock-to-output), about 260 inputs needing 0.66 ns
+       each.
+     - moderate
+     - Hold is repaired at both corners. About 300 delay cells are budgeted
+       and placed in the 120 um channels.
+     - Sign-off slack, hold at slow and fast, after routing.
+   * - R13
+     - The whole 3% IR-drop budget goes to the block, though the drops of
+       levels add.
+     - moderate
+     - None. The requirements set 3% per rail for this block, and the block
+       is one flat level, so the sharing rule between levels does not apply.
+     - Sign-off ir.
