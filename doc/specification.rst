@@ -501,15 +501,16 @@ every value. The table is built once a burst from the registered taps.
 Branch metrics
 ~~~~~~~~~~~~~~
 
-``BM(beta) = min(1023, ((y_I - e_I)^2 + (y_Q - e_Q)^2) >> 4)``, 10 bits,
-saturating. At a known position the branch metric of every branch whose
-newest symbol differs from the known bit is 1023. The known positions are
-0, 1, 2 (tail, 0), 42 to 105 (training, t_(n-42)) and 145, 146, 147 (tail,
-0).
+``BM(beta) = min(1023, q_I^2 + q_Q^2)`` with ``q = |y - e| >> 2`` for
+each of I and Q, 10 bits, saturating. This is close to the squared distance
+divided by 16, and the quarter step keeps each square to five bits. At a
+known position the branch metric of every branch whose newest symbol
+differs from the known bit is 1023. The known positions are 0, 1, 2 (tail,
+0), 42 to 105 (training, t_(n-42)) and 145, 146, 147 (tail, 0).
 
-Because the metric saturates once either part of the difference reaches 128
-in magnitude, an implementation needs only 7-bit squares, and the result is
-the same.
+Once either part of the difference reaches 128 in magnitude, its quarter is
+32 and the metric saturates, so an implementation needs only squares of
+0 to 31, and the result is the same.
 
 Trellis
 ~~~~~~~

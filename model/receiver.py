@@ -507,9 +507,9 @@ def equalizer_branch_metrics(sample, table, known=None):
         if known is not None and (beta >> 4) != known:
             metrics.append(BRANCH_LIMIT)
             continue
-        distance_i = sample[0] - table[beta][0]
-        distance_q = sample[1] - table[beta][1]
-        metrics.append(min(BRANCH_LIMIT, (distance_i ** 2 + distance_q ** 2) >> 4))
+        quarter_i = abs(sample[0] - table[beta][0]) >> 2
+        quarter_q = abs(sample[1] - table[beta][1]) >> 2
+        metrics.append(min(BRANCH_LIMIT, quarter_i ** 2 + quarter_q ** 2))
     return metrics
 
 

@@ -158,10 +158,11 @@ module eq_branch_metrics (
     logic               forced;
     logic signed [7:0]  near_i;
     logic signed [7:0]  near_q;
-    logic signed [15:0] square_i;
-    logic signed [15:0] square_q;
-    logic [15:0]        energy;
-    logic [11:0]        scaled;
+    logic [7:0]         magnitude_i;
+    logic [7:0]         magnitude_q;
+    logic [9:0]         square_i;
+    logic [9:0]         square_q;
+    logic [10:0]        energy;
 
     // e(beta) of the upper half is -e(31 - beta)
     if (beta < 16) begin : g_lower
@@ -172,25 +173,26 @@ module eq_branch_metrics (
       assign d_q = received_q + 13'(expected_q[E]);
     end
 
-    // outside -128..127 one square alone saturates the metric, so 8-bit
-    // squares give the exact result
-    assign far    = d_i[12:7] != {6{d_i[12]}} || d_q[12:7] != {6{d_q[12]}};
-    assign forced = received_known & (received_known_bit != (beta >= 16));
+    // a magnitude of 128 or more gives a quarter of 32 and saturates the
+    // metric alone, so 5-bit squares give the exact result
+    assign near_i      = d_i[7:0];
+    assign near_q      = d_q[7:0];
+    assign magnitude_i = near_i[7] ? 8'(-near_i) : 8'(near_i);
+    assign magnitude_q = near_q[7] ? 8'(-near_q) : 8'(near_q);
+    assign far         = d_i[12:7] != {6{d_i[12]}} || d_q[12:7] != {6{d_q[12]}} || magnitude_i[7] || magnitude_q[7];
+    assign forced      = received_known & (received_known_bit != (beta >= 16));
 
-    assign near_i   = d_i[7:0];
-    assign near_q   = d_q[7:0];
-    assign square_i = near_i * near_i;
-    assign square_q = near_q * near_q;
+    assign square_i = magnitude_i[6:2] * magnitude_i[6:2];
+    assign square_q = magnitude_q[6:2] * magnitude_q[6:2];
     assign energy   = square_i + square_q;
-    assign scaled   = 12'(energy >> 4);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         bm[10*beta +: 10] <= '0;
-      end else if (far || forced || scaled > 12'd1023) begin
+      end else if (far || forced || energy[10]) begin
         bm[10*beta +: 10] <= 10'd1023;
       end else begin
-        bm[10*beta +: 10] <= scaled[9:0];
+        bm[10*beta +: 10] <= energy[9:0];
       end
     end
   end
