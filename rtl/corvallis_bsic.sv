@@ -134,23 +134,30 @@ module corvallis_bsic #(
     .rst_n_out (ring_rst_n_sync)
   );
 
+  // gated clocks run while the core is in reset, so that the units behind
+  // them are cleared even when the reset net never shows a falling edge
+  // (a flip-flop that powers up with the reset already low waits for a clock)
+  logic in_reset;
+
+  assign in_reset = ~rst_n_sync;
+
   clock_gate u_corr_gate (
     .clk         (clk),
-    .enable      (corr_clk_en),
+    .enable      (corr_clk_en | in_reset),
     .test_enable (scan_en),
     .gated_clk   (corr_clk)
   );
 
   clock_gate u_eq_gate (
     .clk         (clk),
-    .enable      (eq_clk_en),
+    .enable      (eq_clk_en | in_reset),
     .test_enable (scan_en),
     .gated_clk   (eq_clk)
   );
 
   clock_gate u_dec_gate (
     .clk         (clk),
-    .enable      (dec_clk_en),
+    .enable      (dec_clk_en | in_reset),
     .test_enable (scan_en),
     .gated_clk   (dec_clk)
   );
