@@ -1,0 +1,696 @@
+`timescale 1ns / 1ps
+
+module tb;
+
+  localparam int EVENT_SLOTS = 1 << 18;
+  localparam int FC_SLOTS = 1 << 14;
+  localparam int REPORT_SLOTS = 1 << 16;
+
+  localparam logic [7:0] KIND_BEAT = 8'h00;
+  localparam logic [7:0] KIND_RING_WRITE = 8'h01;
+  localparam logic [7:0] KIND_CORE_RESET = 8'h02;
+  localparam logic [7:0] KIND_RING_RESET = 8'h03;
+  localparam logic [7:0] KIND_DRAIN = 8'h04;
+  localparam logic [7:0] KIND_STATUS = 8'h05;
+  localparam logic [7:0] KIND_END = 8'hff;
+  localparam logic [7:0] KIND_UNREAD = 8'ha5;
+
+  localparam real RING_HALF_NS = 25.0;
+  localparam real LOAD_WAIT_NS = 3000.0;
+  localparam int DRAIN_IDLE = 200;
+  localparam int DRAIN_LIMIT = 200000;
+  localparam int WATCHDOG_MARGIN = 1500000;
+  localparam int BURST_LIMIT = 1900;
+  localparam int LATENCY_LIMIT = 300;
+
+  // a drain cannot tell which of the outputs still expected are due, so it
+  // also ends after this much silence on both output ports, which is longer
+  // than a burst that waits behind another one takes to report.
+  localparam int SETTLE_IDLE = 5000;
+
+  // shifted in while the status is read, so that the next write can check
+  // what comes out of cfg_so
+  localparam logic [63:0] STATUS_FILL = 64'h3c5a_96f0_0f69_a5c3;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_PULSE = 1;
+  localparam int READY_DROP = 2;
+  localparam int READY_RANDOM = 3;
+  localparam int READY_STALL = 4;
+  localparam int READY_PHASES = 5;
+  localparam int PHASE_CYCLES = 3000;
+
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+  logic smp_valid = 1'b0;
+  logic [4:0] smp_tag = '0;
+  logic [95:0] smp_data = '0;
+  logic [23:0] tdma_frame = '0;
+  logic fc_valid;
+  logic [20:0] fc_data;
+  logic rpt_valid;
+  logic [63:0] rpt_data;
+  logic rpt_ready = 1'b0;
+  logic cfg_si = 1'b0;
+  logic cfg_shift = 1'b0;
+  logic cfg_update = 1'b0;
+  logic cfg_capture = 1'b0;
+  logic cfg_so;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
+
+  corvallis_bsic dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .smp_valid(smp_valid),
+    .smp_tag(smp_tag),
+    .smp_data(smp_data),
+    .tdma_frame(tdma_frame),
+    .fc_valid(fc_valid),
+    .fc_data(fc_data),
+    .rpt_valid(rpt_valid),
+    .rpt_data(rpt_data),
+    .rpt_ready(rpt_ready),
+    .cfg_si(cfg_si),
+    .cfg_shift(cfg_shift),
+    .cfg_update(cfg_update),
+    .cfg_capture(cfg_capture),
+    .cfg_so(cfg_so),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  string test_name;
+  string case_dir;
+  logic [159:0] events [EVENT_SLOTS];
+  logic [23:0] fc_expected [FC_SLOTS];
+  logic [63:0] report_expected [REPORT_SLOTS];
+  logic [31:0] meta [4];
+  int event_count = 0;
+  int fc_count = 0;
+  int report_count = 0;
+  bit rssi_may_drop = 1'b0;
+
+  int report_next [REPORT_SLOTS];
+  int key_head [64];
+  int key_last [64];
+
+  // every variable starts defined, since gate-level runs fill the rest at random
+  bit failed = 1'b0;
+  longint cycle = 0;
+  longint watchdog_cycles = WATCHDOG_MARGIN;
+  int idle_cycles = 0;
+  int reset_cycles = 0;
+  bit reset_seen = 1'b0;
+  int ring_reset_cycles = 0;
+  bit ring_reset_seen = 1'b0;
+  longint last_beat_cycle = -100;
+  bit stalled = 1'b0;
+  logic [63:0] stalled_data = '0;
+  int fc_seen = 0;
+  int reports_taken = 0;
+  int rssi_skipped = 0;
+  int beats_sent = 0;
+  int held_cycles = 0;
+
+  bit beat_posted = 1'b0;
+  logic [4:0] posted_tag = '0;
+  logic [23:0] posted_frame = '0;
+  logic [95:0] posted_data = '0;
+  bit idle_noise = 1'b0;
+  logic [31:0] noise_state = 32'h1;
+  logic [31:0] noise_word [3] = '{32'h0, 32'h0, 32'h0};
+
+  int ready_mode = 0;
+  int ready_pattern = 0;
+  bit ready_level = 1'b1;
+  int ready_run = 0;
+  int phase_left = PHASE_CYCLES;
+  logic [31:0] ready_state = 32'h1;
+
+  logic [63:0] ring_image = '0;
+  bit ring_known = 1'b0;
+  logic [63:0] last_status = '0;
+  bit status_read_done = 1'b0;
+
+  task automatic fail(string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL: %s (test %s, cycle %0d, %0.3f us)", reason, test_name, cycle, $realtime / 1000.0);
+      $finish;
+    end
+  endtask
+
+  function automatic string describe(logic [63:0] entry);
+    if (entry[63:62] == 2'b01)
+      return $sformatf("%h (RSSI carrier %0d code %0d frame %h)", entry, entry[61:57], entry[56:49], entry[23:0]);
+    if (entry[63:62] == 2'b10)
+      return $sformatf("%h (SB carrier %0d crc %0d bits %h timing %0d frame %h)", entry, entry[61:57], entry[56], entry[55:31],
+                       entry[30:24], entry[23:0]);
+    return $sformatf("%h (no entry type)", entry);
+  endfunction
+
+  function automatic logic [5:0] key_of(logic [63:0] entry);
+    return {entry[63], entry[61:57]};
+  endfunction
+
+  function automatic logic [31:0] step_noise(logic [31:0] state);
+    logic [31:0] next = state;
+    next ^= next << 13;
+    next ^= next >> 17;
+    next ^= next << 5;
+    return next;
+  endfunction
+
+  // test case
+
+  task automatic load_case();
+    longint gaps = 0;
+    int last_index [64];
+
+    for (int i = 0; i < EVENT_SLOTS; i++)
+      events[i] = {KIND_UNREAD, 152'h0};
+    for (int i = 0; i < FC_SLOTS; i++)
+      fc_expected[i] = '1;
+    for (int i = 0; i < REPORT_SLOTS; i++)
+      report_expected[i] = '1;
+    for (int i = 0; i < 4; i++)
+      meta[i] = '1;
+
+    $readmemh({case_dir, "/meta.hex"}, meta);
+    if (meta[0] === '1 || meta[3] === '1) begin
+      fail($sformatf("%s/meta.hex is missing or short", case_dir));
+      return;
+    end
+    if (meta[0] == 0 || meta[0] > EVENT_SLOTS || meta[1] > FC_SLOTS || meta[2] > REPORT_SLOTS) begin
+      fail($sformatf("%s/meta.hex gives counts beyond the bench's tables: %0d events, %0d fc values, %0d entries", case_dir, meta[0],
+                     meta[1], meta[2]));
+      return;
+    end
+    event_count = meta[0];
+    fc_count = meta[1];
+    report_count = meta[2];
+    rssi_may_drop = meta[3][0];
+
+    $readmemh({case_dir, "/events.hex"}, events);
+    $readmemh({case_dir, "/fc.hex"}, fc_expected);
+    $readmemh({case_dir, "/rpt.hex"}, report_expected);
+
+    // counts and formats
+    if (events[event_count - 1][159:152] != KIND_END || (event_count < EVENT_SLOTS && events[event_count][159:152] != KIND_UNREAD)) begin
+      fail($sformatf("events.hex does not hold %0d events ending with an end event", event_count));
+      return;
+    end
+    for (int i = 0; i < event_count; i++) begin
+      logic [7:0] kind = events[i][159:152];
+      if ($isunknown(events[i]) || kind > KIND_STATUS && !(kind == KIND_END && i == event_count - 1))
+        fail($sformatf("events.hex line %0d holds an unknown event %h", i + 1, events[i]));
+      gaps += events[i][151:128];
+    end
+    if (fc_count > 0 && fc_expected[fc_count - 1] === '1 || fc_count < FC_SLOTS && fc_expected[fc_count] !== '1)
+      fail($sformatf("fc.hex does not hold %0d values", fc_count));
+    for (int i = 0; i < fc_count; i++)
+      if (fc_expected[i][23:21] != 3'b000)
+        fail($sformatf("fc.hex line %0d is wider than fc_data", i + 1));
+    if (report_count > 0 && report_expected[report_count - 1] === '1 || report_count < REPORT_SLOTS && report_expected[report_count] !== '1)
+      fail($sformatf("rpt.hex does not hold %0d entries", report_count));
+
+    // expected entries per carrier and type
+    for (int k = 0; k < 64; k++) begin
+      key_head[k] = -1;
+      key_last[k] = -1;
+      last_index[k] = -1;
+    end
+    for (int i = 0; i < report_count; i++) begin
+      logic [5:0] key = key_of(report_expected[i]);
+      if (report_expected[i][63] == report_expected[i][62])
+        fail($sformatf("rpt.hex line %0d has no entry type: %h", i + 1, report_expected[i]));
+      report_next[i] = -1;
+      if (last_index[key] < 0)
+        key_head[key] = i;
+      else
+        report_next[last_index[key]] = i;
+      last_index[key] = i;
+    end
+
+    watchdog_cycles = WATCHDOG_MARGIN + gaps;
+    $display("tb: test %s, %0d events, %0d fc values, %0d report entries, RSSI drops allowed: %0d", test_name, event_count, fc_count,
+             report_count, rssi_may_drop);
+  endtask
+
+  // output checks
+
+  task automatic take_fc(logic [20:0] value);
+    if (fc_seen >= fc_count)
+      fail($sformatf("unexpected fc_data %h (carrier %0d offset %0d) after all %0d expected values", value, value[20:16],
+                     $signed(value[15:0]), fc_count));
+    else if (value != fc_expected[fc_seen][20:0]) begin
+      if (fc_seen > 0 && value == fc_expected[fc_seen - 1][20:0])
+        fail($sformatf("fc value %0d: got %h again, expected %h", fc_seen + 1, value, fc_expected[fc_seen][20:0]));
+      else if (fc_seen + 1 < fc_count && value == fc_expected[fc_seen + 1][20:0])
+        fail($sformatf("fc value %0d lost: expected %h, got the next one %h", fc_seen + 1, fc_expected[fc_seen][20:0], value));
+      else
+        fail($sformatf("fc value %0d: expected %h (carrier %0d offset %0d), got %h (carrier %0d offset %0d)", fc_seen + 1,
+                       fc_expected[fc_seen][20:0], fc_expected[fc_seen][20:16], $signed(fc_expected[fc_seen][15:0]), value,
+                       value[20:16], $signed(value[15:0])));
+    end
+    fc_seen++;
+  endtask
+
+  task automatic take_report(logic [63:0] entry);
+    logic [5:0] key = key_of(entry);
+    int expected = key_head[key];
+    int later;
+    int skipped;
+
+    if (entry[63] === entry[62]) begin
+      fail($sformatf("report entry without a type: %s", describe(entry)));
+      return;
+    end
+    if (expected >= 0 && entry == report_expected[expected]) begin
+      key_last[key] = expected;
+      key_head[key] = report_next[expected];
+      reports_taken++;
+      return;
+    end
+
+    if (key_last[key] >= 0 && entry == report_expected[key_last[key]]) begin
+      fail($sformatf("duplicated report entry %s (rpt.hex line %0d)", describe(entry), key_last[key] + 1));
+      return;
+    end
+    if (expected < 0) begin
+      fail($sformatf("unexpected report entry %s, none is left for this carrier and type", describe(entry)));
+      return;
+    end
+
+    later = report_next[expected];
+    skipped = 1;
+    while (later >= 0 && entry != report_expected[later]) begin
+      later = report_next[later];
+      skipped++;
+    end
+    if (later >= 0 && entry[63:62] == 2'b01 && rssi_may_drop) begin
+      rssi_skipped += skipped;
+      key_last[key] = later;
+      key_head[key] = report_next[later];
+      reports_taken++;
+    end
+    else if (later >= 0)
+      fail($sformatf("report entry lost: expected %s (rpt.hex line %0d), got the later %s (line %0d)", describe(report_expected[expected]),
+                     expected + 1, describe(entry), later + 1));
+    else
+      fail($sformatf("wrong report entry: expected %s (rpt.hex line %0d), got %s", describe(report_expected[expected]), expected + 1,
+                     describe(entry)));
+  endtask
+
+  function automatic bit all_seen();
+    return fc_seen == fc_count && reports_taken + rssi_skipped == report_count;
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+
+    if (smp_valid === 1'b1) begin
+      if (cycle - last_beat_cycle < 4)
+        fail($sformatf("the case offers beats %0d cycles apart", cycle - last_beat_cycle));
+      last_beat_cycle = cycle;
+    end
+
+    if (!rst_n) begin
+      reset_cycles++;
+      stalled = 1'b0;
+      if (reset_cycles > 1) begin
+        reset_seen = 1'b1;
+        if (fc_valid !== 1'b0 || rpt_valid !== 1'b0 || fc_data !== '0 || rpt_data !== '0)
+          fail($sformatf("fc_valid %b, fc_data %h, rpt_valid %b, rpt_data %h in reset", fc_valid, fc_data, rpt_valid, rpt_data));
+      end
+    end
+    else begin
+      reset_cycles = 0;
+      if (reset_seen) begin
+        if ($isunknown(fc_valid) || $isunknown(rpt_valid))
+          fail($sformatf("fc_valid %b, rpt_valid %b after reset", fc_valid, rpt_valid));
+        if (stalled && (rpt_valid !== 1'b1 || rpt_data !== stalled_data))
+          fail($sformatf("report port moved while rpt_ready was low: rpt_valid %b, rpt_data %h, held %h", rpt_valid, rpt_data, stalled_data));
+
+        if (fc_valid) begin
+          if ($isunknown(fc_data))
+            fail($sformatf("fc_data %h unknown with fc_valid", fc_data));
+          take_fc(fc_data);
+        end
+        else if (fc_data !== '0)
+          fail($sformatf("fc_data %h while fc_valid is low", fc_data));
+
+        if (rpt_valid) begin
+          if ($isunknown(rpt_data))
+            fail($sformatf("rpt_data %h unknown with rpt_valid", rpt_data));
+          if (rpt_ready)
+            take_report(rpt_data);
+        end
+        else if (rpt_data !== '0)
+          fail($sformatf("rpt_data %h while rpt_valid is low", rpt_data));
+
+        stalled = rpt_valid && !rpt_ready;
+        stalled_data = rpt_data;
+        if (stalled)
+          held_cycles++;
+      end
+    end
+
+    if (fc_valid === 1'b1 || rpt_valid === 1'b1)
+      idle_cycles = 0;
+    else
+      idle_cycles++;
+
+    if (cycle > watchdog_cycles)
+      fail($sformatf("watchdog after %0d cycles", cycle));
+  end
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_reset_cycles++;
+      if (ring_reset_cycles > 1) begin
+        ring_reset_seen = 1'b1;
+        if (cfg_so !== 1'b0)
+          fail($sformatf("cfg_so %b in ring reset", cfg_so));
+      end
+    end
+    else begin
+      ring_reset_cycles = 0;
+      if (ring_reset_seen && $isunknown(cfg_so))
+        fail("cfg_so unknown after ring reset");
+    end
+  end
+
+  // sample and ready drive
+
+  always @(negedge clk) begin
+    if (beat_posted) begin
+      smp_valid <= 1'b1;
+      smp_tag <= posted_tag;
+      smp_data <= posted_data;
+      tdma_frame <= posted_frame;
+      beat_posted = 1'b0;
+    end
+    else begin
+      smp_valid <= 1'b0;
+      if (idle_noise) begin
+        for (int i = 0; i < 3; i++) begin
+          noise_state = step_noise(noise_state);
+          noise_word[i] = noise_state;
+        end
+        noise_state = step_noise(noise_state);
+        smp_tag <= noise_state[4:0];
+        smp_data <= {noise_word[0], noise_word[1], noise_word[2]};
+        tdma_frame <= noise_state[31:8];
+      end
+    end
+
+    if (ready_mode == READY_PHASES)
+      phase_left--;
+    if (ready_mode == READY_PHASES && phase_left <= 0) begin
+      ready_pattern = ready_pattern == READY_STALL ? READY_HIGH : ready_pattern + 1;
+      phase_left = PHASE_CYCLES;
+      ready_run = 0;
+    end
+    if (ready_run <= 0) begin
+      ready_state = step_noise(ready_state);
+      case (ready_pattern)
+        READY_PULSE: begin
+          ready_level = !ready_level;
+          ready_run = ready_level ? 1 : 1 + ready_state % 6;
+        end
+        READY_DROP: begin
+          ready_level = !ready_level;
+          ready_run = ready_level ? 1 + ready_state % 6 : 1;
+        end
+        READY_RANDOM: begin
+          ready_level = ready_state[7];
+          ready_run = 1;
+        end
+        READY_STALL: begin
+          ready_level = !ready_level;
+          ready_run = ready_level ? 200 + ready_state % 600 : 500 + ready_state % 1000;
+        end
+        default: begin
+          ready_level = 1'b1;
+          ready_run = PHASE_CYCLES;
+        end
+      endcase
+    end
+    ready_run--;
+    rpt_ready <= ready_level;
+  end
+
+  // clocks
+
+  initial begin
+    real period_ns;
+    real high_ns;
+    period_ns = 8.695;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // phase unrelated to clk
+  initial begin
+    #13.7;
+    forever #(RING_HALF_NS) ring_clk = !ring_clk;
+  end
+
+  // event tasks
+
+  task automatic drive_beat(logic [4:0] tag, logic [23:0] frame, logic [95:0] data);
+    posted_tag = tag;
+    posted_frame = frame;
+    posted_data = data;
+    beat_posted = 1'b1;
+    beats_sent++;
+    @(posedge clk);
+  endtask
+
+  task automatic ring_write(logic [63:0] word);
+    @(negedge ring_clk);
+    for (int i = 0; i < 64; i++) begin
+      cfg_shift = 1'b1;
+      cfg_si = word[i];
+      @(negedge ring_clk);
+      if (ring_known && cfg_so !== ring_image[i])
+        fail($sformatf("cfg_so %b while shifting out bit %0d of %h", cfg_so, i, ring_image));
+    end
+    cfg_shift = 1'b0;
+    cfg_si = 1'b0;
+    cfg_update = 1'b1;
+    @(negedge ring_clk);
+    cfg_update = 1'b0;
+    ring_image = word;
+    ring_known = 1'b1;
+    #(LOAD_WAIT_NS);
+    @(posedge clk);
+  endtask
+
+  task automatic status_read(output logic [63:0] word);
+    @(negedge ring_clk);
+    cfg_capture = 1'b1;
+    @(negedge ring_clk);
+    cfg_capture = 1'b0;
+    for (int i = 0; i < 64; i++) begin
+      cfg_shift = 1'b1;
+      cfg_si = STATUS_FILL[i];
+      @(negedge ring_clk);
+      word[i] = cfg_so;
+    end
+    cfg_shift = 1'b0;
+    cfg_si = 1'b0;
+    ring_image = STATUS_FILL;
+    ring_known = 1'b1;
+    last_status = word;
+    status_read_done = 1'b1;
+    @(posedge clk);
+  endtask
+
+  task automatic status_check(logic [63:0] mask, logic [63:0] expected, int line);
+    logic [63:0] word;
+    status_read(word);
+    if (((word ^ expected) & mask) !== 64'h0)
+      fail($sformatf("status check (events.hex line %0d): read %h, expected %h under mask %h, differing bits %h", line, word, expected,
+                     mask, (word ^ expected) & mask));
+  endtask
+
+  // beats in reset start in the fourth cycle and stop four cycles before the
+  // rise, so that they and the beat after the rise keep the four-cycle spacing.
+  task automatic core_reset(int length, logic [4:0] tag, logic [23:0] frame, logic [95:0] data);
+    if (length < 1)
+      length = 1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    for (int i = 0; i < length; i++) begin
+      @(posedge clk);
+      if (i % 4 == 3 && i + 4 < length) begin
+        posted_tag = tag;
+        posted_frame = frame;
+        posted_data = data;
+        beat_posted = 1'b1;
+      end
+    end
+    posted_tag = tag;
+    posted_frame = frame;
+    posted_data = data;
+    beat_posted = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    #(LOAD_WAIT_NS);
+    @(posedge clk);
+  endtask
+
+  task automatic ring_reset(int length);
+    if (length < 1)
+      length = 1;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (length) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    cfg_shift = 1'b1;
+    cfg_si = 1'b1;
+    @(negedge ring_clk);
+    cfg_shift = 1'b0;
+    cfg_si = 1'b0;
+    ring_known = 1'b0;
+    #(LOAD_WAIT_NS);
+    @(posedge clk);
+  endtask
+
+  task automatic drain(bit last);
+    int waited = 0;
+    forever begin
+      @(posedge clk);
+      waited++;
+      if (idle_cycles >= SETTLE_IDLE || !last && all_seen() && idle_cycles >= DRAIN_IDLE)
+        break;
+      if (waited >= DRAIN_LIMIT) begin
+        fail($sformatf("drain timed out: %0d of %0d fc values and %0d of %0d report entries seen", fc_seen, fc_count,
+                       reports_taken + rssi_skipped, report_count));
+        break;
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    drain(1'b1);
+
+    if (fc_seen < fc_count)
+      fail($sformatf("fc value %0d of %0d never came: expected %h", fc_seen + 1, fc_count, fc_expected[fc_seen][20:0]));
+    for (int k = 0; k < 64; k++)
+      for (int i = key_head[k]; i >= 0; i = report_next[i])
+        if (rssi_may_drop && report_expected[i][63:62] == 2'b01)
+          rssi_skipped++;
+        else
+          fail($sformatf("report entry never came: %s (rpt.hex line %0d)", describe(report_expected[i]), i + 1));
+
+    if (rssi_may_drop) begin
+      if (!status_read_done)
+        fail("RSSI drops allowed, but no status check gives their count");
+      else if (rssi_skipped > last_status[60:55] && last_status[60:55] != 6'd63)
+        fail($sformatf("%0d RSSI entries missing, the status word counts %0d drops", rssi_skipped, last_status[60:55]));
+    end
+
+    if (test_name == "workload") begin
+      logic [63:0] word;
+      status_read(word);
+      $display("FIGURE burst_cycles %0d", word[11:0]);
+      $display("FIGURE latency_cycles %0d", word[20:12]);
+      $display("FIGURE wait_cycles %0d", word[32:21]);
+      if (word[11:0] > BURST_LIMIT)
+        fail($sformatf("burst_cycles %0d over %0d", word[11:0], BURST_LIMIT));
+      if (word[20:12] > LATENCY_LIMIT)
+        fail($sformatf("latency_cycles %0d over %0d", word[20:12], LATENCY_LIMIT));
+    end
+
+    if (!failed) begin
+      $display("tb: %0d beats, %0d fc values, %0d report entries, %0d RSSI entries missing (status %0d), %0d cycles held, %0d cycles",
+               beats_sent, fc_seen, reports_taken, rssi_skipped, last_status[60:55], held_cycles, cycle);
+      $display("BENCH PASS");
+      $finish;
+    end
+  endtask
+
+  // main
+
+  initial begin
+    string ready_name;
+    int seed;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "none";
+      fail("no +test=NAME given");
+    end
+    case_dir = {"tests/cases/", test_name};
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    noise_state = 32'h9e37_79b9 ^ seed;
+    ready_state = 32'h7f4a_7c15 ^ (seed << 8);
+    idle_noise = test_name != "workload";
+
+    ready_name = "high";
+    if (test_name == "backpressure")
+      ready_name = "phases";
+    void'($value$plusargs("ready=%s", ready_name));
+    case (ready_name)
+      "high": ready_mode = READY_HIGH;
+      "pulse": ready_mode = READY_PULSE;
+      "drop": ready_mode = READY_DROP;
+      "random": ready_mode = READY_RANDOM;
+      "stall": ready_mode = READY_STALL;
+      "phases": ready_mode = READY_PHASES;
+      default: fail($sformatf("unknown +ready=%s", ready_name));
+    endcase
+    ready_pattern = ready_mode == READY_PHASES ? READY_PULSE : ready_mode;
+    phase_left = PHASE_CYCLES;
+
+    load_case();
+
+    if (!failed) begin
+      // power-on reset of both sides
+      #1;
+      rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      repeat (4) @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      @(negedge clk);
+      rst_n = 1'b1;
+      #(LOAD_WAIT_NS);
+      @(posedge clk);
+
+      for (int i = 0; i < event_count && !failed; i++) begin
+        logic [127:0] args;
+        args = events[i][127:0];
+
+        // gaps count from the cycle of a beat, or from the end of other events
+        repeat (int'(events[i][151:128]) - 1) @(posedge clk);
+
+        case (events[i][159:152])
+          KIND_BEAT: drive_beat(args[124:120], args[119:96], args[95:0]);
+          KIND_RING_WRITE: ring_write(args[63:0]);
+          KIND_CORE_RESET: core_reset(args[31:0], args[124:120], args[119:96], args[95:0]);
+          KIND_RING_RESET: ring_reset(args[31:0]);
+          KIND_DRAIN: drain(1'b0);
+          KIND_STATUS: status_check(args[127:64], args[63:0], i + 1);
+          default: finish_run();
+        endcase
+      end
+    end
+  end
+
+endmodule
