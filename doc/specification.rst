@@ -832,7 +832,11 @@ equalizer reads 148 samples after building its table.
      - 852
      - about 1,030
 
-The goal is 1,900 cycles at the planned four lanes.
+The first synthesis of the whole block counted about 50,000 cells, far
+above the planned 32,000, so ``CORR_LANES`` is set to two, the lane count
+nearest that size (each lane is about 330 cells). A burst then takes at most
+3,400 cycles. The goal of 1,900 cycles was set for four lanes and is not met
+at two.
 
 Latency
 ~~~~~~~

@@ -35,7 +35,7 @@ class Timing:
 # possible against the events and EARLY as early as possible, and a case is kept
 # only when both give the same outputs. A beat may take one cycle more when the
 # testbench counts its gap from the cycle after the beat.
-LATE = Timing(backend_cycles=2450, beat_cycles=0, full_delay=12, declaration_delay=0,
+LATE = Timing(backend_cycles=3600, beat_cycles=0, full_delay=12, declaration_delay=0,
               report_delay=600, slow_events=False)
 EARLY = Timing(backend_cycles=950, beat_cycles=1, full_delay=0, declaration_delay=12,
                report_delay=0, slow_events=True)

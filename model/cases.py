@@ -386,12 +386,14 @@ def outcomes(case):
 def aligned():
     def build(seed):
         config = Config()
-        bursts = ("normal", "fcch", "sch", "fcch", "sch", "fcch", "sch", "normal")
+        # a frame without bursts between occasions lets the back end release
+        # both buffers, at any lane count, before the next declarations
+        bursts = ("normal", "fcch", "sch", "normal", "fcch", "sch", "normal", "fcch", "sch", "normal")
         carriers = []
         for tag in (3, 11, 20):
             rng = np.random.default_rng([seed, tag])
             carrier = gsm_carrier(tag, rng, bursts, FRAME_SAMPLES - 100, random_radio(rng))
-            carrier.length = (6 * FRAME_SAMPLES + 500 - carrier.start) // 4
+            carrier.length = (9 * FRAME_SAMPLES + 500 - carrier.start) // 4
             carriers.append(carrier)
         schedule = Schedule()
         round_robin(schedule, carriers, carriers[0].length)

@@ -20,7 +20,7 @@ BUILDERS = {
     "fcch_offsets": cases.fcch_offsets,
 }
 
-CYCLE_LIMITS = {"workload": 200_000}
+CYCLE_LIMITS = {"workload": 200_000, "aligned": 80_000, "fcch_offsets": 80_000}
 DEFAULT_LIMIT = 60_000
 
 

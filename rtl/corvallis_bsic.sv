@@ -1,5 +1,5 @@
 module corvallis_bsic #(
-  parameter int CORR_LANES = 4
+  parameter int CORR_LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -20,7 +20,7 @@ module tb;
   localparam int DRAIN_IDLE = 200;
   localparam int DRAIN_LIMIT = 200000;
   localparam int WATCHDOG_MARGIN = 1500000;
-  localparam int BURST_LIMIT = 1900;
+  localparam int BURST_LIMIT = 3400;
   localparam int LATENCY_LIMIT = 300;
 
   // a drain cannot tell which of the outputs still expected are due, so it

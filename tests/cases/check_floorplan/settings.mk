@@ -1,0 +1,2 @@
+include flow/config.mk
+export CELL_AREA = 816000
