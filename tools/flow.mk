@@ -1,0 +1,125 @@
+include flow/config.mk
+
+FLOW_THREADS := 4
+FLOW_OUT := build/flow
+FLOW_HOOKS := tools/hooks
+export FLOW_THREADS FLOW_HOOKS FLOW_OUT
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+EQCHECK ?= eqcheck
+SIGNOFF ?= signoff
+
+FLOW_RTL := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(sort $(wildcard rtl/*.sv)))
+FLOW_SYNTH_SETTINGS = DESIGN_NAME SLOW_LIB_FILES TECH_LEF DONT_USE_CELLS CLOCK_GATE_CELL SCAN_FLOP_AREA
+FLOW_FLOORPLAN_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS CELL_AREA CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE \
+    MACRO_PLACE_HALO MACRO_CHANNEL CONTEXT_SRAM IO_PLACER_H IO_PLACER_V
+FLOW_PLACE_SETTINGS = SLOW_LIB_FILES SETRC_FILE DONT_USE_CELLS CLOCK_GATE_CELL SCAN_FLOP SCAN_CHAINS PLACE_DENSITY \
+    MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+# A stage reruns only when the hash of its input files, settings and tool versions changes.
+# Each stamp is taken once the stage before it is done.
+define flow_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(FLOW_THREADS) $(foreach name,$(2),$(name)=$($(name)))'; $(3) } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: synth floorplan place eqcheck early check-floorplan flow-stamps
+flow-stamps:
+
+$(FLOW_OUT)/synth.inputs: flow-stamps
+	$(call flow_stamp,$(FLOW_RTL) $(SDC_FILE) /opt/signoff/sdc.tcl tools/synth.tcl tools/unit_cells.py tools/flow.mk,$(FLOW_SYNTH_SETTINGS),$(GATESYN) --version;)
+
+$(FLOW_OUT)/floorplan.inputs: flow-stamps | $(FLOW_OUT)/synth/$(DESIGN_NAME).v
+	$(call flow_stamp,$(FLOW_OUT)/synth/$(DESIGN_NAME).v flow/floorplan.py flow/floorplan.tcl flow/supplies.tcl flow/checks.tcl \
+	    $(PDN_TCL) $(PIN_ORDER_FILE) tools/flow.mk,$(FLOW_FLOORPLAN_SETTINGS),$(LAYPNR) -version; $(OPENROAD) -version;)
+
+$(FLOW_OUT)/place.inputs: flow-stamps | $(FLOW_OUT)/floorplan.def
+	$(call flow_stamp,$(FLOW_OUT)/floorplan.def flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/supplies.tcl \
+	    flow/checks.tcl flow/check_sdc.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) /opt/signoff/sdc.tcl $(wildcard $(FLOW_HOOKS)/*.tcl) \
+	    tools/sdc_gaps.py tools/flow.mk,$(FLOW_PLACE_SETTINGS),$(LAYPNR) -version;)
+
+$(FLOW_OUT)/eqcheck.inputs: flow-stamps | $(FLOW_OUT)/placed.def
+	$(call flow_stamp,$(FLOW_OUT)/placed.v $(FLOW_SNAPSHOT) tools/eqcheck.yaml tools/drop_ports.py tools/flow.mk,SLOW_LIB_FILES,\
+	    $(EQCHECK) --version; $(GATESYN) --version;)
+
+# synthesis
+synth: $(FLOW_OUT)/synth/$(DESIGN_NAME).v
+
+# The RTL is copied first, so that the proof of equivalence reads what synthesis read while others edit the sources.
+FLOW_SNAPSHOT = $(addprefix $(FLOW_OUT)/synth/rtl/,$(notdir $(FLOW_RTL)))
+
+$(FLOW_OUT)/synth/$(DESIGN_NAME).v: $(FLOW_OUT)/synth.inputs
+	rm -rf $(@D) && mkdir -p $(@D)/rtl
+	cp $(FLOW_RTL) $(@D)/rtl/
+	$(GATESYN) tools/synth.tcl $(@D) $(FLOW_SNAPSHOT) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@! grep -E 'SDC-00[0-9]' $(@D)/synth.log | grep -v 'tools/synth.tcl' || { echo "synth: the constraints did not apply cleanly"; rm -f $@; exit 1; }
+	python3 tools/unit_cells.py --netlist $@ --liberty $(firstword $(SLOW_LIB_FILES)) --scan-area $(SCAN_FLOP_AREA) > $(@D)/units.txt
+	@grep -E 'FLOW-040' $(@D)/synth.log
+	@cat $(@D)/units.txt
+
+# floorplan and power grid
+floorplan: $(FLOW_OUT)/floorplan.def
+
+$(FLOW_OUT)/floorplan.def: $(FLOW_OUT)/floorplan.inputs | $(FLOW_OUT)/synth/$(DESIGN_NAME).v
+	python3 flow/pin_order.py --check
+	mkdir -p $(FLOW_OUT)/floorplan
+	$(OPENROAD) -python -exit -no_splash -threads $(FLOW_THREADS) flow/floorplan.py \
+	    $(FLOW_OUT)/synth/$(DESIGN_NAME).v $(FLOW_OUT)/floorplan/outline.def > $(FLOW_OUT)/floorplan/outline.log 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/floorplan/outline.log; exit 1; }
+	@grep '^floorplan:' $(FLOW_OUT)/floorplan/outline.log
+	$(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS) -log $(FLOW_OUT)/floorplan/grid.log flow/floorplan.tcl > /dev/null \
+	    || { tail -20 $(FLOW_OUT)/floorplan/grid.log; exit 1; }
+
+# placement with scan
+place: $(FLOW_OUT)/placed.def
+
+$(FLOW_OUT)/placed.def: $(FLOW_OUT)/place.inputs | $(FLOW_OUT)/floorplan.def
+	mkdir -p $(FLOW_OUT)/place
+	$(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS) -log $(FLOW_OUT)/place/place.log --run-record $(FLOW_OUT)/place/run.json \
+	    flow/place.tcl > /dev/null || { tail -30 $(FLOW_OUT)/place/place.log; rm -f $@; exit 1; }
+	FLOW_MODE=func FLOW_SDC=$(SDC_FILE) $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS) -log $(FLOW_OUT)/place/check_func.log \
+	    flow/check_sdc.tcl > /dev/null || { tail -20 $(FLOW_OUT)/place/check_func.log; rm -f $@; exit 1; }
+	FLOW_MODE=shift FLOW_SDC=$(SHIFT_SDC_FILE) $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS) -log $(FLOW_OUT)/place/check_shift.log \
+	    flow/check_sdc.tcl > /dev/null || { tail -20 $(FLOW_OUT)/place/check_shift.log; rm -f $@; exit 1; }
+	@! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing|is dropped)' $(FLOW_OUT)/place/place.log $(FLOW_OUT)/place/check_*.log \
+	    || { echo "place: a constraint matches nothing"; rm -f $@; exit 1; }
+	@python3 tools/sdc_gaps.py $(FLOW_OUT)/place/setup_check_func.txt $(FLOW_OUT)/place/setup_check_shift.txt \
+	    || { echo "place: no mode times the items above"; rm -f $@; exit 1; }
+	@cat $(FLOW_OUT)/place/summary.txt
+
+# equivalence of the placed netlist with the RTL
+# eqcheck refuses a path through the build link and inputs in its own folder, so it runs in the real folder on copies below it
+FLOW_EQ = $(realpath $(FLOW_OUT))/eqcheck
+flow_comma := ,
+flow_empty :=
+flow_space := $(flow_empty) $(flow_empty)
+FLOW_EQ_LIBS = $(subst $(flow_space),$(flow_comma) ,$(patsubst %,'%',$(SLOW_LIB_FILES)))
+
+eqcheck: $(FLOW_OUT)/eqcheck/pass
+
+$(FLOW_OUT)/eqcheck/pass: $(FLOW_OUT)/eqcheck.inputs | $(FLOW_OUT)/placed.def
+	rm -rf $(FLOW_EQ) && mkdir -p $(FLOW_EQ)/in
+	$(GATESYN) ref --top $(DESIGN_NAME) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) --remove-port scan_out \
+	    --findings $(FLOW_EQ)/in/ref.findings -o $(FLOW_EQ)/in/ref.v $(FLOW_SNAPSHOT) > $(FLOW_EQ)/ref.log 2>&1 \
+	    || { tail -20 $(FLOW_EQ)/ref.log; exit 1; }
+	python3 tools/drop_ports.py scan_out < $(FLOW_OUT)/placed.v > $(FLOW_EQ)/in/placed.v
+	cp -r $(FLOW_OUT)/synth/stages $(FLOW_EQ)/in/stages
+	sed "s|@LIBS@|$(FLOW_EQ_LIBS)|; s|@TOP@|$(DESIGN_NAME)|; s|@THREADS@|$(FLOW_THREADS)|" tools/eqcheck.yaml > $(FLOW_EQ)/job.yaml
+	cd $(FLOW_EQ) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
+	@tail -3 $(FLOW_EQ)/eqcheck.log
+	touch $@
+
+# constraints and taps of the placed block
+early: $(FLOW_OUT)/placed.def
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --early $(FLOW_OUT)/placed.def --out $(FLOW_OUT)/early
+
+# floorplan and scan targets, seen to fail on the planted faults of the test case first
+FLOW_BAD_CASE = tests/cases/check_floorplan
+check-floorplan: $(FLOW_OUT)/placed.def
+	! python3 scripts/check_floorplan.py --def $(FLOW_BAD_CASE)/bad.def --config $(FLOW_BAD_CASE)/settings.mk \
+	    > $(FLOW_OUT)/check_floorplan_bad.txt
+	grep '^FAIL' $(FLOW_OUT)/check_floorplan_bad.txt | diff - $(FLOW_BAD_CASE)/bad.expected
+	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/placed.def --config flow/config.mk
