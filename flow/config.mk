@@ -25,7 +25,7 @@ export CLOCK_GATE_CELL = sg13g2_slgcp_1
 
 # floorplan
 # standard-cell area of the latest synthesis in um2, with every flip-flop counted as sg13g2_sdfrbp_1
-export CELL_AREA = 816000
+export CELL_AREA = 775000
 export SCAN_FLOP_AREA = 68.9472
 export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 0.625

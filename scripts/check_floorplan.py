@@ -234,7 +234,9 @@ def check_macros(report, design, lef, settings, macros):
 
     # outline, spacing and channels
     for name, box in boxes.items():
-        report.check("channels", core[0] <= box[0] and core[1] <= box[1] and box[2] <= core[2] and box[3] <= core[3],
+        # sizes in um from the LEF add up with rounding error, so allow a nanometre
+        inside = core[0] - 1e-3 <= box[0] and core[1] - 1e-3 <= box[1] and box[2] <= core[2] + 1e-3 and box[3] <= core[3] + 1e-3
+        report.check("channels", inside,
                      f"{name} leaves the core")
     names = sorted(boxes)
     for index, one in enumerate(names):
