@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/corvallis_bsic.toml
 
-.PHONY: all cases check-cases model-test bench mutants ci signoff
+.PHONY: all cases check-cases model-test bench mutants ci signoff picture
 
 all: check-floorplan eqcheck
 
@@ -32,3 +32,10 @@ ci: model-test check-cases mutants check-floorplan eqcheck early
 
 signoff:
 	$(SIGNOFF) run $(CONFIG) --out build/signoff
+
+# layout picture of a stage's DEF
+PICTURE_DEF ?= build/flow/placed.def
+PICTURE_PNG ?= build/flow/layout.png
+picture:
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > build/picture.log 2>&1 \
+	    || { tail -20 build/picture.log; exit 1; }

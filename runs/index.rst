@@ -1,0 +1,37 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst at the slow
+corner in the functional mode; hold is the worst hold slack over the slow
+and fast corners where the run had a clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS, ns
+     - TNS, ns
+     - hold, ns
+     - overflow
+     - DRC
+     - area, um2
+   * - synthesis-lanes
+     - 7518bf4
+     - synthesis
+     - \+0.22 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 774,876 (cells)
+   * - trial-placement
+     - 50c10e0
+     - detailed placement
+     - +0.858
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,965,928 (core)
