@@ -680,6 +680,41 @@ first stage of a synchronizer. ``scan_en`` selects shift, ``scan_in[8:0]``
 and ``scan_out[8:0]`` carry the chains, and ``scan_mode`` bypasses the reset
 synchronizers. Shift runs at 25 MHz on both clocks.
 
+Memories
+--------
+
+All five memories are single-port SRAM macros of the kit, each behind a
+wrapper that ties the BIST inputs inactive, ties A_DLY to 1, writes whole
+words and registers the read data beside the macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - use
+     - accesses
+   * - carrier context
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - two words a carrier
+     - two reads and two writes a beat
+   * - capture buffers A and B
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - one sample a word, 392 of 512 words
+     - four writes a beat while capturing, one read a cycle in the back end
+   * - survivor store
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - the decoder's decisions, one word a step, 39 words
+     - one write a decoder step, one read a cycle in the traceback
+   * - report queue
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 64 report entries
+     - one write or one read a cycle
+
+The equalizer keeps its survivors in the register-exchange rows, because the
+reliabilities need them and the decoder takes the soft bits in order, so the
+survivor store holds the decoder's decisions only.
+
 Unit interfaces
 ---------------
 
@@ -874,3 +909,59 @@ Clocks of the ring
 A configuration takes 66 ``ring_clk`` cycles to shift and update, and then
 about two ring and four core cycles per handshake phase. The status copy is
 renewed about every 12 ring cycles.
+
+Cells and area
+~~~~~~~~~~~~~~
+
+The run record synthesis-lanes gives the counts by unit. At two lanes the
+block synthesizes to 47,260 cells, of which 5,636 are flip-flops and about
+8,400 are buffers and inverters. The equalizer takes about half of the
+logic: its 32 branch-metric units, the two 16-state add-compare-select
+arrays and the register-exchange rows (960 flip-flops). Every flip-flop
+becomes a scan flip-flop of 68.9 um2, so the cells take 775,000 um2 and the
+five SRAMs 288,545 um2.
+
+Floorplan
+---------
+
+North is up. The wide ports leave on the south edge, in the channelizer's
+pin order (sample, timer, correction) from west to east and then the
+measurement buffer's (report). Clocks, resets, the ring and the scan ports
+leave on the west edge. ``flow/pin_order.py`` writes the pin order from the
+port lists.
+
+The outline is set from the synthesized cell area at 54% utilization and
+1.6:1. With the figures above the core is 1,775.04 by 1,107.54 um, inside a
+die of 1,795.20 by 1,122.66 um.
+
+.. code-block:: text
+
+   +------------------------------------------------------------------+
+   |[carrier context R0]      [survivor R0]        [capture A R0     ]|
+   |  front end, tone,          decoder,             120 um channel    |
+   |  RSSI, CORDIC              traceback           [capture B R0     ]|
+   |         equalizer: branch metrics, ACS, exchange rows            |
+   |  capture control     correlator, estimator, sequencer            |
+   |  ring (west)            sb_result, report  [report queue MX    ] |
+   +-- smp_* tdma_frame fc_* ---- rpt_* --+---------------------------+
+
+The north row holds the carrier context at the west corner, the survivor
+store above the decoder and capture buffer A at the east corner, all R0 with
+their pins facing south. Capture buffer B stands at the east edge below A,
+and the report queue on the south edge at the east end, mirrored (MX) so
+that its pins face north, with the report pins ending just west of it. No
+macro is rotated. Every pin edge that faces another macro has a channel of
+at least 120 um: two 40 um halos and 40 um of rows for the output
+registers, tie cells and hold-delay cells, because a long wire from an SRAM
+output breaks its load limit. The equalizer sits in the open middle, away
+from the SRAM strips that block Metal2 to Metal4.
+
+Power grid
+----------
+
+Metal1 rails in the rows, Metal5 horizontal straps over the core at a
+regular pitch and over each SRAM where they cross its Metal4 supply pins
+(VDD!, VDDARRAY! and VSS!; the 64x64's array supply band is 18.9 um tall),
+and TopMetal1 vertical straps that carry the block's supply pins. Signals
+use Metal1 to Metal5. TopMetal2 is left to the chip. The block is one flat
+level, so the whole 3% static IR-drop budget per rail is its own.
