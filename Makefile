@@ -22,7 +22,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-bench
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff-mutants
 
 include tools/flow.mk
 
@@ -39,3 +39,56 @@ PICTURE_PNG ?= build/flow/layout.png
 picture:
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > build/picture.log 2>&1 \
 	    || { tail -20 build/picture.log; exit 1; }
+
+# project checks beside sign-off, each seen to fail on a bad copy first
+include tools/own.mk
+.PHONY: scan-shift reset-x clock-report
+CHECK_OUT ?= build/checks
+GATE_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(foreach sram,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(sram).v)
+
+# scan shift through the nine chains, with the lengths of the stitch report
+SCAN_NETLIST ?= $(FLOW_OUT)/placed.v
+SCAN_REPORT ?= $(FLOW_OUT)/place/place.log
+SCAN_CUT = u_arctan_cordic.busy
+SCAN_SHIFT = python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) --models $(GATE_MODELS) \
+    --simulator '$(GATE_SIM)'
+
+scan-shift:
+	mkdir -p $(CHECK_OUT)
+	! $(SCAN_SHIFT) --work $(CHECK_OUT)/scan_cut --cut $(SCAN_CUT) > $(CHECK_OUT)/scan_cut.txt
+	grep -q '^scan: 8 passed, 1 failed$$' $(CHECK_OUT)/scan_cut.txt
+	$(SCAN_SHIFT) --work $(CHECK_OUT)/scan
+
+# resets from unknown flip-flops and SRAM words
+RESET_NETLIST ?= $(FLOW_OUT)/placed.v
+RESET_CONTROL = '*valid*' '*busy*' '*pending*' '*loaded*' '*_req' '*_ack' '*ptr*' '*phase*' '*state*'
+# The counter of the correction queue is not watched itself, but without its reset it leaves fc_valid and cfg_so unknown.
+RESET_DROP = u_arctan_cordic.queue_count[0]
+RESET_X = python3 scripts/reset_x.py --netlist $(RESET_NETLIST) --models $(GATE_MODELS) --simulator '$(GATE_SIM)' \
+    --control $(RESET_CONTROL)
+
+reset-x:
+	mkdir -p $(CHECK_OUT)
+	! $(RESET_X) --work $(CHECK_OUT)/reset_drop --drop-reset '$(RESET_DROP)' > $(CHECK_OUT)/reset_drop.txt
+	grep -q '^reset: fc_valid unknown' $(CHECK_OUT)/reset_drop.txt
+	$(RESET_X) --work $(CHECK_OUT)/reset
+
+# clock insertion delay, skew and utilization of the routed block
+CLOCK_DEF ?= $(FLOW_OUT)/final/$(DESIGN_NAME).def
+CLOCK_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+MAX_CLOCK_SKEW = 0.3
+MAX_CLOCK_INSERTION = 1.5
+MIN_UTILIZATION = 50
+CLOCK_REPORT = CLOCK_SDC=$(SDC_FILE) MAX_CLOCK_SKEW=$(MAX_CLOCK_SKEW) \
+    MAX_CLOCK_INSERTION=$(MAX_CLOCK_INSERTION) MIN_UTILIZATION=$(MIN_UTILIZATION) $(LAYOUT_TCL)
+
+clock-report:
+	mkdir -p $(CHECK_OUT)
+	! CLOCK_DEF=$(FLOW_OUT)/placed.def CLOCK_RCX_RULES= CLOCK_REPORT=$(CHECK_OUT)/clock_placed.txt $(CLOCK_REPORT) \
+	    -log $(CHECK_OUT)/clock_placed.log scripts/clock_report.tcl > /dev/null
+	grep -q 'no clock tree  FAIL$$' $(CHECK_OUT)/clock_placed.txt
+	CLOCK_DEF=$(CLOCK_DEF) CLOCK_RCX_RULES=$(CLOCK_RCX_RULES) CLOCK_REPORT=$(CHECK_OUT)/clock.txt $(CLOCK_REPORT) -log $(CHECK_OUT)/clock.log scripts/clock_report.tcl \
+	    > /dev/null || { tail -12 $(CHECK_OUT)/clock.log; exit 1; }
+	@cat $(CHECK_OUT)/clock.txt
