@@ -54,7 +54,8 @@
       "+test=ring_reset_odd",
       "+test=ring_status",
       "+test=saturation",
-      "+test=fcch_offsets"
+      "+test=fcch_offsets",
+      "+test=marginal"
     ]
   },
   "spec": "doc/specification.rst",

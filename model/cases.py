@@ -10,7 +10,8 @@ from model.block import (
 )
 from model.receiver import (
     DEFAULT_CONFIG_WORD, RESERVED, STATUS_RSSI_DROP_MASK, STATUS_TIMING_MASK, Config, Context,
-    back_end, estimate, frontend_beat, pack_beat, unpack_context,
+    FIRST_OFFSET, LAST_WINDOW, WINDOW_SAMPLES, back_end, correlate, decode, equalize, estimate, frontend_beat,
+    offset_energy, pack_beat, unpack_context,
 )
 from model.transmitter import (
     FRAME_SAMPLES, fcch_burst, frame_bits, modulate, normal_burst, propagate, sch_burst,
@@ -116,6 +117,29 @@ def gsm_carrier(tag, rng, bursts, start, radio, align_fcch=False):
     return carrier
 
 
+def linear_window(rng, taps, noise, start=132):
+    """A capture window of SCH symbols through a linear channel, as the equalizer models it.
+
+    Position n of the burst lies at window sample start - 84 + 2n and holds
+    j^(n+2) times the sum of taps[k] (1 - 2 d_(n-k)), plus white noise of
+    the given deviation per part. The odd samples are zero.
+    """
+    information = [int(bit) for bit in rng.integers(0, 2, 25)]
+    first = (84 - start) // 2
+    symbols = {n: 1 - 2 * int(bit) for n, bit in zip(range(first - 5, 0), rng.integers(0, 2, 5 - first))}
+    symbols.update({n: 1 - 2 * bit for n, bit in enumerate(sch_burst(sch_encode(information)[1]))})
+    last = (WINDOW_SAMPLES + 84 - start) // 2
+    symbols.update({n: 1 - 2 * int(bit) for n, bit in zip(range(148, last), rng.integers(0, 2, last - 148))})
+    window = [(0, 0)] * WINDOW_SAMPLES
+    for n in range(first, last):
+        value = sum(tap * symbols[n - k] for k, tap in enumerate(taps))
+        value += noise * complex(*rng.standard_normal(2))
+        value *= 1j ** ((n + 2) % 4)
+        window[start - 84 + 2 * n] = (int(np.clip(round(value.real), -2048, 2047)),
+                                      int(np.clip(round(value.imag), -2048, 2047)))
+    return window, information
+
+
 def standalone(carrier, config, beats=None):
     """Run a carrier alone from an invalid context with every request granted.
 
@@ -141,6 +165,20 @@ def standalone(carrier, config, beats=None):
             entry = back_end(buffer, carrier.tag, stamp, config.tap_shift)
             windows.append((declared, index, entry, list(buffer)))
     return windows
+
+
+def hinge_positions(buffer, tap_shift):
+    """Coded bits whose soft value, moved two steps toward zero, changes u(0..34)."""
+    start, taps = estimate(buffer, tap_shift)
+    soft = equalize(buffer, start, taps, tap_shift)
+    decoded = decode(soft)[:35]
+    positions = []
+    for index, value in enumerate(soft):
+        if abs(value) >= 2:
+            moved = soft[:index] + [value - 2 if value > 0 else value + 2] + soft[index + 1:]
+            if decode(moved)[:35] != decoded:
+                positions.append(index)
+    return positions
 
 
 def information_bits(entry):
@@ -174,6 +212,36 @@ def planned_carrier(tag, seed, config, lead, radio_draw, bursts=("normal", "fcch
         carrier.length = filled + 1
         return carrier
     raise SignalMiss(f"no clean SCH for carrier {tag} in {attempts} attempts")
+
+
+def faded_carrier(tag, seed, config, lead, noise, gain=1.0, delay=0, window=None, attempts=40):
+    """A carrier whose FCCH is clean and whose samples after the declaring beat are degraded.
+
+    From the beat after the declaration on, the samples are scaled by gain,
+    delayed by delay samples and given white noise of the given deviation per
+    part, so that the SCH lands wherever the case needs it, at any SNR. A
+    given window replaces the samples of the capture window.
+    """
+    bursts = ("normal", "fcch", "sch", "normal")
+    for attempt in range(attempts):
+        rng = np.random.default_rng([seed, tag, attempt])
+        carrier = gsm_carrier(tag, rng, bursts, FRAME_SAMPLES - lead, random_radio(rng))
+        windows = standalone(carrier, config)
+        if not windows or windows[0][0] * 4 < lead - 4:
+            continue
+        cut = 4 * (windows[0][0] + 1)
+        tail = np.concatenate((np.zeros((delay, 2)), gain * np.array(carrier.samples[cut:], dtype=float)))
+        tail += noise * rng.standard_normal(tail.shape)
+        tail = np.clip(np.round(tail), -2048, 2047).astype(int)
+        carrier.samples = carrier.samples[:cut] + [(int(i), int(q)) for i, q in tail]
+        carrier.length = len(carrier.samples) // 4
+        if window is not None:
+            end = 4 * (standalone(carrier, config)[0][1] + 1)
+            carrier.samples[end - len(window):end] = window
+        carrier.declare_index, carrier.full_index, carrier.entry, carrier.buffer = standalone(carrier, config)[0]
+        carrier.length = carrier.full_index + 1
+        return carrier
+    raise SignalMiss(f"no FCCH found for carrier {tag} in {attempts} attempts")
 
 
 # scheduling
@@ -626,3 +694,57 @@ def fcch_offsets():
 
     return with_seeds(build, range(800, 840))
 
+
+def marginal():
+    """SCH bursts around the decoding threshold, then a loud late burst and a faint one.
+
+    The noisy bursts decode with and without bit errors, so their SB entries
+    depend on the soft values of the equalizer and the decoder, and one burst
+    through a two-tap channel decodes only by a single soft value of 2. The
+    loud burst correlates best at offset 175 and leaves more energy in the
+    odd offsets 173 to 179 than the faint burst behind it has in any window,
+    so a window sum carried over from one burst to the next would be
+    selected.
+    """
+    config = Config()
+
+    def energies(carrier):
+        return [offset_energy(value) for value in correlate(carrier.buffer)]
+
+    # two nearly equal taps at low SNR, drawn so that the burst decodes only
+    # through the soft value of 2 of c(38), the last coded bit before the training
+    rng = np.random.default_rng(17407)
+    second = 400 * rng.uniform(0.7, 1.0) * 1j ** int(rng.integers(4))
+    window, information = linear_window(rng, (400, second), 160.0)
+
+    def build(seed):
+        noisy = [faded_carrier(tag, seed, config, 40 + 29 * tag % 101, 60.0 + 10 * tag) for tag in range(16)]
+        hinged = faded_carrier(16, seed, config, 90, 3.0, window=window)
+        expect(decodes(hinged.entry, information) and hinge_positions(hinged.buffer, config.tap_shift) == [38],
+               "marginal: the two-tap burst does not hinge on c(38)")
+
+        probe = energies(faded_carrier(20, seed, config, 60, 2.0, gain=5.0))
+        peak = FIRST_OFFSET + probe.index(max(probe))
+        loud = faded_carrier(20, seed, config, 60, 2.0, gain=5.0, delay=175 - peak)
+        faint = faded_carrier(21, seed, config, 400, 3.0, gain=0.05)
+        loud_tail = sum(energies(loud)[offset - FIRST_OFFSET] for offset in (173, 175, 177, 179))
+        faint_energies = energies(faint)
+        faint_windows = [sum(faint_energies[start - FIRST_OFFSET + 2 * k] for k in range(5))
+                         for start in range(FIRST_OFFSET, LAST_WINDOW + 1)]
+        expect(loud_tail > max(faint_windows), "marginal: the faint burst outweighs the loud burst's tail")
+
+        schedule = Schedule()
+        pipeline(schedule, noisy + [hinged])
+        schedule.drain()
+        round_robin(schedule, [loud, faint], faint.full_index + 1)
+        schedule.drain()
+        schedule.status()
+        case = finish_case("marginal", schedule)
+
+        expect([tag for tag, _ in outcomes(case)][-2:] == [20, 21], "marginal: loud and faint bursts out of order")
+        clean = decoded_carriers(case, noisy)
+        failed = [entry for entry in sb_entries(case) if not entry >> 56 & 1]
+        expect(len(clean) >= 4 and len(failed) >= 4, f"marginal: {len(clean)} clean and {len(failed)} failed bursts")
+        return case
+
+    return with_seeds(build, range(945, 985))

@@ -18,9 +18,10 @@ BUILDERS = {
     "ring_status": cases.ring_status,
     "saturation": cases.saturation,
     "fcch_offsets": cases.fcch_offsets,
+    "marginal": cases.marginal,
 }
 
-CYCLE_LIMITS = {"workload": 200_000, "aligned": 80_000, "fcch_offsets": 80_000}
+CYCLE_LIMITS = {"workload": 200_000, "aligned": 80_000, "fcch_offsets": 80_000, "marginal": 90_000}
 DEFAULT_LIMIT = 60_000
 
 

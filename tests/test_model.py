@@ -4,6 +4,7 @@ import random
 import sys
 from pathlib import Path
 
+import numpy as np
 import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
@@ -320,6 +321,38 @@ def test_disabled_carrier_is_ignored():
     for index in range(100):
         block.run(Event(BEAT, 4, tag=index % 2, data=0x7FF7FF << 24))
     assert [entry >> 57 & 31 for entry in block.report_entries()] == [1] * 12
+
+
+def test_faded_carrier_keeps_the_fcch_and_delays_the_rest():
+    config = Config()
+    plain = cases.faded_carrier(2, 31, config, 120, 0.0)
+    delayed = cases.faded_carrier(2, 31, config, 120, 0.0, delay=6)
+    cut = 4 * (plain.declare_index + 1)
+    assert delayed.declare_index == plain.declare_index
+    assert delayed.samples[:cut] == plain.samples[:cut]
+    assert delayed.samples[cut:cut + 6] == [(0, 0)] * 6
+    assert delayed.samples[cut + 6:4 * delayed.length] == plain.samples[cut:4 * delayed.length - 6]
+    assert estimate(delayed.buffer, 8)[0] == estimate(plain.buffer, 8)[0] + 6
+
+
+def test_faded_carrier_takes_a_given_window():
+    config = Config()
+    window = [(index % 2048, -(index % 2048)) for index in range(392)]
+    carrier = cases.faded_carrier(3, 31, config, 120, 5.0, window=window)
+    assert carrier.buffer == window
+    assert carrier.samples[4 * carrier.full_index + 4 - 392:4 * carrier.full_index + 4] == window
+
+
+def test_clean_linear_window_decodes_firmly():
+    rng = random.Random(13)
+    for _ in range(5):
+        generator = np.random.default_rng(rng.randrange(1 << 30))
+        window, information = cases.linear_window(generator, (400, 300j), 4.0)
+        assert all(sample == (0, 0) for sample in window[1::2])
+        start, taps = estimate(window, 8)
+        u = decode(equalize(window, start, taps, 8))
+        assert u[:25] == information and crc_ok(u)
+        assert cases.hinge_positions(window, 8) == []
 
 
 @pytest.mark.parametrize("name", list(make_cases.BUILDERS))
