@@ -22,7 +22,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-bench
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff-mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff-mutants
 
 include tools/flow.mk
 
