@@ -10,6 +10,7 @@ LAYPNR ?= laypnr
 OPENROAD ?= openroad
 EQCHECK ?= eqcheck
 SIGNOFF ?= signoff
+KLAYOUT ?= klayout
 
 FLOW_RTL := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(sort $(wildcard rtl/*.sv)))
 FLOW_SYNTH_SETTINGS = DESIGN_NAME SLOW_LIB_FILES TECH_LEF DONT_USE_CELLS CLOCK_GATE_CELL SCAN_FLOP_AREA
@@ -17,6 +18,12 @@ FLOW_FLOORPLAN_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS CELL_AREA CORE_UTILIZA
     MACRO_PLACE_HALO MACRO_CHANNEL CONTEXT_SRAM IO_PLACER_H IO_PLACER_V
 FLOW_PLACE_SETTINGS = SLOW_LIB_FILES SETRC_FILE DONT_USE_CELLS CLOCK_GATE_CELL SCAN_FLOP SCAN_CHAINS PLACE_DENSITY \
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+FLOW_ROUTE_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES SETRC_FILE DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+    FLOW_ROUTE_THREADS
+FLOW_GDS_SETTINGS = DESIGN_NAME TECH_LEF SC_LEF ADDITIONAL_LEFS SETRC_FILE
+
+# The clock tree and the router run on more threads than the stages before them, always on the same number.
+FLOW_ROUTE_THREADS := 8
 
 # A stage reruns only when the hash of its input files, settings and tool versions changes.
 # Each stamp is taken once the stage before it is done.
@@ -26,7 +33,7 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place eqcheck early check-floorplan flow-stamps
+.PHONY: synth floorplan place eqcheck early check-floorplan cts route eco gds layout flow-stamps
 flow-stamps:
 
 $(FLOW_OUT)/synth.inputs: flow-stamps
@@ -123,3 +130,59 @@ check-floorplan: $(FLOW_OUT)/placed.def
 	    > $(FLOW_OUT)/check_floorplan_bad.txt
 	grep '^FAIL' $(FLOW_OUT)/check_floorplan_bad.txt | diff - $(FLOW_BAD_CASE)/bad.expected
 	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/placed.def --config flow/config.mk
+
+# clock trees, routing and streaming
+FLOW_ROUTE_SCRIPTS = flow/session.tcl flow/supplies.tcl flow/checks.tcl $(SDC_FILE) /opt/signoff/sdc.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+
+$(FLOW_OUT)/cts.inputs: flow-stamps | $(FLOW_OUT)/placed.def
+	$(call flow_stamp,$(FLOW_OUT)/placed.def flow/cts.tcl $(FLOW_ROUTE_SCRIPTS) tools/flow.mk,$(FLOW_ROUTE_SETTINGS),$(LAYPNR) -version;)
+
+$(FLOW_OUT)/route.inputs: flow-stamps | $(FLOW_OUT)/cts.def
+	$(call flow_stamp,$(FLOW_OUT)/cts.def flow/route.tcl $(FLOW_ROUTE_SCRIPTS) tools/flow.mk,$(FLOW_ROUTE_SETTINGS),$(LAYPNR) -version;)
+
+$(FLOW_OUT)/eco.inputs: flow-stamps | $(FLOW_OUT)/routed.def
+	$(call flow_stamp,$(FLOW_OUT)/routed.def flow/eco.tcl $(FLOW_ROUTE_SCRIPTS) tools/flow.mk,$(FLOW_ROUTE_SETTINGS),$(LAYPNR) -version;)
+
+$(FLOW_OUT)/gds.inputs: flow-stamps | $(FLOW_OUT)/eco.def
+	$(call flow_stamp,$(FLOW_OUT)/eco.def $(FLOW_OUT)/eco.v flow/gds.py tools/flow.mk,$(FLOW_GDS_SETTINGS),$(KLAYOUT) -v;)
+
+cts: $(FLOW_OUT)/cts.def
+
+$(FLOW_OUT)/cts.def: $(FLOW_OUT)/cts.inputs | $(FLOW_OUT)/placed.def
+	mkdir -p $(FLOW_OUT)/cts
+	$(LAYPNR) -exit -no_splash -threads $(FLOW_ROUTE_THREADS) -log $(FLOW_OUT)/cts/cts.log --run-record $(FLOW_OUT)/cts/run.json \
+	    flow/cts.tcl > /dev/null || { tail -30 $(FLOW_OUT)/cts/cts.log; rm -f $@; exit 1; }
+	@cat $(FLOW_OUT)/cts/summary.txt
+
+route: $(FLOW_OUT)/routed.def
+
+$(FLOW_OUT)/routed.def: $(FLOW_OUT)/route.inputs | $(FLOW_OUT)/cts.def
+	mkdir -p $(FLOW_OUT)/route
+	$(LAYPNR) -exit -no_splash -threads $(FLOW_ROUTE_THREADS) -log $(FLOW_OUT)/route/route.log --run-record $(FLOW_OUT)/route/run.json \
+	    flow/route.tcl > /dev/null || { tail -30 $(FLOW_OUT)/route/route.log; rm -f $@; exit 1; }
+	@cat $(FLOW_OUT)/route/summary.txt
+
+# last repairs on the routed design
+eco: $(FLOW_OUT)/eco.def
+
+$(FLOW_OUT)/eco.def: $(FLOW_OUT)/eco.inputs | $(FLOW_OUT)/routed.def
+	mkdir -p $(FLOW_OUT)/eco
+	$(LAYPNR) -exit -no_splash -threads $(FLOW_ROUTE_THREADS) -log $(FLOW_OUT)/eco/eco.log --run-record $(FLOW_OUT)/eco/run.json \
+	    flow/eco.tcl > /dev/null || { tail -30 $(FLOW_OUT)/eco/eco.log; rm -f $@; exit 1; }
+	@cat $(FLOW_OUT)/eco/summary.txt
+
+# GDS with the kit's cells and SRAMs, the final DEF and netlist, and a picture
+FLOW_FINAL = $(FLOW_OUT)/final
+gds: $(FLOW_FINAL)/$(DESIGN_NAME).gds
+
+$(FLOW_FINAL)/$(DESIGN_NAME).gds: $(FLOW_OUT)/gds.inputs | $(FLOW_OUT)/eco.def
+	rm -rf $(FLOW_FINAL) && mkdir -p $(FLOW_FINAL)
+	cp $(FLOW_OUT)/eco.def $(FLOW_FINAL)/$(DESIGN_NAME).def
+	cp $(FLOW_OUT)/eco.v $(FLOW_FINAL)/$(DESIGN_NAME).v
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(FLOW_FINAL)/$(DESIGN_NAME).def \
+	    -rd gds_file=$(FLOW_FINAL)/$(DESIGN_NAME).gds -rd png_file=$(FLOW_FINAL)/layout.png > $(FLOW_OUT)/gds.log 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/gds.log; rm -f $@; exit 1; }
+	@grep '^gds:' $(FLOW_OUT)/gds.log
+
+# from the RTL to the streamed layout
+layout: check-floorplan eqcheck gds
