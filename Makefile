@@ -5,7 +5,7 @@ CONFIG := signoff/corvallis_bsic.toml
 
 .PHONY: all cases check-cases model-test bench mutants ci signoff picture
 
-all: check-floorplan eqcheck
+all: check-floorplan equivalence
 
 # reference model and the bench's test cases
 cases:
@@ -28,10 +28,16 @@ include tools/flow.mk
 
 # continuous integration: model, bench, flow through placement, equivalence,
 # early sign-off and the floorplan targets
-ci: model-test check-cases mutants check-floorplan eqcheck early
+ci: model-test check-cases mutants check-floorplan equivalence early
 
-signoff:
-	$(SIGNOFF) run $(CONFIG) --out build/signoff
+# the whole sign-off from the RTL: the layout, the project's own checks on
+# the routed netlist, then the sign-off command (SIGNOFF_ARGS=--record renews
+# runs/signoff.csv)
+signoff: layout
+	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_OUT)/final/$(DESIGN_NAME).v
+	$(MAKE) reset-x RESET_NETLIST=$(FLOW_OUT)/final/$(DESIGN_NAME).v
+	$(MAKE) clock-report
+	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN_NAME)
 
 # layout picture of a stage's DEF
 PICTURE_DEF ?= build/flow/placed.def

@@ -24,8 +24,8 @@ export DONT_USE_CELLS = sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlh* sg1
 export CLOCK_GATE_CELL = sg13g2_slgcp_1
 
 # floorplan
-# standard-cell area of the latest synthesis in um2, with every flip-flop counted as sg13g2_sdfrbp_1
-export CELL_AREA = 775000
+# standard-cell area of the scan-inserted netlist of the RTL freeze in um2
+export CELL_AREA = 775121
 export SCAN_FLOP_AREA = 68.9472
 export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 0.625

@@ -3,7 +3,7 @@ Trial placement at 115 MHz
 
 The two-lane RTL (commit 7518bf4) was taken through synthesis, the
 floorplan, the power grid, the scan swap, global placement, scan stitching
-and detailed placement with ``make check-floorplan eqcheck early`` (commit
+and detailed placement with ``make check-floorplan equivalence early`` (commit
 50c10e0), on four threads.
 
 Floorplan

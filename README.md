@@ -51,7 +51,7 @@ run on the placed DEF and the floorplan and scan target check.
 | `make cases` | rebuilds `tests/cases` from the reference model |
 | `make bench` | the testbench on the RTL (`signoff run --only lock,design,bench`) |
 | `make synth`, `make floorplan`, `make place` | the flow's stages, each rerun only when its inputs change |
-| `make eqcheck`, `make early`, `make check-floorplan` | the checks of the placed design |
+| `make equivalence`, `make early`, `make check-floorplan` | the checks of the placed design |
 | `make picture` | a picture of a stage's DEF |
 | `make signoff` | the whole sign-off run |
 
