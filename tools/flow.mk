@@ -33,7 +33,7 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place eqcheck early check-floorplan cts route eco gds layout flow-stamps
+.PHONY: synth floorplan place equivalence early check-floorplan cts route eco gds layout flow-stamps
 flow-stamps:
 
 $(FLOW_OUT)/synth.inputs: flow-stamps
@@ -105,7 +105,7 @@ flow_empty :=
 flow_space := $(flow_empty) $(flow_empty)
 FLOW_EQ_LIBS = $(subst $(flow_space),$(flow_comma) ,$(patsubst %,'%',$(SLOW_LIB_FILES)))
 
-eqcheck: $(FLOW_OUT)/eqcheck/pass
+equivalence: $(FLOW_OUT)/eqcheck/pass
 
 $(FLOW_OUT)/eqcheck/pass: $(FLOW_OUT)/eqcheck.inputs | $(FLOW_OUT)/placed.def
 	rm -rf $(FLOW_EQ) && mkdir -p $(FLOW_EQ)/in
@@ -185,4 +185,4 @@ $(FLOW_FINAL)/$(DESIGN_NAME).gds: $(FLOW_OUT)/gds.inputs | $(FLOW_OUT)/eco.def
 	@grep '^gds:' $(FLOW_OUT)/gds.log
 
 # from the RTL to the streamed layout
-layout: check-floorplan eqcheck gds
+layout: check-floorplan equivalence gds
