@@ -35,3 +35,12 @@ and fast corners where the run had a clock tree.
      - not run
      - not run
      - 1,965,928 (core)
+   * - first-signoff
+     - a3b5420
+     - sign-off (SIGNOFF OPEN)
+     - +1.044
+     - 0
+     - +0.028 (fast)
+     - 0
+     - 0
+     - 2,015,399 (die)

@@ -9,42 +9,59 @@ soft-output Viterbi equalizer, decodes it, checks its CRC and reports the
 BSIC and reduced frame number. It is one flat IHP SG13G2 hard macro closed at
 115 MHz at the slow corner, with five SRAM macros.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/layout.png)
 
 ## Targets and results
 
-Figures from commit 47597f7 (RTL at 7518bf4) and the runs named in the
-[run table](runs/index.rst).
+Figures from the whole sign-off run of commit a3b5420 (run first-signoff)
+and the other runs of the [run table](runs/index.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns | +0.858 ns setup slack after placement, ideal clocks | trial-placement |
-| ring clock | 50 ns | constrained and timed; no tree yet | trial-placement |
-| cells | about 32,000 | 47,260 synthesized, 51,560 placed with scan and repair | synthesis-lanes |
+| core clock, slow corner | 8.695 ns (115 MHz) | setup slack +1.044 ns slow, +3.313 ns fast | first-signoff |
+| hold, slow and fast | not negative | +0.189 ns slow, +0.028 ns fast | first-signoff |
+| ring clock | 50 ns | met in both modes | first-signoff |
+| scan shift | 25 MHz | met (setup +2.563 ns slow); nine chains shift | first-signoff |
+| port budgets | 3.5, 3.9 and 20 ns | held from the mean clock arrival; port skew 0.044 ns | first-signoff |
+| cells | about 32,000 | 47,255 synthesized, 52,979 placed and routed | synthesis-lanes |
 | correlator lanes | 2 to 8, planned 4 | 2, nearest the planned size | synthesis-lanes |
-| burst cycles | at most 1,900 (set for four lanes) | 3,289 at two lanes, missed | bench, workload |
-| latency, estimate to report | at most 300 cycles | 210 | bench, workload |
-| outline | 1.6:1 from 54% utilization | die 1,795.20 x 1,122.66 um, core 1,775.04 x 1,107.54 um | trial-placement |
-| placed timing | within 5% of the period (-0.435 ns) | +0.858 ns | trial-placement |
-| static IR drop | at most 3% per rail | not yet run | |
-| layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | as set, held by the floorplan check | trial-placement |
-| sign-off | SIGNOFF PASS | not signed off: no routed layout yet | |
+| burst cycles | at most 1,900 (set for four lanes) | 3,289 at two lanes, missed | first-signoff |
+| latency, estimate to report | at most 300 cycles | 210 | first-signoff |
+| outline | 1.6:1 from 54% utilization | die 1,795.20 x 1,122.66 um, core 1,775.04 x 1,107.54 um | first-signoff |
+| static IR drop | at most 3% per rail | 0.07%, fed over the TopMetal1 pins | first-signoff |
+| layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | as set; no wire above Metal5 | first-signoff |
+| DRC, LVS, antennas | clean | clean (extra DRC rules left out, as at a release) | first-signoff |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.2%; 28 of 30, 19 of 20 | first-signoff |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the burst-cycle goal is open | first-signoff |
 
 ## Status
 
-The RTL, the reference model and the self-checking testbench are complete,
-and all ten bench runs pass on the RTL. The layout flow runs through
-detailed placement with scan, and the placed netlist is proved equal to the
-RTL. The block is **not signed off**: the clock trees, routing, GDS and the
-full sign-off run are not done yet. Open items stand in `signoff/pending`.
+**Not signed off.** The whole sign-off run from a clean checkout gives
+SIGNOFF OPEN: every check passes except the burst-cycle goal, which stands
+in `signoff/pending`. That goal of 1,900 cycles was set for four correlator
+lanes; the first synthesis came to about 50,800 cells against the planned
+32,000, so the lane count nearest that size is two, which takes 3,289
+cycles a burst. The goal needs to be set again for two lanes.
+
+The RTL is frozen at commit a3b5420 (its last change is commit 7518bf4).
+Later RTL changes need a reason from a report, a review or a failing test.
+The outline is derived from the scan-inserted netlist of the freeze: 47,255
+cells of 775,121 um2 with 5,636 scan flip-flops, plus 288,545 um2 of SRAMs,
+at 54% starting utilization and 1.6:1, which gives a core of 1,775.04 by
+1,107.54 um (1,965,928 um2) and a die of 1,795.20 by 1,122.66 um
+(2,015,399 um2).
+
+The block is one flat level, so flat timing across a hierarchy does not
+apply.
 
 ## Building and testing
 
 The test command is `bash .ci/run`, which runs `make ci`: the model's tests,
 a check that the test cases rebuild byte for byte, the testbench with
-mutants through the sign-off command, the flow through placement with its
-checks, equivalence of the placed netlist with the RTL, the early sign-off
-run on the placed DEF and the floorplan and scan target check.
+mutants and coverage through the sign-off command, the flow through
+placement with its checks, equivalence of the placed netlist with the RTL,
+the early sign-off run on the placed DEF and the floorplan and scan target
+check.
 
 | target | what it does |
 |---|---|
