@@ -69,6 +69,7 @@ check.
 | `make bench` | the testbench on the RTL (`signoff run --only lock,design,bench`) |
 | `make synth`, `make floorplan`, `make place` | the flow's stages, each rerun only when its inputs change |
 | `make equivalence`, `make early`, `make check-floorplan` | the checks of the placed design |
+| `make views` | the hand-off views: abstract LEF, Liberty and SPEF at slow and fast, netlist, SDC |
 | `make picture` | a picture of a stage's DEF |
 | `make signoff` | the whole sign-off run |
 
