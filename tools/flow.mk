@@ -184,5 +184,48 @@ $(FLOW_FINAL)/$(DESIGN_NAME).gds: $(FLOW_OUT)/gds.inputs | $(FLOW_OUT)/eco.def
 	    || { tail -20 $(FLOW_OUT)/gds.log; rm -f $@; exit 1; }
 	@grep '^gds:' $(FLOW_OUT)/gds.log
 
+# hand-off views of the routed block
+.PHONY: views
+FLOW_VIEWS = $(FLOW_OUT)/views
+FLOW_VIEW_SETTINGS = DESIGN_NAME TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES SETRC_FILE SDC_FILE SHIFT_SDC_FILE
+FLOW_VIEW_CHECK = python3 scripts/check_views.py --design $(DESIGN_NAME) --def $(FLOW_FINAL)/$(DESIGN_NAME).def \
+    --final-netlist $(FLOW_FINAL)/$(DESIGN_NAME).v --cell-lef $(SC_LEF)
+FLOW_VIEW_FAULTS = 'lef size' 'lef pins' 'lef obstructions' 'liberty slow ports' 'liberty slow directions' 'clock-to-output' \
+    'spef fast nets' 'spef corners' 'netlist'
+
+$(FLOW_OUT)/views.inputs: flow-stamps | $(FLOW_FINAL)/$(DESIGN_NAME).gds
+	$(call flow_stamp,$(FLOW_FINAL)/$(DESIGN_NAME).def $(FLOW_FINAL)/$(DESIGN_NAME).v flow/views.tcl flow/timing_view.tcl \
+	    scripts/check_views.py doc/interface.rst $(SDC_FILE) $(SHIFT_SDC_FILE) /opt/signoff/sdc.tcl tools/flow.mk,\
+	    $(FLOW_VIEW_SETTINGS),$(LAYPNR) -version;)
+
+views: $(FLOW_VIEWS)/checked
+
+$(FLOW_VIEWS)/checked: $(FLOW_OUT)/views.inputs | $(FLOW_FINAL)/$(DESIGN_NAME).gds
+	rm -rf $(FLOW_VIEWS) && mkdir -p $(FLOW_VIEWS)/work $(FLOW_VIEWS)/bad
+	$(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS) -log $(FLOW_VIEWS)/work/views.log flow/views.tcl > /dev/null \
+	    || { tail -20 $(FLOW_VIEWS)/work/views.log; exit 1; }
+	for corner in slow fast; do \
+	    VIEW_CORNER=$$corner $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS) -log $(FLOW_VIEWS)/work/timing_$$corner.log \
+	        flow/timing_view.tcl > /dev/null || { tail -20 $(FLOW_VIEWS)/work/timing_$$corner.log; exit 1; }; \
+	done
+	cp $(SDC_FILE) $(SHIFT_SDC_FILE) $(FLOW_VIEWS)/
+	sed -e 's/^  SIZE .*/  SIZE 1000 BY 1000 ;/' -e '/^  PIN rpt_valid$$/,/^  END rpt_valid$$/d' \
+	    -e '/^  OBS/,/^  END$$/{/LAYER Metal3/,+1d}' $(FLOW_VIEWS)/$(DESIGN_NAME).lef > $(FLOW_VIEWS)/bad/$(DESIGN_NAME).lef
+	sed -e 's/pin("cfg_si")/pin("cfg_sx")/' -e '/pin("rpt_ready")/,/direction/s/input/output/' \
+	    $(FLOW_VIEWS)/$(DESIGN_NAME)_slow.lib > $(FLOW_VIEWS)/bad/$(DESIGN_NAME)_slow.lib
+	sed '/^\*D_NET \*3 /,/^\*END/d' $(FLOW_VIEWS)/$(DESIGN_NAME)_slow.spef > $(FLOW_VIEWS)/bad/$(DESIGN_NAME)_fast.spef
+	! $(FLOW_VIEW_CHECK) --lef $(FLOW_VIEWS)/bad/$(DESIGN_NAME).lef --slow-lib $(FLOW_VIEWS)/bad/$(DESIGN_NAME)_slow.lib \
+	    --fast-lib $(FLOW_VIEWS)/$(DESIGN_NAME)_slow.lib --slow-spef $(FLOW_VIEWS)/$(DESIGN_NAME)_fast.spef \
+	    --fast-spef $(FLOW_VIEWS)/bad/$(DESIGN_NAME)_fast.spef --netlist $(FLOW_FINAL)/$(DESIGN_NAME).v > $(FLOW_VIEWS)/bad/check.txt
+	@for check in $(FLOW_VIEW_FAULTS); do \
+	    grep -q "^FAIL $$check:" $(FLOW_VIEWS)/bad/check.txt || { echo "views: the planted fault of '$$check' passed"; exit 1; }; \
+	done
+	$(FLOW_VIEW_CHECK) --lef $(FLOW_VIEWS)/$(DESIGN_NAME).lef --slow-lib $(FLOW_VIEWS)/$(DESIGN_NAME)_slow.lib \
+	    --fast-lib $(FLOW_VIEWS)/$(DESIGN_NAME)_fast.lib --slow-spef $(FLOW_VIEWS)/$(DESIGN_NAME)_slow.spef \
+	    --fast-spef $(FLOW_VIEWS)/$(DESIGN_NAME)_fast.spef --netlist $(FLOW_VIEWS)/$(DESIGN_NAME).v > $(FLOW_VIEWS)/check.txt \
+	    || { cat $(FLOW_VIEWS)/check.txt; exit 1; }
+	@cat $(FLOW_VIEWS)/check.txt
+	touch $@
+
 # from the RTL to the streamed layout
 layout: check-floorplan equivalence gds
