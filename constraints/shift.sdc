@@ -50,7 +50,9 @@ set_input_delay {*}$ring_edge -max 20.0 [get_ports {cfg_si cfg_shift cfg_update 
 set_input_delay {*}$ring_edge -min 0.0 [get_ports {cfg_si cfg_shift cfg_update cfg_capture}]
 set_output_delay {*}$ring_edge -max 20.0 [get_ports cfg_so]
 set_output_delay {*}$ring_edge -min 0.0 [get_ports cfg_so]
-# the functional inputs reach only D pins, which scan_en deselects while the chains shift
+# the functional inputs reach D pins, which scan_en deselects while the chains shift, and the
+# request pins of the report queue's SRAM, whose contents no chain reads; the scan shift
+# simulation drives them at random while it shifts
 set_false_path -from [get_ports {smp_valid smp_tag[*] smp_data[*] tdma_frame[*] rpt_ready cfg_si cfg_shift cfg_update cfg_capture}]
 # nothing outside samples the functional outputs while the chains shift
 set_false_path -to [get_ports {fc_valid fc_data[*] rpt_valid rpt_data[*] cfg_so}]

@@ -10,16 +10,26 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
 
+  // the functional inputs change at random while the chains shift, which
+  // shows that the shift mode's false paths from them are false
+  logic smp_valid = 1'b0;
+  logic [4:0] smp_tag = '0;
+  logic [95:0] smp_data = '0;
+  logic [23:0] tdma_frame = '0;
+  logic rpt_ready = 1'b0;
+  logic [3:0] cfg_inputs = '0;
+
   wire cfg_so, fc_valid, rpt_valid;
   wire [20:0] fc_data;
   wire [63:0] rpt_data;
 
   corvallis_bsic dut (
     .clk(clk), .rst_n(1'b1), .ring_clk(ring_clk), .ring_rst_n(1'b1),
-    .smp_valid(1'b0), .smp_tag(5'd0), .smp_data(96'd0), .tdma_frame(24'd0),
+    .smp_valid(smp_valid), .smp_tag(smp_tag), .smp_data(smp_data), .tdma_frame(tdma_frame),
     .fc_valid(fc_valid), .fc_data(fc_data),
-    .rpt_valid(rpt_valid), .rpt_data(rpt_data), .rpt_ready(1'b0),
-    .cfg_si(1'b0), .cfg_shift(1'b0), .cfg_update(1'b0), .cfg_capture(1'b0), .cfg_so(cfg_so),
+    .rpt_valid(rpt_valid), .rpt_data(rpt_data), .rpt_ready(rpt_ready),
+    .cfg_si(cfg_inputs[0]), .cfg_shift(cfg_inputs[1]), .cfg_update(cfg_inputs[2]), .cfg_capture(cfg_inputs[3]),
+    .cfg_so(cfg_so),
     .scan_en(1'b1), .scan_mode(1'b1), .scan_in(scan_in), .scan_out(scan_out));
 
   // shift clocks, 25 MHz
@@ -69,6 +79,12 @@ module scan_shift_tb;
         end
         scan_in[chain] = edge_count < length[chain] + PATTERN ? pattern[chain][edge_count] : 1'b0;
       end
+      smp_valid = 1'($urandom);
+      smp_tag = 5'($urandom);
+      smp_data = {$urandom, $urandom, $urandom};
+      tdma_frame = 24'($urandom);
+      rpt_ready = 1'($urandom);
+      cfg_inputs = 4'($urandom);
     end
 
     passed = 0;
