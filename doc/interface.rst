@@ -312,11 +312,11 @@ Configuration word
 
 The default word is ``0x0000_0A44_FFFF_FFFF``.
 
-The configuration reaches the core some 6 ``ring_clk`` and 6 ``clk``
-cycles after the update (about 400 ns). A configuration load restarts every
-carrier (see the specification). A further update given before the previous
-one has reached the core is sent when that transfer ends, so only the last
-value is sure to take effect.
+The configuration reaches the core within 6 ``ring_clk`` and 6 ``clk``
+cycles after the update (400 ns), and usually within about 100 ns. A
+configuration load restarts every carrier (see the specification). A further
+update given before the previous one has reached the core is sent when that
+transfer ends, so only the last value is sure to take effect.
 
 Status word
 ~~~~~~~~~~~
@@ -372,7 +372,7 @@ Resets
    * - ``ring_rst_n`` rises
      - the ring leaves reset two ``ring_clk`` cycles later and sends the
        default configuration to the core, which restarts its carriers. A
-       control in the first cycle after the rise is ignored.
+       control in the first two cycles after the rise is ignored.
 
 The number of updates given before either reset does not matter.
 
