@@ -28,7 +28,7 @@ include tools/flow.mk
 
 # continuous integration: model, bench, flow through placement, equivalence,
 # early sign-off and the floorplan targets
-ci: model-test check-cases mutants check-floorplan equivalence early
+ci: model-test check-cases mutants check-floorplan equivalence early scan-shift reset-x
 
 # the whole sign-off from the RTL: the layout, the project's own checks on
 # the routed netlist, then the sign-off command (SIGNOFF_ARGS=--record renews

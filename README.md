@@ -60,8 +60,9 @@ The test command is `bash .ci/run`, which runs `make ci`: the model's tests,
 a check that the test cases rebuild byte for byte, the testbench with
 mutants and coverage through the sign-off command, the flow through
 placement with its checks, equivalence of the placed netlist with the RTL,
-the early sign-off run on the placed DEF and the floorplan and scan target
-check.
+the early sign-off run on the placed DEF, the floorplan and scan target
+check, and the scan shift and four-state reset simulations of the placed
+netlist.
 
 | target | what it does |
 |---|---|
