@@ -52,6 +52,26 @@ antenna nets with metal jumpers, and the ECO round had nothing to repair.
      - +3.313
      - +0.028
 
+Excerpt of the sign-off output:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 24 s
+   PASS  crossings    6 of 6 items passed, 140 s
+   PASS  equiv        6 of 6 items passed, 184 s
+   PASS  slack        39 of 39 items passed, 269 s
+   PASS  clocks       16 of 16 items passed, 649 s
+   PASS  routing      6 of 6 items passed, 681 s
+   PASS  gatesim      22 of 22 items passed, 726 s
+   PASS  ir           2 of 2 items passed, 790 s
+   PASS  mutants      2 of 2 items passed, 1015 s
+   PASS  lvs          12 of 12 items passed, 1070 s
+   PASS  drc          3 of 3 items passed, 1132 s
+   PASS  rtl          7 of 7 items passed, 1223 s
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail bench_burst_cycles: 3289 (at most 1900) [open: ...]
+   SIGNOFF OPEN corvallis_bsic (not signed off): 28 passed; open: goals
+
 Sign-off figures
 ----------------
 
