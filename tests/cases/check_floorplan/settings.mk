@@ -1,2 +1,1 @@
 include flow/config.mk
-export CELL_AREA = 816000
