@@ -7,6 +7,12 @@ the failing case, its severity, the fix that the specification now carries
 (or the reason for none) and the test or run that covers it. Bench runs are
 named by their ``+test`` plusarg.
 
+A second reading of the plan against the requirements found R14 to R18.
+Each case was worked through the design as it then stood, and a test that
+shows it was added and run. R14 failed and R15 failed in part, so the
+design was changed for them. R16 to R18 were left open by the plan and were
+already settled by the specification, which now states them in full.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 31 9 28 27
@@ -140,3 +146,63 @@ named by their ``+test`` plusarg.
      - None. The requirements set 3% per rail for this block, and the block
        is one flat level, so the sharing rule between levels does not apply.
      - Sign-off ir.
+   * - R14
+     - One tap shift from the ring cannot serve carriers of different
+       levels in one scan. At amplitude 1,600 the taps need a shift of 10;
+       a carrier 47 dB weaker then gets taps of zero and never decodes,
+       while a shift that suits it saturates the strong carrier's taps.
+     - serious
+     - Each burst derives its own shift from the largest of its ten tap
+       parts, so the largest tap lies between 64 and 127, and the equalizer
+       scales its samples by the same shift. The ring's tap-shift field is
+       removed.
+     - Bench run ``levels`` (carriers at amplitudes about 1,600 and 7 in one
+       scan, each SCH decoded). Model tests of the shift rule on chosen tap
+       sums, and of every fixed shift failing one burst of that scan.
+   * - R15
+     - A refused carrier that keeps its claim after its signal fades holds a
+       buffer back for good. With the waiting-carrier rule, every later
+       occasion grants one buffer instead of two until the next
+       configuration load. (Marking every carrier that gives way, as the
+       plan's wording allows, starves carriers 4 and 5 of six; the waiting
+       carrier rule does not.)
+     - serious
+     - The waiting carrier is cleared after 7,500 of its beats (twelve
+       frames) without a declaration.
+     - Bench runs ``expiry`` (the waiting carrier fades, and two grants an
+       occasion return after its 7,500 beats) and ``turns`` (six
+       frame-aligned carriers, each served). Model tests of the expiry and
+       of the bound of n - 1 occasions for 3 to 8 carriers.
+   * - R16
+     - The plan does not say whether the correction word is a residual or a
+       total. A channelizer that loads each word as its correction undoes
+       it at the next FCCH, and every second SCH is captured with the full
+       offset.
+     - moderate
+     - The interface document defines the offset as a residual that the
+       channelizer adds to its held correction, with sign, unit and range.
+     - Bench run ``closed_loop`` (stimulus corrected by the words that the
+       block returns, over several occasions, every later SCH decoded).
+       Model test of the loading reading failing.
+   * - R17
+     - No unit uses the frame timer, so the time of a reported burst is
+       undefined. Sampled at report time, two bursts that arrived together
+       get different times, and one near a frame boundary the next frame.
+     - moderate
+     - The timer value of the window's first beat is kept with the buffer
+       and reported with the burst timing, the window sample of the SCH's
+       first symbol. The interface document, section Burst time, defines
+       both.
+     - Model test that frame-aligned bursts of one occasion carry equal
+       frames and that timer value and timing locate the SCH; every bench
+       run compares both fields with the model.
+   * - R18
+     - The outcome of an SB report at a full report queue is undefined, so a
+       decoded cell could be lost without any indication.
+     - moderate
+     - RSSI reports stop at 62 entries and are counted. An SB report is
+       never dropped: it waits, the back end stops behind it, and capture
+       goes on until declarations are refused and counted.
+     - Bench run ``queue_full`` (``rpt_ready`` held low while RSSI reports
+       fill the queue and SCH bursts complete, every SB entry delivered
+       afterwards, the drops counted).

@@ -39,6 +39,26 @@ west edge. Signal pins are on Metal2 and Metal3. The supply nets VDD and VSS
 leave on TopMetal1 vertical straps, which the chip's grid joins from
 TopMetal2. The block uses no routing on TopMetal2.
 
+Channelizer and measurement buffer
+----------------------------------
+
+The channelizer must add each frequency-correction offset to the correction
+that it holds for the carrier, because the offset is measured on samples
+that are already corrected (interface document, section
+Frequency-correction output). It streams every enabled carrier without
+pause, since the block cannot stall the samples.
+
+``tdma_frame`` should carry the scanner's frame timer in the cycle of each
+beat. The block copies it without reading it: an SB entry carries the value
+of the capture window's first beat, and the scanner finds the SCH at the
+reported window sample after that beat (interface document, section Burst
+time).
+
+The measurement buffer may hold ``rpt_ready`` low for any time. RSSI entries
+are then dropped and counted in the status word, while SB entries wait and
+stop the back end, so holding the port long also costs refused
+reservations, which are counted as well.
+
 Clocks, resets and timing
 -------------------------
 

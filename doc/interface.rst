@@ -67,7 +67,8 @@ Ports
      - 24
      - clk
      - south
-     - frame timer, sampled with every beat and copied into reports
+     - frame timer, sampled with every beat and copied into reports (see
+       Burst time)
    * - ``fc_valid``
      - out
      - 1
@@ -199,6 +200,28 @@ and corrections keep the order of their declarations. When four
 declarations are already waiting, a further one gives no correction and is
 counted in the status word.
 
+The offset is a residual. It is measured on the samples as the channelizer
+delivers them, after the correction that the channelizer already applies to
+the carrier, and the channelizer must add it to that correction. A carrier
+that is corrected this way gives offsets near zero at its later FCCH bursts.
+Loading each offset as the new correction instead would undo the previous
+one, so the corrections would alternate and every second SCH would be
+captured with the full error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - meaning
+   * - positive
+     - the carrier lies above its nominal frequency, and the channelizer
+       must lower its frequency by the amount
+   * - one unit
+     - pi/32768 radians a sample at 541,667 samples a second (two a
+       symbol), that is 8.265 Hz
+   * - range
+     - -32,768 to 32,767 units, about -270.8 to +270.8 kHz
+
 Report output
 -------------
 
@@ -239,8 +262,8 @@ entries in the queue are lost.
      - information bits d(0) (bit 55) to d(24) (bit 31): BSIC and reduced
        frame number in the order of 3GPP TS 45.003, section 4.7
    * - 30:24
-     - burst timing, d - 84: the SCH training sequence starts at window
-       sample d
+     - burst timing: the window sample of the SCH burst's first symbol
+       (its training sequence starts 84 samples later)
    * - 23:0
      - ``tdma_frame`` of the first beat of the capture window
 
@@ -253,8 +276,24 @@ global order.
 
 The queue holds 64 entries in its SRAM, plus the prefetch and output
 registers. An RSSI entry made while 62 or more entries are in the SRAM is
-dropped and counted. An SB entry is never dropped: it waits, and no new
-burst starts in the back end while it waits.
+dropped and counted. An SB entry is never dropped. While it waits, the
+back end takes no new buffer and no burst enters the equalizer, so the sample
+input goes on into free capture buffers and further declarations are
+refused and counted. Nothing is lost without a count.
+
+Burst time
+~~~~~~~~~~
+
+``tdma_frame`` is sampled with every beat and not interpreted by the block.
+The capture window opens with a beat, and the value that came with that beat
+is kept with the buffer and reported in the SB entry together with the burst
+timing. Sample 0 of the window is the oldest sample of that beat, and the
+SCH burst's first symbol lies at the window sample given by the timing (two
+samples a symbol). Both fields are fixed when the window opens, so bursts
+that arrive together carry the same timer value even though the second is
+reported one burst time (about 3,300 cycles) later, and a report made after
+the timer has moved on still carries the value of the window. An RSSI entry
+carries the value of the beat that closed its window.
 
 Register ring
 -------------
@@ -301,16 +340,14 @@ Configuration word
      - coherent blocks
      - K = 1 + value
      - 4 (K = 5)
-   * - 44:42
-     - tap shift
-     - S = 6 + value
-     - 2 (S = 8)
-   * - 63:45
+   * - 63:42
      - unused, ignored
      -
      - zero
 
-The default word is ``0x0000_0A44_FFFF_FFFF``.
+The default word is ``0x0000_0244_FFFF_FFFF``. The taps of each burst are
+scaled by a shift derived from the burst itself, so there is no tap-shift
+field.
 
 The configuration reaches the core within 6 ``ring_clk`` and 6 ``clk``
 cycles after the update (400 ns), and usually within about 100 ns. A
@@ -402,7 +439,11 @@ Where requests meet
    * - report queue, RSSI and SB entry in one cycle
      - SB first, the RSSI entry one cycle later
    * - report queue, full
-     - RSSI entries dropped at 62 or more, SB entries wait
+     - RSSI entries dropped at 62 or more and counted, SB entries wait and
+       stop the back end
+   * - capture buffers, waiting carrier silent
+     - the waiting carrier is cleared after 7,500 of its beats without a
+       declaration
    * - back-pressure
      - ``rpt_valid`` and ``rpt_data`` hold while ``rpt_ready`` is low
    * - configuration load during traffic

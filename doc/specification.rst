@@ -125,10 +125,6 @@ document, section Register ring). The core uses these fields:
      - K
      - 1 to 8
      - 5
-   * - tap shift
-     - S
-     - 6 to 13
-     - 8
 
 Every configuration load restarts the carriers: all context valid flags are
 cleared, reservations of buffers that are not yet full are released, and the
@@ -369,6 +365,12 @@ sum less pi/4, in units of pi/32768 radians a sample, as a 16-bit signed
 word. It is sent as ``fc_data = {tag, z}`` with ``fc_valid`` high for one
 cycle. Corrections leave in the order of their declarations.
 
+z is measured on the samples as they arrive, after whatever correction the
+channelizer already applies, so it is the residual offset of the carrier.
+The channelizer adds it to the correction that it holds (see the interface
+document, section Frequency-correction output). The block keeps no
+correction of its own.
+
 Capture control
 ---------------
 
@@ -387,10 +389,23 @@ the number of free buffers:
   waiting carrier.
 
 A grant takes buffer A if it is free, else B. Every refusal is counted in the
-status word. With three carriers whose bursts are frame-aligned, the rule
-gives each of them a report at least at every second burst occasion: the
-carrier refused once is served at the next occasion, while one of the other
-two is refused.
+status word.
+
+The waiting carrier expires when it stops declaring, for example because its
+signal has faded, so that it cannot hold a buffer back for good. Capture
+control counts the accepted beats of the waiting carrier that do not
+declare, from zero when the carrier becomes the waiting carrier and again
+whenever it declares and is refused. At 7,500 counted beats the waiting
+carrier is cleared. That is twelve TDMA frames of 625 beats, more than the
+10 or 11 frames between the FCCH bursts of a carrier. A beat either declares
+or is counted, in the order of the beats, so the outcome does not depend on
+cycle timing.
+
+With n carriers whose bursts are frame-aligned and declare in a fixed order,
+and both buffers free again before each occasion, the first carrier in that
+order is served at every occasion and the others in turn through the
+waiting carrier, so each carrier is served at least once in every n - 1
+occasions (every second occasion for three carriers).
 
 Buffer sample words hold ``{8'b0, I, Q}``. The tdma_frame value of the beat
 that opens a window is kept with the buffer and reported with the burst.
@@ -465,11 +480,22 @@ products, which are subtracted:
 ``T_k = C(d + 2k) - sum over m = 64-k..63 of r[d + 2k + 2m] * conj(ref_m)``.
 
 The surplus products use the four samples r[d + 128], r[d + 130],
-r[d + 132] and r[d + 134], which are read again after the selection. The
-taps are then ``tap_k = sat_8(rnd_away(T_k, S))`` for each of I and Q.
+r[d + 132] and r[d + 134], which are read again after the selection.
 
-The channel estimate is registered with the window start d. Its value
-``d - 84`` (0 to 87) is reported as the burst timing.
+The taps are scaled by a shift s of the burst's own. M is the largest
+magnitude among the ten parts of T_0 to T_4, and p the position of its
+leading one (2^p <= M < 2^(p+1)). The shift is s = 0 for M < 128 and
+s = p - 6 otherwise, and the taps are
+``tap_k = sat_8(rnd_away(T_k, s))`` for each of I and Q. A part is at most
+64 x 2048 = 2^17 in magnitude, so s is 0 to 11, and the largest tap part
+lies between 64 and 127 in magnitude before rounding whenever M is 128 or
+more. Only a positive part that rounds to 128 saturates. Because the samples keep the
+level differences between carriers, which can exceed 40 dB within one scan,
+no single shift suits every burst. The leading one of M is that of the
+bitwise OR of the ten magnitudes, so no comparison is needed.
+
+The channel estimate is registered with the shift and the window start d.
+The value ``d - 84`` (0 to 87) is reported as the burst timing.
 
 Equalizer
 ---------
@@ -483,8 +509,11 @@ Received samples
 
 The sample is derotated by ``j^-q`` with ``q = (n + 2) mod 4`` (the rotation
 j^(n - 42) relative to the training sequence, as in the correlation), in
-13-bit parts, and scaled to the taps: ``y_n = (rotated sample) >> (S - 6)``
-for each part.
+13-bit parts r, and scaled to the taps with the burst's shift:
+``y = r x 2^(6 - s)`` for s < 6 and ``y = r >> (s - 6)`` otherwise, for each
+part. Every expected value below has parts of at most 5 x 128 = 640 in
+magnitude, and a difference of 128 or more saturates the branch metric, so
+y can be clamped at any bound of 768 or more without changing a metric.
 
 Expected values
 ~~~~~~~~~~~~~~~
@@ -624,8 +653,16 @@ Two writers feed the queue: RSSI reports from the power integrator and SB
 reports from ``sb_result``. When both offer an entry in one cycle, the SB
 report is written first. An RSSI report is dropped, and counted, when the
 queue holds 62 or more entries. An SB report waits for space and is never
-dropped, and while it waits the burst sequencer hands over no new buffer.
-Entries leave in the order in which they were written.
+dropped. Entries leave in the order in which they were written.
+
+While an SB report waits, ``sb_result`` holds it and the back end stops
+behind it. The burst sequencer hands over no new buffer, and a burst that
+is already in correlation runs up to its registered estimate and enters the
+equalizer only once the waiting report has been written, so a report is
+never overwritten. The samples cannot be stalled, so capture goes on into
+free buffers, and declarations that find none are refused and counted.
+Because RSSI reports stop at 62 entries, two SB reports still enter a queue
+that RSSI reports have filled, so the back end stops only at the third.
 
 The output register holds the entry shown on ``rpt_data``. ``rpt_ready``
 drives its load enable directly, and a prefetch register behind it is loaded
@@ -735,9 +772,9 @@ request: a request in cycle t gives data in cycle t + 2.
 
 Configuration fields leave ``config_ring`` decoded and clamped:
 ``cfg_enable[31:0]``, ``cfg_rssi_log2[3:0]`` (N, 4 to 8),
-``cfg_block_beats[3:0]`` (B/4, 2 to 10), ``cfg_coh_blocks[3:0]`` (K, 1 to 8)
-and ``cfg_tap_shift[3:0]`` (S, 6 to 13), with ``cfg_loaded`` (high from the
-first load after the core reset) and the pulse ``cfg_load``, which is high
+``cfg_block_beats[3:0]`` (B/4, 2 to 10) and ``cfg_coh_blocks[3:0]``
+(K, 1 to 8), with ``cfg_loaded`` (high from the first load after the core
+reset) and the pulse ``cfg_load``, which is high
 in the cycle in which new values appear.
 
 .. list-table:: Signals between units
@@ -754,6 +791,10 @@ in the cycle in which new values appear.
    * - ``resv_req``, ``resv_tag[4:0]``; ``resv_grant``, ``resv_buffer``
      - front end to and from ``capture_control``
      - reservation request (pulse) and its answer in the same cycle
+   * - ``beat_valid``
+     - front end to ``capture_control``
+     - pulse per accepted beat, in the cycle in which its reservation
+       request would be made, with its carrier on ``resv_tag``
    * - ``cap_valid``, ``cap_buffer``, ``cap_beat[6:0]``,
        ``cap_samples[95:0]``, ``cap_tag[4:0]``, ``cap_stamp[23:0]``
      - front end to ``capture_control``
@@ -785,11 +826,12 @@ in the cycle in which new values appear.
    * - ``est_rd_en``, ``est_rd_addr[8:0]``
      - ``channel_estimator`` to sequencer
      - the four surplus reads
-   * - ``est_valid``, ``est_taps[79:0]``, ``est_start[7:0]``
+   * - ``est_valid``, ``est_taps[79:0]``, ``est_shift[3:0]``,
+       ``est_start[7:0]``
      - ``channel_estimator`` to sequencer and ``equalizer``
      - pulse when the taps are registered; tap k in bits 16k+15:16k, I above
-       Q, 8-bit signed; the start is d (84 to 171). Taps and start hold
-       until the next estimate
+       Q, 8-bit signed; the shift is s (0 to 11) and the start d (84 to
+       171). Taps, shift and start hold until the next estimate
    * - ``eq_start``; ``eq_rd_en``, ``eq_rd_addr[8:0]``; ``eq_read_done``
      - sequencer to and from ``equalizer``
      - start pulse, reads through the sequencer, pulse after the last read
