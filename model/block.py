@@ -6,7 +6,8 @@ from model.receiver import (
     back_end, cordic, fc_word, frontend_words, status_word, unpack_beat,
 )
 
-BEAT, RING_WRITE, CORE_RESET, RING_RESET, DRAIN, STATUS, END = 0x00, 0x01, 0x02, 0x03, 0x04, 0x05, 0xFF
+BEAT, RING_WRITE, CORE_RESET, RING_RESET, DRAIN, STATUS, READY, END = (
+    0x00, 0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0xFF)
 
 CLOCK_NS = 8.695
 RING_NS = 50.0
@@ -29,18 +30,21 @@ class Timing:
     declaration_delay: int
     report_delay: int
     slow_events: bool
+    ready_stall: bool
 
 
 # The cycle count of the back end is not modelled. LATE releases buffers as late as
 # possible against the events and EARLY as early as possible, and a case is kept
 # only when both give the same outputs. A beat may take one cycle more when the
-# testbench counts its gap from the cycle after the beat.
+# testbench counts its gap from the cycle after the beat. LATE also takes the back
+# end to stop for as long as rpt_ready is low, and to need a whole burst after it
+# rises, although in the block it stops only behind a waiting SB report.
 LATE = Timing(backend_cycles=3600, beat_cycles=0, full_delay=12, declaration_delay=0,
-              report_delay=600, slow_events=False)
+              report_delay=600, slow_events=False, ready_stall=True)
 EARLY = Timing(backend_cycles=950, beat_cycles=1, full_delay=0, declaration_delay=12,
-               report_delay=0, slow_events=True)
+               report_delay=0, slow_events=True, ready_stall=False)
 NOMINAL = Timing(backend_cycles=1900, beat_cycles=0, full_delay=6, declaration_delay=6,
-                 report_delay=200, slow_events=False)
+                 report_delay=200, slow_events=False, ready_stall=False)
 
 
 @dataclass
@@ -54,6 +58,7 @@ class Event:
     length: int = 0
     mask: int = 0
     expected: int = 0
+    level: int = 0
 
     def encode(self):
         if self.kind == BEAT:
@@ -68,6 +73,8 @@ class Event:
             arguments = self.length
         elif self.kind == STATUS:
             arguments = self.mask << 64 | self.expected
+        elif self.kind == READY:
+            arguments = self.level & 1
         else:
             arguments = 0
         return self.kind << 152 | (self.gap & 0xFFFFFF) << 128 | arguments
@@ -80,6 +87,7 @@ class Burst:
     stamp: int
     full_time: int
     release_time: int = None
+    report: int = None
 
 
 class ModelError(Exception):
@@ -96,6 +104,8 @@ class Block:
         self.declarations = []
         self.statuses = []
         self.fc_done = []
+        self.expiries = []
+        self.held_since = None
         self.reset_core()
         self.load(self.ring_word)
 
@@ -121,6 +131,8 @@ class Block:
     # back end
 
     def advance(self, time):
+        if self.held_since is not None and self.timing.ready_stall:
+            time = min(time, self.held_since)
         while True:
             if self.active is None and self.full:
                 burst = self.full[0]
@@ -130,9 +142,9 @@ class Block:
                 self.full.popleft()
                 self.capture.hand_over(burst.buffer)
                 burst.release_time = start + self.timing.backend_cycles
+                burst.report = len(self.reports)
                 self.active = burst
-                entry = back_end(self.buffers[burst.buffer], burst.tag, burst.stamp,
-                                 self.config.tap_shift)
+                entry = back_end(self.buffers[burst.buffer], burst.tag, burst.stamp)
                 self.sb_reports += 1
                 self.crc_errors += 0 if entry >> 56 & 1 else 1
                 self.reports.append((burst.release_time + self.timing.report_delay,
@@ -186,6 +198,8 @@ class Block:
         self.contexts[tag], result = frontend_words(
             self.contexts.get(tag), unpack_beat(data), tag, frame, self.config,
             lambda carrier: self.reserve(carrier, declaration_time))
+        if result.declaration is None and self.capture.count(tag):
+            self.expiries.append((tag, time))
         if result.rssi is not None:
             self.reports.append((time, len(self.reports), result.rssi))
         if result.declaration is not None:
@@ -205,6 +219,19 @@ class Block:
     def duration(self, fast, slow):
         return slow if self.timing.slow_events else fast
 
+    def set_ready(self, level, time):
+        if level and self.held_since is not None and self.timing.ready_stall:
+            self.backend_free = max(self.backend_free, time)
+            if self.active is not None:
+                self.active.release_time = time + self.timing.backend_cycles
+                _, order, entry = self.reports[self.active.report]
+                self.reports[self.active.report] = (
+                    self.active.release_time + self.timing.report_delay, order, entry)
+        if level:
+            self.held_since = None
+        elif self.held_since is None:
+            self.held_since = time
+
     def status_word(self):
         return status_word(sb_reports=self.sb_reports, crc_errors=self.crc_errors,
                            refusals=self.capture.refusals)
@@ -216,6 +243,8 @@ class Block:
             event.gap = max(IDLE_CYCLES, self.pending_until() - self.end + 1)
         start = self.end + event.gap
         self.advance(start)
+        if self.held_since is not None and event.kind in (CORE_RESET, DRAIN, STATUS, END):
+            raise ModelError(f"event {event.kind:02x} at cycle {start} while rpt_ready is low")
 
         if event.kind == BEAT:
             self.beat(start, event.tag, event.frame, event.data)
@@ -223,7 +252,6 @@ class Block:
 
         elif event.kind == RING_WRITE:
             self.ring_word = event.word
-            self.check_tap_shift(event.word)
             self.load(event.word)
             self.end = start + self.duration(*RING_WRITE_CYCLES)
 
@@ -236,7 +264,6 @@ class Block:
 
         elif event.kind == RING_RESET:
             self.ring_word = DEFAULT_CONFIG_WORD
-            self.check_tap_shift(self.ring_word)
             self.load(self.ring_word)
             ring_cycles = event.length * RING_NS / CLOCK_NS
             self.end = start + round(ring_cycles) + self.duration(SETTLE_CYCLES, SETTLE_CYCLES + 60)
@@ -251,9 +278,9 @@ class Block:
             self.statuses.append(self.status_word())
             self.end = start + self.duration(*STATUS_CYCLES)
 
-    def check_tap_shift(self, word):
-        if self.busy() and Config.from_word(word).tap_shift != self.config.tap_shift:
-            raise ModelError("tap shift changes while a burst waits for the back end")
+        elif event.kind == READY:
+            self.set_ready(event.level & 1, start)
+            self.end = start
 
     def report_entries(self):
         return [entry for _, _, entry in sorted(self.reports)]

@@ -5,16 +5,17 @@ from dataclasses import dataclass, replace
 import numpy as np
 
 from model.block import (
-    BEAT, CORE_RESET, DRAIN, EARLY, END, LATE, NOMINAL, RING_RESET, RING_WRITE, STATUS,
+    BEAT, CORE_RESET, DRAIN, EARLY, END, LATE, NOMINAL, READY, RING_RESET, RING_WRITE, STATUS,
     Block, Event, ModelError,
 )
 from model.receiver import (
-    DEFAULT_CONFIG_WORD, RESERVED, STATUS_RSSI_DROP_MASK, STATUS_TIMING_MASK, Config, Context,
-    FIRST_OFFSET, LAST_WINDOW, WINDOW_SAMPLES, back_end, correlate, decode, equalize, estimate, frontend_beat,
-    offset_energy, pack_beat, unpack_context,
+    DEFAULT_CONFIG_WORD, QUEUE_DEPTH, QUEUE_DROP_LEVEL, RESERVED, STATUS_RSSI_DROP_MASK,
+    STATUS_TIMING_MASK, Config, Context, FIRST_OFFSET, LAST_WINDOW, WINDOW_SAMPLES, back_end,
+    burst_shift, correlate, decode, equalize, estimate, frontend_beat, offset_energy, pack_beat,
+    round_away, select_window, tap_sums, unpack_context, wrap,
 )
 from model.transmitter import (
-    FRAME_SAMPLES, fcch_burst, frame_bits, modulate, normal_burst, propagate, sch_burst,
+    FRAME_SAMPLES, channel, fcch_burst, frame_bits, modulate, normal_burst, quantize, sch_burst,
     sch_encode,
 )
 
@@ -87,12 +88,12 @@ class Carrier:
         return Event(BEAT, gap, tag=self.tag, frame=self.stamp(index), data=self.data(index))
 
 
-def gsm_carrier(tag, rng, bursts, start, radio, align_fcch=False):
+def gsm_carrier(tag, rng, bursts, start, radio, align_fcch=False, frame_number=None):
     """A carrier whose frames carry the given bursts in timeslot 0.
 
-    The stream begins at sample start of the first frame. With align_fcch the
-    carrier phase is turned so that the FCCH samples fall on multiples of
-    pi/4.
+    The stream begins at sample start of the first frame, whose number is
+    drawn unless given. With align_fcch the carrier phase is turned so that
+    the FCCH samples fall on multiples of pi/4.
     """
     information = {}
     bits = []
@@ -109,11 +110,14 @@ def gsm_carrier(tag, rng, bursts, start, radio, align_fcch=False):
     if align_fcch:
         middle = bursts.index("fcch") * FRAME_SAMPLES + 150
         radio = replace(radio, phase=-float(np.angle(signal[middle])))
-    samples = propagate(signal, radio.taps, radio.offset_hz, radio.noise,
-                        radio.amplitude, rng, radio.phase)
-    frame_number = int(rng.integers(0, 1 << 13))
+    received = channel(signal, radio.taps, radio.offset_hz, radio.noise, radio.amplitude, rng,
+                       radio.phase)
+    samples = quantize(received)
+    if frame_number is None:
+        frame_number = int(rng.integers(0, 1 << 13))
     carrier = Carrier(tag, samples[start:], start, frame_number, information)
     carrier.radio = radio
+    carrier.received = received[start:]
     return carrier
 
 
@@ -162,15 +166,15 @@ def standalone(carrier, config, beats=None):
             if beat == 0:
                 stamp = frame
         if result.full is not None:
-            entry = back_end(buffer, carrier.tag, stamp, config.tap_shift)
+            entry = back_end(buffer, carrier.tag, stamp)
             windows.append((declared, index, entry, list(buffer)))
     return windows
 
 
-def hinge_positions(buffer, tap_shift):
+def hinge_positions(buffer):
     """Coded bits whose soft value, moved two steps toward zero, changes u(0..34)."""
-    start, taps = estimate(buffer, tap_shift)
-    soft = equalize(buffer, start, taps, tap_shift)
+    start, taps, shift = estimate(buffer)
+    soft = equalize(buffer, start, taps, shift)
     decoded = decode(soft)[:35]
     positions = []
     for index, value in enumerate(soft):
@@ -210,11 +214,13 @@ def planned_carrier(tag, seed, config, lead, radio_draw, bursts=("normal", "fcch
         carrier.declare_index = declared
         carrier.full_index = filled
         carrier.length = filled + 1
+        carrier.entry, carrier.buffer = entry, buffer
         return carrier
     raise SignalMiss(f"no clean SCH for carrier {tag} in {attempts} attempts")
 
 
-def faded_carrier(tag, seed, config, lead, noise, gain=1.0, delay=0, window=None, attempts=40):
+def faded_carrier(tag, seed, config, lead, noise, gain=1.0, delay=0, window=None, attempts=40,
+                  radio_draw=random_radio):
     """A carrier whose FCCH is clean and whose samples after the declaring beat are degraded.
 
     From the beat after the declaration on, the samples are scaled by gain,
@@ -225,7 +231,7 @@ def faded_carrier(tag, seed, config, lead, noise, gain=1.0, delay=0, window=None
     bursts = ("normal", "fcch", "sch", "normal")
     for attempt in range(attempts):
         rng = np.random.default_rng([seed, tag, attempt])
-        carrier = gsm_carrier(tag, rng, bursts, FRAME_SAMPLES - lead, random_radio(rng))
+        carrier = gsm_carrier(tag, rng, bursts, FRAME_SAMPLES - lead, radio_draw(rng))
         windows = standalone(carrier, config)
         if not windows or windows[0][0] * 4 < lead - 4:
             continue
@@ -279,6 +285,9 @@ class Schedule:
 
     def drain(self):
         self.emit(Event(DRAIN, None))
+
+    def ready(self, level):
+        self.emit(Event(READY, BEAT_GAP, level=level))
 
     def status(self):
         self.emit(Event(STATUS, BEAT_GAP))
@@ -378,13 +387,16 @@ class Case:
     flags: int
     cycles: int
     block: Block
+    carriers: list = None
+    held: tuple = None
+    seed: int = None
 
 
-def finish_case(name, schedule):
+def finish_case(name, schedule, carriers=None):
     schedule.finish()
     nominal = verify(schedule.events)
     return Case(name, schedule.events, nominal.fc, nominal.report_entries(), schedule.flags,
-                schedule.block.end, nominal)
+                schedule.block.end, nominal, carriers)
 
 
 def sb_entries(case):
@@ -399,15 +411,18 @@ def expect(condition, message):
 def with_seeds(build, seeds):
     for seed in seeds:
         try:
-            return build(seed)
+            case = build(seed)
         except SignalMiss as miss:
             last = miss
+            continue
+        case.seed = seed
+        return case
     raise ScenarioError(f"no seed gives the intended outcomes: {last}")
 
 
-def config_word(rssi_log2=8, block=32, coherent=5, tap_shift=8, enable=0xFFFFFFFF, unused=0):
-    word = Config(enable, rssi_log2, block, coherent, tap_shift).to_word()
-    return word | unused << 45
+def config_word(rssi_log2=8, block=32, coherent=5, enable=0xFFFFFFFF, unused=0):
+    word = Config(enable, rssi_log2, block, coherent).to_word()
+    return word | unused << 42
 
 
 # scenarios
@@ -429,10 +444,9 @@ def workload():
     return case
 
 
-def raw_config(enable=0xFFFFFFFF, window=4, block=8, coherent=4, tap_shift=2, unused=0):
+def raw_config(enable=0xFFFFFFFF, window=4, block=8, coherent=4, unused=0):
     """A configuration word from its field values, out-of-range ones included."""
-    return (enable & 0xFFFFFFFF | window << 32 | block << 35 | coherent << 39
-            | tap_shift << 42 | unused << 45)
+    return enable & 0xFFFFFFFF | window << 32 | block << 35 | coherent << 39 | unused << 42
 
 
 def decoded_carriers(case, carriers):
@@ -458,16 +472,18 @@ def aligned():
         # both buffers, at any lane count, before the next declarations
         bursts = ("normal", "fcch", "sch", "normal", "fcch", "sch", "normal", "fcch", "sch", "normal")
         carriers = []
+        frame_number = int(np.random.default_rng(seed).integers(0, 1 << 13))
         for tag in (3, 11, 20):
             rng = np.random.default_rng([seed, tag])
-            carrier = gsm_carrier(tag, rng, bursts, FRAME_SAMPLES - 100, random_radio(rng))
+            carrier = gsm_carrier(tag, rng, bursts, FRAME_SAMPLES - 100, random_radio(rng),
+                                  frame_number=frame_number)
             carrier.length = (9 * FRAME_SAMPLES + 500 - carrier.start) // 4
             carriers.append(carrier)
         schedule = Schedule()
         round_robin(schedule, carriers, carriers[0].length)
         schedule.drain()
         schedule.status()
-        case = finish_case("aligned", schedule)
+        case = finish_case("aligned", schedule, carriers)
         expect(len(case.block.declarations) == 9, "aligned: declarations are not three per occasion")
         expect(decoded_carriers(case, carriers) == {3, 11, 20}, "aligned: an SCH was missed")
         granted = [tag for tag, granted in outcomes(case) if granted]
@@ -487,20 +503,12 @@ def reset_case(name, reset, writes):
     its window when the reset comes. Carriers 17 and 26 see their FCCH after
     the reset, under the configuration then in effect.
     """
-    if reset == CORE_RESET:
-        final = config_word(rssi_log2=6, block=24, coherent=4, tap_shift=9)
-    else:
-        final = config_word(rssi_log2=6, block=24, coherent=4, tap_shift=8)
-    earlier = [config_word(rssi_log2=5, block=16, coherent=3, tap_shift=10),
-               config_word(rssi_log2=7, block=36, coherent=2, tap_shift=7)]
+    final = config_word(rssi_log2=6, block=24, coherent=4)
+    earlier = [config_word(rssi_log2=5, block=16, coherent=3),
+               config_word(rssi_log2=7, block=36, coherent=2)]
     words = earlier[:writes - 1] + [final]
     after = final if reset == CORE_RESET else DEFAULT_CONFIG_WORD
-    gain = 2.0 if Config.from_word(final).tap_shift == 9 else 1.0
     before_beats = 782
-
-    def radio(rng):
-        draw = random_radio(rng)
-        return replace(draw, amplitude=gain * draw.amplitude)
 
     def build(seed):
         plan = {4: 40, 9: 4 * before_beats - 260, 17: 4 * before_beats + 200,
@@ -509,10 +517,10 @@ def reset_case(name, reset, writes):
         for tag, fcch in plan.items():
             rng = np.random.default_rng([seed, tag])
             if fcch is None:
-                carriers[tag] = gsm_carrier(tag, rng, ("normal",) * 4, 0, radio(rng))
+                carriers[tag] = gsm_carrier(tag, rng, ("normal",) * 4, 0, random_radio(rng))
             else:
                 bursts = ("normal", "normal", "fcch", "sch", "normal")
-                carriers[tag] = gsm_carrier(tag, rng, bursts, 2 * FRAME_SAMPLES - fcch, radio(rng))
+                carriers[tag] = gsm_carrier(tag, rng, bursts, 2 * FRAME_SAMPLES - fcch, random_radio(rng))
         order = list(carriers.values())
         schedule = Schedule()
         for word in words:
@@ -548,9 +556,9 @@ def reset_case(name, reset, writes):
 def ring_status():
     """Ring writes with clamped and ignored fields, and status checks."""
     first = raw_config(enable=0xFFFFFFFF & ~(1 << 5 | 1 << 9), window=6, block=1, coherent=2,
-                       tap_shift=2, unused=0x5A5A5)
-    second = raw_config(window=0, block=13, coherent=0, tap_shift=7, unused=0x7FFFF)
-    third = DEFAULT_CONFIG_WORD | 0x2AAAA << 45
+                       unused=0x2D2D2A)
+    second = raw_config(window=0, block=13, coherent=0, unused=0x3FFFFF)
+    third = DEFAULT_CONFIG_WORD | 0x155555 << 42
 
     def detuned(offset_hz):
         return lambda rng: replace(random_radio(rng), offset_hz=offset_hz)
@@ -595,7 +603,7 @@ def ring_status():
         expect([tag for tag, _ in outcomes(case)][3:] == [12, 10], "ring_status: declaration order")
         statuses = case.block.statuses
         crc_errors = statuses[2] >> 41 & 255
-        expect(crc_errors >= 1, "ring_status: the tap shift of 13 left no CRC error")
+        expect(crc_errors >= 1, "ring_status: the detuned carriers left no CRC error")
         return case
 
     return with_seeds(build, range(500, 540))
@@ -629,22 +637,56 @@ def backpressure():
     return with_seeds(build, range(600, 640))
 
 
+def largest_part(buffer):
+    """The part of T_0 to T_4 with the largest magnitude, and the burst's shift."""
+    sums = tap_sums(buffer, select_window(correlate(buffer)))
+    return max((part for total in sums for part in total), key=abs), burst_shift(sums)
+
+
+def edge_carrier(tag, seed, config, lead, sign, attempts=40):
+    """A clean carrier whose largest tap part rounds to 128 times sign.
+
+    The carrier is turned by pi when its largest part has the other sign,
+    and its amplitude is then scaled until that part lies within the last
+    half step below 128 x 2^s.
+    """
+    bursts = ("normal", "fcch", "sch", "normal")
+    for attempt in range(attempts):
+        draw = np.random.default_rng([seed, tag, attempt])
+        radio = Radio(amplitude=draw.uniform(950, 1150), noise=1.0, phase=draw.uniform(0, 2 * math.pi))
+        for _ in range(4):
+            rng = np.random.default_rng([seed, tag, attempt, 1])
+            carrier = gsm_carrier(tag, rng, bursts, FRAME_SAMPLES - lead, radio)
+            windows = standalone(carrier, config)
+            if not windows or windows[0][0] * 4 < lead - 4:
+                break
+            declared, filled, entry, buffer = windows[0]
+            part, shift = largest_part(buffer)
+            if part * sign < 0:
+                radio = replace(radio, phase=radio.phase + math.pi)
+                continue
+            if round_away(part, shift) == 128 * sign:
+                if not decodes(entry, carrier.information[2]):
+                    break
+                carrier.declare_index = declared
+                carrier.full_index = filled
+                carrier.length = filled + 1
+                return carrier
+            radio = replace(radio, amplitude=radio.amplitude * 127.75 * 2 ** shift / abs(part))
+    raise SignalMiss(f"no burst at the rounding edge for carrier {tag} in {attempts} attempts")
+
+
 def saturation():
-    """Full-scale samples at B = 40 and N = 8, and bursts with saturated taps.
+    """Full-scale samples at B = 40 and N = 8, and bursts at the rounding edge of the taps.
 
     Carrier 0 holds (-2048, -2048), the largest power and lag terms, and
-    carrier 1 is driven far past full scale. Carriers 2 and 3 are clean, with
-    taps that saturate, and their FCCH lie at the first and last sample of a
-    detector block.
+    carrier 1 is driven far past full scale. Carriers 2 and 3 are clean, and
+    their largest tap part rounds to 128 in magnitude: a positive part on
+    carrier 2, which saturates to 127, and a negative one on carrier 3, which
+    gives -128. Their FCCH lie at the first and last sample of a detector
+    block.
     """
     config = Config.from_word(config_word(block=40))
-
-    def saturated(entry, buffer):
-        _, taps = estimate(buffer, config.tap_shift)
-        return any(part in (127, -128) for tap in taps for part in tap)
-
-    def clean(rng):
-        return Radio(amplitude=rng.uniform(950, 1150), noise=1.0, phase=rng.uniform(0, 2 * math.pi))
 
     def build(seed):
         full_scale = Carrier(0, [(-2048, -2048)] * 4 * 1600, frame_number=77)
@@ -654,8 +696,8 @@ def saturation():
         windows = standalone(overdriven, config)
         expect(windows and windows[0][0] * 4 >= 100, "saturation: overdriven FCCH not found")
         overdriven.full_index = windows[0][1]
-        bursty = [planned_carrier(tag, seed, config, lead, clean, accept=saturated)
-                  for tag, lead in ((2, 80), (3, 119))]
+        bursty = [edge_carrier(tag, seed, config, lead, sign)
+                  for tag, lead, sign in ((2, 80, 1), (3, 119, -1))]
 
         schedule = Schedule()
         schedule.ring_write(config.to_word())
@@ -718,9 +760,9 @@ def marginal():
     window, information = linear_window(rng, (400, second), 160.0)
 
     def build(seed):
-        noisy = [faded_carrier(tag, seed, config, 40 + 29 * tag % 101, 60.0 + 10 * tag) for tag in range(16)]
+        noisy = [faded_carrier(tag, seed, config, 40 + 29 * tag % 101, 15.0 + 3 * tag) for tag in range(16)]
         hinged = faded_carrier(16, seed, config, 90, 3.0, window=window)
-        expect(decodes(hinged.entry, information) and hinge_positions(hinged.buffer, config.tap_shift) == [38],
+        expect(decodes(hinged.entry, information) and hinge_positions(hinged.buffer) == [38],
                "marginal: the two-tap burst does not hinge on c(38)")
 
         probe = energies(faded_carrier(20, seed, config, 60, 2.0, gain=5.0))
@@ -748,3 +790,313 @@ def marginal():
         return case
 
     return with_seeds(build, range(945, 985))
+
+
+def levels():
+    """Carriers 47 dB apart in one scan, each SCH decoded with the shift of its own burst.
+
+    The weakest SCH lies at amplitude 7 with noise little above the
+    quantization of its own samples. Its FCCH comes at amplitude 16, because
+    the tone detector's rounded terms vanish below about 14.
+    """
+    config = Config()
+
+    def level(amplitude, noise):
+        return lambda rng: replace(random_radio(rng), amplitude=amplitude, noise=noise)
+
+    def build(seed):
+        carriers = [
+            planned_carrier(0, seed, config, 60, level(1600.0, 4.0)),
+            planned_carrier(7, seed, config, 90, level(250.0, 1.5)),
+            planned_carrier(14, seed, config, 75, level(40.0, 0.5)),
+            faded_carrier(21, seed, config, 105, 0.3, gain=7 / 16, radio_draw=level(16.0, 0.3)),
+        ]
+        schedule = Schedule()
+        pipeline(schedule, carriers)
+        schedule.drain()
+        schedule.status()
+        case = finish_case("levels", schedule, carriers)
+        expect(all(granted for _, granted in outcomes(case)) and len(outcomes(case)) == 4,
+               f"levels: declarations {outcomes(case)}")
+        expect(decoded_carriers(case, carriers) == {0, 7, 14, 21}, "levels: SCH decoding")
+        return case
+
+    return with_seeds(build, range(1000, 1040))
+
+
+# closed frequency loop
+
+CORRECTION_DELAY = 100
+
+
+class CorrectedCarrier(Carrier):
+    """A carrier from which the channelizer removes the correction that it holds.
+
+    Each fc word of the carrier takes effect CORRECTION_DELAY beats after
+    the declaring beat. It is added to the held correction, or with
+    accumulate False it replaces it. The correction turns an oscillator of
+    pi/32768 radians a sample per unit, and the result is rounded to 12 bits.
+    """
+
+    def __init__(self, carrier, accumulate=True):
+        super().__init__(carrier.tag, list(carrier.samples), carrier.start, carrier.frame_number,
+                         carrier.information)
+        self.received = carrier.received
+        self.accumulate = accumulate
+        self.words = {}
+        self.correction = 0
+        self.phase = 0
+
+    def take(self, offset, declaring_beat):
+        self.words[declaring_beat + CORRECTION_DELAY] = offset
+
+    def data(self, index):
+        if index in self.words:
+            offset = self.words[index]
+            self.correction = self.correction + offset if self.accumulate else offset
+        phases = []
+        for _ in range(4):
+            self.phase = (self.phase + self.correction) & 0xFFFF
+            phases.append(self.phase)
+        rotation = np.exp(-1j * math.pi * np.array(phases) / 32768)
+        samples = quantize(self.received[4 * index:4 * index + 4] * rotation)
+        self.samples[4 * index:4 * index + 4] = samples
+        return pack_beat(samples)
+
+
+def corrected_round_robin(schedule, carriers, beats):
+    by_tag = {carrier.tag: carrier for carrier in carriers}
+    for _ in range(beats):
+        for carrier in carriers:
+            if carrier.position < carrier.length:
+                known = len(schedule.block.fc)
+                schedule.beat(carrier)
+                for word in schedule.block.fc[known:]:
+                    by_tag[word >> 16].take(wrap(word, 16), carrier.position - 1)
+
+
+CLOSED_LOOP_OFFSETS = {6: (700.0, 70), 13: (-700.0, 110)}
+
+
+def closed_loop_run(seed, accumulate=True):
+    """The closed-loop scenario of one seed; returns the case and the uncorrected carriers."""
+    bursts = ("normal",) + ("fcch", "sch", "normal") * 3
+    plain, corrected = [], []
+    for tag, (offset_hz, lead) in CLOSED_LOOP_OFFSETS.items():
+        rng = np.random.default_rng([seed, tag])
+        radio = replace(random_radio(rng, amplitude=(900, 1100), noise=(1.5, 2.5)), offset_hz=offset_hz)
+        carrier = gsm_carrier(tag, rng, bursts, FRAME_SAMPLES - lead, radio)
+        carrier.length = (8 * FRAME_SAMPLES + 600 - carrier.start) // 4
+        plain.append(carrier)
+        corrected.append(CorrectedCarrier(carrier, accumulate))
+        corrected[-1].length = carrier.length
+    schedule = Schedule()
+    corrected_round_robin(schedule, corrected, corrected[0].length)
+    schedule.drain()
+    schedule.status()
+    return finish_case("closed_loop", schedule, corrected), plain
+
+
+def carrier_offsets(case, tag):
+    return [wrap(word, 16) for word in case.fc if word >> 16 == tag]
+
+
+def carrier_entries(case, tag):
+    return [entry for entry in sb_entries(case) if entry >> 57 & 31 == tag]
+
+
+def closed_loop():
+    """The frequency-correction loop over three occasions of two carriers at +-700 Hz.
+
+    Uncorrected, no SCH of either carrier decodes. The case acts as the
+    channelizer and removes the sum of the returned corrections, so every
+    SCH decodes and the later corrections are small. The carriers are strong
+    because one detector block measures the offset of a carrier at amplitude
+    160 only to about 12 units.
+    """
+    config = Config()
+
+    def build(seed):
+        case, plain = closed_loop_run(seed)
+        for carrier in plain:
+            windows = standalone(carrier, config)
+            expect(len(windows) == 3, f"closed_loop: carrier {carrier.tag} uncorrected windows")
+            expect(not any(decodes(entry, carrier.information[2 + 3 * occasion])
+                           for occasion, (_, _, entry, _) in enumerate(windows)),
+                   f"closed_loop: carrier {carrier.tag} decodes without correction")
+        expect(len(outcomes(case)) == 6 and all(granted for _, granted in outcomes(case)),
+               f"closed_loop: declarations {outcomes(case)}")
+        for carrier in case.carriers:
+            offsets = carrier_offsets(case, carrier.tag)
+            expect(len(offsets) == 3 and abs(offsets[0]) > 40 and all(abs(z) <= 3 for z in offsets[1:]),
+                   f"closed_loop: carrier {carrier.tag} corrections {offsets}")
+            entries = carrier_entries(case, carrier.tag)
+            expect(len(entries) == 3 and all(decodes(entry, carrier.information[2 + 3 * occasion])
+                                             for occasion, entry in enumerate(entries)),
+                   f"closed_loop: carrier {carrier.tag} SCH decoding")
+        return case
+
+    return with_seeds(build, range(1100, 1140))
+
+
+# frame-aligned carriers
+
+def aligned_carriers(seed, tags, bursts, lead=128, stagger=0, faded=()):
+    """Carriers of one frame timer, each stagger samples later than the one before.
+
+    Every carrier's beats carry the same tdma_frame values. A stagger of two
+    detector blocks or more makes the carriers declare in the order of tags
+    whatever the phase of their blocks. A carrier in faded carries normal
+    bursts after its first SCH.
+    """
+    frame_number = int(np.random.default_rng(seed).integers(0, 1 << 13))
+    carriers = []
+    for position, tag in enumerate(tags):
+        rng = np.random.default_rng([seed, tag])
+        own = bursts
+        if tag in faded:
+            first = bursts.index("sch") + 1
+            own = bursts[:first] + ("normal",) * (len(bursts) - first)
+        carrier = gsm_carrier(tag, rng, own, FRAME_SAMPLES - lead - stagger * position,
+                              random_radio(rng), frame_number=frame_number)
+        carrier.start = FRAME_SAMPLES - lead
+        carriers.append(carrier)
+    return carriers
+
+
+def occasions_of(case, size):
+    declarations = outcomes(case)
+    return [declarations[index:index + size] for index in range(0, len(declarations), size)]
+
+
+def rotation_outcomes(order, occasions):
+    """Outcomes of the reservation rule for frame-aligned carriers that declare in a fixed order.
+
+    Both buffers are free at every occasion. The first carrier takes a buffer
+    at each one, and the second buffer goes to the others in turn: the
+    carrier refused first with no carrier waiting becomes the waiting carrier
+    and is served at the next occasion, where the carriers between it and the
+    first are refused.
+    """
+    others = order[1:]
+    return [[(tag, tag == order[0] or tag == others[occasion % len(others)]) for tag in order]
+            for occasion in range(occasions)]
+
+
+def turns():
+    """Six frame-aligned carriers over five occasions two frames apart, each served once.
+
+    The carriers lie 64 samples apart, so that they declare in the same
+    order at every occasion.
+    """
+    config = Config()
+    order = [2, 9, 15, 22, 27, 31]
+    occasions = 5
+
+    def build(seed):
+        bursts = ("normal",) + ("fcch", "sch") * occasions + ("normal",)
+        carriers = aligned_carriers(seed, order, bursts, stagger=64)
+        for carrier in carriers:
+            carrier.length = (2 * occasions * FRAME_SAMPLES + 500 + 64 * len(order) - carrier.start) // 4
+        schedule = Schedule()
+        round_robin(schedule, carriers, carriers[0].length)
+        schedule.drain()
+        schedule.status()
+        case = finish_case("turns", schedule, carriers)
+        expect(occasions_of(case, len(order)) == rotation_outcomes(order, occasions),
+               f"turns: outcomes {outcomes(case)}")
+        expect(decoded_carriers(case, carriers) == set(order), "turns: an SCH was missed")
+        return case
+
+    return with_seeds(build, range(1200, 1240))
+
+
+def expiry():
+    """A waiting carrier fades, and after its 7,500 beats both buffers are granted again.
+
+    A, B and W are frame-aligned, 64 samples apart, and declare in that
+    order. W is refused at the first occasion and waits, then carries no
+    FCCH. At the three following occasions A takes a buffer and B is
+    refused, since one buffer stays for W. Twelve frames after W's
+    declaration it is cleared, and the last occasion grants both.
+    """
+    config = Config()
+    first, second, fading = 4, 12, 19
+    frames = ("normal", "fcch", "sch", "normal", "fcch", "sch", "normal", "fcch", "sch", "normal",
+              "fcch", "sch", "normal", "normal", "fcch", "sch")
+
+    def build(seed):
+        carriers = aligned_carriers(seed, (first, second, fading), frames, stagger=64, faded=(fading,))
+        for carrier in carriers:
+            carrier.length = (15 * FRAME_SAMPLES + 700 - carrier.start) // 4
+        schedule = Schedule()
+        round_robin(schedule, carriers, carriers[0].length)
+        schedule.drain()
+        schedule.status()
+        case = finish_case("expiry", schedule, carriers)
+        expected = ([(first, True), (second, True), (fading, False)]
+                    + [(first, True), (second, False)] * 3 + [(first, True), (second, True)])
+        expect(outcomes(case) == expected, f"expiry: outcomes {outcomes(case)}")
+        times = [declaration[5] for declaration in case.block.declarations]
+        expect([tag for tag, _ in case.block.expiries] == [fading]
+               and times[-3] < case.block.expiries[0][1] < times[-2],
+               f"expiry: waiting carrier cleared at {case.block.expiries}")
+        expect(decoded_carriers(case, carriers[:2]) == {first, second}, "expiry: an SCH was missed")
+        return case
+
+    return with_seeds(build, range(1300, 1340))
+
+
+# report queue
+
+def queue_full():
+    """rpt_ready held low while RSSI entries fill the queue and two SCH bursts complete.
+
+    With N = 4 on four carriers, every fourth beat makes an RSSI entry. The
+    hold covers the capture windows of carriers 1 and 2 and lasts until both
+    SB reports are made, then the queue is released. Carrier 3 declares after
+    the back end has had time for both bursts, as if it had stopped for the
+    whole hold.
+    """
+    config = Config.from_word(config_word(rssi_log2=4))
+    quiet_tags = (8, 9)
+
+    def build(seed):
+        bursty = [planned_carrier(tag, seed, config, lead, random_radio)
+                  for tag, lead in ((1, 60), (2, 92))]
+        quiet = []
+        for tag in quiet_tags:
+            rng = np.random.default_rng([seed, tag])
+            quiet.append(gsm_carrier(tag, rng, ("normal",) * 4, 0, random_radio(rng)))
+        group = bursty + quiet
+
+        schedule = Schedule(flags=FLAG_RSSI_DROPS)
+        schedule.ring_write(config.to_word())
+        opening = min(carrier.full_index for carrier in bursty) - 97
+        round_robin(schedule, group, opening)
+        schedule.ready(0)
+        held_from = schedule.block.end
+        round_robin(schedule, group, max(carrier.full_index for carrier in bursty) + 1 - opening)
+        schedule.wait(2 * LATE.backend_cycles + 1000)
+        schedule.ready(1)
+        held_until = schedule.block.end
+
+        later = planned_carrier(3, seed, config, 60, random_radio)
+        schedule.wait(2 * LATE.backend_cycles)
+        round_robin(schedule, [later] + quiet, later.full_index + 1)
+        schedule.drain()
+        schedule.status()
+        case = finish_case("queue_full", schedule, bursty + [later])
+        case.held = (held_from, held_until)
+
+        expect(outcomes(case) == [(1, True), (2, True), (3, True)], f"queue_full: declarations {outcomes(case)}")
+        expect(decoded_carriers(case, bursty + [later]) == {1, 2, 3}, "queue_full: SCH decoding")
+        made = [(time, entry >> 62) for time, _, entry in case.block.reports if held_from <= time < held_until]
+        rssi = sum(kind == 1 for _, kind in made)
+        # the status word counts at most 63 drops, and the testbench allows no more gaps than that
+        expect(QUEUE_DEPTH + 2 < rssi <= QUEUE_DROP_LEVEL + 63,
+               f"queue_full: {rssi} RSSI entries while rpt_ready is low")
+        expect(sum(kind == 2 for _, kind in made) == 2, "queue_full: SB reports outside the hold")
+        return case
+
+    return with_seeds(build, range(1400, 1440))

@@ -19,9 +19,15 @@ BUILDERS = {
     "saturation": cases.saturation,
     "fcch_offsets": cases.fcch_offsets,
     "marginal": cases.marginal,
+    "levels": cases.levels,
+    "closed_loop": cases.closed_loop,
+    "turns": cases.turns,
+    "expiry": cases.expiry,
+    "queue_full": cases.queue_full,
 }
 
-CYCLE_LIMITS = {"workload": 200_000, "aligned": 80_000, "fcch_offsets": 80_000, "marginal": 90_000}
+CYCLE_LIMITS = {"workload": 200_000, "aligned": 80_000, "fcch_offsets": 80_000, "marginal": 90_000,
+                "turns": 160_000, "expiry": 150_000}
 DEFAULT_LIMIT = 60_000
 
 

@@ -15,7 +15,7 @@ CORDIC_ANGLES = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1,
 CRC_POLYNOMIAL = 0b10101110101
 CRC_RESIDUE = 0x3FF
 
-DEFAULT_CONFIG_WORD = 0x00000A44FFFFFFFF
+DEFAULT_CONFIG_WORD = 0x00000244FFFFFFFF
 
 SEARCH, DISARMED, RESERVED, CAPTURE = 0, 1, 2, 3
 
@@ -29,6 +29,8 @@ CODED_POSITIONS = list(range(3, 42)) + list(range(106, 145))
 METRIC_MASK = 4095
 METRIC_HALF = 2048
 BRANCH_LIMIT = 1023
+INPUT_BOUND = 1023
+EXPIRY_BEATS = 7500
 
 
 # number formats
@@ -96,7 +98,6 @@ class Config:
     rssi_log2: int = 8
     block: int = 32
     coherent: int = 5
-    tap_shift: int = 8
 
     @classmethod
     def from_word(cls, word):
@@ -107,7 +108,6 @@ class Config:
             rssi_log2=4 + window,
             block=4 * block,
             coherent=1 + ((word >> 39) & 7),
-            tap_shift=6 + ((word >> 42) & 7),
         )
 
     def to_word(self):
@@ -116,7 +116,6 @@ class Config:
             | (self.rssi_log2 - 4) << 32
             | (self.block // 4) << 35
             | (self.coherent - 1) << 39
-            | (self.tap_shift - 6) << 42
         )
 
 
@@ -357,22 +356,41 @@ def reservation(carrier, free, waiting):
 
 @dataclass
 class CaptureControl:
-    """Buffer states are 'free', 'reserved', 'full' and 'busy' (in the back end)."""
+    """Buffer states are 'free', 'reserved', 'full' and 'busy' (in the back end).
+
+    Every accepted beat goes to request() when it declares and to count()
+    otherwise, in beat order.
+    """
     states: list = field(default_factory=lambda: ["free", "free"])
     waiting: int = None
+    waited: int = 0
     refusals: int = 0
 
     def free_count(self):
         return self.states.count("free")
 
     def request(self, carrier):
+        before = self.waiting
         granted, self.waiting = reservation(carrier, self.free_count(), self.waiting)
+        if before in (None, carrier):
+            self.waited = 0
         if not granted:
             self.refusals += 1
             return None
         buffer = 0 if self.states[0] == "free" else 1
         self.states[buffer] = "reserved"
         return buffer
+
+    def count(self, carrier):
+        """Count a beat that does not declare; True when it clears the waiting carrier."""
+        if carrier != self.waiting:
+            return False
+        self.waited += 1
+        if self.waited < EXPIRY_BEATS:
+            return False
+        self.waiting = None
+        self.waited = 0
+        return True
 
     def fill(self, buffer):
         self.states[buffer] = "full"
@@ -388,6 +406,7 @@ class CaptureControl:
             if state == "reserved":
                 self.release(buffer)
         self.waiting = None
+        self.waited = 0
 
 
 # correlator
@@ -454,20 +473,38 @@ def surplus(buffer, start, k):
     return (total_i, total_q)
 
 
-def estimate(buffer, tap_shift, correlations=None):
-    """Return (d, taps) with five (I, Q) taps of 8-bit parts."""
+def tap_sums(buffer, start, correlations=None):
+    """T_0 to T_4: the correlations of the window less their surplus products."""
     if correlations is None:
         correlations = correlate(buffer)
-    start = select_window(correlations)
-    taps = []
+    sums = []
     for k in range(5):
         full_i, full_q = correlations[start + 2 * k - FIRST_OFFSET]
         extra_i, extra_q = surplus(buffer, start, k)
-        taps.append((
-            saturate(round_away(full_i - extra_i, tap_shift), 8),
-            saturate(round_away(full_q - extra_q, tap_shift), 8),
-        ))
-    return start, taps
+        sums.append((full_i - extra_i, full_q - extra_q))
+    return sums
+
+
+def burst_shift(sums):
+    """The shift s that brings the largest part of the tap sums to 64..127."""
+    magnitudes = 0
+    for part in (part for total in sums for part in total):
+        magnitudes |= -part if part < 0 else part
+    return max(0, magnitudes.bit_length() - 7)
+
+
+def scale_taps(sums, shift):
+    return [(saturate(round_away(i, shift), 8), saturate(round_away(q, shift), 8)) for i, q in sums]
+
+
+def estimate(buffer, correlations=None):
+    """Return (d, taps, s) with five (I, Q) taps of 8-bit parts and the burst's shift."""
+    if correlations is None:
+        correlations = correlate(buffer)
+    start = select_window(correlations)
+    sums = tap_sums(buffer, start, correlations)
+    shift = burst_shift(sums)
+    return start, scale_taps(sums, shift), shift
 
 
 # equalizer
@@ -480,11 +517,21 @@ def known_bit(position):
     return None
 
 
-def equalizer_inputs(buffer, start, tap_shift):
+def scale_input(part, shift, bound=INPUT_BOUND):
+    value = part << (6 - shift) if shift < 6 else part >> (shift - 6)
+    return max(-bound, min(bound, value))
+
+
+def equalizer_inputs(buffer, start, shift, bound=INPUT_BOUND):
+    """The derotated samples of the 148 positions, scaled to the taps.
+
+    Any bound of 768 or more gives the same branch metrics, because every
+    expected value lies within 640 and a distance of 128 saturates.
+    """
     inputs = []
     for n in range(BURST_SYMBOLS):
         i, q = rotate(buffer[start - FIRST_OFFSET + 2 * n], n + 2)
-        inputs.append((i >> (tap_shift - 6), q >> (tap_shift - 6)))
+        inputs.append((scale_input(i, shift, bound), scale_input(q, shift, bound)))
     return inputs
 
 
@@ -574,9 +621,9 @@ def soft_bit(entry):
     return -reliability if hard else reliability
 
 
-def equalizer_trace(buffer, start, taps, tap_shift, clamp=True):
+def equalizer_trace(buffer, start, taps, shift, clamp=True, bound=INPUT_BOUND):
     """Run the equalizer and keep the results of every step."""
-    inputs = equalizer_inputs(buffer, start, tap_shift)
+    inputs = equalizer_inputs(buffer, start, shift, bound)
     table = expected_values(taps)
     metrics = [0] * 16
     rows = initial_rows()
@@ -608,9 +655,9 @@ def equalizer_trace(buffer, start, taps, tap_shift, clamp=True):
     }
 
 
-def equalize(buffer, start, taps, tap_shift, clamp=True):
+def equalize(buffer, start, taps, shift, clamp=True):
     """Return the 78 soft bits c(0..77)."""
-    decided = equalizer_trace(buffer, start, taps, tap_shift, clamp)["decided"]
+    decided = equalizer_trace(buffer, start, taps, shift, clamp)["decided"]
     return [soft_bit(decided[n]) for n in CODED_POSITIONS]
 
 
@@ -688,10 +735,10 @@ def sb_entry(tag, u, timing, stamp):
     )
 
 
-def back_end(buffer, tag, stamp, tap_shift):
+def back_end(buffer, tag, stamp):
     correlations = correlate(buffer)
-    start, taps = estimate(buffer, tap_shift, correlations)
-    soft = equalize(buffer, start, taps, tap_shift)
+    start, taps, shift = estimate(buffer, correlations)
+    soft = equalize(buffer, start, taps, shift)
     u = decode(soft)
     return sb_entry(tag, u, start - FIRST_OFFSET, stamp)
 

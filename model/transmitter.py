@@ -89,7 +89,8 @@ def modulate(bits, previous=1):
 
 # channel
 
-def propagate(signal, taps, offset_hz, noise, amplitude, rng, phase=0.0):
+def channel(signal, taps, offset_hz, noise, amplitude, rng, phase=0.0):
+    """The received envelope before the converter."""
     taps = np.asarray(taps, dtype=complex)
     received = np.zeros(len(signal), dtype=complex)
     for k, tap in enumerate(taps):
@@ -98,6 +99,10 @@ def propagate(signal, taps, offset_hz, noise, amplitude, rng, phase=0.0):
     samples = np.arange(len(signal))
     received *= amplitude * np.exp(1j * (phase + 2 * math.pi * offset_hz * samples / SAMPLE_RATE))
     received += noise * (rng.standard_normal(len(signal)) + 1j * rng.standard_normal(len(signal)))
-    parts_i = np.clip(np.round(received.real), -2048, 2047).astype(int)
-    parts_q = np.clip(np.round(received.imag), -2048, 2047).astype(int)
+    return received
+
+
+def quantize(received):
+    parts_i = np.clip(np.round(np.real(received)), -2048, 2047).astype(int)
+    parts_q = np.clip(np.round(np.imag(received)), -2048, 2047).astype(int)
     return [(int(i), int(q)) for i, q in zip(parts_i, parts_q)]

@@ -10,32 +10,45 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model import cases, make_cases
-from model.block import BEAT, NOMINAL, RING_WRITE, Block, Event
+from model.block import BEAT, NOMINAL, RING_WRITE, Block, Event, ModelError
 from model.receiver import (
-    CAPTURE, CODED_POSITIONS, RESERVED, TRAINING, CaptureControl, Config, Context, ReportQueue,
-    correlate, correlator_passes, cordic, crc_ok, decode, equalize, equalizer_branch_metrics, equalizer_inputs,
-    equalizer_trace, estimate, expected_values, frontend_beat, known_bit, pack_context,
-    reservation, rotate, rssi_code, unpack_context, window_countdown,
+    CAPTURE, CODED_POSITIONS, DEFAULT_CONFIG_WORD, EXPIRY_BEATS, RESERVED, TRAINING, CaptureControl,
+    Config, Context, ReportQueue, burst_shift, correlate, correlator_passes, cordic, crc_ok, decode,
+    equalize, equalizer_branch_metrics, equalizer_inputs, equalizer_trace, estimate, expected_values,
+    frontend_beat, known_bit, pack_context, reservation, rotate, rssi_code, scale_input, scale_taps,
+    select_window, tap_sums, unpack_context, window_countdown, back_end,
 )
-from model.transmitter import sch_burst, sch_encode
+from model.transmitter import FRAME_SAMPLES, sch_burst, sch_encode
+
+BUILT = {}
+
+
+def built(name):
+    if name not in BUILT:
+        BUILT[name] = make_cases.BUILDERS[name]()
+    return BUILT[name]
 
 
 # estimator against equation (1)
 
-def direct_taps(buffer, start, tap_shift):
-    taps = []
+def direct_taps(buffer, start):
+    sums = []
     for k in range(5):
         total = 0j
         for m in range(64 - k):
             sample = complex(*buffer[start + 2 * k + 2 * m])
             total += sample * (-1j) ** m * (1 - 2 * TRAINING[m])
-        parts = []
-        for value in (int(total.real), int(total.imag)):
-            magnitude = (abs(value) + (1 << tap_shift >> 1)) >> tap_shift
-            rounded = magnitude if value >= 0 else -magnitude
-            parts.append(max(-128, min(127, rounded)))
-        taps.append(tuple(parts))
-    return taps
+        sums += [int(total.real), int(total.imag)]
+    largest = max(abs(value) for value in sums)
+    shift = 0
+    while largest >> shift >= 128:
+        shift += 1
+    parts = []
+    for value in sums:
+        magnitude = (abs(value) + (1 << shift >> 1)) >> shift
+        rounded = magnitude if value >= 0 else -magnitude
+        parts.append(max(-128, min(127, rounded)))
+    return [tuple(parts[2 * k:2 * k + 2]) for k in range(5)], shift
 
 
 def window_energies(buffer):
@@ -57,31 +70,85 @@ def estimator_buffer(index):
 @pytest.mark.parametrize("index", range(8))
 def test_estimator_matches_equation_one(index):
     buffer = estimator_buffer(index)
-    energies = window_energies(buffer)
     order = list(range(84, 172, 2)) + list(range(85, 172, 2))
-    for tap_shift in (6, 8, 13):
-        start, taps = estimate(buffer, tap_shift)
+    for gain in (1, 4, 100):
+        scaled = [(i // gain, q // gain) for i, q in buffer]
+        energies = window_energies(scaled)
+        start, taps, shift = estimate(scaled)
         assert energies[start] == max(energies.values())
         assert start == next(d for d in order if energies[d] == energies[start])
-        assert taps == direct_taps(buffer, start, tap_shift)
+        assert (taps, shift) == direct_taps(scaled, start)
 
 
-# equalizer against a wide-metric viterbi
+# burst shift
 
-def clean_buffer(bits, taps, tap_shift, start=130):
+@pytest.mark.parametrize("largest, shift", [
+    (0, 0), (127, 0), (128, 1), (255, 1), (256, 2), (511, 2), (512, 3), (8191, 6), (8192, 7),
+    (65535, 9), (65536, 10), ((1 << 17) - 1, 10), (1 << 17, 11),
+])
+@pytest.mark.parametrize("sign", (1, -1))
+def test_burst_shift_brings_the_largest_part_to_64_to_127(largest, shift, sign):
+    sums = [(0, 3), (largest // 3, -(largest // 2)), (0, sign * largest), (-7, 1), (2, 0)]
+    assert burst_shift(sums) == shift
+    parts = [part for tap in scale_taps(sums, shift) for part in tap]
+    if largest >= 128:
+        assert 64 <= abs(parts[5]) <= 128 and parts[5] * sign > 0
+    assert all(abs(part) < 128 for index, part in enumerate(parts) if index != 5)
+
+
+@pytest.mark.parametrize("largest, tap", [
+    (255, 127), (-255, -128), (254, 127), (-254, -127), (65279, 127), (-65279, -127),
+    (65280, 127), (-65280, -128), (65535, 127), (-65535, -128), (1 << 17, 64), (-(1 << 17), -64),
+])
+def test_largest_part_at_the_rounding_edge(largest, tap):
+    sums = [(largest, largest // 2), (0, -(abs(largest) // 3)), (1, 1), (0, 0), (-1, 0)]
+    start_taps = scale_taps(sums, burst_shift(sums))
+    assert start_taps[0][0] == tap
+    assert abs(start_taps[1][1]) < 64
+
+
+def test_samples_follow_the_shift_both_ways():
+    assert [scale_input(-5, shift) for shift in (0, 3, 5, 6, 7, 11)] == [-320, -40, -10, -5, -3, -1]
+    assert [scale_input(37, shift) for shift in (0, 4, 6, 8)] == [1023, 148, 37, 9]
+    assert scale_input(-2048, 0) == -1023 and scale_input(2048, 6) == 1023
+    assert scale_input(2048, 6, bound=768) == 768 and scale_input(-2048, 7, bound=768) == -768
+
+
+def test_input_bound_leaves_branch_metrics_unchanged():
+    rng = np.random.default_rng(41)
+    window, _ = cases.linear_window(rng, (20, 9j, -4), 1.0)
+    start, taps, shift = estimate(window)
+    assert shift < 6
+    # loud interference over coded symbols drives y far past every bound
+    for n in list(range(3, 42, 3)) + list(range(106, 145, 4)):
+        window[start - 84 + 2 * n] = (2047 if n % 2 else -2048, -2048 if n % 3 else 2047)
+    table = expected_values(taps)
+    clamped = 0
+    for bound in (768, 1023, 1 << 20):
+        steps = equalizer_trace(window, start, taps, shift, bound=bound)["steps"]
+        for n, step in enumerate(steps):
+            i, q = rotate(window[start - 84 + 2 * n], n + 2)
+            wide = (i << (6 - shift), q << (6 - shift))
+            assert step["branch"] == equalizer_branch_metrics(wide, table, known_bit(n))
+            clamped += step["input"] != wide
+    assert clamped > 20
+
+
+
+def clean_buffer(bits, taps, shift, start=130):
     """A burst whose samples equal the expected value of the true branch."""
     table = expected_values(taps)
     buffer = [(0, 0)] * 392
     padded = [0, 0, 0, 0] + bits
     for n in range(148):
         beta = sum(padded[4 + n - k] << (4 - k) for k in range(5))
-        scaled = (table[beta][0] << (tap_shift - 6), table[beta][1] << (tap_shift - 6))
+        scaled = (table[beta][0] << (shift - 6), table[beta][1] << (shift - 6))
         buffer[start - 84 + 2 * n] = rotate(scaled, -(n + 2))
     return buffer
 
 
-def wide_viterbi(buffer, start, taps, tap_shift):
-    inputs = equalizer_inputs(buffer, start, tap_shift)
+def wide_viterbi(buffer, start, taps, shift):
+    inputs = equalizer_inputs(buffer, start, shift)
     table = expected_values(taps)
     metrics = [0] * 16
     decisions = []
@@ -255,6 +322,85 @@ def test_three_aligned_carriers_served_every_second_occasion(order):
     assert control.refusals == 30
 
 
+def waiting_control(carrier=5):
+    control = CaptureControl(states=["busy", "busy"])
+    assert control.request(carrier) is None and control.waiting == carrier
+    return control
+
+
+def test_waiting_carrier_expires_at_7500_beats():
+    assert EXPIRY_BEATS == 7500
+    control = waiting_control()
+    for _ in range(7499):
+        assert not control.count(5)
+    assert control.waiting == 5
+    control.states = ["free", "busy"]
+    assert control.request(6) is None and control.waiting == 5
+    assert control.count(5)
+    assert control.waiting is None
+    assert control.request(6) == 0
+
+
+def test_refused_declaration_restarts_the_count():
+    control = waiting_control()
+    for _ in range(7000):
+        control.count(5)
+    assert control.request(5) is None and control.waiting == 5
+    for _ in range(7499):
+        assert not control.count(5)
+    assert control.count(5) and control.waiting is None
+
+
+def test_beats_of_other_carriers_are_not_counted():
+    control = waiting_control()
+    for _ in range(7499):
+        control.count(6)
+        assert not control.count(5)
+        control.count(7)
+    assert control.request(6) is None and control.waiting == 5
+    assert control.count(5) and control.waiting is None
+
+
+def test_configuration_load_clears_the_waiting_carrier():
+    control = waiting_control()
+    for _ in range(7000):
+        control.count(5)
+    control.restart()
+    assert control.waiting is None and control.waited == 0
+    control.states = ["busy", "busy"]
+    assert control.request(9) is None and control.waiting == 9
+    for _ in range(7499):
+        assert not control.count(9)
+    assert control.count(9)
+
+
+@pytest.mark.parametrize("count", range(3, 9))
+def test_aligned_carriers_served_within_n_minus_one_occasions(count):
+    order = [(7 * index + 3) % 32 for index in range(count)]
+    occasions = 4 * (count - 1) + 1
+    control = CaptureControl()
+    outcomes = []
+    for _ in range(occasions):
+        granted = []
+        outcomes.append([])
+        for carrier in order:
+            buffer = control.request(carrier)
+            outcomes[-1].append((carrier, buffer is not None))
+            if buffer is not None:
+                granted.append(buffer)
+        for buffer in granted:
+            control.fill(buffer)
+            control.hand_over(buffer)
+            control.release(buffer)
+        for _ in range(2 * 625):
+            for carrier in order:
+                control.count(carrier)
+    served = [{carrier for carrier, granted in occasion if granted} for occasion in outcomes]
+    for first in range(occasions - count + 2):
+        assert set().union(*served[first:first + count - 1]) == set(order)
+    assert outcomes == cases.rotation_outcomes(order, occasions)
+
+
 # context and front end
 
 def test_context_round_trip():
@@ -332,7 +478,7 @@ def test_faded_carrier_keeps_the_fcch_and_delays_the_rest():
     assert delayed.samples[:cut] == plain.samples[:cut]
     assert delayed.samples[cut:cut + 6] == [(0, 0)] * 6
     assert delayed.samples[cut + 6:4 * delayed.length] == plain.samples[cut:4 * delayed.length - 6]
-    assert estimate(delayed.buffer, 8)[0] == estimate(plain.buffer, 8)[0] + 6
+    assert estimate(delayed.buffer)[0] == estimate(plain.buffer)[0] + 6
 
 
 def test_faded_carrier_takes_a_given_window():
@@ -349,19 +495,96 @@ def test_clean_linear_window_decodes_firmly():
         generator = np.random.default_rng(rng.randrange(1 << 30))
         window, information = cases.linear_window(generator, (400, 300j), 4.0)
         assert all(sample == (0, 0) for sample in window[1::2])
-        start, taps = estimate(window, 8)
-        u = decode(equalize(window, start, taps, 8))
+        start, taps, shift = estimate(window)
+        u = decode(equalize(window, start, taps, shift))
         assert u[:25] == information and crc_ok(u)
-        assert cases.hinge_positions(window, 8) == []
+        assert cases.hinge_positions(window) == []
 
 
 @pytest.mark.parametrize("name", list(make_cases.BUILDERS))
 def test_case_files_rebuild(name):
     root = make_cases.ROOT / name
-    case = make_cases.BUILDERS[name]()
+    case = built(name)
     make_cases.check_case(case)
     for name, text in make_cases.case_files(case).items():
         assert (root / name).read_text() == text
     meta = (root / "meta.hex").read_text().split()
     assert [int(value, 16) for value in meta[:3]] == [len(case.events), len(case.fc),
                                                       len(case.reports)]
+
+
+def test_ready_event_and_drain_while_held():
+    assert Event(0x06, 4, level=1).encode() == 0x06 << 152 | 4 << 128 | 1
+    assert Event(0x06, 9, level=0).encode() == 0x06 << 152 | 9 << 128
+    block = Block(NOMINAL)
+    block.run(Event(0x06, 4, level=0))
+    with pytest.raises(ModelError):
+        block.run(Event(0x04, None))
+
+
+def test_default_configuration_word():
+    assert DEFAULT_CONFIG_WORD == 0x0000_0244_FFFF_FFFF
+    assert Config.from_word(DEFAULT_CONFIG_WORD) == Config()
+    assert Config.from_word(DEFAULT_CONFIG_WORD | 7 << 42) == Config()
+    assert Config().to_word() == DEFAULT_CONFIG_WORD
+
+
+# cases of the design review
+
+def decodes_with_fixed_shift(carrier, shift):
+    buffer = carrier.buffer
+    start = select_window(correlate(buffer))
+    taps = scale_taps(tap_sums(buffer, start), shift)
+    u = decode(equalize(buffer, start, taps, shift))
+    return crc_ok(u) and u[:25] == carrier.information[2]
+
+
+def buffer_level(buffer):
+    return math.sqrt(sum(i * i + q * q for i, q in buffer) / len(buffer))
+
+
+def test_levels_need_the_shift_of_each_burst():
+    case = built("levels")
+    levels = [buffer_level(carrier.buffer) for carrier in case.carriers]
+    assert 20 * math.log10(max(levels) / min(levels)) > 46
+    for shift in range(6, 14):
+        assert not all(decodes_with_fixed_shift(carrier, shift) for carrier in case.carriers)
+    for carrier in case.carriers:
+        entry = back_end(carrier.buffer, carrier.tag, 0)
+        assert cases.decodes(entry, carrier.information[2])
+
+
+def test_corrections_loaded_instead_of_added_lose_the_next_sch():
+    case = built("closed_loop")
+    for carrier in case.carriers:
+        offsets = cases.carrier_offsets(case, carrier.tag)
+        assert abs(offsets[0]) > 40 and all(abs(offset) <= 3 for offset in offsets[1:])
+    loaded, _ = cases.closed_loop_run(case.seed, accumulate=False)
+    for carrier in loaded.carriers:
+        offsets = cases.carrier_offsets(loaded, carrier.tag)
+        entries = cases.carrier_entries(loaded, carrier.tag)
+        assert abs(offsets[1]) <= 3
+        assert not cases.decodes(entries[1], carrier.information[5]) or abs(offsets[2]) > 40
+
+
+def test_burst_time_of_frame_aligned_carriers():
+    case = built("aligned")
+    carriers = {carrier.tag: carrier for carrier in case.carriers}
+    assert len({carrier.frame_number for carrier in carriers.values()}) == 1
+    occasions = {}
+    for time, _, entry in case.block.reports:
+        if entry >> 62 != 2:
+            continue
+        carrier = carriers[entry >> 57 & 31]
+        stamp, timing = entry & 0xFFFFFF, entry >> 24 & 127
+        located = ((stamp >> 10) - carrier.frame_number) * FRAME_SAMPLES + 4 * (stamp & 1023) + timing
+        frame = round(located / FRAME_SAMPLES)
+        assert frame in carrier.information
+        # the timing marks the first of the five taps, so the main path may lie up to four symbols later
+        assert -1 <= frame * FRAME_SAMPLES - located <= 8
+        occasions.setdefault(frame, []).append((time, stamp >> 10))
+    assert len(occasions) == 3
+    for reports in occasions.values():
+        assert len(reports) == 2
+        assert len({part for _, part in reports}) == 1
+        assert max(time for time, _ in reports) - min(time for time, _ in reports) >= 1000
