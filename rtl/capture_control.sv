@@ -2,6 +2,7 @@ module capture_control (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        cfg_load,
+  input  logic        beat_valid,
   input  logic        resv_req,
   input  logic [4:0]  resv_tag,
   output logic        resv_grant,
@@ -26,13 +27,16 @@ module capture_control (
 );
 
   // buffer states and waiting carrier
-  logic [1:0] reserved;
-  logic [1:0] full;
-  logic [1:0] free;
-  logic       waiting_valid;
-  logic [4:0] waiting_tag;
-  logic       waiting_match;
-  logic       refused;
+  logic [1:0]  reserved;
+  logic [1:0]  full;
+  logic [1:0]  free;
+  logic        waiting_valid;
+  logic [4:0]  waiting_tag;
+  logic        waiting_match;
+  logic        refused;
+  logic [12:0] waiting_beats;
+  logic        waiting_beat;
+  logic        expired;
 
   assign free = ~reserved & ~full;
   assign waiting_match = waiting_valid & (waiting_tag == resv_tag);
@@ -41,6 +45,10 @@ module capture_control (
   assign resv_grant = resv_req & ((waiting_valid & !waiting_match) ? (&free) : (|free));
   assign resv_buffer = !free[0];
   assign refused = resv_req & !resv_grant;
+
+  // expiry after 7,500 beats of the waiting carrier without a declaration
+  assign waiting_beat = beat_valid & !resv_req & waiting_match;
+  assign expired = waiting_beat & (waiting_beats == 13'd7499);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -56,7 +64,21 @@ module capture_control (
       end else if (refused & !waiting_valid) begin
         waiting_valid <= 1'b1;
         waiting_tag <= resv_tag;
+      end else if (expired) begin
+        waiting_valid <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting_beats <= '0;
+    end else if (cfg_load | expired) begin
+      waiting_beats <= '0;
+    end else if (refused & (waiting_match | !waiting_valid)) begin
+      waiting_beats <= '0;
+    end else if (waiting_beat) begin
+      waiting_beats <= waiting_beats + 13'd1;
     end
   end
 

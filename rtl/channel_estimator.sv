@@ -3,7 +3,6 @@ module channel_estimator #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic [3:0]               cfg_tap_shift,
   input  logic                     pass_valid,
   input  logic [7:0]               pass_base,
   input  logic [38*CORR_LANES-1:0] pass_corr,
@@ -13,6 +12,7 @@ module channel_estimator #(
   input  logic [23:0]              rd_data,
   output logic                     est_valid,
   output logic [79:0]              est_taps,
+  output logic [3:0]               est_shift,
   output logic [7:0]               est_start
 );
 
@@ -194,17 +194,17 @@ module channel_estimator #(
     end
   end
 
-  // surplus products and rounding
+  // surplus products
   // the window moves down one place per surplus sample. a correlation
   // leaving place q loses its product with training symbol 64 - q, and the
-  // one leaving place 0 is final and is rounded into place 4.
-  logic [1:0] sample_pipe;
-  logic       sample_valid;
-  logic [1:0] sample_index;
-  logic       taps_ready;
+  // one leaving place 0 is final and moves to place 4. after the fourth
+  // sample places 1 to 4 hold taps 0 to 3 and place 0 holds tap 4.
+  logic [1:0]  sample_pipe;
+  logic        sample_valid;
+  logic [1:0]  sample_index;
+  logic        taps_ready;
   logic [37:0] best [5];
   logic [37:0] reduced [1:4];
-  logic [15:0] rounded;
 
   assign sample_valid = sample_pipe[1];
 
@@ -240,30 +240,11 @@ module channel_estimator #(
     return {term_re, term_im};
   endfunction
 
-  function automatic logic [7:0] round_tap(logic [18:0] value, logic [3:0] shift);
-    logic [18:0] half;
-    logic [12:0] scaled;
-    logic [12:0] shifted;
-    half    = 19'd1 << (shift - 4'd1);
-    // ties away from zero: a negative value takes one less than half
-    scaled  = 13'((value + half - {18'd0, value[18]}) >> 6);
-    shifted = 13'($signed(scaled) >>> 3'(shift - 4'd6));
-    if (!shifted[12] & (shifted[11:7] != 5'd0)) begin
-      return 8'd127;
-    end
-    if (shifted[12] & (shifted[11:7] != 5'h1f)) begin
-      return 8'd128;
-    end
-    return shifted[7:0];
-  endfunction
-
   for (genvar place = 1; place <= 4; place++) begin : g_place
     logic [37:0] product;
     assign product = training_product(rd_data, 64 - place);
     assign reduced[place] = {best[place][37:19] - product[37:19], best[place][18:0] - product[18:0]};
   end
-
-  assign rounded = {round_tap(best[0][37:19], cfg_tap_shift), round_tap(best[0][18:0], cfg_tap_shift)};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -290,11 +271,82 @@ module channel_estimator #(
       end
     end else if (sample_valid) begin
       for (int place = 1; place <= 4; place++) begin
-        // places above 4 - sample_index hold rounded taps
+        // places above 4 - sample_index hold final taps
         best[place-1] <= (place + int'(sample_index) <= 4) ? reduced[place] : best[place];
       end
-      best[4] <= {{11{rounded[15]}}, rounded[15:8], {11{rounded[7]}}, rounded[7:0]};
+      best[4] <= best[0];
     end
+  end
+
+  // tap shift
+  // the magnitudes of taps 0 to 3 are gathered as each tap reaches place 0,
+  // so only tap 4 and the leading one remain for the cycle after the last sample
+  logic [17:0] magnitude_or;
+  logic [17:0] final_or;
+  logic [3:0]  shift;
+  logic        shift_ready;
+
+  function automatic logic [17:0] magnitude(logic [18:0] value);
+    return value[18] ? 18'(-value) : value[17:0];
+  endfunction
+
+  function automatic logic [3:0] leading_shift(logic [17:0] value);
+    logic [3:0] result;
+    result = 4'd0;
+    for (int position = 7; position < 18; position++) begin
+      if (value[position]) begin
+        result = 4'(position - 6);
+      end
+    end
+    return result;
+  endfunction
+
+  assign final_or = magnitude_or | magnitude(best[0][37:19]) | magnitude(best[0][18:0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude_or <= '0;
+      shift        <= '0;
+      shift_ready  <= 1'b0;
+    end else begin
+      shift_ready <= taps_ready;
+      if (sample_valid) begin
+        magnitude_or <= (sample_index == 2'd0) ? magnitude(best[0][37:19]) | magnitude(best[0][18:0]) : final_or;
+      end
+      if (taps_ready) begin
+        shift <= leading_shift(final_or);
+      end
+    end
+  end
+
+  // rounding
+  // every part is below 2^(s+7) in magnitude, so v / 2^(s-1) fits in ten
+  // bits and the rounding is done on that. a negative part takes no half
+  // when no bit below the cut is set, which gives ties away from zero.
+  function automatic logic [7:0] round_tap(logic [18:0] value, logic [3:0] amount);
+    logic [19:0] doubled;
+    logic [9:0]  halves;
+    logic        sticky;
+    logic [8:0]  result;
+    doubled = {value, 1'b0};
+    halves  = 10'($signed(doubled) >>> amount);
+    sticky  = |(doubled & ~(20'hfffff << amount));
+    result  = halves[9:1] + {8'd0, halves[0] & (!value[18] | sticky)};
+    if (!result[8] & result[7]) begin
+      return 8'd127;
+    end
+    if (result[8] & !result[7]) begin
+      return 8'd128;
+    end
+    return result[7:0];
+  endfunction
+
+  logic [79:0] rounded;
+
+  for (genvar tap = 0; tap < 5; tap++) begin : g_round
+    localparam int PLACE = tap == 4 ? 0 : tap + 1;
+    assign rounded[16*tap+8 +: 8] = round_tap(best[PLACE][37:19], shift);
+    assign rounded[16*tap +: 8]   = round_tap(best[PLACE][18:0], shift);
   end
 
   // registered estimate
@@ -302,12 +354,13 @@ module channel_estimator #(
     if (!rst_n) begin
       est_valid <= 1'b0;
       est_taps  <= '0;
+      est_shift <= '0;
       est_start <= '0;
     end else begin
-      est_valid <= taps_ready;
-      if (taps_ready) begin
-        est_taps  <= {rounded, best[4][26:19], best[4][7:0], best[3][26:19], best[3][7:0],
-                      best[2][26:19], best[2][7:0], best[1][26:19], best[1][7:0]};
+      est_valid <= shift_ready;
+      if (shift_ready) begin
+        est_taps  <= rounded;
+        est_shift <= shift;
         est_start <= best_start;
       end
     end

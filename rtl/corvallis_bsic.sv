@@ -40,7 +40,6 @@ module corvallis_bsic #(
   logic [3:0]  cfg_rssi_log2;
   logic [3:0]  cfg_block_beats;
   logic [3:0]  cfg_coh_blocks;
-  logic [3:0]  cfg_tap_shift;
   logic        cfg_loaded;
   logic        cfg_load;
   logic        ev_sb;
@@ -57,6 +56,7 @@ module corvallis_bsic #(
   logic [4:0]  decl_tag;
   logic [21:0] decl_lag_re;
   logic [21:0] decl_lag_im;
+  logic        beat_valid;
   logic        resv_req;
   logic [4:0]  resv_tag;
   logic        resv_grant;
@@ -97,6 +97,7 @@ module corvallis_bsic #(
   logic [8:0]               est_rd_addr;
   logic                     est_valid;
   logic [79:0]              est_taps;
+  logic [3:0]               est_shift;
   logic [7:0]               est_start;
   logic                     eq_start;
   logic                     eq_rd_en;
@@ -176,7 +177,6 @@ module corvallis_bsic #(
     .cfg_rssi_log2   (cfg_rssi_log2),
     .cfg_block_beats (cfg_block_beats),
     .cfg_coh_blocks  (cfg_coh_blocks),
-    .cfg_tap_shift   (cfg_tap_shift),
     .cfg_loaded      (cfg_loaded),
     .cfg_load        (cfg_load),
     .ev_sb           (ev_sb),
@@ -206,6 +206,7 @@ module corvallis_bsic #(
     .decl_tag        (decl_tag),
     .decl_lag_re     (decl_lag_re),
     .decl_lag_im     (decl_lag_im),
+    .beat_valid      (beat_valid),
     .resv_req        (resv_req),
     .resv_tag        (resv_tag),
     .resv_grant      (resv_grant),
@@ -236,6 +237,7 @@ module corvallis_bsic #(
     .clk            (clk),
     .rst_n          (rst_n_sync),
     .cfg_load       (cfg_load),
+    .beat_valid     (beat_valid),
     .resv_req       (resv_req),
     .resv_tag       (resv_tag),
     .resv_grant     (resv_grant),
@@ -318,7 +320,6 @@ module corvallis_bsic #(
   ) u_channel_estimator (
     .clk           (corr_clk),
     .rst_n         (rst_n_sync),
-    .cfg_tap_shift (cfg_tap_shift),
     .pass_valid    (pass_valid),
     .pass_base     (pass_base),
     .pass_corr     (pass_corr),
@@ -328,15 +329,16 @@ module corvallis_bsic #(
     .rd_data       (rd_data),
     .est_valid     (est_valid),
     .est_taps      (est_taps),
+    .est_shift     (est_shift),
     .est_start     (est_start)
   );
 
   equalizer u_equalizer (
     .clk           (eq_clk),
     .rst_n         (rst_n_sync),
-    .cfg_tap_shift (cfg_tap_shift),
     .eq_start      (eq_start),
     .est_taps      (est_taps),
+    .est_shift     (est_shift),
     .est_start     (est_start),
     .eq_rd_en      (eq_rd_en),
     .eq_rd_addr    (eq_rd_addr),

@@ -1,8 +1,8 @@
 module eq_branch_metrics (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic [3:0]   cfg_tap_shift,
   input  logic [79:0]  est_taps,
+  input  logic [3:0]   est_shift,
   input  logic         build,
   input  logic         sample_valid,
   input  logic [23:0]  sample,
@@ -98,11 +98,11 @@ module eq_branch_metrics (
   logic signed [11:0] sample_q;
   logic signed [12:0] rotated_i;
   logic signed [12:0] rotated_q;
-  logic [2:0]         scale;
+  logic signed [18:0] scaled_i;
+  logic signed [18:0] scaled_q;
 
   assign sample_i = sample[23:12];
   assign sample_q = sample[11:0];
-  assign scale    = 3'(cfg_tap_shift - 4'd6);
 
   always_comb begin
     case (sample_quarter)
@@ -125,6 +125,19 @@ module eq_branch_metrics (
     endcase
   end
 
+  // y is r * 2^(6 - s), taken as r * 64 shifted down by s
+  assign scaled_i = $signed({rotated_i, 6'd0}) >>> est_shift;
+  assign scaled_q = $signed({rotated_q, 6'd0}) >>> est_shift;
+
+  // parts are clamped to 12 bits. every expected value lies within 640 of
+  // zero, so a part at or beyond the clamp saturates its metrics either way
+  function automatic logic signed [12:0] clamp(logic signed [18:0] value);
+    if (value[18:11] != {8{value[18]}}) begin
+      return value[18] ? -13'sd2048 : 13'sd2047;
+    end
+    return value[12:0];
+  endfunction
+
   // loaded every cycle, qualified by received_valid
   logic signed [12:0] received_i;
   logic signed [12:0] received_q;
@@ -140,8 +153,8 @@ module eq_branch_metrics (
       received_known     <= 1'b0;
       received_known_bit <= 1'b0;
     end else begin
-      received_i         <= rotated_i >>> scale;
-      received_q         <= rotated_q >>> scale;
+      received_i         <= clamp(scaled_i);
+      received_q         <= clamp(scaled_q);
       received_valid     <= sample_valid;
       received_known     <= known;
       received_known_bit <= known_bit;

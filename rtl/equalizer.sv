@@ -1,9 +1,9 @@
 module equalizer (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [3:0]  cfg_tap_shift,
   input  logic        eq_start,
   input  logic [79:0] est_taps,
+  input  logic [3:0]  est_shift,
   input  logic [7:0]  est_start,
   output logic        eq_rd_en,
   output logic [8:0]  eq_rd_addr,
@@ -89,8 +89,8 @@ module equalizer (
   eq_branch_metrics u_branch_metrics (
     .clk            (clk),
     .rst_n          (rst_n),
-    .cfg_tap_shift  (cfg_tap_shift),
     .est_taps       (est_taps),
+    .est_shift      (est_shift),
     .build          (eq_start),
     .sample_valid   (sample_valid),
     .sample         (rd_data),

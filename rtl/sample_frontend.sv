@@ -15,6 +15,7 @@ module sample_frontend (
   output logic [4:0]  decl_tag,
   output logic [21:0] decl_lag_re,
   output logic [21:0] decl_lag_im,
+  output logic        beat_valid,
   output logic        resv_req,
   output logic [4:0]  resv_tag,
   input  logic        resv_grant,
@@ -327,6 +328,7 @@ module sample_frontend (
   end
 
   // declaration and capture of the beat in its write frame
+  assign beat_valid = (phase == 2'd2) & write_live;
   assign decl_valid = resv_req;
   assign decl_tag = write_tag;
   assign resv_tag = write_tag;
