@@ -48,14 +48,15 @@
       "+test=workload",
       "+test=backpressure +ready=phases",
       "+test=aligned",
-      "+test=core_reset_even",
-      "+test=core_reset_odd",
-      "+test=ring_reset_even",
-      "+test=ring_reset_odd",
-      "+test=ring_status",
-      "+test=saturation",
+      "+test=core_reset_even,core_reset_odd",
+      "+test=ring_reset_even,ring_reset_odd,ring_status",
+      "+test=saturation,marginal",
       "+test=fcch_offsets",
-      "+test=marginal"
+      "+test=levels",
+      "+test=closed_loop",
+      "+test=turns",
+      "+test=expiry",
+      "+test=queue_full"
     ]
   },
   "spec": "doc/specification.rst",

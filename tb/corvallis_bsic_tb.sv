@@ -12,6 +12,7 @@ module tb;
   localparam logic [7:0] KIND_RING_RESET = 8'h03;
   localparam logic [7:0] KIND_DRAIN = 8'h04;
   localparam logic [7:0] KIND_STATUS = 8'h05;
+  localparam logic [7:0] KIND_READY = 8'h06;
   localparam logic [7:0] KIND_END = 8'hff;
   localparam logic [7:0] KIND_UNREAD = 8'ha5;
 
@@ -22,6 +23,9 @@ module tb;
   localparam int WATCHDOG_MARGIN = 1500000;
   localparam int BURST_LIMIT = 3400;
   localparam int LATENCY_LIMIT = 300;
+
+  // an RSSI entry made while the queue SRAM holds this many is dropped
+  localparam int QUEUE_DROP_LEVEL = 62;
 
   // a drain cannot tell which of the outputs still expected are due, so it
   // also ends after this much silence on both output ports, which is longer
@@ -89,6 +93,7 @@ module tb;
   );
 
   string test_name;
+  string case_root;
   string case_dir;
   logic [159:0] events [EVENT_SLOTS];
   logic [23:0] fc_expected [FC_SLOTS];
@@ -120,6 +125,7 @@ module tb;
   int rssi_skipped = 0;
   int beats_sent = 0;
   int held_cycles = 0;
+  int sb_taken = 0;
 
   bit beat_posted = 1'b0;
   logic [4:0] posted_tag = '0;
@@ -135,6 +141,21 @@ module tb;
   int ready_run = 0;
   int phase_left = PHASE_CYCLES;
   logic [31:0] ready_state = 32'h1;
+
+  // ready level set by events
+  bit ready_forced = 1'b0;
+  bit forced_level = 1'b1;
+  bit hold_requested = 1'b0;
+  bit low_active = 1'b0;
+  int stretch_cycles = 0;
+  int stretch_made = 0;
+  int stretch_line = 0;
+  int hold_cycles = 0;
+  int hold_line = 0;
+  int hold_made = -1;
+  bit hold_risen = 1'b0;
+  int sb_after_rise = 0;
+  int rssi_made_next [32];
 
   logic [63:0] ring_image = '0;
   bit ring_known = 1'b0;
@@ -211,7 +232,7 @@ module tb;
     end
     for (int i = 0; i < event_count; i++) begin
       logic [7:0] kind = events[i][159:152];
-      if ($isunknown(events[i]) || kind > KIND_STATUS && !(kind == KIND_END && i == event_count - 1))
+      if ($isunknown(events[i]) || kind > KIND_READY && !(kind == KIND_END && i == event_count - 1))
         fail($sformatf("events.hex line %0d holds an unknown event %h", i + 1, events[i]));
       gaps += events[i][151:128];
     end
@@ -240,6 +261,8 @@ module tb;
         report_next[last_index[key]] = i;
       last_index[key] = i;
     end
+    for (int tag = 0; tag < 32; tag++)
+      rssi_made_next[tag] = key_head[tag];
 
     watchdog_cycles = WATCHDOG_MARGIN + gaps;
     $display("tb: test %s, %0d events, %0d fc values, %0d report entries, RSSI drops allowed: %0d", test_name, event_count, fc_count,
@@ -311,6 +334,16 @@ module tb;
                      describe(entry)));
   endtask
 
+  task automatic end_stretch();
+    if (stretch_made > hold_made) begin
+      hold_cycles = stretch_cycles;
+      hold_made = stretch_made;
+      hold_line = stretch_line;
+      hold_risen = 1'b1;
+      sb_after_rise = 0;
+    end
+  endtask
+
   function automatic bit all_seen();
     return fc_seen == fc_count && reports_taken + rssi_skipped == report_count;
   endfunction
@@ -341,6 +374,9 @@ module tb;
         if (stalled && (rpt_valid !== 1'b1 || rpt_data !== stalled_data))
           fail($sformatf("report port moved while rpt_ready was low: rpt_valid %b, rpt_data %h, held %h", rpt_valid, rpt_data, stalled_data));
 
+        if (low_active && rpt_valid === 1'b1 && rpt_ready === 1'b0)
+          stretch_cycles++;
+
         if (fc_valid) begin
           if ($isunknown(fc_data))
             fail($sformatf("fc_data %h unknown with fc_valid", fc_data));
@@ -352,8 +388,14 @@ module tb;
         if (rpt_valid) begin
           if ($isunknown(rpt_data))
             fail($sformatf("rpt_data %h unknown with rpt_valid", rpt_data));
-          if (rpt_ready)
+          if (rpt_ready) begin
             take_report(rpt_data);
+            if (rpt_data[63:62] == 2'b10) begin
+              sb_taken++;
+              if (hold_risen)
+                sb_after_rise++;
+            end
+          end
         end
         else if (rpt_data !== '0)
           fail($sformatf("rpt_data %h while rpt_valid is low", rpt_data));
@@ -447,7 +489,7 @@ module tb;
       endcase
     end
     ready_run--;
-    rpt_ready <= ready_level;
+    rpt_ready <= ready_forced ? forced_level : ready_level;
   end
 
   // clocks
@@ -478,7 +520,37 @@ module tb;
     posted_data = data;
     beat_posted = 1'b1;
     beats_sent++;
+
+    // RSSI entries that this beat completes, in the expected order
+    if (rssi_made_next[tag] >= 0 && report_expected[rssi_made_next[tag]][23:0] == frame) begin
+      rssi_made_next[tag] = report_next[rssi_made_next[tag]];
+      if (low_active)
+        stretch_made++;
+    end
     @(posedge clk);
+  endtask
+
+  // a low level starts a hold, which the next high level ends
+  task automatic set_ready(bit level, int line);
+    if (!level && !low_active) begin
+      low_active = 1'b1;
+      stretch_cycles = 0;
+      stretch_made = 0;
+      stretch_line = line;
+      hold_requested = 1'b1;
+    end
+    else if (level && low_active) begin
+      end_stretch();
+      low_active = 1'b0;
+    end
+    ready_forced = 1'b1;
+    forced_level = level;
+    @(posedge clk);
+  endtask
+
+  task automatic expect_ready(string step, int line);
+    if (ready_forced && !forced_level)
+      fail($sformatf("faulty case: the %s at events.hex line %0d comes while rpt_ready is held low by line %0d", step, line, stretch_line));
   endtask
 
   task automatic ring_write(logic [63:0] word);
@@ -606,6 +678,25 @@ module tb;
         fail($sformatf("%0d RSSI entries missing, the status word counts %0d drops", rssi_skipped, last_status[60:55]));
     end
 
+    // a hold by events must fill the queue
+    if (hold_requested) begin
+      logic [63:0] word;
+      string unmet = "";
+      status_read(word);
+      $display("tb: rpt_ready low from events.hex line %0d: held %0d cycles, %0d RSSI entries made, %0d dropped, %0d of %0d SB after the rise",
+               hold_risen ? hold_line : stretch_line, hold_cycles, hold_made < 0 ? 0 : hold_made, word[60:55], sb_after_rise, sb_taken);
+      if (hold_cycles == 0)
+        unmet = {unmet, ", the port was never held"};
+      else if (hold_made < QUEUE_DROP_LEVEL)
+        unmet = {unmet, $sformatf(", %0d RSSI entries were made while rpt_ready was held low, fewer than %0d", hold_made, QUEUE_DROP_LEVEL)};
+      if (word[60:55] == 0)
+        unmet = {unmet, ", no RSSI entry was dropped"};
+      if (sb_after_rise == 0)
+        unmet = {unmet, ", no SB entry came after the rise"};
+      if (unmet != "")
+        fail($sformatf("the hold of rpt_ready by events does not show a full report queue%s", unmet));
+    end
+
     if (test_name == "workload") begin
       logic [63:0] word;
       status_read(word);
@@ -618,60 +709,117 @@ module tb;
         fail($sformatf("latency_cycles %0d over %0d", word[20:12], LATENCY_LIMIT));
     end
 
-    if (!failed) begin
+    if (!failed)
       $display("tb: %0d beats, %0d fc values, %0d report entries, %0d RSSI entries missing (status %0d), %0d cycles held, %0d cycles",
                beats_sent, fc_seen, reports_taken, rssi_skipped, last_status[60:55], held_cycles, cycle);
-      $display("BENCH PASS");
-      $finish;
-    end
   endtask
 
-  // main
-
-  initial begin
-    string ready_name;
-    int seed;
-
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "none";
-      fail("no +test=NAME given");
-    end
-    case_dir = {"tests/cases/", test_name};
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
+  // bench state back to its start, for the next case of a run
+  task automatic start_case(string name, string ready_choice, int seed);
+    test_name = name;
+    case_dir = {case_root, "/", name};
     noise_state = 32'h9e37_79b9 ^ seed;
     ready_state = 32'h7f4a_7c15 ^ (seed << 8);
-    idle_noise = test_name != "workload";
+    idle_noise = name != "workload";
 
-    ready_name = "high";
-    if (test_name == "backpressure")
-      ready_name = "phases";
-    void'($value$plusargs("ready=%s", ready_name));
-    case (ready_name)
+    if (ready_choice == "")
+      ready_choice = name == "backpressure" ? "phases" : "high";
+    case (ready_choice)
       "high": ready_mode = READY_HIGH;
       "pulse": ready_mode = READY_PULSE;
       "drop": ready_mode = READY_DROP;
       "random": ready_mode = READY_RANDOM;
       "stall": ready_mode = READY_STALL;
       "phases": ready_mode = READY_PHASES;
-      default: fail($sformatf("unknown +ready=%s", ready_name));
+      default: fail($sformatf("unknown +ready=%s", ready_choice));
     endcase
     ready_pattern = ready_mode == READY_PHASES ? READY_PULSE : ready_mode;
+    ready_level = 1'b1;
+    ready_run = 0;
     phase_left = PHASE_CYCLES;
+    ready_forced = 1'b0;
+    forced_level = 1'b1;
+    hold_requested = 1'b0;
+    low_active = 1'b0;
+    stretch_cycles = 0;
+    stretch_made = 0;
+    stretch_line = 0;
+    hold_cycles = 0;
+    hold_line = 0;
+    hold_made = -1;
+    hold_risen = 1'b0;
+    sb_after_rise = 0;
 
-    load_case();
+    cycle = 0;
+    watchdog_cycles = WATCHDOG_MARGIN;
+    idle_cycles = 0;
+    last_beat_cycle = -100;
+    stalled = 1'b0;
+    fc_seen = 0;
+    reports_taken = 0;
+    rssi_skipped = 0;
+    beats_sent = 0;
+    held_cycles = 0;
+    sb_taken = 0;
+    ring_known = 1'b0;
+    last_status = '0;
+    status_read_done = 1'b0;
+  endtask
 
-    if (!failed) begin
-      // power-on reset of both sides
-      #1;
-      rst_n = 1'b0;
-      ring_rst_n = 1'b0;
-      repeat (4) @(negedge ring_clk);
-      ring_rst_n = 1'b1;
-      @(negedge clk);
-      rst_n = 1'b1;
-      #(LOAD_WAIT_NS);
-      @(posedge clk);
+  // power-on reset of both sides
+  task automatic power_on();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    #(LOAD_WAIT_NS);
+    @(posedge clk);
+  endtask
+
+  // main
+
+  initial begin
+    string test_list;
+    string ready_choice;
+    string names [$];
+    int seed;
+    int from;
+
+    if (!$value$plusargs("test=%s", test_list)) begin
+      test_name = "none";
+      fail("no +test=NAME given");
+    end
+    if (!$value$plusargs("cases=%s", case_root))
+      case_root = "tests/cases";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("ready=%s", ready_choice))
+      ready_choice = "";
+
+    // a run may chain cases, named with commas between them
+    from = 0;
+    for (int i = 0; i <= test_list.len(); i++)
+      if (i == test_list.len() || test_list[i] == ",") begin
+        names.push_back(test_list.substr(from, i - 1));
+        from = i + 1;
+      end
+
+    #1;
+    foreach (names[n]) begin
+      if (failed)
+        break;
+      if (names[n] == "") begin
+        test_name = test_list;
+        fail($sformatf("empty case name in +test=%s", test_list));
+        break;
+      end
+      start_case(names[n], ready_choice, seed);
+      load_case();
+      if (failed)
+        break;
+      power_on();
 
       for (int i = 0; i < event_count && !failed; i++) begin
         logic [127:0] args;
@@ -685,11 +833,26 @@ module tb;
           KIND_RING_WRITE: ring_write(args[63:0]);
           KIND_CORE_RESET: core_reset(args[31:0], args[124:120], args[119:96], args[95:0]);
           KIND_RING_RESET: ring_reset(args[31:0]);
-          KIND_DRAIN: drain(1'b0);
-          KIND_STATUS: status_check(args[127:64], args[63:0], i + 1);
-          default: finish_run();
+          KIND_READY: set_ready(args[0], i + 1);
+          KIND_DRAIN: begin
+            expect_ready("drain", i + 1);
+            drain(1'b0);
+          end
+          KIND_STATUS: begin
+            expect_ready("status check", i + 1);
+            status_check(args[127:64], args[63:0], i + 1);
+          end
+          default: begin
+            expect_ready("end", i + 1);
+            finish_run();
+          end
         endcase
       end
+    end
+
+    if (!failed) begin
+      $display("BENCH PASS");
+      $finish;
     end
   end
 
