@@ -4,8 +4,9 @@ Design review
 The plan of Corvallis-BSIC was reviewed against the requirements before any
 design work, by working concrete cases through it. Each finding below gives
 the failing case, its severity, the fix that the specification now carries
-(or the reason for none) and the test or run that covers it. Bench runs are
-named by their ``+test`` plusarg.
+(or the reason for none) and the test or run that covers it. Bench cases
+are named by their folders under ``tests/cases``, and a bench run can chain
+several of them.
 
 A second reading of the plan against the requirements found R14 to R18.
 Each case was worked through the design as it then stood, and a test that
@@ -31,7 +32,7 @@ already settled by the specification, which now states them in full.
      - Each new metric is clamped to the best metric of two steps earlier
        plus 1,024, compared beside the candidate compare. The bound is
        proved in the specification, section Equalizer, for both trellises.
-     - Bench run ``saturation`` (clean bursts at the largest taps decode
+     - Bench case ``saturation`` (clean bursts at the largest taps decode
        with a correct CRC). Model test of the clamped equalizer against a
        wide-metric Viterbi on the same bursts.
    * - R2
@@ -40,7 +41,7 @@ already settled by the specification, which now states them in full.
      - serious
      - ``rpt_ready`` is the one unregistered input. It drives the output
        register's load enable, with the prefetch register as second stage.
-     - Bench run ``backpressure`` with ``rpt_ready`` in single-cycle pulses
+     - Bench case ``backpressure`` with ``rpt_ready`` in single-cycle pulses
        and drops, long stalls and random patterns, against a scoreboard.
    * - R3
      - The context SRAM powers up unknown, so the first beat of each carrier
@@ -49,7 +50,7 @@ already settled by the specification, which now states them in full.
      - serious
      - A valid flip-flop per carrier, cleared by the core reset and by
        every configuration load. An invalid context reads as zeros.
-     - Bench runs ``core_reset_even`` and ``core_reset_odd`` (beat in the
+     - Bench cases ``core_reset_even`` and ``core_reset_odd`` (beat in the
        first cycle after the reset); gate-level runs from random memory
        contents (sign-off gatesim); the four-state reset simulation.
    * - R4
@@ -60,7 +61,7 @@ already settled by the specification, which now states them in full.
      - Four-phase handshakes with a loaded flag. Each side, leaving its
        reset, causes exactly one transfer, and the core ignores samples
        until its first load lands.
-     - Bench runs ``core_reset_even``, ``core_reset_odd``,
+     - Bench cases ``core_reset_even``, ``core_reset_odd``,
        ``ring_reset_even`` and ``ring_reset_odd``, each checking the
        configuration in effect through the outputs.
    * - R5
@@ -72,7 +73,7 @@ already settled by the specification, which now states them in full.
        The window opens at that estimate plus 2,500 less 48 samples, and
        the correlator searches offsets 84 to 179, which covers an estimate
        up to 39 samples early or late.
-     - Bench run ``fcch_offsets`` (an FCCH at every sample offset within a
+     - Bench case ``fcch_offsets`` (an FCCH at every sample offset within a
        detector block, each SCH decoded).
    * - R6
      - The carrier context does not fit: full-precision fields need 147 bits
@@ -81,7 +82,7 @@ already settled by the specification, which now states them in full.
      - Lag and power terms are rounded to 16 bits before accumulating, the
        RSSI window is at most 256 samples, and the capture fields overlay
        the tone fields. The specification gives the layout of both words.
-     - Bench run ``saturation`` at B = 40 and N = 8 with full-scale
+     - Bench case ``saturation`` at B = 40 and N = 8 with full-scale
        samples; layout tables in the specification.
    * - R7
      - Frame-aligned carriers starve: three co-sited carriers open their
@@ -91,7 +92,7 @@ already settled by the specification, which now states them in full.
      - A buffer is reserved at the declaration, one frame ahead. A refused
        carrier becomes the waiting carrier and is served at the next
        occasion. Refusals are counted in the status word.
-     - Bench run ``aligned`` (three frame-aligned carriers over several
+     - Bench case ``aligned`` (three frame-aligned carriers over several
        occasions, each reported at least every second occasion); model
        test of the rule.
    * - R8
@@ -120,7 +121,7 @@ already settled by the specification, which now states them in full.
        release, and the wait is kept apart in the status word. The goal is
        1,900 for four lanes and is set again if the first synthesis moves
        ``CORR_LANES``.
-     - Bench run ``workload`` (``FIGURE burst_cycles``,
+     - Bench case ``workload`` (``FIGURE burst_cycles``,
        ``FIGURE wait_cycles``); sign-off goals.
    * - R11
      - Equation (1) of the reference sums 64 - k products for tap k, while a
@@ -153,12 +154,14 @@ already settled by the specification, which now states them in full.
        while a shift that suits it saturates the strong carrier's taps.
      - serious
      - Each burst derives its own shift from the largest of its ten tap
-       parts, so the largest tap lies between 64 and 127, and the equalizer
-       scales its samples by the same shift. The ring's tap-shift field is
-       removed.
-     - Bench run ``levels`` (carriers at amplitudes about 1,600 and 7 in one
-       scan, each SCH decoded). Model tests of the shift rule on chosen tap
-       sums, and of every fixed shift failing one burst of that scan.
+       parts, and the equalizer scales its samples by the same shift. The
+       ring's tap-shift field becomes a headroom (default 2, which puts the
+       largest tap between 16 and 31), because taps at full scale saturate
+       the branch metrics of noisy bursts.
+     - Bench case ``levels`` (SCH bursts at amplitudes about 1,600 and 7 in
+       one scan, each decoded). Model tests of the shift rule on chosen tap
+       sums, of every fixed shift failing one burst of that scan, and of
+       decoding against noise at each headroom.
    * - R15
      - A refused carrier that keeps its claim after its signal fades holds a
        buffer back for good. With the waiting-carrier rule, every later
@@ -169,7 +172,7 @@ already settled by the specification, which now states them in full.
      - serious
      - The waiting carrier is cleared after 7,500 of its beats (twelve
        frames) without a declaration.
-     - Bench runs ``expiry`` (the waiting carrier fades, and two grants an
+     - Bench cases ``expiry`` (the waiting carrier fades, and two grants an
        occasion return after its 7,500 beats) and ``turns`` (six
        frame-aligned carriers, each served). Model tests of the expiry and
        of the bound of n - 1 occasions for 3 to 8 carriers.
@@ -181,7 +184,7 @@ already settled by the specification, which now states them in full.
      - moderate
      - The interface document defines the offset as a residual that the
        channelizer adds to its held correction, with sign, unit and range.
-     - Bench run ``closed_loop`` (stimulus corrected by the words that the
+     - Bench case ``closed_loop`` (stimulus corrected by the words that the
        block returns, over several occasions, every later SCH decoded).
        Model test of the loading reading failing.
    * - R17
@@ -203,6 +206,6 @@ already settled by the specification, which now states them in full.
      - RSSI reports stop at 62 entries and are counted. An SB report is
        never dropped: it waits, the back end stops behind it, and capture
        goes on until declarations are refused and counted.
-     - Bench run ``queue_full`` (``rpt_ready`` held low while RSSI reports
+     - Bench case ``queue_full`` (``rpt_ready`` held low while RSSI reports
        fill the queue and SCH bursts complete, every SB entry delivered
        afterwards, the drops counted).

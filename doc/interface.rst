@@ -340,14 +340,20 @@ Configuration word
      - coherent blocks
      - K = 1 + value
      - 4 (K = 5)
-   * - 63:42
+   * - 44:42
+     - tap headroom
+     - H = value, 0 to 3; values above 3 read as 3
+     - 2
+   * - 63:45
      - unused, ignored
      -
      - zero
 
-The default word is ``0x0000_0244_FFFF_FFFF``. The taps of each burst are
-scaled by a shift derived from the burst itself, so there is no tap-shift
-field.
+The default word is ``0x0000_0A44_FFFF_FFFF``. Each burst's taps are scaled
+by a shift derived from the burst itself, and the headroom sets how far the
+largest tap stays below full scale (see the specification, section Channel
+estimator). A burst takes the headroom in effect when its estimate is
+registered.
 
 The configuration reaches the core within 6 ``ring_clk`` and 6 ``clk``
 cycles after the update (400 ns), and usually within about 100 ns. A

@@ -125,6 +125,10 @@ document, section Register ring). The core uses these fields:
      - K
      - 1 to 8
      - 5
+   * - tap headroom
+     - H
+     - 0 to 3
+     - 2
 
 Every configuration load restarts the carriers: all context valid flags are
 cleared, reservations of buffers that are not yet full are released, and the
@@ -484,15 +488,23 @@ r[d + 132] and r[d + 134], which are read again after the selection.
 
 The taps are scaled by a shift s of the burst's own. M is the largest
 magnitude among the ten parts of T_0 to T_4, and p the position of its
-leading one (2^p <= M < 2^(p+1)). The shift is s = 0 for M < 128 and
-s = p - 6 otherwise, and the taps are
+leading one (2^p <= M < 2^(p+1), with p = 0 for M = 0). The shift is
+``s = max(0, p - 6 + H)``, and the taps are
 ``tap_k = sat_8(rnd_away(T_k, s))`` for each of I and Q. A part is at most
-64 x 2048 = 2^17 in magnitude, so s is 0 to 11, and the largest tap part
-lies between 64 and 127 in magnitude before rounding whenever M is 128 or
-more. Only a positive part that rounds to 128 saturates. Because the samples keep the
-level differences between carriers, which can exceed 40 dB within one scan,
-no single shift suits every burst. The leading one of M is that of the
+64 x 2048 = 2^17 in magnitude, so s is 0 to 14. Whenever s is above zero,
+the largest tap part lies between 2^(6-H) and 2^(7-H) - 1 in magnitude
+before rounding, so only at H = 0 can a tap saturate, and then only a
+positive part that rounds to 128. The leading one of M is that of the
 bitwise OR of the ten magnitudes, so no comparison is needed.
+
+The samples keep the level differences between carriers, which can exceed
+40 dB within one scan, so no single shift suits every burst. The headroom
+sets the scale of the taps against the branch metric, which saturates at a
+difference of 128. At H = 0 a single symbol error on the main tap already
+saturates it, the reliabilities then carry no information, and noisy bursts
+fail to decode. H = 2 decodes best in the model's measurements (reference
+model description, section Tap headroom), and H = 3 loses precision in the
+small taps.
 
 The channel estimate is registered with the shift and the window start d.
 The value ``d - 84`` (0 to 87) is reported as the burst timing.
@@ -772,9 +784,9 @@ request: a request in cycle t gives data in cycle t + 2.
 
 Configuration fields leave ``config_ring`` decoded and clamped:
 ``cfg_enable[31:0]``, ``cfg_rssi_log2[3:0]`` (N, 4 to 8),
-``cfg_block_beats[3:0]`` (B/4, 2 to 10) and ``cfg_coh_blocks[3:0]``
-(K, 1 to 8), with ``cfg_loaded`` (high from the first load after the core
-reset) and the pulse ``cfg_load``, which is high
+``cfg_block_beats[3:0]`` (B/4, 2 to 10), ``cfg_coh_blocks[3:0]``
+(K, 1 to 8) and ``cfg_tap_headroom[1:0]`` (H, 0 to 3), with ``cfg_loaded``
+(high from the first load after the core reset) and the pulse ``cfg_load``, which is high
 in the cycle in which new values appear.
 
 .. list-table:: Signals between units
@@ -830,7 +842,7 @@ in the cycle in which new values appear.
        ``est_start[7:0]``
      - ``channel_estimator`` to sequencer and ``equalizer``
      - pulse when the taps are registered; tap k in bits 16k+15:16k, I above
-       Q, 8-bit signed; the shift is s (0 to 11) and the start d (84 to
+       Q, 8-bit signed; the shift is s (0 to 14) and the start d (84 to
        171). Taps, shift and start hold until the next estimate
    * - ``eq_start``; ``eq_rd_en``, ``eq_rd_addr[8:0]``; ``eq_read_done``
      - sequencer to and from ``equalizer``
