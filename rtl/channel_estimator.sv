@@ -3,6 +3,7 @@ module channel_estimator #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic [1:0]               cfg_tap_headroom,
   input  logic                     pass_valid,
   input  logic [7:0]               pass_base,
   input  logic [38*CORR_LANES-1:0] pass_corr,
@@ -205,6 +206,8 @@ module channel_estimator #(
   logic        taps_ready;
   logic [37:0] best [5];
   logic [37:0] reduced [1:4];
+  logic        rounding;
+  logic [15:0] rounded;
 
   assign sample_valid = sample_pipe[1];
 
@@ -275,6 +278,11 @@ module channel_estimator #(
         best[place-1] <= (place + int'(sample_index) <= 4) ? reduced[place] : best[place];
       end
       best[4] <= best[0];
+    end else if (rounding) begin
+      for (int place = 1; place <= 4; place++) begin
+        best[place-1] <= best[place];
+      end
+      best[4] <= {{11{rounded[15]}}, rounded[15:8], {11{rounded[7]}}, rounded[7:0]};
     end
   end
 
@@ -284,18 +292,17 @@ module channel_estimator #(
   logic [17:0] magnitude_or;
   logic [17:0] final_or;
   logic [3:0]  shift;
-  logic        shift_ready;
 
   function automatic logic [17:0] magnitude(logic [18:0] value);
     return value[18] ? 18'(-value) : value[17:0];
   endfunction
 
-  function automatic logic [3:0] leading_shift(logic [17:0] value);
+  function automatic logic [3:0] leading_shift(logic [17:0] value, logic [1:0] headroom);
     logic [3:0] result;
     result = 4'd0;
-    for (int position = 7; position < 18; position++) begin
-      if (value[position]) begin
-        result = 4'(position - 6);
+    for (int position = 4; position < 18; position++) begin
+      if (value[position] & (position + int'(headroom) > 6)) begin
+        result = 4'(position + int'(headroom) - 6);
       end
     end
     return result;
@@ -307,14 +314,12 @@ module channel_estimator #(
     if (!rst_n) begin
       magnitude_or <= '0;
       shift        <= '0;
-      shift_ready  <= 1'b0;
     end else begin
-      shift_ready <= taps_ready;
       if (sample_valid) begin
         magnitude_or <= (sample_index == 2'd0) ? magnitude(best[0][37:19]) | magnitude(best[0][18:0]) : final_or;
       end
       if (taps_ready) begin
-        shift <= leading_shift(final_or);
+        shift <= leading_shift(final_or, cfg_tap_headroom);
       end
     end
   end
@@ -341,12 +346,27 @@ module channel_estimator #(
     return result[7:0];
   endfunction
 
-  logic [79:0] rounded;
+  // one tap a cycle
+  // five more turns of the places round tap 4 first, then taps 0 to 3, and
+  // leave taps 0 to 3 in places 1 to 4 and tap 4 in place 0.
+  logic [2:0] round_count;
+  logic       rounded_all;
 
-  for (genvar tap = 0; tap < 5; tap++) begin : g_round
-    localparam int PLACE = tap == 4 ? 0 : tap + 1;
-    assign rounded[16*tap+8 +: 8] = round_tap(best[PLACE][37:19], shift);
-    assign rounded[16*tap +: 8]   = round_tap(best[PLACE][18:0], shift);
+  assign rounding = round_count != 3'd0;
+  assign rounded  = {round_tap(best[0][37:19], shift), round_tap(best[0][18:0], shift)};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_count <= '0;
+      rounded_all <= 1'b0;
+    end else begin
+      rounded_all <= rounding & (round_count == 3'd1);
+      if (taps_ready) begin
+        round_count <= 3'd5;
+      end else if (rounding) begin
+        round_count <= round_count - 3'd1;
+      end
+    end
   end
 
   // registered estimate
@@ -357,9 +377,10 @@ module channel_estimator #(
       est_shift <= '0;
       est_start <= '0;
     end else begin
-      est_valid <= shift_ready;
-      if (shift_ready) begin
-        est_taps  <= rounded;
+      est_valid <= rounded_all;
+      if (rounded_all) begin
+        est_taps  <= {best[0][26:19], best[0][7:0], best[4][26:19], best[4][7:0], best[3][26:19], best[3][7:0],
+                      best[2][26:19], best[2][7:0], best[1][26:19], best[1][7:0]};
         est_shift <= shift;
         est_start <= best_start;
       end

@@ -13,6 +13,7 @@ module config_ring (
   output logic [3:0]  cfg_rssi_log2,
   output logic [3:0]  cfg_block_beats,
   output logic [3:0]  cfg_coh_blocks,
+  output logic [1:0]  cfg_tap_headroom,
   output logic        cfg_loaded,
   output logic        cfg_load,
 
@@ -26,15 +27,15 @@ module config_ring (
   input  logic [11:0] max_wait
 );
 
-  localparam logic [41:0] DEFAULT_WORD = 42'h244_FFFF_FFFF;
+  localparam logic [44:0] DEFAULT_WORD = 45'h0A44_FFFF_FFFF;
 
   logic        serial_in;
   logic        shift;
   logic        update;
   logic        capture;
   logic [63:0] ring;
-  logic [41:0] config_word;
-  logic [41:0] transfer_word;
+  logic [44:0] config_word;
+  logic [44:0] transfer_word;
   logic        send_pending;
   logic        config_req;
   logic        config_req_sync;
@@ -88,7 +89,7 @@ module config_ring (
     if (!ring_rst_n) begin
       config_word <= DEFAULT_WORD;
     end else if (update) begin
-      config_word <= ring[41:0];
+      config_word <= ring[44:0];
     end
   end
 
@@ -186,11 +187,13 @@ module config_ring (
       cfg_rssi_log2 <= 4'd8;
       cfg_block_beats <= 4'd8;
       cfg_coh_blocks <= 4'd5;
+      cfg_tap_headroom <= 2'd2;
     end else if (config_take) begin
       cfg_enable <= transfer_word[31:0];
       cfg_rssi_log2 <= (transfer_word[34:32] > 3'd4) ? 4'd8 : 4'd4 + 4'(transfer_word[34:32]);
       cfg_block_beats <= (transfer_word[38:35] < 4'd2) ? 4'd2 : (transfer_word[38:35] > 4'd10) ? 4'd10 : transfer_word[38:35];
       cfg_coh_blocks <= 4'd1 + 4'(transfer_word[41:39]);
+      cfg_tap_headroom <= transfer_word[44] ? 2'd3 : transfer_word[43:42];
     end
   end
 

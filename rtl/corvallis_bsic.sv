@@ -40,6 +40,7 @@ module corvallis_bsic #(
   logic [3:0]  cfg_rssi_log2;
   logic [3:0]  cfg_block_beats;
   logic [3:0]  cfg_coh_blocks;
+  logic [1:0]  cfg_tap_headroom;
   logic        cfg_loaded;
   logic        cfg_load;
   logic        ev_sb;
@@ -164,29 +165,30 @@ module corvallis_bsic #(
   );
 
   config_ring u_config_ring (
-    .ring_clk        (ring_clk),
-    .ring_rst_n      (ring_rst_n_sync),
-    .cfg_si          (cfg_si),
-    .cfg_shift       (cfg_shift),
-    .cfg_update      (cfg_update),
-    .cfg_capture     (cfg_capture),
-    .cfg_so          (cfg_so),
-    .clk             (clk),
-    .rst_n           (rst_n_sync),
-    .cfg_enable      (cfg_enable),
-    .cfg_rssi_log2   (cfg_rssi_log2),
-    .cfg_block_beats (cfg_block_beats),
-    .cfg_coh_blocks  (cfg_coh_blocks),
-    .cfg_loaded      (cfg_loaded),
-    .cfg_load        (cfg_load),
-    .ev_sb           (ev_sb),
-    .ev_crc_fail     (ev_crc_fail),
-    .ev_refusal      (ev_refusal),
-    .ev_rssi_drop    (ev_rssi_drop),
-    .ev_fc_drop      (ev_fc_drop),
-    .max_burst       (max_burst),
-    .max_latency     (max_latency),
-    .max_wait        (max_wait)
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_n_sync),
+    .cfg_si           (cfg_si),
+    .cfg_shift        (cfg_shift),
+    .cfg_update       (cfg_update),
+    .cfg_capture      (cfg_capture),
+    .cfg_so           (cfg_so),
+    .clk              (clk),
+    .rst_n            (rst_n_sync),
+    .cfg_enable       (cfg_enable),
+    .cfg_rssi_log2    (cfg_rssi_log2),
+    .cfg_block_beats  (cfg_block_beats),
+    .cfg_coh_blocks   (cfg_coh_blocks),
+    .cfg_tap_headroom (cfg_tap_headroom),
+    .cfg_loaded       (cfg_loaded),
+    .cfg_load         (cfg_load),
+    .ev_sb            (ev_sb),
+    .ev_crc_fail      (ev_crc_fail),
+    .ev_refusal       (ev_refusal),
+    .ev_rssi_drop     (ev_rssi_drop),
+    .ev_fc_drop       (ev_fc_drop),
+    .max_burst        (max_burst),
+    .max_latency      (max_latency),
+    .max_wait         (max_wait)
   );
 
   sample_frontend u_sample_frontend (
@@ -318,19 +320,20 @@ module corvallis_bsic #(
   channel_estimator #(
     .CORR_LANES (CORR_LANES)
   ) u_channel_estimator (
-    .clk           (corr_clk),
-    .rst_n         (rst_n_sync),
-    .pass_valid    (pass_valid),
-    .pass_base     (pass_base),
-    .pass_corr     (pass_corr),
-    .corr_done     (corr_done),
-    .est_rd_en     (est_rd_en),
-    .est_rd_addr   (est_rd_addr),
-    .rd_data       (rd_data),
-    .est_valid     (est_valid),
-    .est_taps      (est_taps),
-    .est_shift     (est_shift),
-    .est_start     (est_start)
+    .clk              (corr_clk),
+    .rst_n            (rst_n_sync),
+    .cfg_tap_headroom (cfg_tap_headroom),
+    .pass_valid       (pass_valid),
+    .pass_base        (pass_base),
+    .pass_corr        (pass_corr),
+    .corr_done        (corr_done),
+    .est_rd_en        (est_rd_en),
+    .est_rd_addr      (est_rd_addr),
+    .rd_data          (rd_data),
+    .est_valid        (est_valid),
+    .est_taps         (est_taps),
+    .est_shift        (est_shift),
+    .est_start        (est_start)
   );
 
   equalizer u_equalizer (
