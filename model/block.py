@@ -2,7 +2,7 @@ from collections import deque
 from dataclasses import dataclass
 
 from model.receiver import (
-    DEFAULT_CONFIG_WORD, Config, CaptureControl, WINDOW_SAMPLES,
+    DEFAULT_CONFIG_WORD, EXPIRY_BEATS, Config, CaptureControl, WINDOW_SAMPLES,
     back_end, cordic, fc_word, frontend_words, status_word, unpack_beat,
 )
 
@@ -21,6 +21,8 @@ STATUS_CYCLES = (380, 460)
 FC_SERVICE_CYCLES = 40
 FC_QUEUE = 4
 
+HELD_REPORTS = 3
+
 
 @dataclass(frozen=True)
 class Timing:
@@ -36,9 +38,10 @@ class Timing:
 # The cycle count of the back end is not modelled. LATE releases buffers as late as
 # possible against the events and EARLY as early as possible, and a case is kept
 # only when both give the same outputs. A beat may take one cycle more when the
-# testbench counts its gap from the cycle after the beat. LATE also takes the back
-# end to stop for as long as rpt_ready is low, and to need a whole burst after it
-# rises, although in the block it stops only behind a waiting SB report.
+# testbench counts its gap from the cycle after the beat. While rpt_ready is low,
+# LATE stops the back end behind the third SB report of the hold, as if the RSSI
+# reports had already filled the queue, and hands over the next burst only when
+# rpt_ready rises. EARLY never stops it.
 LATE = Timing(backend_cycles=3600, beat_cycles=0, full_delay=12, declaration_delay=0,
               report_delay=600, slow_events=False, ready_stall=True)
 EARLY = Timing(backend_cycles=950, beat_cycles=1, full_delay=0, declaration_delay=12,
@@ -86,8 +89,8 @@ class Burst:
     tag: int
     stamp: int
     full_time: int
+    window: list = None
     release_time: int = None
-    report: int = None
 
 
 class ModelError(Exception):
@@ -95,8 +98,9 @@ class ModelError(Exception):
 
 
 class Block:
-    def __init__(self, timing=NOMINAL):
+    def __init__(self, timing=NOMINAL, expiry=EXPIRY_BEATS):
         self.timing = timing
+        self.expiry = expiry
         self.end = 0
         self.ring_word = DEFAULT_CONFIG_WORD
         self.reports = []
@@ -105,7 +109,10 @@ class Block:
         self.statuses = []
         self.fc_done = []
         self.expiries = []
+        self.bursts = []
+        self.holds = []
         self.held_since = None
+        self.held_reports = 0
         self.reset_core()
         self.load(self.ring_word)
 
@@ -114,7 +121,7 @@ class Block:
     def reset_core(self):
         self.config = None
         self.contexts = {}
-        self.capture = CaptureControl()
+        self.capture = CaptureControl(expiry=self.expiry)
         self.buffers = [[(0, 0)] * WINDOW_SAMPLES for _ in range(2)]
         self.stamps = [0, 0]
         self.full = deque()
@@ -130,21 +137,25 @@ class Block:
 
     # back end
 
+    def stalled(self):
+        return (self.timing.ready_stall and self.held_since is not None
+                and self.held_reports >= HELD_REPORTS)
+
     def advance(self, time):
-        if self.held_since is not None and self.timing.ready_stall:
-            time = min(time, self.held_since)
         while True:
             if self.active is None and self.full:
                 burst = self.full[0]
                 start = max(burst.full_time, self.backend_free)
-                if start > time:
+                if start > time or self.stalled():
                     return
                 self.full.popleft()
                 self.capture.hand_over(burst.buffer)
                 burst.release_time = start + self.timing.backend_cycles
-                burst.report = len(self.reports)
                 self.active = burst
-                entry = back_end(self.buffers[burst.buffer], burst.tag, burst.stamp)
+                if self.held_since is not None:
+                    self.held_reports += 1
+                entry = back_end(self.buffers[burst.buffer], burst.tag, burst.stamp,
+                                 self.config.tap_headroom)
                 self.sb_reports += 1
                 self.crc_errors += 0 if entry >> 56 & 1 else 1
                 self.reports.append((burst.release_time + self.timing.report_delay,
@@ -212,7 +223,8 @@ class Block:
         if result.full is not None:
             self.capture.fill(result.full)
             self.full.append(Burst(result.full, tag, self.stamps[result.full],
-                                   time + self.timing.full_delay))
+                                   time + self.timing.full_delay, list(self.buffers[result.full])))
+            self.bursts.append(self.full[-1])
 
     # events
 
@@ -220,17 +232,16 @@ class Block:
         return slow if self.timing.slow_events else fast
 
     def set_ready(self, level, time):
-        if level and self.held_since is not None and self.timing.ready_stall:
-            self.backend_free = max(self.backend_free, time)
-            if self.active is not None:
-                self.active.release_time = time + self.timing.backend_cycles
-                _, order, entry = self.reports[self.active.report]
-                self.reports[self.active.report] = (
-                    self.active.release_time + self.timing.report_delay, order, entry)
         if level:
+            if self.stalled():
+                self.backend_free = max(self.backend_free, time)
+            if self.held_since is not None:
+                self.holds.append((self.held_since, time))
             self.held_since = None
         elif self.held_since is None:
             self.held_since = time
+            self.held_reports = sum(1 for made, _, entry in self.reports
+                                    if entry >> 62 == 2 and made >= time)
 
     def status_word(self):
         return status_word(sb_reports=self.sb_reports, crc_errors=self.crc_errors,
@@ -251,6 +262,7 @@ class Block:
             self.end = start + self.timing.beat_cycles
 
         elif event.kind == RING_WRITE:
+            self.check_headroom(event.word, start)
             self.ring_word = event.word
             self.load(event.word)
             self.end = start + self.duration(*RING_WRITE_CYCLES)
@@ -263,6 +275,7 @@ class Block:
             self.end = start + event.length + self.duration(SETTLE_CYCLES, SETTLE_CYCLES + 60)
 
         elif event.kind == RING_RESET:
+            self.check_headroom(DEFAULT_CONFIG_WORD, start)
             self.ring_word = DEFAULT_CONFIG_WORD
             self.load(self.ring_word)
             ring_cycles = event.length * RING_NS / CLOCK_NS
@@ -281,6 +294,11 @@ class Block:
         elif event.kind == READY:
             self.set_ready(event.level & 1, start)
             self.end = start
+
+    def check_headroom(self, word, time):
+        # the model takes the headroom at the handover, the block when the estimate is registered
+        if self.busy() and Config.from_word(word).tap_headroom != self.config.tap_headroom:
+            raise ModelError(f"tap headroom changes at cycle {time} while a burst is full or in the back end")
 
     def report_entries(self):
         return [entry for _, _, entry in sorted(self.reports)]

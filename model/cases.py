@@ -9,7 +9,7 @@ from model.block import (
     Block, Event, ModelError,
 )
 from model.receiver import (
-    DEFAULT_CONFIG_WORD, QUEUE_DEPTH, QUEUE_DROP_LEVEL, RESERVED, STATUS_RSSI_DROP_MASK,
+    DEFAULT_CONFIG_WORD, EXPIRY_BEATS, QUEUE_DEPTH, QUEUE_DROP_LEVEL, RESERVED, STATUS_RSSI_DROP_MASK,
     STATUS_TIMING_MASK, Config, Context, FIRST_OFFSET, LAST_WINDOW, WINDOW_SAMPLES, back_end,
     burst_shift, correlate, decode, equalize, estimate, frontend_beat, offset_energy, pack_beat,
     round_away, select_window, tap_sums, unpack_context, wrap,
@@ -166,14 +166,14 @@ def standalone(carrier, config, beats=None):
             if beat == 0:
                 stamp = frame
         if result.full is not None:
-            entry = back_end(buffer, carrier.tag, stamp)
+            entry = back_end(buffer, carrier.tag, stamp, config.tap_headroom)
             windows.append((declared, index, entry, list(buffer)))
     return windows
 
 
-def hinge_positions(buffer):
+def hinge_positions(buffer, headroom):
     """Coded bits whose soft value, moved two steps toward zero, changes u(0..34)."""
-    start, taps, shift = estimate(buffer)
+    start, taps, shift = estimate(buffer, headroom)
     soft = equalize(buffer, start, taps, shift)
     decoded = decode(soft)[:35]
     positions = []
@@ -358,14 +358,17 @@ def sorted_reports(block):
     return groups
 
 
+def run_events(events, timing=NOMINAL, expiry=EXPIRY_BEATS):
+    block = Block(timing, expiry)
+    for event in events:
+        block.run(replace(event))
+    return block
+
+
 def verify(events):
     """Run the events with early and late releases; the outputs must agree."""
-    runs = {}
-    for name, timing in (("late", LATE), ("early", EARLY), ("nominal", NOMINAL)):
-        block = Block(timing)
-        for event in events:
-            block.run(replace(event))
-        runs[name] = block
+    runs = {name: run_events(events, timing)
+            for name, timing in (("late", LATE), ("early", EARLY), ("nominal", NOMINAL))}
     reference = runs["late"]
     for name, block in runs.items():
         outcomes = [declaration[:3] for declaration in block.declarations]
@@ -375,7 +378,7 @@ def verify(events):
             raise ScenarioError(f"outputs depend on back-end time ({name})")
         if sorted_reports(block) != sorted_reports(reference):
             raise ScenarioError(f"reports depend on back-end time ({name})")
-    return runs["nominal"]
+    return runs
 
 
 @dataclass
@@ -388,15 +391,16 @@ class Case:
     cycles: int
     block: Block
     carriers: list = None
-    held: tuple = None
     seed: int = None
+    runs: dict = None
 
 
 def finish_case(name, schedule, carriers=None):
     schedule.finish()
-    nominal = verify(schedule.events)
+    runs = verify(schedule.events)
+    nominal = runs["nominal"]
     return Case(name, schedule.events, nominal.fc, nominal.report_entries(), schedule.flags,
-                schedule.block.end, nominal, carriers)
+                schedule.block.end, nominal, carriers, runs=runs)
 
 
 def sb_entries(case):
@@ -420,9 +424,9 @@ def with_seeds(build, seeds):
     raise ScenarioError(f"no seed gives the intended outcomes: {last}")
 
 
-def config_word(rssi_log2=8, block=32, coherent=5, enable=0xFFFFFFFF, unused=0):
-    word = Config(enable, rssi_log2, block, coherent).to_word()
-    return word | unused << 42
+def config_word(rssi_log2=8, block=32, coherent=5, enable=0xFFFFFFFF, headroom=2, unused=0):
+    word = Config(enable, rssi_log2, block, coherent, headroom).to_word()
+    return word | unused << 45
 
 
 # scenarios
@@ -444,9 +448,10 @@ def workload():
     return case
 
 
-def raw_config(enable=0xFFFFFFFF, window=4, block=8, coherent=4, unused=0):
+def raw_config(enable=0xFFFFFFFF, window=4, block=8, coherent=4, headroom=2, unused=0):
     """A configuration word from its field values, out-of-range ones included."""
-    return enable & 0xFFFFFFFF | window << 32 | block << 35 | coherent << 39 | unused << 42
+    return (enable & 0xFFFFFFFF | window << 32 | block << 35 | coherent << 39 | headroom << 42
+            | unused << 45)
 
 
 def decoded_carriers(case, carriers):
@@ -496,16 +501,37 @@ def aligned():
     return with_seeds(build, range(300, 340))
 
 
+def add_noise(carrier, first, noise, rng):
+    """White noise of the given deviation per part on the samples from the given one on."""
+    tail = np.array(carrier.samples[first:], dtype=float)
+    tail += noise * rng.standard_normal(tail.shape)
+    tail = np.clip(np.round(tail), -2048, 2047).astype(int)
+    carrier.samples = carrier.samples[:first] + [(int(i), int(q)) for i, q in tail]
+
+
+def entries_at(case, tags, headroom):
+    """The SB entries of the given carriers' bursts at the given headroom, by carrier."""
+    return {burst.tag: back_end(burst.window, burst.tag, burst.stamp, headroom)
+            for burst in case.block.bursts if burst.tag in tags}
+
+
+def entries_of(case, tags):
+    return {entry >> 57 & 31: entry for entry in sb_entries(case) if entry >> 57 & 31 in tags}
+
+
 def reset_case(name, reset, writes):
     """One reset while carriers are mid-block and mid-window.
 
     Carrier 4 is decoded before the reset and carrier 9 is counting down to
     its window when the reset comes. Carriers 17 and 26 see their FCCH after
-    the reset, under the configuration then in effect.
+    the reset, under the configuration then in effect, and their SCH are
+    noisy enough that at least one of them fails at H = 0. The ring reset
+    can come while carrier 4 is in the back end, so the last word written
+    before it keeps the default headroom.
     """
-    final = config_word(rssi_log2=6, block=24, coherent=4)
-    earlier = [config_word(rssi_log2=5, block=16, coherent=3),
-               config_word(rssi_log2=7, block=36, coherent=2)]
+    final = config_word(rssi_log2=6, block=24, coherent=4, headroom=1 if reset == CORE_RESET else 2)
+    earlier = [config_word(rssi_log2=5, block=16, coherent=3, headroom=3),
+               config_word(rssi_log2=7, block=36, coherent=2, headroom=0)]
     words = earlier[:writes - 1] + [final]
     after = final if reset == CORE_RESET else DEFAULT_CONFIG_WORD
     before_beats = 782
@@ -521,6 +547,8 @@ def reset_case(name, reset, writes):
             else:
                 bursts = ("normal", "normal", "fcch", "sch", "normal")
                 carriers[tag] = gsm_carrier(tag, rng, bursts, 2 * FRAME_SAMPLES - fcch, random_radio(rng))
+        for tag in (17, 26):
+            add_noise(carriers[tag], plan[tag] + 320, 60.0, np.random.default_rng([seed, tag, 1]))
         order = list(carriers.values())
         schedule = Schedule()
         for word in words:
@@ -545,6 +573,8 @@ def reset_case(name, reset, writes):
 
         expect(Config.from_word(after) == case.block.config, f"{name}: configuration after the reset")
         expect(decoded_carriers(case, order) == {4, 17, 26}, f"{name}: SCH decoding")
+        expect(entries_at(case, (17, 26), 0) != entries_of(case, (17, 26)),
+               f"{name}: carriers 17 and 26 decode alike at H = 0")
         tags = [tag for tag, _ in outcomes(case)]
         expect(sorted(tags) == [4, 9, 17, 26] and all(granted for _, granted in outcomes(case)),
                f"{name}: unexpected declarations {outcomes(case)}")
@@ -554,11 +584,16 @@ def reset_case(name, reset, writes):
 
 
 def ring_status():
-    """Ring writes with clamped and ignored fields, and status checks."""
+    """Ring writes with clamped and ignored fields, and status checks.
+
+    The second write sets the headroom field to 4, which reads as 3, and the
+    detuned carriers that it serves fail their CRC with SB entries that
+    differ at H = 0 and H = 2.
+    """
     first = raw_config(enable=0xFFFFFFFF & ~(1 << 5 | 1 << 9), window=6, block=1, coherent=2,
-                       unused=0x2D2D2A)
-    second = raw_config(window=0, block=13, coherent=0, unused=0x3FFFFF)
-    third = DEFAULT_CONFIG_WORD | 0x155555 << 42
+                       headroom=1, unused=0x5A5A5)
+    second = raw_config(window=0, block=13, coherent=0, headroom=4, unused=0x7FFFF)
+    third = raw_config(headroom=0, unused=0x2AAAA)
 
     def detuned(offset_hz):
         return lambda rng: replace(random_radio(rng), offset_hz=offset_hz)
@@ -604,6 +639,9 @@ def ring_status():
         statuses = case.block.statuses
         crc_errors = statuses[2] >> 41 & 255
         expect(crc_errors >= 1, "ring_status: the detuned carriers left no CRC error")
+        detuned_entries = entries_of(case, (10, 12))
+        expect(all(entries_at(case, (10, 12), headroom) != detuned_entries for headroom in (0, 2)),
+               "ring_status: the detuned carriers decode alike at H = 3 and at another headroom")
         return case
 
     return with_seeds(build, range(500, 540))
@@ -637,10 +675,10 @@ def backpressure():
     return with_seeds(build, range(600, 640))
 
 
-def largest_part(buffer):
+def largest_part(buffer, headroom):
     """The part of T_0 to T_4 with the largest magnitude, and the burst's shift."""
     sums = tap_sums(buffer, select_window(correlate(buffer)))
-    return max((part for total in sums for part in total), key=abs), burst_shift(sums)
+    return max((part for total in sums for part in total), key=abs), burst_shift(sums, headroom)
 
 
 def edge_carrier(tag, seed, config, lead, sign, attempts=40):
@@ -661,7 +699,7 @@ def edge_carrier(tag, seed, config, lead, sign, attempts=40):
             if not windows or windows[0][0] * 4 < lead - 4:
                 break
             declared, filled, entry, buffer = windows[0]
-            part, shift = largest_part(buffer)
+            part, shift = largest_part(buffer, config.tap_headroom)
             if part * sign < 0:
                 radio = replace(radio, phase=radio.phase + math.pi)
                 continue
@@ -686,7 +724,7 @@ def saturation():
     gives -128. Their FCCH lie at the first and last sample of a detector
     block.
     """
-    config = Config.from_word(config_word(block=40))
+    config = Config.from_word(config_word(block=40, headroom=0))
 
     def build(seed):
         full_scale = Carrier(0, [(-2048, -2048)] * 4 * 1600, frame_number=77)
@@ -755,14 +793,16 @@ def marginal():
 
     # two nearly equal taps at low SNR, drawn so that the burst decodes only
     # through the soft value of 2 of c(38), the last coded bit before the training
-    rng = np.random.default_rng(17407)
+    rng = np.random.default_rng(109543)
     second = 400 * rng.uniform(0.7, 1.0) * 1j ** int(rng.integers(4))
-    window, information = linear_window(rng, (400, second), 160.0)
+    window, information = linear_window(rng, (400, second), 280.0)
 
     def build(seed):
-        noisy = [faded_carrier(tag, seed, config, 40 + 29 * tag % 101, 15.0 + 3 * tag) for tag in range(16)]
+        noisy = [faded_carrier(tag, seed, config, 40 + 29 * tag % 101, 60.0 + 10 * tag) for tag in range(16)]
         hinged = faded_carrier(16, seed, config, 90, 3.0, window=window)
-        expect(decodes(hinged.entry, information) and hinge_positions(hinged.buffer) == [38],
+        start, taps, shift = estimate(hinged.buffer, config.tap_headroom)
+        expect(decodes(hinged.entry, information) and abs(equalize(hinged.buffer, start, taps, shift)[38]) == 2
+               and hinge_positions(hinged.buffer, config.tap_headroom) == [38],
                "marginal: the two-tap burst does not hinge on c(38)")
 
         probe = energies(faded_carrier(20, seed, config, 60, 2.0, gain=5.0))
@@ -875,7 +915,7 @@ def corrected_round_robin(schedule, carriers, beats):
                     by_tag[word >> 16].take(wrap(word, 16), carrier.position - 1)
 
 
-CLOSED_LOOP_OFFSETS = {6: (700.0, 70), 13: (-700.0, 110)}
+CLOSED_LOOP_OFFSETS = {6: (1200.0, 70), 13: (-1200.0, 110)}
 
 
 def closed_loop_run(seed, accumulate=True):
@@ -906,7 +946,7 @@ def carrier_entries(case, tag):
 
 
 def closed_loop():
-    """The frequency-correction loop over three occasions of two carriers at +-700 Hz.
+    """The frequency-correction loop over three occasions of two carriers at +-1,200 Hz.
 
     Uncorrected, no SCH of either carrier decodes. The case acts as the
     channelizer and removes the sum of the returned corrections, so every
@@ -1011,17 +1051,44 @@ def turns():
     return with_seeds(build, range(1200, 1240))
 
 
+def declaring_beats(carrier, config, grants):
+    """The beats at which a carrier alone declares, when its declarations get the given answers."""
+    context = Context()
+    answers = iter(grants)
+    beats = []
+    for index in range(carrier.length):
+        samples = carrier.samples[4 * index:4 * index + 4]
+        result = frontend_beat(context, samples, carrier.tag, 0, config,
+                               lambda tag: 0 if next(answers, True) else None)
+        if result.declaration is not None:
+            beats.append(index)
+    return beats
+
+
+def timed_round_robin(schedule, carriers, rounds, active):
+    """Round robin in which a carrier gives its next beat only in the rounds where it is active."""
+    for number in range(rounds):
+        for carrier in carriers:
+            if carrier.position < carrier.length and active(carrier, number):
+                schedule.beat(carrier)
+
+
 def expiry():
-    """A waiting carrier fades, and after its 7,500 beats both buffers are granted again.
+    """A waiting carrier fades and is cleared at its 7,500th counted beat, between two declarations.
 
     A, B and W are frame-aligned, 64 samples apart, and declare in that
     order. W is refused at the first occasion and waits, then carries no
     FCCH. At the three following occasions A takes a buffer and B is
-    refused, since one buffer stays for W. Twelve frames after W's
-    declaration it is cleared, and the last occasion grants both.
+    refused, since one buffer stays for W. W then falls silent for about a
+    frame, so that its 7,500th counted beat comes at the last occasion in
+    the round in which B declares. A takes a buffer first. D declares in the
+    same round just before that beat and is refused, since W still waits,
+    and B declares just after it and takes the second buffer. A block that
+    clears W one beat late refuses B, and one that clears it one beat early
+    grants D.
     """
     config = Config()
-    first, second, fading = 4, 12, 19
+    first, second, fading, other = 4, 12, 19, 26
     frames = ("normal", "fcch", "sch", "normal", "fcch", "sch", "normal", "fcch", "sch", "normal",
               "fcch", "sch", "normal", "normal", "fcch", "sch")
 
@@ -1029,19 +1096,43 @@ def expiry():
         carriers = aligned_carriers(seed, (first, second, fading), frames, stagger=64, faded=(fading,))
         for carrier in carriers:
             carrier.length = (15 * FRAME_SAMPLES + 700 - carrier.start) // 4
+        served, refused, waiting = carriers
+        rng = np.random.default_rng([seed, other])
+        late = gsm_carrier(other, rng, ("normal", "fcch", "sch", "normal"), FRAME_SAMPLES - 100,
+                           random_radio(rng))
+
+        # the rounds of W's declaration, B's last declaration and D's declaration
+        waiting_beats = declaring_beats(waiting, config, [False])
+        refused_beats = declaring_beats(refused, config, [True, False, False, False, True])
+        late_beats = declaring_beats(late, config, [False])
+        expect(len(waiting_beats) == 1 and len(refused_beats) == 5 and len(late_beats) == 1,
+               f"expiry: declaring beats {waiting_beats}, {refused_beats}, {late_beats}")
+        clearing = refused_beats[-1]
+        silent = clearing - waiting_beats[0] - EXPIRY_BEATS
+        expect(silent >= 0, f"expiry: B declares {-silent} rounds before W can be cleared")
+
+        def active(carrier, number):
+            if carrier is waiting:
+                return not waiting_beats[0] < number <= waiting_beats[0] + silent
+            if carrier is late:
+                return number >= clearing - late_beats[0]
+            return True
+
         schedule = Schedule()
-        round_robin(schedule, carriers, carriers[0].length)
+        timed_round_robin(schedule, [served, late, waiting, refused], served.length, active)
         schedule.drain()
         schedule.status()
-        case = finish_case("expiry", schedule, carriers)
+        case = finish_case("expiry", schedule, carriers + [late])
         expected = ([(first, True), (second, True), (fading, False)]
-                    + [(first, True), (second, False)] * 3 + [(first, True), (second, True)])
+                    + [(first, True), (second, False)] * 3
+                    + [(first, True), (other, False), (second, True)])
         expect(outcomes(case) == expected, f"expiry: outcomes {outcomes(case)}")
-        times = [declaration[5] for declaration in case.block.declarations]
-        expect([tag for tag, _ in case.block.expiries] == [fading]
-               and times[-3] < case.block.expiries[0][1] < times[-2],
-               f"expiry: waiting carrier cleared at {case.block.expiries}")
-        expect(decoded_carriers(case, carriers[:2]) == {first, second}, "expiry: an SCH was missed")
+        times = [declaration[5] for declaration in schedule.block.declarations]
+        cleared = schedule.block.expiries
+        expect([tag for tag, _ in cleared] == [fading]
+               and times[-2] + BEAT_GAP == cleared[0][1] == times[-1] - BEAT_GAP,
+               f"expiry: waiting carrier cleared at {cleared}, declarations at {times[-3:]}")
+        expect(decoded_carriers(case, [served, refused]) == {first, second}, "expiry: an SCH was missed")
         return case
 
     return with_seeds(build, range(1300, 1340))
@@ -1050,53 +1141,77 @@ def expiry():
 # report queue
 
 def queue_full():
-    """rpt_ready held low while RSSI entries fill the queue and two SCH bursts complete.
+    """rpt_ready held low while RSSI entries fill the queue and four SCH bursts are captured.
 
-    With N = 4 on four carriers, every fourth beat makes an RSSI entry. The
-    hold covers the capture windows of carriers 1 and 2 and lasts until both
-    SB reports are made, then the queue is released. Carrier 3 declares after
-    the back end has had time for both bursts, as if it had stopped for the
-    whole hold.
+    At N = 8 six carriers make the RSSI entries that fill the queue before
+    the first SB report. The reports of carriers 1 and 2 then take its last
+    two places, the report of carrier 3 waits in sb_result, and carrier 5,
+    captured behind it, is handed over only once rpt_ready rises. Carriers 3
+    and 5 declare only when the late model, which stops the back end behind
+    the third SB report of the hold, has a buffer for them.
     """
-    config = Config.from_word(config_word(rssi_log2=4))
-    quiet_tags = (8, 9)
+    config = Config()
+    quiet_tags = (8, 9, 10, 11)
 
     def build(seed):
-        bursty = [planned_carrier(tag, seed, config, lead, random_radio)
-                  for tag, lead in ((1, 60), (2, 92))]
+        early = [planned_carrier(tag, seed, config, lead, random_radio) for tag, lead in ((1, 60), (2, 92))]
+        later = [planned_carrier(tag, seed, config, lead, random_radio) for tag, lead in ((3, 60), (5, 76))]
         quiet = []
         for tag in quiet_tags:
             rng = np.random.default_rng([seed, tag])
             quiet.append(gsm_carrier(tag, rng, ("normal",) * 4, 0, random_radio(rng)))
-        group = bursty + quiet
 
         schedule = Schedule(flags=FLAG_RSSI_DROPS)
-        schedule.ring_write(config.to_word())
-        opening = min(carrier.full_index for carrier in bursty) - 97
-        round_robin(schedule, group, opening)
         schedule.ready(0)
-        held_from = schedule.block.end
-        round_robin(schedule, group, max(carrier.full_index for carrier in bursty) + 1 - opening)
-        schedule.wait(2 * LATE.backend_cycles + 1000)
-        schedule.ready(1)
-        held_until = schedule.block.end
 
-        later = planned_carrier(3, seed, config, 60, random_radio)
-        schedule.wait(2 * LATE.backend_cycles)
-        round_robin(schedule, [later] + quiet, later.full_index + 1)
+        # the queue fills while carriers 1 and 2 are captured
+        round_robin(schedule, early + quiet, early[0].full_index + 1)
+        round_robin(schedule, early[1:], early[1].full_index + 1 - early[1].position)
+
+        # carrier 3 declares into the buffer of carrier 1, carrier 5 into that of carrier 2
+        for carrier in later:
+            while carrier.position < carrier.declare_index:
+                schedule.beat(carrier)
+            while schedule.block.free_at(schedule.next_time()) < 1:
+                schedule.wait(BEAT_GAP)
+            schedule.beat(carrier)
+        opening = later[1].full_index - 97
+        while later[0].position < later[0].length:
+            schedule.beat(later[0])
+            if later[1].position < opening:
+                schedule.beat(later[1])
+        while later[1].position < opening:
+            schedule.beat(later[1])
+
+        # carrier 5 opens its window once the third report is made in the late model
+        reports = schedule.block.reports
+        while sum(made <= schedule.next_time() for made, _, entry in reports if entry >> 62 == 2) < 3:
+            schedule.wait(BEAT_GAP)
+            schedule.block.advance(schedule.next_time())
+        round_robin(schedule, later[1:], later[1].full_index + 1 - later[1].position)
+        schedule.wait(1000)
+        schedule.ready(1)
+
         schedule.drain()
         schedule.status()
-        case = finish_case("queue_full", schedule, bursty + [later])
-        case.held = (held_from, held_until)
+        case = finish_case("queue_full", schedule, early + later)
 
-        expect(outcomes(case) == [(1, True), (2, True), (3, True)], f"queue_full: declarations {outcomes(case)}")
-        expect(decoded_carriers(case, bursty + [later]) == {1, 2, 3}, "queue_full: SCH decoding")
-        made = [(time, entry >> 62) for time, _, entry in case.block.reports if held_from <= time < held_until]
-        rssi = sum(kind == 1 for _, kind in made)
-        # the status word counts at most 63 drops, and the testbench allows no more gaps than that
-        expect(QUEUE_DEPTH + 2 < rssi <= QUEUE_DROP_LEVEL + 63,
-               f"queue_full: {rssi} RSSI entries while rpt_ready is low")
-        expect(sum(kind == 2 for _, kind in made) == 2, "queue_full: SB reports outside the hold")
+        tags = [carrier.tag for carrier in early + later]
+        expect(outcomes(case) == [(tag, True) for tag in tags], f"queue_full: declarations {outcomes(case)}")
+        expect(decoded_carriers(case, early + later) == set(tags), "queue_full: SCH decoding")
+        for name, run in case.runs.items():
+            (fall, rise), = run.holds
+            rssi = sorted(time for time, _, entry in run.reports if entry >> 62 == 1 and fall <= time < rise)
+            sb = sorted(time for time, _, entry in run.reports if entry >> 62 == 2)
+            full = {burst.tag: burst.full_time - run.timing.full_delay for burst in run.bursts}
+            # the status word counts at most 63 drops, and the testbench allows no more gaps than that
+            expect(QUEUE_DEPTH + 2 < len(rssi) <= QUEUE_DROP_LEVEL + 63,
+                   f"queue_full: {len(rssi)} RSSI entries while rpt_ready is low ({name})")
+            # two spare entries for the output and prefetch registers
+            expect(rssi[QUEUE_DEPTH + 1] < full[1],
+                   f"queue_full: the queue is not full before the first report ({name})")
+            expect(fall < sb[0] and sb[2] < full[5] < rise,
+                   f"queue_full: reports at {sb}, carrier 5 full at {full[5]}, hold {fall} to {rise} ({name})")
         return case
 
     return with_seeds(build, range(1400, 1440))

@@ -15,7 +15,7 @@ CORDIC_ANGLES = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1,
 CRC_POLYNOMIAL = 0b10101110101
 CRC_RESIDUE = 0x3FF
 
-DEFAULT_CONFIG_WORD = 0x00000244FFFFFFFF
+DEFAULT_CONFIG_WORD = 0x00000A44FFFFFFFF
 
 SEARCH, DISARMED, RESERVED, CAPTURE = 0, 1, 2, 3
 
@@ -98,6 +98,7 @@ class Config:
     rssi_log2: int = 8
     block: int = 32
     coherent: int = 5
+    tap_headroom: int = 2
 
     @classmethod
     def from_word(cls, word):
@@ -108,6 +109,7 @@ class Config:
             rssi_log2=4 + window,
             block=4 * block,
             coherent=1 + ((word >> 39) & 7),
+            tap_headroom=min((word >> 42) & 7, 3),
         )
 
     def to_word(self):
@@ -116,6 +118,7 @@ class Config:
             | (self.rssi_log2 - 4) << 32
             | (self.block // 4) << 35
             | (self.coherent - 1) << 39
+            | self.tap_headroom << 42
         )
 
 
@@ -365,6 +368,7 @@ class CaptureControl:
     waiting: int = None
     waited: int = 0
     refusals: int = 0
+    expiry: int = EXPIRY_BEATS
 
     def free_count(self):
         return self.states.count("free")
@@ -386,7 +390,7 @@ class CaptureControl:
         if carrier != self.waiting:
             return False
         self.waited += 1
-        if self.waited < EXPIRY_BEATS:
+        if self.waited < self.expiry:
             return False
         self.waiting = None
         self.waited = 0
@@ -485,25 +489,26 @@ def tap_sums(buffer, start, correlations=None):
     return sums
 
 
-def burst_shift(sums):
-    """The shift s that brings the largest part of the tap sums to 64..127."""
+def burst_shift(sums, headroom):
+    """The burst's shift s = max(0, p - 6 + H), p the leading one of the largest part."""
     magnitudes = 0
     for part in (part for total in sums for part in total):
         magnitudes |= -part if part < 0 else part
-    return max(0, magnitudes.bit_length() - 7)
+    leading = max(0, magnitudes.bit_length() - 1)
+    return max(0, leading - 6 + headroom)
 
 
 def scale_taps(sums, shift):
     return [(saturate(round_away(i, shift), 8), saturate(round_away(q, shift), 8)) for i, q in sums]
 
 
-def estimate(buffer, correlations=None):
+def estimate(buffer, headroom, correlations=None):
     """Return (d, taps, s) with five (I, Q) taps of 8-bit parts and the burst's shift."""
     if correlations is None:
         correlations = correlate(buffer)
     start = select_window(correlations)
     sums = tap_sums(buffer, start, correlations)
-    shift = burst_shift(sums)
+    shift = burst_shift(sums, headroom)
     return start, scale_taps(sums, shift), shift
 
 
@@ -735,9 +740,9 @@ def sb_entry(tag, u, timing, stamp):
     )
 
 
-def back_end(buffer, tag, stamp):
+def back_end(buffer, tag, stamp, headroom):
     correlations = correlate(buffer)
-    start, taps, shift = estimate(buffer, correlations)
+    start, taps, shift = estimate(buffer, headroom, correlations)
     soft = equalize(buffer, start, taps, shift)
     u = decode(soft)
     return sb_entry(tag, u, start - FIRST_OFFSET, stamp)

@@ -10,7 +10,7 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model import cases, make_cases
-from model.block import BEAT, NOMINAL, RING_WRITE, Block, Event, ModelError
+from model.block import BEAT, LATE, NOMINAL, RING_RESET, RING_WRITE, Block, Event, ModelError
 from model.receiver import (
     CAPTURE, CODED_POSITIONS, DEFAULT_CONFIG_WORD, EXPIRY_BEATS, RESERVED, TRAINING, CaptureControl,
     Config, Context, ReportQueue, burst_shift, correlate, correlator_passes, cordic, crc_ok, decode,
@@ -31,7 +31,7 @@ def built(name):
 
 # estimator against equation (1)
 
-def direct_taps(buffer, start):
+def direct_taps(buffer, start, headroom):
     sums = []
     for k in range(5):
         total = 0j
@@ -41,7 +41,7 @@ def direct_taps(buffer, start):
         sums += [int(total.real), int(total.imag)]
     largest = max(abs(value) for value in sums)
     shift = 0
-    while largest >> shift >= 128:
+    while largest >> shift >= 128 >> headroom:
         shift += 1
     parts = []
     for value in sums:
@@ -74,26 +74,44 @@ def test_estimator_matches_equation_one(index):
     for gain in (1, 4, 100):
         scaled = [(i // gain, q // gain) for i, q in buffer]
         energies = window_energies(scaled)
-        start, taps, shift = estimate(scaled)
-        assert energies[start] == max(energies.values())
-        assert start == next(d for d in order if energies[d] == energies[start])
-        assert (taps, shift) == direct_taps(scaled, start)
+        for headroom in range(4):
+            start, taps, shift = estimate(scaled, headroom)
+            assert energies[start] == max(energies.values())
+            assert start == next(d for d in order if energies[d] == energies[start])
+            assert (taps, shift) == direct_taps(scaled, start, headroom)
 
 
 # burst shift
 
-@pytest.mark.parametrize("largest, shift", [
-    (0, 0), (127, 0), (128, 1), (255, 1), (256, 2), (511, 2), (512, 3), (8191, 6), (8192, 7),
-    (65535, 9), (65536, 10), ((1 << 17) - 1, 10), (1 << 17, 11),
-])
+SHIFTS = {
+    0: [(0, 0), (1, 0), (127, 0), (128, 1), (255, 1), (256, 2), (511, 2), (512, 3), (8191, 6),
+        (8192, 7), (65535, 9), (65536, 10), ((1 << 17) - 1, 10), (1 << 17, 11)],
+    1: [(0, 0), (1, 0), (63, 0), (64, 1), (127, 1), (128, 2), (255, 2), (8192, 8),
+        ((1 << 17) - 1, 11), (1 << 17, 12)],
+    2: [(0, 0), (1, 0), (31, 0), (32, 1), (63, 1), (64, 2), (127, 2), (128, 3), (8192, 9),
+        ((1 << 17) - 1, 12), (1 << 17, 13)],
+    3: [(0, 0), (1, 0), (15, 0), (16, 1), (31, 1), (32, 2), (128, 4), (8192, 10),
+        ((1 << 17) - 1, 13), (1 << 17, 14)],
+}
+
+
+def round_half_away(magnitude, shift):
+    return magnitude if shift == 0 else (magnitude + (1 << shift - 1)) >> shift
+
+
+@pytest.mark.parametrize("headroom, largest, shift",
+                         [(headroom, *pair) for headroom, pairs in SHIFTS.items() for pair in pairs])
 @pytest.mark.parametrize("sign", (1, -1))
-def test_burst_shift_brings_the_largest_part_to_64_to_127(largest, shift, sign):
+def test_burst_shift_leaves_the_headroom(headroom, largest, shift, sign):
     sums = [(0, 3), (largest // 3, -(largest // 2)), (0, sign * largest), (-7, 1), (2, 0)]
-    assert burst_shift(sums) == shift
+    assert burst_shift(sums, headroom) == shift
+    if shift > 0:
+        assert 64 >> headroom <= largest >> shift < 128 >> headroom
     parts = [part for tap in scale_taps(sums, shift) for part in tap]
-    if largest >= 128:
-        assert 64 <= abs(parts[5]) <= 128 and parts[5] * sign > 0
-    assert all(abs(part) < 128 for index, part in enumerate(parts) if index != 5)
+    assert parts[5] == max(-128, min(127, sign * round_half_away(largest, shift)))
+    assert abs(parts[5]) <= 128 >> headroom
+    if largest > 7:
+        assert all(abs(part) <= abs(parts[5]) for part in parts)
 
 
 @pytest.mark.parametrize("largest, tap", [
@@ -102,9 +120,21 @@ def test_burst_shift_brings_the_largest_part_to_64_to_127(largest, shift, sign):
 ])
 def test_largest_part_at_the_rounding_edge(largest, tap):
     sums = [(largest, largest // 2), (0, -(abs(largest) // 3)), (1, 1), (0, 0), (-1, 0)]
-    start_taps = scale_taps(sums, burst_shift(sums))
+    start_taps = scale_taps(sums, burst_shift(sums, 0))
     assert start_taps[0][0] == tap
     assert abs(start_taps[1][1]) < 64
+
+
+@pytest.mark.parametrize("headroom", (1, 2, 3))
+@pytest.mark.parametrize("sign", (1, -1))
+def test_no_tap_saturates_with_headroom(headroom, sign):
+    # magnitudes at the rounding edges of their shift
+    for largest in (255, 256, 65279, 65280, 65535, (1 << 17) - 1, 1 << 17):
+        sums = [(sign * largest, 0), (0, -sign * largest), (largest // 2, 1), (0, 0), (-1, 0)]
+        shift = burst_shift(sums, headroom)
+        taps = scale_taps(sums, shift)
+        assert abs(taps[0][0]) == abs(taps[1][1]) == round_half_away(largest, shift)
+        assert abs(taps[0][0]) <= 128 >> headroom
 
 
 def test_samples_follow_the_shift_both_ways():
@@ -117,7 +147,7 @@ def test_samples_follow_the_shift_both_ways():
 def test_input_bound_leaves_branch_metrics_unchanged():
     rng = np.random.default_rng(41)
     window, _ = cases.linear_window(rng, (20, 9j, -4), 1.0)
-    start, taps, shift = estimate(window)
+    start, taps, shift = estimate(window, 0)
     assert shift < 6
     # loud interference over coded symbols drives y far past every bound
     for n in list(range(3, 42, 3)) + list(range(106, 145, 4)):
@@ -478,7 +508,7 @@ def test_faded_carrier_keeps_the_fcch_and_delays_the_rest():
     assert delayed.samples[:cut] == plain.samples[:cut]
     assert delayed.samples[cut:cut + 6] == [(0, 0)] * 6
     assert delayed.samples[cut + 6:4 * delayed.length] == plain.samples[cut:4 * delayed.length - 6]
-    assert estimate(delayed.buffer)[0] == estimate(plain.buffer)[0] + 6
+    assert estimate(delayed.buffer, 2)[0] == estimate(plain.buffer, 2)[0] + 6
 
 
 def test_faded_carrier_takes_a_given_window():
@@ -495,10 +525,11 @@ def test_clean_linear_window_decodes_firmly():
         generator = np.random.default_rng(rng.randrange(1 << 30))
         window, information = cases.linear_window(generator, (400, 300j), 4.0)
         assert all(sample == (0, 0) for sample in window[1::2])
-        start, taps, shift = estimate(window)
-        u = decode(equalize(window, start, taps, shift))
-        assert u[:25] == information and crc_ok(u)
-        assert cases.hinge_positions(window) == []
+        for headroom in range(3):
+            start, taps, shift = estimate(window, headroom)
+            u = decode(equalize(window, start, taps, shift))
+            assert u[:25] == information and crc_ok(u)
+            assert cases.hinge_positions(window, headroom) == []
 
 
 @pytest.mark.parametrize("name", list(make_cases.BUILDERS))
@@ -513,6 +544,34 @@ def test_case_files_rebuild(name):
                                                       len(case.reports)]
 
 
+def full_block(headroom):
+    """A block with the headroom loaded and one burst that has just filled its buffer."""
+    config = Config(tap_headroom=headroom)
+    carrier = cases.planned_carrier(0, 21, config, 60, cases.random_radio)
+    block = Block(NOMINAL)
+    block.run(Event(RING_WRITE, 4, word=config.to_word()))
+    while carrier.position <= carrier.full_index:
+        block.run(carrier.event())
+    assert block.busy()
+    return block, carrier
+
+
+@pytest.mark.parametrize("headroom", (0, 3))
+def test_headroom_change_refused_while_a_burst_is_in_the_back_end(headroom):
+    block, carrier = full_block(headroom)
+    block.run(Event(RING_WRITE, 4, word=Config(rssi_log2=6, tap_headroom=headroom).to_word()))
+    with pytest.raises(ModelError):
+        block.run(Event(RING_WRITE, 4, word=Config(tap_headroom=2).to_word()))
+    block, _ = full_block(headroom)
+    with pytest.raises(ModelError):
+        block.run(Event(RING_RESET, 4, length=3))
+    block, _ = full_block(headroom)
+    block.run(Event(0x04, None))
+    block.run(Event(RING_RESET, 4, length=3))
+    entry = block.report_entries()[-1]
+    assert entry >> 62 == 2 and entry == back_end(carrier.buffer, 0, entry & 0xFFFFFF, headroom)
+
+
 def test_ready_event_and_drain_while_held():
     assert Event(0x06, 4, level=1).encode() == 0x06 << 152 | 4 << 128 | 1
     assert Event(0x06, 9, level=0).encode() == 0x06 << 152 | 9 << 128
@@ -522,11 +581,42 @@ def test_ready_event_and_drain_while_held():
         block.run(Event(0x04, None))
 
 
+HEADROOM_BURSTS = 30
+
+
+def test_headroom_keeps_noisy_bursts_decodable():
+    config = Config()
+    decoded = {}
+    for noise in (10, 60, 80):
+        for index in range(HEADROOM_BURSTS):
+            carrier = cases.faded_carrier(index, 2100, config, 60 + 11 * index % 80, float(noise))
+            for headroom in range(4):
+                entry = back_end(carrier.buffer, carrier.tag, 0, headroom)
+                decoded[noise, headroom] = (decoded.get((noise, headroom), 0)
+                                            + bool(cases.decodes(entry, carrier.information[2])))
+    figures = f"bursts decoded of {HEADROOM_BURSTS} by (noise, H): {decoded}"
+    assert all(decoded[10, headroom] >= HEADROOM_BURSTS - 1 for headroom in range(3)), figures
+    assert decoded[60, 2] >= HEADROOM_BURSTS - 2 and decoded[80, 2] >= HEADROOM_BURSTS - 2, figures
+    assert decoded[60, 0] <= HEADROOM_BURSTS // 2 and decoded[80, 0] <= HEADROOM_BURSTS // 3, figures
+    assert decoded[80, 1] < decoded[80, 2], figures
+    assert all(decoded[noise, 3] < decoded[noise, 2] - 3 for noise in (10, 60, 80)), figures
+
+
 def test_default_configuration_word():
-    assert DEFAULT_CONFIG_WORD == 0x0000_0244_FFFF_FFFF
+    assert DEFAULT_CONFIG_WORD == 0x0000_0A44_FFFF_FFFF
     assert Config.from_word(DEFAULT_CONFIG_WORD) == Config()
-    assert Config.from_word(DEFAULT_CONFIG_WORD | 7 << 42) == Config()
+    assert Config().tap_headroom == 2
+    assert Config.from_word(DEFAULT_CONFIG_WORD | 0x7FFFF << 45) == Config()
     assert Config().to_word() == DEFAULT_CONFIG_WORD
+
+
+@pytest.mark.parametrize("value", range(8))
+def test_tap_headroom_field(value):
+    word = DEFAULT_CONFIG_WORD & ~(7 << 42) | value << 42
+    config = Config.from_word(word)
+    assert config.tap_headroom == min(value, 3)
+    assert config == Config(tap_headroom=min(value, 3))
+    assert config.to_word() == (word if value <= 3 else DEFAULT_CONFIG_WORD | 3 << 42)
 
 
 # cases of the design review
@@ -550,7 +640,7 @@ def test_levels_need_the_shift_of_each_burst():
     for shift in range(6, 14):
         assert not all(decodes_with_fixed_shift(carrier, shift) for carrier in case.carriers)
     for carrier in case.carriers:
-        entry = back_end(carrier.buffer, carrier.tag, 0)
+        entry = back_end(carrier.buffer, carrier.tag, 0, 2)
         assert cases.decodes(entry, carrier.information[2])
 
 
@@ -588,3 +678,23 @@ def test_burst_time_of_frame_aligned_carriers():
         assert len(reports) == 2
         assert len({part for _, part in reports}) == 1
         assert max(time for time, _ in reports) - min(time for time, _ in reports) >= 1000
+
+
+@pytest.mark.parametrize("beats", (EXPIRY_BEATS - 1, EXPIRY_BEATS + 1))
+def test_expiry_one_beat_off_changes_the_outcomes(beats):
+    case = built("expiry")
+    outcomes = [declaration[:3] for declaration in case.block.declarations]
+    shifted = cases.run_events(case.events, expiry=beats)
+    assert [declaration[:3] for declaration in shifted.declarations] != outcomes
+    assert [declaration[:3] for declaration in cases.run_events(case.events).declarations] == outcomes
+
+
+def test_late_model_stops_behind_the_third_report_of_the_hold():
+    case = built("queue_full")
+    late = case.runs["late"]
+    (fall, rise), = late.holds
+    released = {burst.tag: burst.release_time for burst in late.bursts}
+    assert all(fall < released[tag] < rise for tag in (1, 2, 3))
+    assert released[5] == rise + LATE.backend_cycles
+    made = sorted(time for time, _, entry in case.block.reports if entry >> 62 == 2)
+    assert fall < made[2] < rise
