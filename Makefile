@@ -33,11 +33,15 @@ ci: model-test check-cases mutants check-floorplan equivalence early scan-shift 
 # the whole sign-off from the RTL: the layout, the project's own checks on
 # the routed netlist, then the sign-off command (SIGNOFF_ARGS=--record renews
 # runs/signoff.csv)
+# A failing check of our own does not stop the sign-off command, so that one
+# run shows every miss; the target fails at the end.
 signoff: layout
-	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_OUT)/final/$(DESIGN_NAME).v
-	$(MAKE) reset-x RESET_NETLIST=$(FLOW_OUT)/final/$(DESIGN_NAME).v
-	$(MAKE) clock-report
-	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN_NAME)
+	status=0; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_OUT)/final/$(DESIGN_NAME).v || status=1; \
+	$(MAKE) reset-x RESET_NETLIST=$(FLOW_OUT)/final/$(DESIGN_NAME).v || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN_NAME) || status=1; \
+	exit $$status
 
 # layout picture of a stage's DEF
 PICTURE_DEF ?= build/flow/placed.def
