@@ -718,6 +718,14 @@ Clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``) stop the correlator
 with the channel estimator, the equalizer and the decoder between bursts.
 Their test enable is ``scan_en``.
 
+The clock tree of ``clk`` is built to a skew of 0.15 ns, so that the
+registers on port paths stay near the mean arrival from which the port
+budgets count. The routed tree is held to an insertion delay of at most
+1.5 ns and a skew of at most 0.3 ns at the slow corner, without derates. The
+insertion bound keeps small the latency that the chip's tree must match and
+the share of the 5% clock derate that falls outside the common path (75 ps
+at 1.5 ns).
+
 Scan
 ----
 
