@@ -44,3 +44,30 @@ and fast corners where the run had a clock tree.
      - 0
      - 0
      - 2,015,399 (die)
+   * - second-signoff, parallel rounding
+     - 9a9e7c6 and the headroom, not committed
+     - global route
+     - +0.872 (clock tree)
+     - 0
+     - +0.100 (fast)
+     - 2 edges
+     - not run
+     - 1,965,928 (core)
+   * - second-signoff, strong clock buffers
+     - 6e07f73 and a tree hook, not committed
+     - global route
+     - +0.941 (clock tree)
+     - 0
+     - +0.100 (fast)
+     - 1 edge
+     - not run
+     - 1,965,928 (core)
+   * - second-signoff
+     - 6e07f73
+     - sign-off (SIGNOFF OPEN)
+     - +1.056
+     - 0
+     - +0.030 (fast)
+     - 0
+     - 0
+     - 2,015,399 (die)

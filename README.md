@@ -13,43 +13,46 @@ BSIC and reduced frame number. It is one flat IHP SG13G2 hard macro closed at
 
 ## Targets and results
 
-Figures from the whole sign-off run of commit a3b5420 (run first-signoff)
+Figures from the whole sign-off run of commit 6e07f73 (run second-signoff)
 and the other runs of the [run table](runs/index.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | setup slack +1.044 ns slow, +3.313 ns fast | first-signoff |
-| hold, slow and fast | not negative | +0.189 ns slow, +0.028 ns fast | first-signoff |
-| ring clock | 50 ns | met in both modes | first-signoff |
-| scan shift | 25 MHz | met (setup +2.563 ns slow); nine chains shift | first-signoff |
-| port budgets | 3.5, 3.9 and 20 ns | held from the mean clock arrival; port skew 0.044 ns | first-signoff |
-| cells | about 32,000 | 47,255 synthesized, 52,979 placed and routed | synthesis-lanes |
+| core clock, slow corner | 8.695 ns (115 MHz) | setup slack +1.056 ns slow, +3.362 ns fast | second-signoff |
+| hold, slow and fast | not negative | +0.177 ns slow, +0.030 ns fast | second-signoff |
+| ring clock | 50 ns | met in both modes | second-signoff |
+| scan shift | 25 MHz | met (setup +4.043 ns slow); nine chains shift | second-signoff |
+| port budgets | 3.5, 3.9 and 20 ns | held from the mean clock arrival; port skew 0.078 ns | second-signoff |
+| cells | about 32,000 | 47,641 synthesized, 53,784 placed and routed | second-signoff |
 | correlator lanes | 2 to 8, planned 4 | 2, nearest the planned size | synthesis-lanes |
-| burst cycles | at most 1,900 (set for four lanes) | 3,289 at two lanes, missed | first-signoff |
-| latency, estimate to report | at most 300 cycles | 210 | first-signoff |
-| outline | 1.6:1 from 54% utilization | die 1,795.20 x 1,122.66 um, core 1,775.04 x 1,107.54 um | first-signoff |
-| static IR drop | at most 3% per rail | 0.07%, fed over the TopMetal1 pins | first-signoff |
-| layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | as set; no wire above Metal5 | first-signoff |
-| DRC, LVS, antennas | clean | clean (extra DRC rules left out, as at a release) | first-signoff |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.2%; 28 of 30, 19 of 20 | first-signoff |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the burst-cycle goal is open | first-signoff |
+| burst cycles | at most 1,900 (set for four lanes) | 3,295 at two lanes, missed | second-signoff |
+| latency, estimate to report | at most 300 cycles | 210 | second-signoff |
+| outline | 1.6:1 from 54% utilization | die 1,795.20 x 1,122.66 um, core 1,775.04 x 1,107.54 um | second-signoff |
+| static IR drop | at most 3% per rail | 0.07%, fed over the TopMetal1 pins | second-signoff |
+| layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | as set; no wire above Metal5 | second-signoff |
+| DRC, LVS, antennas | clean | clean (extra DRC rules left out, as at a release) | second-signoff |
+| clock tree (own check) | insertion at most 1.5 ns, skew at most 0.3 ns | 1.601 ns, missed; 0.155 ns | second-signoff |
+| coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.6%, 98.9%; 27 of 30, 19 of 20 | second-signoff |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the burst-cycle goal is open | second-signoff |
 
 ## Status
 
 **Not signed off.** The whole sign-off run from a clean checkout gives
-SIGNOFF OPEN: every check passes except the burst-cycle goal, which stands
-in `signoff/pending`. That goal of 1,900 cycles was set for four correlator
+SIGNOFF OPEN: every check passes except the burst-cycle goal, and the
+project's clock report misses its insertion bound by 0.10 ns. Both stand in
+`signoff/pending`. The goal of 1,900 cycles was set for four correlator
 lanes; the first synthesis came to about 50,800 cells against the planned
-32,000, so the lane count nearest that size is two, which takes 3,289
+32,000, so the lane count nearest that size is two, which takes 3,295
 cycles a burst. The goal needs to be set again for two lanes.
 
-The RTL is frozen at commit a3b5420 (its last change is commit 7518bf4).
-Later RTL changes need a reason from a report, a review or a failing test.
-The outline is derived from the scan-inserted netlist of the freeze: 47,255
-cells of 775,121 um2 with 5,636 scan flip-flops, plus 288,545 um2 of SRAMs,
-at 54% starting utilization and 1.6:1, which gives a core of 1,775.04 by
-1,107.54 um (1,965,928 um2) and a die of 1,795.20 by 1,122.66 um
-(2,015,399 um2).
+The RTL was frozen at commit a3b5420 and changed after it for the cases R14
+and R15 of the design review: each burst now scales its taps by a shift of
+its own, with a headroom from the ring, and a waiting carrier that stops
+declaring expires. The outline stays that of the freeze, derived from its
+scan-inserted netlist: 47,255 cells of 775,121 um2 with 5,636 scan
+flip-flops, plus 288,545 um2 of SRAMs, at 54% starting utilization and
+1.6:1, which gives a core of 1,775.04 by 1,107.54 um (1,965,928 um2) and a
+die of 1,795.20 by 1,122.66 um (2,015,399 um2).
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -90,7 +93,7 @@ run are described in the [tool notes](tools/README.rst).
 |---|---|
 | [Specification](doc/specification.rst) | units, formats, arithmetic, budgets, clocking |
 | [Interface](doc/interface.rst) | ports, register ring, report formats, resets, contention |
-| [Design review](doc/design_review.rst) | the review findings R1 to R13 and their coverage |
+| [Design review](doc/design_review.rst) | the review findings R1 to R18 and their coverage |
 | [Reference model](model/README.rst) | the model and the test cases |
 | [Layout flow](flow/README.rst) | the layout flow's stages and settings |
 | [Runs](runs/index.rst) | the runs and their records |
