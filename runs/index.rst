@@ -62,12 +62,21 @@ and fast corners where the run had a clock tree.
      - 1 edge
      - not run
      - 1,965,928 (core)
-   * - second-signoff
+   * - second-signoff, builder's tree
      - 6e07f73
-     - sign-off (SIGNOFF OPEN)
+     - sign-off (SIGNOFF OPEN, clock report failed)
      - +1.056
      - 0
      - +0.030 (fast)
+     - 0
+     - 0
+     - 2,015,399 (die)
+   * - second-signoff
+     - a10e410
+     - sign-off (SIGNOFF OPEN)
+     - +1.041
+     - 0
+     - +0.064 (fast)
      - 0
      - 0
      - 2,015,399 (die)

@@ -4,8 +4,8 @@ Review changes: layout and the whole sign-off
 Cases R14 to R18 of the design review changed the channel estimator, the
 equalizer's sample scaling, capture control and the ring's tap field (see
 the design review document). This record covers the layouts that followed
-and the sign-off run of commit 6e07f73, made by ``make signoff
-SIGNOFF_ARGS=--record`` in a clean checkout.
+and the sign-off runs of commits 6e07f73 and a10e410, each made by
+``make signoff SIGNOFF_ARGS=--record`` in a clean checkout.
 
 Parallel rounding overflowed global routing
 -------------------------------------------
@@ -27,18 +27,25 @@ did before with the ring's shift, so only one rounder pair remains. A burst
 takes five cycles more (3,295 in the workload). Synthesis gave 47,646
 cells, and global routing ended without overflow.
 
-A tree of stronger buffers did not help
----------------------------------------
+Clock insertion delay
+---------------------
 
-The clock report found 1.601 ns of insertion delay on ``clk`` against its
-own bound of 1.5 ns (1.453 ns in the first sign-off). Every register lies
-between 1.446 and 1.601 ns, and the latest are the read registers of
-capture buffer B at the east edge, reached through eight levels from the
-clock pin on the west edge. Two of those levels are ``sg13g2_buf_2``
-(0.21 and 0.18 ns). A trial tree built only from ``sg13g2_buf_4`` and
-larger cells came out with nine levels and 915 buffers instead of eight and
-855, and its global routing overflowed by one track on one edge, so it was
-not kept. The miss stands in ``signoff/pending`` under ``clock_insertion``.
+The run of 6e07f73 gave SIGNOFF OPEN, but the project's clock report found
+1.601 ns of insertion delay on ``clk`` against its bound of 1.5 ns (1.453 ns
+in the first sign-off). Every register lay between 1.446 and 1.601 ns. The
+latest were the read registers of capture buffer B at the east edge, eight
+levels from the clock pin on the west edge, and the trunk to them ran
+through fanout-one ``sg13g2_buf_4`` repeaters (0.23 and 0.16 ns) and two
+``sg13g2_buf_2`` levels (0.21 and 0.18 ns).
+
+A trial tree built only from ``sg13g2_buf_4`` and larger cells had nine
+levels and 915 buffers instead of eight and 855, and its global routing
+overflowed by one track on one edge, so it was not kept. With
+``sg13g2_buf_16`` on the tree's own levels and the builder's choice at the
+leaves, the tree has 845 buffers and ten levels, and the insertion delay fell
+to 1.446 ns with 0.149 ns of skew. Global routing ended without overflow,
+and the fast-corner hold margin grew from 39 to 76 ps at the route stage.
+That hook setting is in a10e410.
 
 Results
 -------
@@ -48,79 +55,90 @@ Results
 
    * - figure
      - first-signoff (a3b5420)
-     - second-signoff (6e07f73)
+     - 6e07f73
+     - second-signoff (a10e410)
    * - synthesized cells
      - 47,255
+     - 47,641
      - 47,641
    * - cells after routing, fill left out
      - 52,979
      - 53,784
+     - 53,612
    * - setup, slow corner
      - +1.044 ns
      - +1.056 ns
+     - +1.041 ns
    * - hold, slow and fast
      - +0.189, +0.028 ns
      - +0.177, +0.030 ns
+     - +0.218, +0.064 ns
    * - clock insertion and skew on ``clk``, clock report
      - 1.453, 0.125 ns
      - 1.601, 0.155 ns
+     - 1.446, 0.149 ns
    * - utilization, clock report
      - 56.6%
+     - 57.0%
      - 57.0%
    * - wire length
      - 2.43 m
      - 2.57 m
+     - 2.57 m
    * - power on the workload run
      - 32.5 mW
      - 32.5 mW
+     - 33.1 mW
    * - static IR drop, VDD
+     - 0.07%
      - 0.07%
      - 0.07%
    * - coverage, lines and branches
      - 99.7%, 99.2%
      - 99.6%, 98.9%
+     - 99.6%, 98.9%
    * - mutants caught, all and control
      - 28 of 30, 19 of 20
+     - 27 of 30, 19 of 20
      - 27 of 30, 19 of 20
    * - burst, latency and wait cycles
      - 3,289, 210, 606
      - 3,295, 210, 612
+     - 3,295, 210, 612
 
-Excerpt of the sign-off output:
+Excerpt of the sign-off output of a10e410:
 
 .. code-block:: text
 
-   PASS  bench        16 of 16 items passed, 22 s
-   PASS  crossings    6 of 6 items passed, 127 s
-   PASS  equiv        6 of 6 items passed, 148 s
-   PASS  slack        39 of 39 items passed, 210 s
-   PASS  clocks       16 of 16 items passed, 445 s
-   PASS  gatesim      24 of 24 items passed, 489 s
-   PASS  routing      6 of 6 items passed, 668 s
-   PASS  ir           2 of 2 items passed, 827 s
-   PASS  mutants      2 of 2 items passed, 1041 s
-   PASS  lvs          12 of 12 items passed, 1138 s
-   PASS  drc          3 of 3 items passed, 1222 s
-   PASS  rtl          7 of 7 items passed, 1380 s
+   PASS  bench        16 of 16 items passed, 24 s
+   PASS  crossings    6 of 6 items passed, 160 s
+   PASS  slack        39 of 39 items passed, 201 s
+   PASS  equiv        6 of 6 items passed, 226 s
+   PASS  clocks       16 of 16 items passed, 432 s
+   PASS  gatesim      24 of 24 items passed, 670 s
+   PASS  routing      6 of 6 items passed, 772 s
+   PASS  ir           2 of 2 items passed, 910 s
+   PASS  mutants      2 of 2 items passed, 1115 s
+   PASS  lvs          12 of 12 items passed, 1190 s
+   PASS  rtl          7 of 7 items passed, 1473 s
    OPEN  goals        1 of 2 items passed, 0 s
            fail bench_burst_cycles: 3295 (at most 1900) [open: ...]
    SIGNOFF OPEN corvallis_bsic (not signed off): 28 passed; open: goals
 
 The worst setup path is again the read of capture buffer A into the
-registers beside it, and the thinnest hold margin is 30 ps at the fast
-corner, from ``sb_result`` into the report queue's SRAM. The scan shift
-simulation moved a 64-bit pattern through nine chains (eight of 680
-flip-flops, one of 233), and the four-state reset simulation kept
-``fc_valid``, ``rpt_valid``, ``cfg_so`` and 101 registers known. The clock
-report failed on the insertion delay alone. The whole sign-off run took
-23 minutes on eight cores.
+registers beside it. The thinnest hold margin is 64 ps at the fast corner,
+from ``sb_result`` into the report queue's SRAM. The scan shift simulation
+moved a 64-bit pattern through nine chains (eight of 680 flip-flops, one of
+233), the four-state reset simulation kept ``fc_valid``, ``rpt_valid``,
+``cfg_so`` and 101 registers known, and the clock report passed. The whole
+``make signoff`` took 27 minutes on eight cores.
 
 Not checked or left open
 ------------------------
 
 The DRC deck's extra rules were left out and density was not checked, as in
 the first sign-off. The IR drop is fed over the whole TopMetal1 pin shapes.
-The rtl check rests 893 of 18,130 compare points on random cycles. Four
+The rtl check rests 907 of 18,130 compare points on random cycles. Four
 mutants survive: the three of the first sign-off, and one that clears bit 1
 of the reliability bound in the exchange row of state 1, which changed no
 decoded bit of any bench burst in this run.

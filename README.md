@@ -13,17 +13,17 @@ BSIC and reduced frame number. It is one flat IHP SG13G2 hard macro closed at
 
 ## Targets and results
 
-Figures from the whole sign-off run of commit 6e07f73 (run second-signoff)
+Figures from the whole sign-off run of commit a10e410 (run second-signoff)
 and the other runs of the [run table](runs/index.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | setup slack +1.056 ns slow, +3.362 ns fast | second-signoff |
-| hold, slow and fast | not negative | +0.177 ns slow, +0.030 ns fast | second-signoff |
+| core clock, slow corner | 8.695 ns (115 MHz) | setup slack +1.041 ns slow, +3.370 ns fast | second-signoff |
+| hold, slow and fast | not negative | +0.218 ns slow, +0.064 ns fast | second-signoff |
 | ring clock | 50 ns | met in both modes | second-signoff |
-| scan shift | 25 MHz | met (setup +4.043 ns slow); nine chains shift | second-signoff |
-| port budgets | 3.5, 3.9 and 20 ns | held from the mean clock arrival; port skew 0.078 ns | second-signoff |
-| cells | about 32,000 | 47,641 synthesized, 53,784 placed and routed | second-signoff |
+| scan shift | 25 MHz | met (setup +3.737 ns slow); nine chains shift | second-signoff |
+| port budgets | 3.5, 3.9 and 20 ns | held from the mean clock arrival; port skew 0.046 ns | second-signoff |
+| cells | about 32,000 | 47,641 synthesized, 53,612 placed and routed | second-signoff |
 | correlator lanes | 2 to 8, planned 4 | 2, nearest the planned size | synthesis-lanes |
 | burst cycles | at most 1,900 (set for four lanes) | 3,295 at two lanes, missed | second-signoff |
 | latency, estimate to report | at most 300 cycles | 210 | second-signoff |
@@ -31,19 +31,19 @@ and the other runs of the [run table](runs/index.rst).
 | static IR drop | at most 3% per rail | 0.07%, fed over the TopMetal1 pins | second-signoff |
 | layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | as set; no wire above Metal5 | second-signoff |
 | DRC, LVS, antennas | clean | clean (extra DRC rules left out, as at a release) | second-signoff |
-| clock tree (own check) | insertion at most 1.5 ns, skew at most 0.3 ns | 1.601 ns, missed; 0.155 ns | second-signoff |
+| clock tree (own check) | insertion at most 1.5 ns, skew at most 0.3 ns | 1.446 ns, 0.149 ns | second-signoff |
 | coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.6%, 98.9%; 27 of 30, 19 of 20 | second-signoff |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the burst-cycle goal is open | second-signoff |
 
 ## Status
 
 **Not signed off.** The whole sign-off run from a clean checkout gives
-SIGNOFF OPEN: every check passes except the burst-cycle goal, and the
-project's clock report misses its insertion bound by 0.10 ns. Both stand in
-`signoff/pending`. The goal of 1,900 cycles was set for four correlator
-lanes; the first synthesis came to about 50,800 cells against the planned
-32,000, so the lane count nearest that size is two, which takes 3,295
-cycles a burst. The goal needs to be set again for two lanes.
+SIGNOFF OPEN: every check passes except the burst-cycle goal, which stands
+in `signoff/pending`, and the project's own checks pass. The goal of 1,900
+cycles was set for four correlator lanes; the first synthesis came to about
+50,800 cells against the planned 32,000, so the lane count nearest that size
+is two, which takes 3,295 cycles a burst. The goal needs to be set again for
+two lanes.
 
 The RTL was frozen at commit a3b5420 and changed after it for the cases R14
 and R15 of the design review: each burst now scales its taps by a shift of
