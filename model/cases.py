@@ -780,7 +780,9 @@ def marginal():
 
     The noisy bursts decode with and without bit errors, so their SB entries
     depend on the soft values of the equalizer and the decoder, and one burst
-    through a two-tap channel decodes only by a single soft value of 2. The
+    through a two-tap channel decodes only by a single soft value of 2. One
+    more noisy burst, from a fixed seed, keeps its information bits (with a
+    parity error) only through the soft value of -2 of c(55). The
     loud burst correlates best at offset 175 and leaves more energy in the
     odd offsets 173 to 179 than the faint burst behind it has in any window,
     so a window sum carried over from one burst to the next would be
@@ -805,6 +807,14 @@ def marginal():
                and hinge_positions(hinged.buffer, config.tap_headroom) == [38],
                "marginal: the two-tap burst does not hinge on c(38)")
 
+        # a burst whose information bits turn on one soft value is rare, so its seed is fixed
+        borderline = faded_carrier(17, 11238, config, 70, 130.0)
+        start, taps, shift = estimate(borderline.buffer, config.tap_headroom)
+        expect(information_bits(borderline.entry) == borderline.information[2] and not borderline.entry >> 56 & 1
+               and equalize(borderline.buffer, start, taps, shift)[55] == -2
+               and 55 in hinge_positions(borderline.buffer, config.tap_headroom),
+               "marginal: the borderline burst does not hinge on c(55)")
+
         probe = energies(faded_carrier(20, seed, config, 60, 2.0, gain=5.0))
         peak = FIRST_OFFSET + probe.index(max(probe))
         loud = faded_carrier(20, seed, config, 60, 2.0, gain=5.0, delay=175 - peak)
@@ -816,7 +826,7 @@ def marginal():
         expect(loud_tail > max(faint_windows), "marginal: the faint burst outweighs the loud burst's tail")
 
         schedule = Schedule()
-        pipeline(schedule, noisy + [hinged])
+        pipeline(schedule, noisy + [hinged, borderline])
         schedule.drain()
         round_robin(schedule, [loud, faint], faint.full_index + 1)
         schedule.drain()

@@ -9,14 +9,14 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
-from model import cases, make_cases
+from model import cases, make_cases, receiver
 from model.block import BEAT, LATE, NOMINAL, RING_RESET, RING_WRITE, Block, Event, ModelError
 from model.receiver import (
     CAPTURE, CODED_POSITIONS, DEFAULT_CONFIG_WORD, EXPIRY_BEATS, RESERVED, TRAINING, CaptureControl,
     Config, Context, ReportQueue, burst_shift, correlate, correlator_passes, cordic, crc_ok, decode,
-    equalize, equalizer_branch_metrics, equalizer_inputs, equalizer_trace, estimate, expected_values,
-    frontend_beat, known_bit, pack_context, reservation, rotate, rssi_code, scale_input, scale_taps,
-    select_window, tap_sums, unpack_context, window_countdown, back_end,
+    equalize, equalizer_branch_metrics, equalizer_inputs, equalizer_trace, estimate, exchange_step,
+    expected_values, frontend_beat, known_bit, pack_context, reservation, rotate, rssi_code, scale_input,
+    scale_taps, select_window, tap_sums, unpack_context, window_countdown, back_end,
 )
 from model.transmitter import FRAME_SAMPLES, sch_burst, sch_encode
 
@@ -698,3 +698,37 @@ def test_late_model_stops_behind_the_third_report_of_the_hold():
     assert released[5] == rise + LATE.backend_cycles
     made = sorted(time for time, _, entry in case.block.reports if entry >> 62 == 2)
     assert fall < made[2] < rise
+
+
+# a stuck bound bit in the exchange
+
+def exchange_with_stuck_bound(entries, compared):
+    """exchange_step with bit 1 of the reliability bound of state 1 held at 0 in the given entries.
+
+    Unless compared is set, the comparison still sees the true bound and only
+    the value taken loses the bit.
+    """
+    def step(rows, decisions, deltas):
+        new_rows = exchange_step(rows, decisions, deltas)
+        chosen = rows[2 + decisions[1]]
+        other = rows[3 - decisions[1]]
+        bound = min(15, deltas[1] >> 5)
+        stuck = bound & ~2
+        for i in entries:
+            hard, kept = chosen[i - 1]
+            if hard != other[i - 1][0] and (stuck if compared else bound) < kept:
+                new_rows[1][i] = (hard, stuck)
+        return new_rows
+    return step
+
+
+# entry 14 alone is a stuck input of the one multiplexer that writes it, and
+# it shows only where a decoded bit turns on that reliability
+@pytest.mark.parametrize("entries, compared", [((14,), False), (range(1, 16), True)],
+                         ids=["entry 14", "every entry"])
+def test_marginal_catches_a_stuck_bound_bit(monkeypatch, entries, compared):
+    case = built("marginal")
+    expected = cases.sb_entries(case)
+    monkeypatch.setattr(receiver, "exchange_step", exchange_with_stuck_bound(entries, compared))
+    mutated = [entry for entry in cases.run_events(case.events).report_entries() if entry >> 62 == 2]
+    assert len(mutated) == len(expected) and mutated != expected
