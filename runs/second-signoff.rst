@@ -139,6 +139,9 @@ Not checked or left open
 The DRC deck's extra rules were left out and density was not checked, as in
 the first sign-off. The IR drop is fed over the whole TopMetal1 pin shapes.
 The rtl check rests 907 of 18,130 compare points on random cycles. Four
-mutants survive: the three of the first sign-off, and one that clears bit 1
-of the reliability bound in the exchange row of state 1, which changed no
-decoded bit of any bench burst in this run.
+mutants survived this run: the three of the first sign-off, and one that
+clears bit 1 of the reliability bound into entry 14 of the exchange row of
+state 1. Commit 36c3ef5 adds a noisy burst to the ``marginal`` case whose
+decoded bits that mutant changes, and the mutant check of its CI run then
+caught 28 of 30 and 19 of 20. The layout does not depend on the cases, so
+the rest of this run stands for that commit.

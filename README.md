@@ -32,7 +32,7 @@ and the other runs of the [run table](runs/index.rst).
 | layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | as set; no wire above Metal5 | second-signoff |
 | DRC, LVS, antennas | clean | clean (extra DRC rules left out, as at a release) | second-signoff |
 | clock tree (own check) | insertion at most 1.5 ns, skew at most 0.3 ns | 1.446 ns, 0.149 ns | second-signoff |
-| coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.6%, 98.9%; 27 of 30, 19 of 20 | second-signoff |
+| coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.6%, 98.9%; 28 of 30, 19 of 20 (27 of 30 before the burst added in 36c3ef5) | second-signoff |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the burst-cycle goal is open | second-signoff |
 
 ## Status
