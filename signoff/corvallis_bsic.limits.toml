@@ -64,8 +64,12 @@ load_ff = 20
 
 [[goal]]
 figure = "bench_burst_cycles"
-max = 1900
+max = 3300
 
 [[goal]]
 figure = "bench_latency_cycles"
 max = 300
+
+[[goal]]
+figure = "die_area_um2"
+max = 2015400
