@@ -284,8 +284,11 @@ refused and counted. Nothing is lost without a count.
 Burst time
 ~~~~~~~~~~
 
-``tdma_frame`` is sampled with every beat and not interpreted by the block.
-The capture window opens with a beat, and the value that came with that beat
+``tdma_frame`` is sampled with every beat. Its bits 23:10 must count TDMA
+frames, modulo 16,384, and its bits 9:0 may hold any position within the
+frame. The block reads the frame number only for the expiry of the waiting
+carrier (see the specification, section Capture control) and otherwise copies
+the whole value. The capture window opens with a beat, and the value that came with that beat
 is kept with the buffer and reported in the SB entry together with the burst
 timing. Sample 0 of the window is the oldest sample of that beat, and the
 SCH burst's first symbol lies at the window sample given by the timing (two
@@ -411,7 +414,9 @@ Resets
    * - ``ring_rst_n`` low
      - ring, configuration register and ring status cleared to defaults;
        ``cfg_so`` low; ring controls ignored. The core keeps running with
-       its current configuration.
+       its current configuration. A load that the reset cuts is either
+       taken whole, with the word that was sent, or not at all; the core
+       never holds part of a word, or the default, until the release.
    * - ``ring_rst_n`` rises
      - the ring leaves reset two ``ring_clk`` cycles later and sends the
        default configuration to the core, which restarts its carriers. A
@@ -447,9 +452,12 @@ Where requests meet
    * - report queue, full
      - RSSI entries dropped at 62 or more and counted, SB entries wait and
        stop the back end
-   * - capture buffers, waiting carrier silent
-     - the waiting carrier is cleared after 7,500 of its beats without a
-       declaration
+   * - capture buffers, waiting carrier silent or no longer streamed
+     - the waiting carrier is cleared by the first accepted beat, of any
+       carrier, 12 or more frames after its mark
+   * - configuration load, ring reset
+     - the core takes the whole word or keeps its own; the default follows
+       the release
    * - back-pressure
      - ``rpt_valid`` and ``rpt_data`` hold while ``rpt_ready`` is low
    * - configuration load during traffic

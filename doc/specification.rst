@@ -396,14 +396,18 @@ A grant takes buffer A if it is free, else B. Every refusal is counted in the
 status word.
 
 The waiting carrier expires when it stops declaring, for example because its
-signal has faded, so that it cannot hold a buffer back for good. Capture
-control counts the accepted beats of the waiting carrier that do not
-declare, from zero when the carrier becomes the waiting carrier and again
-whenever it declares and is refused. At 7,500 counted beats the waiting
-carrier is cleared. That is twelve TDMA frames of 625 beats, more than the
-10 or 11 frames between the FCCH bursts of a carrier. A beat either declares
-or is counted, in the order of the beats, so the outcome does not depend on
-cycle timing.
+signal has faded or the channelizer no longer streams it, so that it cannot
+hold a buffer back for good. Capture control marks the frame number
+(``tdma_frame[23:10]``) of the beat with which the carrier becomes the
+waiting carrier, and marks it again whenever that carrier declares and is
+refused. An accepted beat of any carrier whose frame number is 12 or more
+frames after the mark, modulo 16,384, clears the waiting carrier before its
+own declaration, if any, is decided. Twelve frames are more than the 10 or
+11 frames between the FCCH bursts of a carrier. The frame timer runs for
+every carrier, so the claim expires even when the waiting carrier's beats
+stop. Beats of disabled carriers are not accepted and do not count. A gap
+of 16,384 frames (75 s) or more with no accepted beat at all can hide the
+expiry until the timer has moved on by 12 frames again.
 
 With n carriers whose bursts are frame-aligned and declare in a fixed order,
 and both buffers free again before each occasion, the first carrier in that
@@ -695,6 +699,14 @@ loaded flag is low and the ring sends its current word, and after a ring
 reset the ring sends its default word. Neither depends on how many updates
 came before. The synchronizer flip-flops have no reset, so after a reset of
 one side they still show the other side's true state.
+
+The transfer register has no reset either. It changes only when a transfer
+starts, with both request and synchronized acknowledge low, so the core
+never loads it while it changes. A ring reset that cuts a transfer lowers
+the request at once but leaves the word in place: a request that has
+already entered the core's synchronizer is still taken, with the whole word
+that was sent, and otherwise the core keeps its word. The default transfer
+that follows the ring reset's release replaces either.
 
 The status word crosses the other way by a second four-phase handshake
 that repeats continuously: the core copies its counters into a snapshot when
