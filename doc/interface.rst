@@ -418,8 +418,9 @@ Resets
        taken whole, with the word that was sent, or not at all; the core
        never holds part of a word, or the default, until the release.
    * - ``ring_rst_n`` rises
-     - the ring leaves reset two ``ring_clk`` cycles later and sends the
-       default configuration to the core, which restarts its carriers. A
+     - the ring leaves reset two ``ring_clk`` cycles later and, one cycle
+       after that, sends the default configuration to the core, which
+       restarts its carriers. A
        control in the first two cycles after the rise is ignored.
 
 The number of updates given before either reset does not matter.

@@ -701,8 +701,9 @@ came before. The synchronizer flip-flops have no reset, so after a reset of
 one side they still show the other side's true state.
 
 The transfer register has no reset either. It changes only when a transfer
-starts, with both request and synchronized acknowledge low, so the core
-never loads it while it changes. A ring reset that cuts a transfer lowers
+starts, with both request and synchronized acknowledge low, and no transfer
+starts while the ring is in reset or in the cycle in which it leaves it, so
+the core never loads the register while it changes. A ring reset that cuts a transfer lowers
 the request at once but leaves the word in place: a request that has
 already entered the core's synchronizer is still taken, with the whole word
 that was sent, and otherwise the core keeps its word. The default transfer
@@ -823,10 +824,11 @@ in the cycle in which new values appear.
    * - ``resv_req``, ``resv_tag[4:0]``; ``resv_grant``, ``resv_buffer``
      - front end to and from ``capture_control``
      - reservation request (pulse) and its answer in the same cycle
-   * - ``beat_valid``
+   * - ``beat_valid``, ``beat_frame[13:0]``
      - front end to ``capture_control``
      - pulse per accepted beat, in the cycle in which its reservation
-       request would be made, with its carrier on ``resv_tag``
+       request would be made, with its carrier on ``resv_tag`` and its
+       frame number (``tdma_frame[23:10]``) on ``beat_frame``
    * - ``cap_valid``, ``cap_buffer``, ``cap_beat[6:0]``,
        ``cap_samples[95:0]``, ``cap_tag[4:0]``, ``cap_stamp[23:0]``
      - front end to ``capture_control``

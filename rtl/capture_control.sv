@@ -3,6 +3,7 @@ module capture_control (
   input  logic        rst_n,
   input  logic        cfg_load,
   input  logic        beat_valid,
+  input  logic [13:0] beat_frame,
   input  logic        resv_req,
   input  logic [4:0]  resv_tag,
   output logic        resv_grant,
@@ -32,53 +33,47 @@ module capture_control (
   logic [1:0]  free;
   logic        waiting_valid;
   logic [4:0]  waiting_tag;
+  logic [13:0] waiting_frame;
+  logic [13:0] waiting_age;
+  logic        expired;
+  logic        waiting_live;
   logic        waiting_match;
   logic        refused;
-  logic [12:0] waiting_beats;
-  logic        waiting_beat;
-  logic        expired;
 
   assign free = ~reserved & ~full;
-  assign waiting_match = waiting_valid & (waiting_tag == resv_tag);
+
+  // expiry 12 frames after the mark
+  // The expiry is decided ahead of the grant, so a declaring beat that expires the
+  // waiting carrier is judged as if no carrier waited.
+  assign waiting_age = beat_frame - waiting_frame;
+  assign expired = beat_valid & waiting_valid & (waiting_age >= 14'd12);
+  assign waiting_live = waiting_valid & !expired;
+  assign waiting_match = waiting_live & (waiting_tag == resv_tag);
 
   // reservation rule
-  assign resv_grant = resv_req & ((waiting_valid & !waiting_match) ? (&free) : (|free));
+  assign resv_grant = resv_req & ((waiting_live & !waiting_match) ? (&free) : (|free));
   assign resv_buffer = !free[0];
   assign refused = resv_req & !resv_grant;
-
-  // expiry after 7,500 beats of the waiting carrier without a declaration
-  assign waiting_beat = beat_valid & !resv_req & waiting_match;
-  assign expired = waiting_beat & (waiting_beats == 13'd7499);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting_valid <= 1'b0;
       waiting_tag <= '0;
+      waiting_frame <= '0;
       ev_refusal <= 1'b0;
     end else begin
       ev_refusal <= refused;
+      if (refused & (waiting_match | !waiting_live)) begin
+        waiting_frame <= beat_frame;
+      end
       if (cfg_load) begin
         waiting_valid <= 1'b0;
-      end else if (resv_grant & waiting_match) begin
-        waiting_valid <= 1'b0;
-      end else if (refused & !waiting_valid) begin
+      end else if (refused & !waiting_live) begin
         waiting_valid <= 1'b1;
         waiting_tag <= resv_tag;
-      end else if (expired) begin
+      end else if (expired | (resv_grant & waiting_match)) begin
         waiting_valid <= 1'b0;
       end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      waiting_beats <= '0;
-    end else if (cfg_load | expired) begin
-      waiting_beats <= '0;
-    end else if (refused & (waiting_match | !waiting_valid)) begin
-      waiting_beats <= '0;
-    end else if (waiting_beat) begin
-      waiting_beats <= waiting_beats + 13'd1;
     end
   end
 

@@ -37,6 +37,7 @@ module config_ring (
   logic [44:0] config_word;
   logic [44:0] transfer_word;
   logic        send_pending;
+  logic        running;
   logic        config_req;
   logic        config_req_sync;
   logic        config_ack;
@@ -95,14 +96,18 @@ module config_ring (
 
   // configuration request
   // send_pending resets high so that every ring reset sends the default word once.
-  assign config_start = (send_pending || !loaded_sync) && !config_req && !config_ack_sync;
+  // running holds every start back while the ring is in reset, because a request that
+  // the reset cut can still be in the core's synchronizer, loading the transfer register.
+  assign config_start = running && (send_pending || !loaded_sync) && !config_req && !config_ack_sync;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
+      running <= 1'b0;
       send_pending <= 1'b1;
       config_req <= 1'b0;
-      transfer_word <= DEFAULT_WORD;
     end else begin
+      running <= 1'b1;
+
       if (update) begin
         send_pending <= 1'b1;
       end else if (config_start) begin
@@ -111,10 +116,16 @@ module config_ring (
 
       if (config_start) begin
         config_req <= 1'b1;
-        transfer_word <= config_word;
       end else if (config_ack_sync) begin
         config_req <= 1'b0;
       end
+    end
+  end
+
+  // transfer register, without reset
+  always_ff @(posedge ring_clk) begin
+    if (config_start) begin
+      transfer_word <= config_word;
     end
   end
 

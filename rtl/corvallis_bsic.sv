@@ -58,6 +58,7 @@ module corvallis_bsic #(
   logic [21:0] decl_lag_re;
   logic [21:0] decl_lag_im;
   logic        beat_valid;
+  logic [13:0] beat_frame;
   logic        resv_req;
   logic [4:0]  resv_tag;
   logic        resv_grant;
@@ -209,6 +210,7 @@ module corvallis_bsic #(
     .decl_lag_re     (decl_lag_re),
     .decl_lag_im     (decl_lag_im),
     .beat_valid      (beat_valid),
+    .beat_frame      (beat_frame),
     .resv_req        (resv_req),
     .resv_tag        (resv_tag),
     .resv_grant      (resv_grant),
@@ -240,6 +242,7 @@ module corvallis_bsic #(
     .rst_n          (rst_n_sync),
     .cfg_load       (cfg_load),
     .beat_valid     (beat_valid),
+    .beat_frame     (beat_frame),
     .resv_req       (resv_req),
     .resv_tag       (resv_tag),
     .resv_grant     (resv_grant),

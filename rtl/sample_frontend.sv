@@ -16,6 +16,7 @@ module sample_frontend (
   output logic [21:0] decl_lag_re,
   output logic [21:0] decl_lag_im,
   output logic        beat_valid,
+  output logic [13:0] beat_frame,
   output logic        resv_req,
   output logic [4:0]  resv_tag,
   input  logic        resv_grant,
@@ -329,6 +330,7 @@ module sample_frontend (
 
   // declaration and capture of the beat in its write frame
   assign beat_valid = (phase == 2'd2) & write_live;
+  assign beat_frame = write_frame[23:10];
   assign decl_valid = resv_req;
   assign decl_tag = write_tag;
   assign resv_tag = write_tag;
