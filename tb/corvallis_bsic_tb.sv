@@ -36,6 +36,26 @@ module tb;
   // what comes out of cfg_so
   localparam logic [63:0] STATUS_FILL = 64'h3c5a_96f0_0f69_a5c3;
 
+  // words of the built-in ring_cut sequence. Its beats see enable bits 0, 1,
+  // 30 and 31 and the RSSI window field. A and B differ in all of these but
+  // window bit 34, which both hold low, so a word mixed from the two reports
+  // as neither. The other enables, tone block, coherent blocks and headroom
+  // are not seen.
+  localparam logic [63:0] RING_DEFAULT = 64'h0000_0a44_ffff_ffff;
+  localparam logic [63:0] CUT_WORD_A = 64'h0000_0a41_5555_5555;
+  localparam logic [63:0] CUT_WORD_B = 64'h0000_0a42_aaaa_aaaa;
+  localparam logic [31:0] CUT_CARRIERS = 32'hc000_0003;
+  localparam logic [31:0] DEFAULT_CARRIERS = 32'h8000_0000;
+  localparam int CUT_ROUNDS = 16;
+  localparam int DEFAULT_ROUNDS = 64;
+  localparam int CUT_LAST = 63;
+  localparam int CUT_DRAIN = 100;
+  localparam real CUT_SETTLE_NS = 600.0;
+  localparam real RELEASE_SETTLE_NS = 800.0;
+
+  // Q stays zero, so no tone block is ever coherent
+  localparam logic [95:0] CUT_SAMPLES = {4{24'h100_000}};
+
   localparam int READY_HIGH = 0;
   localparam int READY_PULSE = 1;
   localparam int READY_DROP = 2;
@@ -156,6 +176,12 @@ module tb;
   bit hold_risen = 1'b0;
   int sb_after_rise = 0;
   int rssi_made_next [32];
+
+  // RSSI entries per carrier while ring_cut runs
+  bit cut_running = 1'b0;
+  int entry_count [32] = '{default: 0};
+  int entry_first [32] = '{default: 0};
+  int entry_last [32] = '{default: 0};
 
   logic [63:0] ring_image = '0;
   bit ring_known = 1'b0;
@@ -334,6 +360,18 @@ module tb;
                      describe(entry)));
   endtask
 
+  task automatic note_entry(logic [63:0] entry);
+    int tag = entry[61:57];
+    if (entry[63:62] != 2'b01 || entry[48:24] != '0) begin
+      fail($sformatf("only RSSI entries are expected, got %s", describe(entry)));
+      return;
+    end
+    if (entry_count[tag] == 0)
+      entry_first[tag] = entry[23:0];
+    entry_last[tag] = entry[23:0];
+    entry_count[tag]++;
+  endtask
+
   task automatic end_stretch();
     if (stretch_made > hold_made) begin
       hold_cycles = stretch_cycles;
@@ -389,7 +427,10 @@ module tb;
           if ($isunknown(rpt_data))
             fail($sformatf("rpt_data %h unknown with rpt_valid", rpt_data));
           if (rpt_ready) begin
-            take_report(rpt_data);
+            if (cut_running)
+              note_entry(rpt_data);
+            else
+              take_report(rpt_data);
             if (rpt_data[63:62] == 2'b10) begin
               sb_taken++;
               if (hold_risen)
@@ -553,7 +594,7 @@ module tb;
       fail($sformatf("faulty case: the %s at events.hex line %0d comes while rpt_ready is held low by line %0d", step, line, stretch_line));
   endtask
 
-  task automatic ring_write(logic [63:0] word);
+  task automatic ring_shift(logic [63:0] word);
     @(negedge ring_clk);
     for (int i = 0; i < 64; i++) begin
       cfg_shift = 1'b1;
@@ -564,11 +605,15 @@ module tb;
     end
     cfg_shift = 1'b0;
     cfg_si = 1'b0;
+    ring_image = word;
+    ring_known = 1'b1;
+  endtask
+
+  task automatic ring_write(logic [63:0] word);
+    ring_shift(word);
     cfg_update = 1'b1;
     @(negedge ring_clk);
     cfg_update = 1'b0;
-    ring_image = word;
-    ring_known = 1'b1;
     #(LOAD_WAIT_NS);
     @(posedge clk);
   endtask
@@ -714,6 +759,168 @@ module tb;
                beats_sent, fc_seen, reports_taken, rssi_skipped, last_status[60:55], held_cycles, cycle);
   endtask
 
+  // ring cut sequence
+
+  task automatic clear_entries();
+    for (int c = 0; c < 32; c++) begin
+      entry_count[c] = 0;
+      entry_first[c] = 0;
+      entry_last[c] = 0;
+    end
+  endtask
+
+  // the frame of each beat is its round, so an entry names the beat that
+  // closed its window
+  task automatic stream_rounds(logic [31:0] carriers, int first, int last);
+    for (int round = first; round < last; round++)
+      for (int c = 0; c < 32; c++)
+        if (carriers[c]) begin
+          posted_tag = c;
+          posted_frame = round;
+          posted_data = CUT_SAMPLES;
+          beat_posted = 1'b1;
+          beats_sent++;
+          repeat (4) @(posedge clk);
+        end
+  endtask
+
+  function automatic int window_beats(logic [63:0] word);
+    return word[34:32] > 3'd4 ? 64 : 4 << word[34:32];
+  endfunction
+
+  function automatic bit entries_match(logic [63:0] word, logic [31:0] carriers, int rounds);
+    int window = window_beats(word);
+    for (int c = 0; c < 32; c++) begin
+      int count = carriers[c] && word[c] ? rounds / window : 0;
+      if (entry_count[c] != count)
+        return 1'b0;
+      if (count > 0 && (entry_first[c] != window - 1 || entry_last[c] != count * window - 1))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string entries_seen(logic [31:0] carriers);
+    string text = "";
+    for (int c = 0; c < 32; c++)
+      if (carriers[c] || entry_count[c] > 0) begin
+        if (text != "")
+          text = {text, ", "};
+        if (entry_count[c] == 0)
+          text = {text, $sformatf("carrier %0d none", c)};
+        else
+          text = {text, $sformatf("carrier %0d %0d entries at frames %0d to %0d", c, entry_count[c], entry_first[c], entry_last[c])};
+      end
+    return text;
+  endfunction
+
+  function automatic string outcome_runs(string outcomes);
+    string text = "";
+    int start = 0;
+    for (int k = 1; k <= outcomes.len(); k++)
+      if (k == outcomes.len() || outcomes[k] != outcomes[start]) begin
+        if (text != "")
+          text = {text, ", "};
+        text = {text, $sformatf("%s at k %0d to %0d", outcomes.substr(start, start), start, k - 1)};
+        start = k;
+      end
+    return text;
+  endfunction
+
+  task automatic check_default(string when);
+    clear_entries();
+    stream_rounds(DEFAULT_CARRIERS, 0, DEFAULT_ROUNDS);
+    repeat (CUT_DRAIN) @(posedge clk);
+    if (!entries_match(RING_DEFAULT, DEFAULT_CARRIERS, DEFAULT_ROUNDS))
+      fail($sformatf("the core does not hold the default %s: %s", when, entries_seen(DEFAULT_CARRIERS)));
+  endtask
+
+  // A is loaded, B is shifted in and updated, and the ring reset falls k clk
+  // cycles after the ring edge at which the update acts. The core must hold
+  // A or B, never part of either nor the default, until the release.
+  task automatic ring_cut();
+    string outcomes = "";
+    string when = "after power-on";
+
+    event_count = 0;
+    fc_count = 0;
+    report_count = 0;
+    cut_running = 1'b1;
+
+    for (int k = 0; k <= CUT_LAST && !failed; k++) begin
+      // A, while the default of the last release is checked
+      fork
+        ring_shift(CUT_WORD_A);
+        check_default(when);
+      join
+      cfg_update = 1'b1;
+      @(negedge ring_clk);
+      cfg_update = 1'b0;
+      #(CUT_SETTLE_NS);
+
+      // B, cut by the ring reset
+      ring_shift(CUT_WORD_B);
+      cfg_update = 1'b1;
+      @(posedge ring_clk);
+      @(negedge ring_clk);
+      cfg_update = 1'b0;
+      @(posedge ring_clk);
+      repeat (k) @(posedge clk);
+
+      // fall 1 ns after the clk edge, so that it never races a sample of the
+      // request
+      #1;
+      ring_rst_n = 1'b0;
+      ring_known = 1'b0;
+      #(CUT_SETTLE_NS);
+      @(posedge clk);
+
+      // classify while the ring is held in reset
+      clear_entries();
+      stream_rounds(CUT_CARRIERS, 0, CUT_ROUNDS);
+      repeat (CUT_DRAIN) @(posedge clk);
+      if (entries_match(CUT_WORD_A, CUT_CARRIERS, CUT_ROUNDS))
+        outcomes = {outcomes, "A"};
+      else if (entries_match(CUT_WORD_B, CUT_CARRIERS, CUT_ROUNDS))
+        outcomes = {outcomes, "B"};
+      else begin
+        string held = "neither A nor B";
+
+        // a longer stream tells the default from a mixed word
+        stream_rounds(CUT_CARRIERS, CUT_ROUNDS, DEFAULT_ROUNDS);
+        repeat (CUT_DRAIN) @(posedge clk);
+        if (entries_match(RING_DEFAULT, CUT_CARRIERS, DEFAULT_ROUNDS))
+          held = "the default";
+        fail($sformatf("ring reset %0d clk cycles after the update: the core holds %s, seen %s", k, held, entries_seen(CUT_CARRIERS)));
+        break;
+      end
+
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      #(RELEASE_SETTLE_NS);
+      @(posedge clk);
+      when = $sformatf("after the release of cut %0d", k);
+    end
+
+    if (!failed)
+      check_default(when);
+    if (!failed) begin
+      int kept = 0;
+      int taken = 0;
+      for (int k = 0; k < outcomes.len(); k++)
+        if (outcomes[k] == "A")
+          kept++;
+        else
+          taken++;
+      $display("tb: ring_cut: %s", outcome_runs(outcomes));
+
+      // both outcomes, or the sweep missed the point where the core takes B
+      if (kept == 0 || taken == 0)
+        fail($sformatf("the cuts gave A %0d times and B %0d times, so they do not cross the load", kept, taken));
+    end
+    cut_running = 1'b0;
+  endtask
+
   // bench state back to its start, for the next case of a run
   task automatic start_case(string name, string ready_choice, int seed);
     test_name = name;
@@ -816,6 +1023,11 @@ module tb;
         break;
       end
       start_case(names[n], ready_choice, seed);
+      if (names[n] == "ring_cut") begin
+        power_on();
+        ring_cut();
+        continue;
+      end
       load_case();
       if (failed)
         break;
