@@ -1015,7 +1015,7 @@ die of 1,795.20 by 1,122.66 um.
    +------------------------------------------------------------------+
    |[carrier context R0]      [survivor R0]        [capture A R0     ]|
    |  front end, tone,          decoder,             120 um channel    |
-   |  RSSI, CORDIC              traceback           [capture B R0     ]|
+   |  RSSI, CORDIC              traceback           [capture B MX     ]|
    |         equalizer: branch metrics, ACS, exchange rows            |
    |  capture control     correlator, estimator, sequencer            |
    |  ring (west)            sb_result, report  [report queue MX    ] |
@@ -1024,7 +1024,9 @@ die of 1,795.20 by 1,122.66 um.
 The north row holds the carrier context at the west corner, the survivor
 store above the decoder and capture buffer A at the east corner, all R0 with
 their pins facing south. Capture buffer B stands at the east edge below A,
-and the report queue on the south edge at the east end, mirrored (MX) so
+mirrored (MX) so that its pins face A's across the channel between them,
+whose west end opens towards the correlator and the channel estimator. The
+report queue on the south edge at the east end, mirrored (MX) so
 that its pins face north, with the report pins ending just west of it. No
 macro is rotated. Every pin edge that faces another macro has a channel of
 at least 120 um: two 40 um halos and 40 um of rows for the output

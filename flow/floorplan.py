@@ -100,10 +100,12 @@ def main():
     survivor_x = down((gap_left + gap_right - survivor_width) / 2, SITE_WIDTH)
     place(survivor, survivor_x, top - survivor_height)
 
-    # east edge: buffer B below A, pins facing south across the channel
+    # east edge: buffer B below A, mirrored so that the pins of both buffers face the channel between them
+    # Their readers lie west of the channel's mouth. With its pins facing south, buffer B's wires ran west along its
+    # lower edge and crowded round its south-west corner at global route.
     b_width, b_height = size(buffer_b)
     b_y = top - a_height - channel - b_height
-    place(buffer_b, down(right - b_width, SITE_WIDTH), b_y)
+    place(buffer_b, down(right - b_width, SITE_WIDTH), b_y, "MX")
 
     # south edge: report queue mirrored so that its pins face north
     queue_width, queue_height = size(queue)

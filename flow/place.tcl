@@ -30,7 +30,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 hook after_read
 
 # global placement
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# The placer judges congestion by a global route with the router's layer adjustments. It swells cells where the
+# demand passes 80% of the capacity, so that the layout keeps room for later repairs; at the default of 100% the
+# cells crowded west of the front end and round capture buffer B, and global routing cleared its overflow only in
+# its extra rounds.
+source flow/layer_adjustments.tcl
+global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.8 -density $::env(PLACE_DENSITY)
 write_def $out/global.def
 
 # scan chains by location

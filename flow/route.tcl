@@ -12,13 +12,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 hook after_read
 
-# tracks on the cells' grid
-# The platform's tracks miss the 0.48 um site and the 3.78 um row, which slows the router.
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
-}
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
-make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+source flow/tracks.tcl
 
 # The router can end with overflow and only warn, so the congestion report that it writes then stops the run.
 proc check_overflow {report} {
@@ -28,10 +22,7 @@ proc check_overflow {report} {
 }
 
 # global route
-# Metal2 and Metal3 carry the pin access, so they keep the most room.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+source flow/layer_adjustments.tcl
 set congestion $out/route/congestion.rpt
 file delete $congestion
 global_route -verbose -congestion_report_file $congestion

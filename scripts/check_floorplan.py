@@ -218,7 +218,7 @@ def check_macros(report, design, lef, settings, macros):
     # orientation and places
     for key, name in role.items():
         orient = design["components"][name]["orient"]
-        wanted = "FS" if key == "queue" else "N"
+        wanted = "FS" if key in ("queue", "buffer B") else "N"
         report.check("orientation", orient == wanted, f"{key} {name} is {orient}, not {wanted}")
     near = 1.0
     places = {
