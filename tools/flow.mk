@@ -44,7 +44,7 @@ $(FLOW_OUT)/floorplan.inputs: flow-stamps | $(FLOW_OUT)/synth/$(DESIGN_NAME).v
 	    $(PDN_TCL) $(PIN_ORDER_FILE) tools/flow.mk,$(FLOW_FLOORPLAN_SETTINGS),$(LAYPNR) -version; $(OPENROAD) -version;)
 
 $(FLOW_OUT)/place.inputs: flow-stamps | $(FLOW_OUT)/floorplan.def
-	$(call flow_stamp,$(FLOW_OUT)/floorplan.def flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/supplies.tcl \
+	$(call flow_stamp,$(FLOW_OUT)/floorplan.def flow/place.tcl flow/layer_adjustments.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/supplies.tcl \
 	    flow/checks.tcl flow/check_sdc.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) /opt/signoff/sdc.tcl $(wildcard $(FLOW_HOOKS)/*.tcl) \
 	    tools/sdc_gaps.py tools/flow.mk,$(FLOW_PLACE_SETTINGS),$(LAYPNR) -version;)
 
@@ -132,7 +132,7 @@ check-floorplan: $(FLOW_OUT)/placed.def
 	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/placed.def --config flow/config.mk
 
 # clock trees, routing and streaming
-FLOW_ROUTE_SCRIPTS = flow/session.tcl flow/supplies.tcl flow/checks.tcl $(SDC_FILE) /opt/signoff/sdc.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+FLOW_ROUTE_SCRIPTS = flow/session.tcl flow/supplies.tcl flow/checks.tcl flow/tracks.tcl flow/layer_adjustments.tcl $(SDC_FILE) /opt/signoff/sdc.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 $(FLOW_OUT)/cts.inputs: flow-stamps | $(FLOW_OUT)/placed.def
 	$(call flow_stamp,$(FLOW_OUT)/placed.def flow/cts.tcl $(FLOW_ROUTE_SCRIPTS) tools/flow.mk,$(FLOW_ROUTE_SETTINGS),$(LAYPNR) -version;)
@@ -161,6 +161,24 @@ $(FLOW_OUT)/routed.def: $(FLOW_OUT)/route.inputs | $(FLOW_OUT)/cts.def
 	$(LAYPNR) -exit -no_splash -threads $(FLOW_ROUTE_THREADS) -log $(FLOW_OUT)/route/route.log --run-record $(FLOW_OUT)/route/run.json \
 	    flow/route.tcl > /dev/null || { tail -30 $(FLOW_OUT)/route/route.log; rm -f $@; exit 1; }
 	@cat $(FLOW_OUT)/route/summary.txt
+
+# congestion map: the first global route of the clock-tree database, before the rounds that remove overflow
+.PHONY: congestion
+congestion: $(FLOW_OUT)/congestion/map.png
+
+$(FLOW_OUT)/congestion.inputs: flow-stamps | $(FLOW_OUT)/cts.def
+	$(call flow_stamp,$(FLOW_OUT)/cts.def flow/congestion.tcl flow/congestion_map.py $(FLOW_ROUTE_SCRIPTS) tools/flow.mk,\
+	    $(FLOW_ROUTE_SETTINGS),$(LAYPNR) -version; $(KLAYOUT) -v;)
+
+$(FLOW_OUT)/congestion/map.png: $(FLOW_OUT)/congestion.inputs | $(FLOW_OUT)/cts.def
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(LAYPNR) -exit -no_splash -threads $(FLOW_ROUTE_THREADS) -log $(@D)/congestion.log flow/congestion.tcl > /dev/null \
+	    || { tail -30 $(@D)/congestion.log; exit 1; }
+	test -f $(@D)/crowded.rpt || { echo "congestion: global routing wrote no report"; exit 1; }
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/congestion_map.py -rd def_file=$(FLOW_OUT)/cts.def \
+	    -rd report_file=$(@D)/crowded.rpt -rd png_file=$@ > $(@D)/map.log 2>&1 || { tail -20 $(@D)/map.log; rm -f $@; exit 1; }
+	@grep -E 'GRT-9038|^(Metal|Total)' $(@D)/congestion.log
+	@grep '^congestion map:' $(@D)/map.log
 
 # last repairs on the routed design
 eco: $(FLOW_OUT)/eco.def
@@ -228,4 +246,4 @@ $(FLOW_VIEWS)/checked: $(FLOW_OUT)/views.inputs | $(FLOW_FINAL)/$(DESIGN_NAME).g
 	touch $@
 
 # from the RTL to the streamed layout
-layout: check-floorplan equivalence gds
+layout: check-floorplan equivalence congestion gds
