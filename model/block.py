@@ -2,8 +2,8 @@ from collections import deque
 from dataclasses import dataclass
 
 from model.receiver import (
-    DEFAULT_CONFIG_WORD, EXPIRY_BEATS, Config, CaptureControl, WINDOW_SAMPLES,
-    back_end, cordic, fc_word, frontend_words, status_word, unpack_beat,
+    DEFAULT_CONFIG_WORD, Config, CaptureControl, WINDOW_SAMPLES, back_end, cordic,
+    fc_word, frame_number, frontend_words, status_word, unpack_beat,
 )
 
 BEAT, RING_WRITE, CORE_RESET, RING_RESET, DRAIN, STATUS, READY, END = (
@@ -71,7 +71,8 @@ class Event:
         elif self.kind == CORE_RESET:
             # the beat offered during the reset shares bits 31:0 with the length
             beat = (self.data & ((1 << 96) - 1)) >> 32 << 32
-            arguments = (self.tag & 31) << 120 | beat | self.length & 0xFFFFFFFF
+            arguments = ((self.tag & 31) << 120 | (self.frame & 0xFFFFFF) << 96 | beat
+                         | self.length & 0xFFFFFFFF)
         elif self.kind == RING_RESET:
             arguments = self.length
         elif self.kind == STATUS:
@@ -98,9 +99,8 @@ class ModelError(Exception):
 
 
 class Block:
-    def __init__(self, timing=NOMINAL, expiry=EXPIRY_BEATS):
+    def __init__(self, timing=NOMINAL):
         self.timing = timing
-        self.expiry = expiry
         self.end = 0
         self.ring_word = DEFAULT_CONFIG_WORD
         self.reports = []
@@ -121,7 +121,7 @@ class Block:
     def reset_core(self):
         self.config = None
         self.contexts = {}
-        self.capture = CaptureControl(expiry=self.expiry)
+        self.capture = CaptureControl()
         self.buffers = [[(0, 0)] * WINDOW_SAMPLES for _ in range(2)]
         self.stamps = [0, 0]
         self.full = deque()
@@ -187,9 +187,9 @@ class Block:
 
     # front end
 
-    def reserve(self, tag, time):
+    def reserve(self, tag, frame, time):
         free, waiting = self.capture.free_count(), self.capture.waiting
-        buffer = self.capture.request(tag)
+        buffer = self.capture.request(tag, frame)
         self.declarations.append((tag, buffer is not None, self.capture.waiting, free, waiting, time))
         return buffer
 
@@ -206,11 +206,12 @@ class Block:
         self.advance(declaration_time)
         if self.config is None or not (self.config.enable >> tag) & 1:
             return
+        waiting = self.capture.waiting
+        if self.capture.expire(frame_number(frame)):
+            self.expiries.append((waiting, tag, time))
         self.contexts[tag], result = frontend_words(
             self.contexts.get(tag), unpack_beat(data), tag, frame, self.config,
-            lambda carrier: self.reserve(carrier, declaration_time))
-        if result.declaration is None and self.capture.count(tag):
-            self.expiries.append((tag, time))
+            lambda carrier: self.reserve(carrier, frame_number(frame), declaration_time))
         if result.rssi is not None:
             self.reports.append((time, len(self.reports), result.rssi))
         if result.declaration is not None:
@@ -275,11 +276,7 @@ class Block:
             self.end = start + event.length + self.duration(SETTLE_CYCLES, SETTLE_CYCLES + 60)
 
         elif event.kind == RING_RESET:
-            self.check_headroom(DEFAULT_CONFIG_WORD, start)
-            self.ring_word = DEFAULT_CONFIG_WORD
-            self.load(self.ring_word)
-            ring_cycles = event.length * RING_NS / CLOCK_NS
-            self.end = start + round(ring_cycles) + self.duration(SETTLE_CYCLES, SETTLE_CYCLES + 60)
+            self.ring_reset(event.length, start)
 
         elif event.kind in (DRAIN, END):
             self.advance(10 ** 9)
@@ -294,6 +291,21 @@ class Block:
         elif event.kind == READY:
             self.set_ready(event.level & 1, start)
             self.end = start
+
+    def ring_reset(self, length, start):
+        """Restore the default word, which the core loads after the release.
+
+        A load that the reset cuts is taken whole, with the word that was
+        sent, or not at all, and the default transfer after the release
+        replaces either. Both ways end with the default word and restarted
+        carriers before the next event, so the reset is taken at any gap
+        after a ring write.
+        """
+        self.check_headroom(DEFAULT_CONFIG_WORD, start)
+        self.ring_word = DEFAULT_CONFIG_WORD
+        self.load(self.ring_word)
+        ring_cycles = length * RING_NS / CLOCK_NS
+        self.end = start + round(ring_cycles) + self.duration(SETTLE_CYCLES, SETTLE_CYCLES + 60)
 
     def check_headroom(self, word, time):
         # the model takes the headroom at the handover, the block when the estimate is registered

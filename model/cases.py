@@ -9,10 +9,10 @@ from model.block import (
     Block, Event, ModelError,
 )
 from model.receiver import (
-    DEFAULT_CONFIG_WORD, EXPIRY_BEATS, QUEUE_DEPTH, QUEUE_DROP_LEVEL, RESERVED, STATUS_RSSI_DROP_MASK,
-    STATUS_TIMING_MASK, Config, Context, FIRST_OFFSET, LAST_WINDOW, WINDOW_SAMPLES, back_end,
-    burst_shift, correlate, decode, equalize, estimate, frontend_beat, offset_energy, pack_beat,
-    round_away, select_window, tap_sums, unpack_context, wrap,
+    DEFAULT_CONFIG_WORD, EXPIRY_FRAMES, FRAME_MODULUS, QUEUE_DEPTH, QUEUE_DROP_LEVEL, RESERVED,
+    STATUS_RSSI_DROP_MASK, STATUS_TIMING_MASK, Config, Context, FIRST_OFFSET, LAST_WINDOW, WINDOW_SAMPLES,
+    back_end, burst_shift, correlate, decode, equalize, estimate, frame_number, frontend_beat,
+    offset_energy, pack_beat, round_away, select_window, tap_sums, unpack_context, wrap,
 )
 from model.transmitter import (
     FRAME_SAMPLES, channel, fcch_burst, frame_bits, modulate, normal_burst, quantize, sch_burst,
@@ -21,6 +21,8 @@ from model.transmitter import (
 
 FLAG_RSSI_DROPS = 1
 BEAT_GAP = 4
+FRAME_BEATS = FRAME_SAMPLES // 4
+TIMER_BEATS = FRAME_MODULUS * FRAME_BEATS
 
 
 class ScenarioError(Exception):
@@ -29,6 +31,18 @@ class ScenarioError(Exception):
 
 class SignalMiss(ScenarioError):
     """A signal that a further seed may cure: a missed SCH or a false FCCH."""
+
+
+# scanner timer
+
+def timer_value(position):
+    """The tdma_frame of the beat at a position of the timer, counted in beats."""
+    return (position // FRAME_BEATS % FRAME_MODULUS) << 10 | position % FRAME_BEATS
+
+
+def timer_beats(stamp, origin):
+    """Beats from a position of the timer to the beat that carried stamp, within one turn of the timer."""
+    return ((stamp >> 10) * FRAME_BEATS + (stamp & 1023) - origin) % TIMER_BEATS
 
 
 # carrier signals
@@ -59,23 +73,26 @@ def random_radio(rng, amplitude=(130, 190), noise=(2.0, 5.0), offset_hz=150.0):
 
 
 class Carrier:
-    """The sample stream of one carrier, cut into beats."""
+    """The sample stream of one carrier, cut into beats.
 
-    def __init__(self, tag, samples, start=0, frame_number=0, information=None):
+    Beat 0 lies at sample start of the carrier's own frames and at position
+    origin of the scanner timer, which the schedule sets when it places the
+    carrier.
+    """
+
+    def __init__(self, tag, samples, start=0, information=None):
         self.tag = tag
         self.samples = samples
         self.start = start
-        self.frame_number = frame_number
         self.information = information or {}
         self.length = len(samples) // 4
         self.position = 0
+        self.origin = None
         self.declare_index = None
         self.full_index = None
 
     def stamp(self, index):
-        sample = self.start + 4 * index
-        frame = self.frame_number + sample // FRAME_SAMPLES
-        return (frame * 1024 + (sample % FRAME_SAMPLES) // 4) & 0xFFFFFF
+        return timer_value((self.origin or 0) + index)
 
     def data(self, index):
         return pack_beat(self.samples[4 * index:4 * index + 4])
@@ -88,12 +105,12 @@ class Carrier:
         return Event(BEAT, gap, tag=self.tag, frame=self.stamp(index), data=self.data(index))
 
 
-def gsm_carrier(tag, rng, bursts, start, radio, align_fcch=False, frame_number=None):
+def gsm_carrier(tag, rng, bursts, start, radio, align_fcch=False):
     """A carrier whose frames carry the given bursts in timeslot 0.
 
-    The stream begins at sample start of the first frame, whose number is
-    drawn unless given. With align_fcch the carrier phase is turned so that
-    the FCCH samples fall on multiples of pi/4.
+    The stream begins at sample start of the first frame. With align_fcch
+    the carrier phase is turned so that the FCCH samples fall on multiples
+    of pi/4.
     """
     information = {}
     bits = []
@@ -113,9 +130,7 @@ def gsm_carrier(tag, rng, bursts, start, radio, align_fcch=False, frame_number=N
     received = channel(signal, radio.taps, radio.offset_hz, radio.noise, radio.amplitude, rng,
                        radio.phase)
     samples = quantize(received)
-    if frame_number is None:
-        frame_number = int(rng.integers(0, 1 << 13))
-    carrier = Carrier(tag, samples[start:], start, frame_number, information)
+    carrier = Carrier(tag, samples[start:], start, information)
     carrier.radio = radio
     carrier.received = received[start:]
     return carrier
@@ -253,26 +268,51 @@ def faded_carrier(tag, seed, config, lead, noise, gain=1.0, delay=0, window=None
 # scheduling
 
 class Schedule:
-    """Builds the event list while a late-release model follows it."""
+    """Builds the event list while a late-release model follows it.
 
-    def __init__(self, flags=0):
+    The scanner timer starts at a position drawn from the seed, and clock
+    is the position after the latest beat given.
+    """
+
+    def __init__(self, seed=0, flags=0):
         self.block = Block(LATE)
         self.events = []
         self.idle = 0
         self.flags = flags
+        self.clock = int(np.random.default_rng(seed).integers(0, TIMER_BEATS))
 
     def emit(self, event):
         if event.gap is not None:
             event.gap += self.idle
         self.idle = 0
+        if event.kind == BEAT:
+            self.check_timer(event)
         self.block.run(event)
         if event.kind == STATUS:
             event.mask = status_mask(self.flags)
             event.expected = self.block.statuses[-1] & event.mask
         self.events.append(event)
 
+    def check_timer(self, event):
+        # a beat whose frame lies before the mark would clear the waiting carrier at once
+        capture, config = self.block.capture, self.block.config
+        if capture.waiting is None or config is None or not config.enable >> event.tag & 1:
+            return
+        if (frame_number(event.frame) - capture.mark) % FRAME_MODULUS >= FRAME_MODULUS // 2:
+            raise ScenarioError(f"beat of carrier {event.tag} at frame {frame_number(event.frame)} "
+                                f"precedes the mark {capture.mark} of carrier {capture.waiting}")
+
+    def place(self, carriers, position=None):
+        """Put the carriers that have no origin yet at the given position, or at the clock."""
+        for carrier in carriers:
+            if carrier.origin is None:
+                carrier.origin = (self.clock if position is None else position) - carrier.position
+
     def beat(self, carrier, gap=BEAT_GAP):
-        self.emit(carrier.event(gap))
+        self.place([carrier])
+        event = carrier.event(gap)
+        self.clock = max(self.clock, carrier.origin + carrier.position)
+        self.emit(event)
 
     def wait(self, cycles):
         self.idle += cycles
@@ -304,6 +344,7 @@ def status_mask(flags):
 
 
 def round_robin(schedule, carriers, beats):
+    schedule.place(carriers)
     for _ in range(beats):
         for carrier in carriers:
             if carrier.position < carrier.length:
@@ -358,8 +399,8 @@ def sorted_reports(block):
     return groups
 
 
-def run_events(events, timing=NOMINAL, expiry=EXPIRY_BEATS):
-    block = Block(timing, expiry)
+def run_events(events, timing=NOMINAL):
+    block = Block(timing)
     for event in events:
         block.run(replace(event))
     return block
@@ -438,7 +479,7 @@ def workload():
     for tag in range(32):
         lead = 40 + 7 * tag % 97
         carriers.append(planned_carrier(tag, seed, config, lead, random_radio))
-    schedule = Schedule()
+    schedule = Schedule(seed)
     pipeline(schedule, carriers)
     schedule.drain()
     schedule.status()
@@ -477,14 +518,12 @@ def aligned():
         # both buffers, at any lane count, before the next declarations
         bursts = ("normal", "fcch", "sch", "normal", "fcch", "sch", "normal", "fcch", "sch", "normal")
         carriers = []
-        frame_number = int(np.random.default_rng(seed).integers(0, 1 << 13))
         for tag in (3, 11, 20):
             rng = np.random.default_rng([seed, tag])
-            carrier = gsm_carrier(tag, rng, bursts, FRAME_SAMPLES - 100, random_radio(rng),
-                                  frame_number=frame_number)
+            carrier = gsm_carrier(tag, rng, bursts, FRAME_SAMPLES - 100, random_radio(rng))
             carrier.length = (9 * FRAME_SAMPLES + 500 - carrier.start) // 4
             carriers.append(carrier)
-        schedule = Schedule()
+        schedule = Schedule(seed)
         round_robin(schedule, carriers, carriers[0].length)
         schedule.drain()
         schedule.status()
@@ -550,7 +589,7 @@ def reset_case(name, reset, writes):
         for tag in (17, 26):
             add_noise(carriers[tag], plan[tag] + 320, 60.0, np.random.default_rng([seed, tag, 1]))
         order = list(carriers.values())
-        schedule = Schedule()
+        schedule = Schedule(seed)
         for word in words:
             schedule.ring_write(word)
         round_robin(schedule, order, before_beats)
@@ -561,8 +600,8 @@ def reset_case(name, reset, writes):
                    f"{name}: carrier {tag} is not mid-window and mid-block at the reset")
         if reset == CORE_RESET:
             schedule.drain()
-            schedule.emit(Event(CORE_RESET, BEAT_GAP, tag=4, data=carriers[4].data(before_beats),
-                                length=24))
+            schedule.emit(Event(CORE_RESET, BEAT_GAP, tag=4, frame=carriers[4].stamp(before_beats),
+                                data=carriers[4].data(before_beats), length=24))
         else:
             schedule.emit(Event(RING_RESET, BEAT_GAP, length=3))
         last = 4 * before_beats + 760 + 2452 + 40 + 392 + 160
@@ -604,7 +643,7 @@ def ring_status():
             frame = bursts.index("fcch") if "fcch" in bursts else 1
             return gsm_carrier(tag, rng, bursts, frame * FRAME_SAMPLES - fcch, draw(rng))
 
-        schedule = Schedule()
+        schedule = Schedule(seed)
         schedule.status()
 
         # three aligned carriers and two disabled ones
@@ -652,7 +691,7 @@ def backpressure():
     config = Config.from_word(config_word(rssi_log2=4))
 
     def build(seed):
-        schedule = Schedule(flags=FLAG_RSSI_DROPS)
+        schedule = Schedule(seed, flags=FLAG_RSSI_DROPS)
         schedule.ring_write(config.to_word())
         for first in (0, 4):
             bursty = [planned_carrier(first + k, seed, config, 60 + 300 * k, random_radio)
@@ -727,7 +766,7 @@ def saturation():
     config = Config.from_word(config_word(block=40, headroom=0))
 
     def build(seed):
-        full_scale = Carrier(0, [(-2048, -2048)] * 4 * 1600, frame_number=77)
+        full_scale = Carrier(0, [(-2048, -2048)] * 4 * 1600)
         rng = np.random.default_rng([seed, 1])
         overdriven = gsm_carrier(1, rng, ("normal", "fcch", "sch", "normal"), FRAME_SAMPLES - 100,
                                  Radio(amplitude=6000.0, noise=2.0), align_fcch=True)
@@ -737,7 +776,7 @@ def saturation():
         bursty = [edge_carrier(tag, seed, config, lead, sign)
                   for tag, lead, sign in ((2, 80, 1), (3, 119, -1))]
 
-        schedule = Schedule()
+        schedule = Schedule(seed)
         schedule.ring_write(config.to_word())
         first = [full_scale, overdriven, bursty[0]]
         round_robin(schedule, first, max(overdriven.full_index, bursty[0].full_index) + 1)
@@ -762,7 +801,7 @@ def fcch_offsets():
         carriers = [planned_carrier(16 + offset, seed, config, 64 + 16 * (offset % 3) + offset,
                                     random_radio)
                     for offset in range(config.block)]
-        schedule = Schedule()
+        schedule = Schedule(seed)
         schedule.ring_write(config.to_word())
         pipeline(schedule, carriers)
         schedule.drain()
@@ -825,7 +864,7 @@ def marginal():
                          for start in range(FIRST_OFFSET, LAST_WINDOW + 1)]
         expect(loud_tail > max(faint_windows), "marginal: the faint burst outweighs the loud burst's tail")
 
-        schedule = Schedule()
+        schedule = Schedule(seed)
         pipeline(schedule, noisy + [hinged, borderline])
         schedule.drain()
         round_robin(schedule, [loud, faint], faint.full_index + 1)
@@ -861,7 +900,7 @@ def levels():
             planned_carrier(14, seed, config, 75, level(40.0, 0.5)),
             faded_carrier(21, seed, config, 105, 0.3, gain=7 / 16, radio_draw=level(16.0, 0.3)),
         ]
-        schedule = Schedule()
+        schedule = Schedule(seed)
         pipeline(schedule, carriers)
         schedule.drain()
         schedule.status()
@@ -889,8 +928,7 @@ class CorrectedCarrier(Carrier):
     """
 
     def __init__(self, carrier, accumulate=True):
-        super().__init__(carrier.tag, list(carrier.samples), carrier.start, carrier.frame_number,
-                         carrier.information)
+        super().__init__(carrier.tag, list(carrier.samples), carrier.start, carrier.information)
         self.received = carrier.received
         self.accumulate = accumulate
         self.words = {}
@@ -915,6 +953,7 @@ class CorrectedCarrier(Carrier):
 
 
 def corrected_round_robin(schedule, carriers, beats):
+    schedule.place(carriers)
     by_tag = {carrier.tag: carrier for carrier in carriers}
     for _ in range(beats):
         for carrier in carriers:
@@ -940,7 +979,7 @@ def closed_loop_run(seed, accumulate=True):
         plain.append(carrier)
         corrected.append(CorrectedCarrier(carrier, accumulate))
         corrected[-1].length = carrier.length
-    schedule = Schedule()
+    schedule = Schedule(seed)
     corrected_round_robin(schedule, corrected, corrected[0].length)
     schedule.drain()
     schedule.status()
@@ -992,14 +1031,13 @@ def closed_loop():
 # frame-aligned carriers
 
 def aligned_carriers(seed, tags, bursts, lead=128, stagger=0, faded=()):
-    """Carriers of one frame timer, each stagger samples later than the one before.
+    """Carriers whose frames start together, each stagger samples later than the one before.
 
-    Every carrier's beats carry the same tdma_frame values. A stagger of two
-    detector blocks or more makes the carriers declare in the order of tags
-    whatever the phase of their blocks. A carrier in faded carries normal
-    bursts after its first SCH.
+    Placed together, they carry the same tdma_frame values in every round.
+    A stagger of two detector blocks or more makes the carriers declare in
+    the order of tags whatever the phase of their blocks. A carrier in faded
+    carries normal bursts after its first SCH.
     """
-    frame_number = int(np.random.default_rng(seed).integers(0, 1 << 13))
     carriers = []
     for position, tag in enumerate(tags):
         rng = np.random.default_rng([seed, tag])
@@ -1008,7 +1046,7 @@ def aligned_carriers(seed, tags, bursts, lead=128, stagger=0, faded=()):
             first = bursts.index("sch") + 1
             own = bursts[:first] + ("normal",) * (len(bursts) - first)
         carrier = gsm_carrier(tag, rng, own, FRAME_SAMPLES - lead - stagger * position,
-                              random_radio(rng), frame_number=frame_number)
+                              random_radio(rng))
         carrier.start = FRAME_SAMPLES - lead
         carriers.append(carrier)
     return carriers
@@ -1048,7 +1086,7 @@ def turns():
         carriers = aligned_carriers(seed, order, bursts, stagger=64)
         for carrier in carriers:
             carrier.length = (2 * occasions * FRAME_SAMPLES + 500 + 64 * len(order) - carrier.start) // 4
-        schedule = Schedule()
+        schedule = Schedule(seed)
         round_robin(schedule, carriers, carriers[0].length)
         schedule.drain()
         schedule.status()
@@ -1075,74 +1113,81 @@ def declaring_beats(carrier, config, grants):
     return beats
 
 
-def timed_round_robin(schedule, carriers, rounds, active):
-    """Round robin in which a carrier gives its next beat only in the rounds where it is active."""
-    for number in range(rounds):
+def timer_rounds(schedule, carriers):
+    """Beats in the order of the timer, each placed carrier giving the beat of every position it streams.
+
+    The beats of one position come in the order of the list.
+    """
+    first = min(carrier.origin + carrier.position for carrier in carriers)
+    last = max(carrier.origin + carrier.length for carrier in carriers)
+    for position in range(first, last):
         for carrier in carriers:
-            if carrier.position < carrier.length and active(carrier, number):
+            if carrier.position < carrier.length and carrier.origin + carrier.position == position:
                 schedule.beat(carrier)
 
 
 def expiry():
-    """A waiting carrier fades and is cleared at its 7,500th counted beat, between two declarations.
+    """A waiting carrier stops streaming and is cleared twelve frames after its mark by another carrier.
 
     A, B and W are frame-aligned, 64 samples apart, and declare in that
-    order. W is refused at the first occasion and waits, then carries no
-    FCCH. At the three following occasions A takes a buffer and B is
-    refused, since one buffer stays for W. W then falls silent for about a
-    frame, so that its 7,500th counted beat comes at the last occasion in
-    the round in which B declares. A takes a buffer first. D declares in the
-    same round just before that beat and is refused, since W still waits,
-    and B declares just after it and takes the second buffer. A block that
-    clears W one beat late refuses B, and one that clears it one beat early
-    grants D.
+    order. A and B take both buffers, and W waits, marked with the last
+    frame before the timer wraps, and then gives no further beat. After ten
+    frames without beats C and D, a second frame-aligned pair, and R, a
+    carrier of its own frame phase, start. C declares in the eleventh frame
+    after the mark and takes a buffer, and R declares at the last beat of
+    that frame and is refused, since one buffer stays for W. The first beat
+    of the twelfth frame is D's declaring beat, which clears W before D's
+    declaration is decided, so D takes the second buffer. A block that
+    clears W a frame early grants R, and one that clears it a frame late,
+    or after D's declaration, refuses D.
     """
     config = Config()
-    first, second, fading, other = 4, 12, 19, 26
-    frames = ("normal", "fcch", "sch", "normal", "fcch", "sch", "normal", "fcch", "sch", "normal",
-              "fcch", "sch", "normal", "normal", "fcch", "sch")
+    first, second, fading, late_tag, pair = 4, 12, 19, 26, (7, 30)
+    bursts = ("normal", "fcch", "sch", "normal")
+    mark = FRAME_MODULUS - 1
+    expiry_position = (mark + EXPIRY_FRAMES) * FRAME_BEATS
 
     def build(seed):
-        carriers = aligned_carriers(seed, (first, second, fading), frames, stagger=64, faded=(fading,))
-        for carrier in carriers:
-            carrier.length = (15 * FRAME_SAMPLES + 700 - carrier.start) // 4
-        served, refused, waiting = carriers
-        rng = np.random.default_rng([seed, other])
-        late = gsm_carrier(other, rng, ("normal", "fcch", "sch", "normal"), FRAME_SAMPLES - 100,
-                           random_radio(rng))
+        leading = aligned_carriers(seed, (first, second, fading), bursts, stagger=64)
+        following = aligned_carriers(seed, pair, bursts, stagger=64)
+        rng = np.random.default_rng([seed, late_tag])
+        late = gsm_carrier(late_tag, rng, bursts, FRAME_SAMPLES - 100, random_radio(rng))
+        waiting = leading[2]
 
-        # the rounds of W's declaration, B's last declaration and D's declaration
+        for carrier in leading[:2] + following:
+            windows = standalone(carrier, config)
+            expect(len(windows) == 1, f"expiry: carrier {carrier.tag} declares {len(windows)} times alone")
+            carrier.declare_index, carrier.full_index = windows[0][:2]
+            carrier.length = carrier.full_index + 1
         waiting_beats = declaring_beats(waiting, config, [False])
-        refused_beats = declaring_beats(refused, config, [True, False, False, False, True])
         late_beats = declaring_beats(late, config, [False])
-        expect(len(waiting_beats) == 1 and len(refused_beats) == 5 and len(late_beats) == 1,
-               f"expiry: declaring beats {waiting_beats}, {refused_beats}, {late_beats}")
-        clearing = refused_beats[-1]
-        silent = clearing - waiting_beats[0] - EXPIRY_BEATS
-        expect(silent >= 0, f"expiry: B declares {-silent} rounds before W can be cleared")
+        expect(len(waiting_beats) == 1 and len(late_beats) == 1,
+               f"expiry: declaring beats {waiting_beats} and {late_beats}")
+        waiting.length = waiting_beats[0] + 1
+        late.length = late_beats[0] + 1
 
-        def active(carrier, number):
-            if carrier is waiting:
-                return not waiting_beats[0] < number <= waiting_beats[0] + silent
-            if carrier is late:
-                return number >= clearing - late_beats[0]
-            return True
-
-        schedule = Schedule()
-        timed_round_robin(schedule, [served, late, waiting, refused], served.length, active)
+        # W declares late in the last frame before the wrap, so A and B stream across it
+        phase = int(np.random.default_rng(seed).integers(300, 600))
+        schedule = Schedule(seed)
+        schedule.place(leading, mark * FRAME_BEATS + phase - waiting_beats[0])
+        schedule.place(following, expiry_position - following[1].declare_index)
+        schedule.place([late], expiry_position - 1 - late_beats[0])
+        timer_rounds(schedule, leading)
+        schedule.drain()
+        timer_rounds(schedule, [following[1], following[0], late])
         schedule.drain()
         schedule.status()
-        case = finish_case("expiry", schedule, carriers + [late])
-        expected = ([(first, True), (second, True), (fading, False)]
-                    + [(first, True), (second, False)] * 3
-                    + [(first, True), (other, False), (second, True)])
+        case = finish_case("expiry", schedule, leading + following + [late])
+
+        expected = [(first, True), (second, True), (fading, False), (pair[0], True), (late_tag, False),
+                    (pair[1], True)]
         expect(outcomes(case) == expected, f"expiry: outcomes {outcomes(case)}")
         times = [declaration[5] for declaration in schedule.block.declarations]
         cleared = schedule.block.expiries
-        expect([tag for tag, _ in cleared] == [fading]
-               and times[-2] + BEAT_GAP == cleared[0][1] == times[-1] - BEAT_GAP,
-               f"expiry: waiting carrier cleared at {cleared}, declarations at {times[-3:]}")
-        expect(decoded_carriers(case, [served, refused]) == {first, second}, "expiry: an SCH was missed")
+        expect(cleared == [(fading, pair[1], times[-1])] and times[-2] + BEAT_GAP == times[-1],
+               f"expiry: waiting carrier cleared at {cleared}, declarations at {times[-2:]}")
+        expect(decoded_carriers(case, leading[:2] + following) == {first, second, *pair},
+               "expiry: an SCH was missed")
         return case
 
     return with_seeds(build, range(1300, 1340))
@@ -1171,7 +1216,7 @@ def queue_full():
             rng = np.random.default_rng([seed, tag])
             quiet.append(gsm_carrier(tag, rng, ("normal",) * 4, 0, random_radio(rng)))
 
-        schedule = Schedule(flags=FLAG_RSSI_DROPS)
+        schedule = Schedule(seed, flags=FLAG_RSSI_DROPS)
         schedule.ready(0)
 
         # the queue fills while carriers 1 and 2 are captured

@@ -27,7 +27,7 @@ BUILDERS = {
 }
 
 CYCLE_LIMITS = {"workload": 200_000, "aligned": 80_000, "fcch_offsets": 80_000, "marginal": 90_000,
-                "turns": 160_000, "expiry": 150_000}
+                "turns": 160_000}
 DEFAULT_LIMIT = 60_000
 
 

@@ -30,7 +30,8 @@ METRIC_MASK = 4095
 METRIC_HALF = 2048
 BRANCH_LIMIT = 1023
 INPUT_BOUND = 1023
-EXPIRY_BEATS = 7500
+FRAME_MODULUS = 1 << 14
+EXPIRY_FRAMES = 12
 
 
 # number formats
@@ -357,43 +358,41 @@ def reservation(carrier, free, waiting):
     return False, carrier
 
 
+def frame_number(tdma_frame):
+    return tdma_frame >> 10 & (FRAME_MODULUS - 1)
+
+
 @dataclass
 class CaptureControl:
     """Buffer states are 'free', 'reserved', 'full' and 'busy' (in the back end).
 
-    Every accepted beat goes to request() when it declares and to count()
-    otherwise, in beat order.
+    Every accepted beat goes to expire() with its frame number, and then to
+    request() when it declares, in beat order.
     """
     states: list = field(default_factory=lambda: ["free", "free"])
     waiting: int = None
-    waited: int = 0
+    mark: int = 0
     refusals: int = 0
-    expiry: int = EXPIRY_BEATS
 
     def free_count(self):
         return self.states.count("free")
 
-    def request(self, carrier):
-        before = self.waiting
+    def request(self, carrier, frame):
         granted, self.waiting = reservation(carrier, self.free_count(), self.waiting)
-        if before in (None, carrier):
-            self.waited = 0
         if not granted:
             self.refusals += 1
+            if self.waiting == carrier:
+                self.mark = frame
             return None
         buffer = 0 if self.states[0] == "free" else 1
         self.states[buffer] = "reserved"
         return buffer
 
-    def count(self, carrier):
-        """Count a beat that does not declare; True when it clears the waiting carrier."""
-        if carrier != self.waiting:
-            return False
-        self.waited += 1
-        if self.waited < self.expiry:
+    def expire(self, frame):
+        """Check an accepted beat against the mark; True when it clears the waiting carrier."""
+        if self.waiting is None or (frame - self.mark) % FRAME_MODULUS < EXPIRY_FRAMES:
             return False
         self.waiting = None
-        self.waited = 0
         return True
 
     def fill(self, buffer):
@@ -410,7 +409,6 @@ class CaptureControl:
             if state == "reserved":
                 self.release(buffer)
         self.waiting = None
-        self.waited = 0
 
 
 # correlator

@@ -2,6 +2,7 @@ import itertools
 import math
 import random
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 import numpy as np
@@ -10,13 +11,15 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model import cases, make_cases, receiver
-from model.block import BEAT, LATE, NOMINAL, RING_RESET, RING_WRITE, Block, Event, ModelError
+from model.block import (
+    BEAT, DRAIN, EARLY, LATE, NOMINAL, RING_RESET, RING_WRITE, Block, Event, ModelError,
+)
 from model.receiver import (
-    CAPTURE, CODED_POSITIONS, DEFAULT_CONFIG_WORD, EXPIRY_BEATS, RESERVED, TRAINING, CaptureControl,
-    Config, Context, ReportQueue, burst_shift, correlate, correlator_passes, cordic, crc_ok, decode,
-    equalize, equalizer_branch_metrics, equalizer_inputs, equalizer_trace, estimate, exchange_step,
-    expected_values, frontend_beat, known_bit, pack_context, reservation, rotate, rssi_code, scale_input,
-    scale_taps, select_window, tap_sums, unpack_context, window_countdown, back_end,
+    CAPTURE, CODED_POSITIONS, DEFAULT_CONFIG_WORD, EXPIRY_FRAMES, FRAME_MODULUS, RESERVED, TRAINING,
+    CaptureControl, Config, Context, ReportQueue, burst_shift, correlate, correlator_passes, cordic, crc_ok,
+    decode, equalize, equalizer_branch_metrics, equalizer_inputs, equalizer_trace, estimate, exchange_step,
+    expected_values, frame_number, frontend_beat, known_bit, pack_beat, pack_context, reservation, rotate,
+    rssi_code, scale_input, scale_taps, select_window, tap_sums, unpack_context, window_countdown, back_end,
 )
 from model.transmitter import FRAME_SAMPLES, sch_burst, sch_encode
 
@@ -338,7 +341,7 @@ def test_three_aligned_carriers_served_every_second_occasion(order):
     control = CaptureControl()
     last_served = {carrier: -1 for carrier in order}
     for occasion in range(30):
-        granted = [control.request(carrier) for carrier in order]
+        granted = [control.request(carrier, 2 * occasion) for carrier in order]
         for carrier, buffer in zip(order, granted):
             if buffer is not None:
                 assert occasion - last_served[carrier] <= 2
@@ -352,56 +355,60 @@ def test_three_aligned_carriers_served_every_second_occasion(order):
     assert control.refusals == 30
 
 
-def waiting_control(carrier=5):
+def waiting_control(carrier=5, mark=100):
     control = CaptureControl(states=["busy", "busy"])
-    assert control.request(carrier) is None and control.waiting == carrier
+    assert control.request(carrier, mark) is None and control.waiting == carrier
     return control
 
 
-def test_waiting_carrier_expires_at_7500_beats():
-    assert EXPIRY_BEATS == 7500
+def test_waiting_carrier_expires_12_frames_after_its_mark():
+    assert EXPIRY_FRAMES == 12
     control = waiting_control()
-    for _ in range(7499):
-        assert not control.count(5)
+    for frame in range(100, 112):
+        assert not control.expire(frame)
     assert control.waiting == 5
     control.states = ["free", "busy"]
-    assert control.request(6) is None and control.waiting == 5
-    assert control.count(5)
+    assert control.request(6, 111) is None and control.waiting == 5
+    assert control.expire(112)
     assert control.waiting is None
-    assert control.request(6) == 0
+    assert control.request(6, 112) == 0
 
 
-def test_refused_declaration_restarts_the_count():
+def test_refusal_of_the_waiting_carrier_moves_the_mark():
     control = waiting_control()
-    for _ in range(7000):
-        control.count(5)
-    assert control.request(5) is None and control.waiting == 5
-    for _ in range(7499):
-        assert not control.count(5)
-    assert control.count(5) and control.waiting is None
+    assert not control.expire(108)
+    assert control.request(5, 108) is None and control.waiting == 5 and control.mark == 108
+    assert not control.expire(119)
+    assert control.expire(120) and control.waiting is None
 
 
-def test_beats_of_other_carriers_are_not_counted():
+def test_refusal_of_another_carrier_keeps_the_mark():
     control = waiting_control()
-    for _ in range(7499):
-        control.count(6)
-        assert not control.count(5)
-        control.count(7)
-    assert control.request(6) is None and control.waiting == 5
-    assert control.count(5) and control.waiting is None
+    assert control.request(6, 108) is None and control.waiting == 5 and control.mark == 100
+    assert control.expire(112)
+
+
+def test_mark_wraps_with_the_frame_number():
+    control = waiting_control(mark=FRAME_MODULUS - 3)
+    for frame in list(range(FRAME_MODULUS - 3, FRAME_MODULUS)) + list(range(9)):
+        assert not control.expire(frame)
+    assert control.expire(9)
+
+
+def test_gap_of_a_whole_timer_turn_hides_the_expiry():
+    control = waiting_control(mark=40)
+    assert not control.expire((40 + FRAME_MODULUS + 11) % FRAME_MODULUS)
+    assert control.expire((40 + FRAME_MODULUS + 12) % FRAME_MODULUS)
 
 
 def test_configuration_load_clears_the_waiting_carrier():
     control = waiting_control()
-    for _ in range(7000):
-        control.count(5)
     control.restart()
-    assert control.waiting is None and control.waited == 0
+    assert control.waiting is None and not control.expire(200)
     control.states = ["busy", "busy"]
-    assert control.request(9) is None and control.waiting == 9
-    for _ in range(7499):
-        assert not control.count(9)
-    assert control.count(9)
+    assert control.request(9, 300) is None and control.waiting == 9 and control.mark == 300
+    assert not control.expire(311)
+    assert control.expire(312)
 
 
 @pytest.mark.parametrize("count", range(3, 9))
@@ -410,11 +417,12 @@ def test_aligned_carriers_served_within_n_minus_one_occasions(count):
     occasions = 4 * (count - 1) + 1
     control = CaptureControl()
     outcomes = []
-    for _ in range(occasions):
+    for occasion in range(occasions):
         granted = []
         outcomes.append([])
         for carrier in order:
-            buffer = control.request(carrier)
+            assert not control.expire(2 * occasion)
+            buffer = control.request(carrier, 2 * occasion)
             outcomes[-1].append((carrier, buffer is not None))
             if buffer is not None:
                 granted.append(buffer)
@@ -422,9 +430,6 @@ def test_aligned_carriers_served_within_n_minus_one_occasions(count):
             control.fill(buffer)
             control.hand_over(buffer)
             control.release(buffer)
-        for _ in range(2 * 625):
-            for carrier in order:
-                control.count(carrier)
     served = [{carrier for carrier, granted in occasion if granted} for occasion in outcomes]
     for first in range(occasions - count + 2):
         assert set().union(*served[first:first + count - 1]) == set(order)
@@ -497,6 +502,86 @@ def test_disabled_carrier_is_ignored():
     for index in range(100):
         block.run(Event(BEAT, 4, tag=index % 2, data=0x7FF7FF << 24))
     assert [entry >> 57 & 31 for entry in block.report_entries()] == [1] * 12
+
+
+# expiry and ring reset in the block model
+
+TONE = [(round(900 * math.cos(math.pi * n / 4)), round(900 * math.sin(math.pi * n / 4))) for n in range(8)]
+
+# one coherent block of two beats declares, and carrier 7 is disabled
+QUICK = Config(enable=0xFFFFFFFF & ~(1 << 7), block=8, coherent=1)
+
+
+class Tones:
+    """Beats of a tone at pi/4 a sample, each carrier keeping its own phase."""
+
+    def __init__(self, block):
+        self.block = block
+        self.beats = {}
+
+    def beat(self, tag, frame):
+        index = self.beats.get(tag, 0)
+        self.beats[tag] = index + 1
+        data = pack_beat(TONE[4 * (index % 2):4 * (index % 2) + 4])
+        self.block.run(Event(BEAT, 4, tag=tag, frame=frame % FRAME_MODULUS << 10 | index % 625, data=data))
+
+
+def held_block(mark):
+    """Carrier 2 waits, marked at frame mark, and gives no further beat, while one buffer is free.
+
+    Carriers 0 and 1 take both buffers before carrier 2 declares. Carrier 0
+    then fills its buffer, and the back end releases it.
+    """
+    block = Block(NOMINAL)
+    block.run(Event(RING_WRITE, 4, word=QUICK.to_word()))
+    tones = Tones(block)
+    for _ in range(2):
+        for tag in (0, 1, 2):
+            tones.beat(tag, mark)
+    assert [declaration[:3] for declaration in block.declarations] == [(0, True, None), (1, True, None),
+                                                                       (2, False, 2)]
+    while not block.busy():
+        tones.beat(0, mark + 1)
+    block.run(Event(DRAIN, None))
+    assert block.capture.free_count() == 1 and block.capture.waiting == 2
+    return block, tones
+
+
+@pytest.mark.parametrize("mark", (100, FRAME_MODULUS - 5))
+@pytest.mark.parametrize("frames", (11, 12))
+def test_declaring_beat_12_frames_after_the_mark_clears_the_waiting_carrier_first(mark, frames):
+    block, tones = held_block(mark)
+    tones.beat(3, mark + frames - 1)
+    tones.beat(3, mark + frames)
+    tag, granted, waiting = block.declarations[-1][:3]
+    assert tag == 3 and granted == (frames == 12) and waiting == (None if frames == 12 else 2)
+    assert block.expiries == ([(2, 3, block.declarations[-1][5] - NOMINAL.declaration_delay)]
+                              if frames == 12 else [])
+
+
+def test_beats_of_disabled_carriers_do_not_count():
+    block, tones = held_block(100)
+    tones.beat(7, 112)
+    tones.beat(7, 140)
+    assert block.capture.waiting == 2 and not block.expiries
+    tones.beat(3, 105)
+    tones.beat(3, 105)
+    assert block.declarations[-1][:3] == (3, False, 2)
+
+
+@pytest.mark.parametrize("timing", (EARLY, LATE))
+@pytest.mark.parametrize("gap", (0, 1))
+def test_ring_reset_right_after_a_ring_write_gives_the_default(timing, gap):
+    written = Config(enable=0x0000FFFF, rssi_log2=5, block=16, coherent=3, tap_headroom=1)
+    block = Block(timing)
+    block.run(Event(RING_WRITE, 4, word=written.to_word()))
+    assert block.config == written
+    block.run(Event(RING_RESET, gap, length=3))
+    assert block.config == Config() and block.ring_word == DEFAULT_CONFIG_WORD
+    tones = Tones(block)
+    for _ in range(64):
+        tones.beat(20, 0)
+    assert [entry >> 57 & 31 for entry in block.report_entries()] == [20]
 
 
 def test_faded_carrier_keeps_the_fcch_and_delays_the_rest():
@@ -660,31 +745,91 @@ def test_corrections_loaded_instead_of_added_lose_the_next_sch():
 def test_burst_time_of_frame_aligned_carriers():
     case = built("aligned")
     carriers = {carrier.tag: carrier for carrier in case.carriers}
-    assert len({carrier.frame_number for carrier in carriers.values()}) == 1
+    assert len({(carrier.origin, carrier.start) for carrier in carriers.values()}) == 1
     occasions = {}
     for time, _, entry in case.block.reports:
         if entry >> 62 != 2:
             continue
         carrier = carriers[entry >> 57 & 31]
         stamp, timing = entry & 0xFFFFFF, entry >> 24 & 127
-        located = ((stamp >> 10) - carrier.frame_number) * FRAME_SAMPLES + 4 * (stamp & 1023) + timing
+        beats = cases.timer_beats(stamp, carrier.origin)
+        located = carrier.start + 4 * beats + timing
         frame = round(located / FRAME_SAMPLES)
         assert frame in carrier.information
         # the timing marks the first of the five taps, so the main path may lie up to four symbols later
         assert -1 <= frame * FRAME_SAMPLES - located <= 8
-        occasions.setdefault(frame, []).append((time, stamp >> 10))
+        occasions.setdefault(frame, []).append((time, beats))
     assert len(occasions) == 3
     for reports in occasions.values():
         assert len(reports) == 2
-        assert len({part for _, part in reports}) == 1
+        assert max(beats for _, beats in reports) - min(beats for _, beats in reports) <= 8
         assert max(time for time, _ in reports) - min(time for time, _ in reports) >= 1000
 
 
-@pytest.mark.parametrize("beats", (EXPIRY_BEATS - 1, EXPIRY_BEATS + 1))
-def test_expiry_one_beat_off_changes_the_outcomes(beats):
+def timer_positions(case):
+    """Each carrier's beats in event order, as (event index, timer position)."""
+    positions = {}
+    for index, event in enumerate(case.events):
+        if event.kind == BEAT:
+            frame = event.frame
+            assert frame & 1023 < 625
+            positions.setdefault(event.tag, []).append((index, (frame >> 10) * 625 + (frame & 1023)))
+    return positions
+
+
+@pytest.mark.parametrize("name", list(make_cases.BUILDERS))
+def test_beats_carry_the_scanner_timer(name):
+    case = built(name)
+    for beats in timer_positions(case).values():
+        steps = {(later - earlier) % (FRAME_MODULUS * 625) for (_, earlier), (_, later) in zip(beats, beats[1:])}
+        # ring_status gives carriers 5 and 9 again in later groups
+        assert steps <= {1} or name == "ring_status" and min(steps) == 1
+
+
+@pytest.mark.parametrize("name", ("aligned", "turns", "ring_status", "expiry"))
+def test_timer_never_steps_back_where_a_carrier_waits(name):
+    case = built(name)
+    beats = sorted(beat for carrier in timer_positions(case).values() for beat in carrier)
+    steps = [(later - earlier) % (FRAME_MODULUS * 625) for (_, earlier), (_, later) in zip(beats, beats[1:])]
+    assert max(steps) < FRAME_MODULUS * 625 // 2
+
+
+def shift_frames(events, tags, frames):
+    """The events with the frame numbers of the given carriers' beats moved by a number of frames."""
+    shifted = []
+    for event in events:
+        if event.kind == BEAT and event.tag in tags:
+            number = (frame_number(event.frame) + frames) % FRAME_MODULUS
+            event = replace(event, frame=number << 10 | event.frame & 1023)
+        shifted.append(event)
+    return shifted
+
+
+def test_expiry_case_clears_a_silent_carrier_at_the_twelfth_frame():
+    case = built("expiry")
+    leading, following = case.carriers[:3], case.carriers[3:]
+    waiting = leading[2]
+    mark = waiting.stamp(waiting.length - 1) >> 10
+    assert mark == FRAME_MODULUS - 1
+    assert [declaration[:3] for declaration in case.block.declarations][-3:] == [
+        (following[0].tag, True, waiting.tag), (following[2].tag, False, waiting.tag),
+        (following[1].tag, True, None)]
+    refused, granted = following[2], following[1]
+    assert refused.stamp(refused.length - 1) == (mark + 11) % FRAME_MODULUS << 10 | 624
+    assert granted.stamp(granted.declare_index) == (mark + 12) % FRAME_MODULUS << 10
+    (cleared, clearing, _), = case.block.expiries
+    assert cleared == waiting.tag and clearing == granted.tag
+    # the waiting carrier's last beat is its declaring beat, eleven frames and more before the clearing beat
+    assert len(timer_positions(case)[waiting.tag]) == waiting.length
+    assert cases.timer_beats(granted.stamp(granted.declare_index), waiting.origin + waiting.length - 1) > 11 * 625
+
+
+@pytest.mark.parametrize("frames", (-1, 1))
+def test_expiry_one_frame_off_changes_the_outcomes(frames):
     case = built("expiry")
     outcomes = [declaration[:3] for declaration in case.block.declarations]
-    shifted = cases.run_events(case.events, expiry=beats)
+    tags = {carrier.tag for carrier in case.carriers[3:]}
+    shifted = cases.run_events(shift_frames(case.events, tags, frames))
     assert [declaration[:3] for declaration in shifted.declarations] != outcomes
     assert [declaration[:3] for declaration in cases.run_events(case.events).declarations] == outcomes
 
