@@ -50,17 +50,17 @@ set_input_delay {*}$ring_edge -max 20.0 [get_ports {cfg_si cfg_shift cfg_update 
 set_input_delay {*}$ring_edge -min 0.0 [get_ports {cfg_si cfg_shift cfg_update cfg_capture}]
 set_output_delay {*}$ring_edge -max 20.0 [get_ports cfg_so]
 set_output_delay {*}$ring_edge -min 0.0 [get_ports cfg_so]
-# the functional inputs reach D pins, which scan_en deselects while the chains shift, and the
-# request pins of the report queue's SRAM, whose contents no chain reads; the scan shift
-# simulation drives them at random while it shifts
-set_false_path -from [get_ports {smp_valid smp_tag[*] smp_data[*] tdma_frame[*] rpt_ready cfg_si cfg_shift cfg_update cfg_capture}]
-# nothing outside samples the functional outputs while the chains shift
-set_false_path -to [get_ports {fc_valid fc_data[*] rpt_valid rpt_data[*] cfg_so}]
+# while the chains shift, nothing outside samples the functional outputs, and the functional inputs reach only
+# D pins, which scan_en deselects, and the request pins of the report queue's SRAM, whose contents no chain reads
+# the budgets above are those of functional mode, so only setup is cut here and hold stays timed
+set_false_path -setup -from [get_ports {smp_valid smp_tag[*] smp_data[*] tdma_frame[*] rpt_ready cfg_si cfg_shift cfg_update cfg_capture}]
+set_false_path -setup -to [get_ports {fc_valid fc_data[*] rpt_valid rpt_data[*] cfg_so}]
 
 # resets
 # rst_n and ring_rst_n reach the flip-flops through the scan bypass and are held inactive while shifting, so their delay is bounded and not timed to a clock
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# the bound ends at the reset pins, because the released reset also reaches the enables of the clock gates, which scan_en holds open
+set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -through [all_registers -async_pins]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -through [all_registers -async_pins]
 
 # ring to core
 # the configuration and status requests enter sync_2ff first stages on clk
