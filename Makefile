@@ -40,6 +40,7 @@ signoff: layout
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_OUT)/final/$(DESIGN_NAME).v || status=1; \
 	$(MAKE) reset-x RESET_NETLIST=$(FLOW_OUT)/final/$(DESIGN_NAME).v || status=1; \
 	$(MAKE) clock-report || status=1; \
+	$(MAKE) exceptions || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN_NAME) || status=1; \
 	exit $$status
 
