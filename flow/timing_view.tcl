@@ -20,9 +20,14 @@ read_def $::env(FLOW_OUT)/final/$design.def
 # A driving cell would be counted into every arc of the model, and it names a cell of the slow library.
 set source [open $::env(SDC_FILE)]
 set constraints [open $views/work/model_$corner.sdc w]
+set derates {}
 foreach line [split [read $source] "\n"] {
-    if {![string match set_driving_cell* $line]} {
-        puts $constraints $line
+    if {[string match set_driving_cell* $line]} {
+        continue
+    }
+    puts $constraints $line
+    if {[string match set_timing_derate* $line]} {
+        lappend derates [lrange $line 1 end]
     }
 }
 close $source
@@ -33,5 +38,129 @@ read_sdc $views/work/model_$corner.sdc
 set_propagated_clock [all_clocks]
 read_spef $views/${design}_$corner.spef
 
-report_checks -path_delay max -to [all_outputs] -group_path_count 3 -digits 3 > $views/work/outputs_$corner.txt
+set report [open $views/work/ports_$corner.txt w]
+puts $report "# routed timing of $design at the $corner corner, by port; times in ns, capacitance in pF"
+foreach derate $derates {
+    puts $report "derate $derate"
+}
+
+# ports without a clocked check
+# The resets are bounded by set_max_delay alone. The model would turn the recovery check behind that bound into a
+# setup arc against the clock, so a port whose every path ends in a path delay is taken out of the model.
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+set bounded {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] in $clock_ports} {
+        continue
+    }
+    set ends [find_timing_paths -from $port -path_delay max -group_path_count 10000 -endpoint_path_count 1]
+    if {![llength $ends]} {
+        puts $report "untimed [get_full_name $port] no path"
+        continue
+    }
+    set delays [lmap end $ends { $end is_path_delay }]
+    if {0 ni $delays} {
+        set slack [tcl::mathfunc::min {*}[lmap end $ends { $end slack }]]
+        puts $report [format "untimed %s set_max_delay, slack %.4f" [get_full_name $port] [expr {$slack * 1e9}]]
+        lappend bounded $port
+    }
+}
+foreach port [all_outputs] {
+    if {![llength [find_timing_paths -to $port -path_delay max]]} {
+        puts $report "untimed [get_full_name $port] no path"
+    }
+}
+if {[llength $bounded]} {
+    set_false_path -from $bounded
+}
+
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+
+# port figures at the slews and loads in force
+# Checks are given as the model gives them, from the port and the clock pin, without uncertainty or reconvergence credit.
+# Delays and insertion keep the derates of the constraints, which the top applies to the model's arcs.
+proc ns {seconds} {
+    format %.4f [expr {$seconds * 1e9}]
+}
+
+proc port_slew {port transition side} {
+    ns [sta::time_ui_sta [get_property $port slew_${side}_$transition]]
+}
+
+proc report_ports {report point} {
+    foreach clock [all_clocks] {
+        set clock_port [lindex [get_property $clock sources] 0]
+        set clock_name [get_full_name $clock_port]
+        set clock_slew [port_slew $clock_port rise max]
+
+        foreach port [all_inputs] {
+            if {[get_full_name $port] in $::clock_ports} {
+                continue
+            }
+            foreach transition {rise fall} {
+                foreach {check side} {setup max hold min} {
+                    set worst ""
+                    foreach end [find_timing_paths -${transition}_from $port -rise_to $clock -path_delay $side \
+                                     -group_path_count 10000 -endpoint_path_count 1] {
+                        if {[$end is_path_delay]} {
+                            continue
+                        }
+                        set start [sta::time_ui_sta [get_property [lindex [get_property $end points] 0] arrival]]
+                        set data [expr {[$end data_arrival_time] - $start}]
+                        set value [expr {$check eq "setup" ? $data - [$end target_clk_delay] + [$end margin]
+                                         : [$end target_clk_delay] + [$end margin] - $data}]
+                        if {$worst eq "" || $value > $worst} {
+                            set worst $value
+                        }
+                    }
+                    if {$worst ne ""} {
+                        puts $report "$point ${check}_rising [get_full_name $port] $clock_name $transition - $clock_slew\
+                            [port_slew $port $transition $side] [ns $worst]"
+                    }
+                }
+            }
+        }
+
+        foreach port [all_outputs] {
+            set load [format %.4f [expr {[sta::port_ext_pin_cap $port max] * 1e12}]]
+            foreach transition {rise fall} {
+                foreach {side early_late} {max late min early} {
+                    set ends [find_timing_paths -rise_from $clock -${transition}_to $port -path_delay $side]
+                    if {[llength $ends]} {
+                        set arrival [expr {[[lindex $ends 0] data_arrival_time] - [lindex [$clock waveform] 0]}]
+                        puts $report "$point rising_edge [get_full_name $port] $clock_name $transition $early_late $clock_slew\
+                            $load [ns $arrival]"
+                        puts $report "$point transition [get_full_name $port] $clock_name $transition $early_late $clock_slew\
+                            $load [port_slew $port $transition $side]"
+                    }
+                }
+            }
+        }
+
+        # insertion from the clock pin to the registers and macros, as report_clock_latency gives it
+        sta::with_output_to_variable latency [list report_clock_latency -clocks $clock -digits 6]
+        set transition ""
+        foreach line [split $latency "\n"] {
+            if {[regexp {^(rise|fall) -> } $line -> transition]} {
+                continue
+            }
+            if {[regexp {^\s*(\S+)\s+(\S+)\s+latency$} $line -> early late] && $transition ne ""} {
+                set slew [port_slew $clock_port $transition max]
+                puts $report "$point min_clock_tree_path $clock_name - $transition early $slew - $early"
+                puts $report "$point max_clock_tree_path $clock_name - $transition late $slew - $late"
+                set transition ""
+            }
+        }
+
+        puts $report "$point minimum_period $clock_name - - - $clock_slew - [ns [sta::find_clk_min_period $clock 0]]"
+    }
+}
+
+report_ports $report constrained
+
+# a second point inside the model's tables
+set_input_transition 0.2 [all_inputs]
+set_load 0.1 [all_outputs]
+report_ports $report inside
+
+close $report
