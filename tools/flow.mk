@@ -205,15 +205,22 @@ $(FLOW_FINAL)/$(DESIGN_NAME).gds: $(FLOW_OUT)/gds.inputs | $(FLOW_OUT)/eco.def
 # hand-off views of the routed block
 .PHONY: views
 FLOW_VIEWS = $(FLOW_OUT)/views
-FLOW_VIEW_SETTINGS = DESIGN_NAME TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES SETRC_FILE SDC_FILE SHIFT_SDC_FILE
+FLOW_VIEW_SUPPLY_LAYER = TopMetal1
+FLOW_VIEW_SETTINGS = DESIGN_NAME TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES SETRC_FILE SDC_FILE SHIFT_SDC_FILE \
+    PIN_ORDER_FILE IO_PLACER_H IO_PLACER_V FLOW_VIEW_SUPPLY_LAYER
 FLOW_VIEW_CHECK = python3 scripts/check_views.py --design $(DESIGN_NAME) --def $(FLOW_FINAL)/$(DESIGN_NAME).def \
-    --final-netlist $(FLOW_FINAL)/$(DESIGN_NAME).v --cell-lef $(SC_LEF)
-FLOW_VIEW_FAULTS = 'lef size' 'lef pins' 'lef obstructions' 'liberty slow ports' 'liberty slow directions' 'clock-to-output' \
-    'spef fast nets' 'spef corners' 'netlist'
+    --final-netlist $(FLOW_FINAL)/$(DESIGN_NAME).v --cell-lef $(SC_LEF) --pin-order $(PIN_ORDER_FILE) \
+    --horizontal-layer $(IO_PLACER_H) --vertical-layer $(IO_PLACER_V) --supply-layer $(FLOW_VIEW_SUPPLY_LAYER)
+# every planted fault of the damaged copies must be reported as such
+FLOW_VIEW_FAULTS = 'lef size: (1000.0, 1000.0)' 'lef pins: rpt_valid missing' 'lef pin order: smp_valid is on the north edge' \
+    'lef supplies: VDD has a shape on Metal5' 'lef obstructions: none on Metal3' 'liberty slow ports: cfg_si missing' \
+    'liberty slow directions: rpt_ready is output' 'liberty slow arcs: cannot be read' \
+    'liberty fast arcs: rpt_valid cell_rise (late) from clk at constrained' 'clock-to-output: fc_valid' \
+    'spef fast nets:' 'spef corners: the fast corner' 'netlist: fill cell'
 
 $(FLOW_OUT)/views.inputs: flow-stamps | $(FLOW_FINAL)/$(DESIGN_NAME).gds
 	$(call flow_stamp,$(FLOW_FINAL)/$(DESIGN_NAME).def $(FLOW_FINAL)/$(DESIGN_NAME).v flow/views.tcl flow/timing_view.tcl \
-	    scripts/check_views.py doc/interface.rst $(SDC_FILE) $(SHIFT_SDC_FILE) /opt/signoff/sdc.tcl tools/flow.mk,\
+	    scripts/check_views.py doc/interface.rst $(PIN_ORDER_FILE) $(SDC_FILE) $(SHIFT_SDC_FILE) /opt/signoff/sdc.tcl tools/flow.mk,\
 	    $(FLOW_VIEW_SETTINGS),$(LAYPNR) -version;)
 
 views: $(FLOW_VIEWS)/checked
@@ -226,20 +233,31 @@ $(FLOW_VIEWS)/checked: $(FLOW_OUT)/views.inputs | $(FLOW_FINAL)/$(DESIGN_NAME).g
 	    VIEW_CORNER=$$corner $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS) -log $(FLOW_VIEWS)/work/timing_$$corner.log \
 	        flow/timing_view.tcl > /dev/null || { tail -20 $(FLOW_VIEWS)/work/timing_$$corner.log; exit 1; }; \
 	done
-	cp $(SDC_FILE) $(SHIFT_SDC_FILE) $(FLOW_VIEWS)/
-	sed -e 's/^  SIZE .*/  SIZE 1000 BY 1000 ;/' -e '/^  PIN rpt_valid$$/,/^  END rpt_valid$$/d' \
-	    -e '/^  OBS/,/^  END$$/{/LAYER Metal3/,+1d}' $(FLOW_VIEWS)/$(DESIGN_NAME).lef > $(FLOW_VIEWS)/bad/$(DESIGN_NAME).lef
+	cp $(SDC_FILE) $(SHIFT_SDC_FILE) $(PIN_ORDER_FILE) $(FLOW_VIEWS)/
+	perl -ne '$$height = $$1 if /^  SIZE \S+ BY (\S+)/; s/^  SIZE .*/  SIZE 1000 BY 1000 ;/;' \
+	    -e 'next if /^  PIN rpt_valid$$/ .. /^  END rpt_valid$$/;' \
+	    -e '$$obstruction = 1 if /^  OBS/; $$skip = 2 if $$obstruction && /LAYER Metal3 ;/; if ($$skip) { $$skip--; next }' \
+	    -e 's/LAYER TopMetal1/LAYER Metal5/ if /^  PIN VDD$$/ .. /^  END VDD$$/;' \
+	    -e 's/RECT\s+(\S+) (\S+) (\S+) (\S+)/sprintf("RECT %s %.3f %s %.3f", $$1, $$height - $$4, $$3, $$height - $$2)/e' \
+	    -e '    if /^  PIN smp_valid$$/ .. /^  END smp_valid$$/; print' \
+	    $(FLOW_VIEWS)/$(DESIGN_NAME).lef > $(FLOW_VIEWS)/bad/$(DESIGN_NAME).lef
 	sed -e 's/pin("cfg_si")/pin("cfg_sx")/' -e '/pin("rpt_ready")/,/direction/s/input/output/' \
 	    $(FLOW_VIEWS)/$(DESIGN_NAME)_slow.lib > $(FLOW_VIEWS)/bad/$(DESIGN_NAME)_slow.lib
+	perl -pe '$$shift = 0; $$shift = 0.1 if /pin\("rpt_valid"\)/ .. /^    }$$/; $$shift = 2 if /pin\("fc_valid"\)/ .. /^    }$$/;' \
+	    -e 's/(-?\d+\.\d+)/$$1 + $$shift/ge if $$shift && /^ (values\(|")/' \
+	    $(FLOW_VIEWS)/$(DESIGN_NAME)_fast.lib > $(FLOW_VIEWS)/bad/$(DESIGN_NAME)_fast.lib
+	{ cat $(FLOW_VIEWS)/work/ports_slow.txt; echo 'constrained setup_rising smp_valid clk'; } > $(FLOW_VIEWS)/bad/ports_slow.txt
 	sed '/^\*D_NET \*3 /,/^\*END/d' $(FLOW_VIEWS)/$(DESIGN_NAME)_slow.spef > $(FLOW_VIEWS)/bad/$(DESIGN_NAME)_fast.spef
 	! $(FLOW_VIEW_CHECK) --lef $(FLOW_VIEWS)/bad/$(DESIGN_NAME).lef --slow-lib $(FLOW_VIEWS)/bad/$(DESIGN_NAME)_slow.lib \
-	    --fast-lib $(FLOW_VIEWS)/$(DESIGN_NAME)_slow.lib --slow-spef $(FLOW_VIEWS)/$(DESIGN_NAME)_fast.spef \
+	    --fast-lib $(FLOW_VIEWS)/bad/$(DESIGN_NAME)_fast.lib --slow-timing $(FLOW_VIEWS)/bad/ports_slow.txt \
+	    --fast-timing $(FLOW_VIEWS)/work/ports_fast.txt --slow-spef $(FLOW_VIEWS)/$(DESIGN_NAME)_fast.spef \
 	    --fast-spef $(FLOW_VIEWS)/bad/$(DESIGN_NAME)_fast.spef --netlist $(FLOW_FINAL)/$(DESIGN_NAME).v > $(FLOW_VIEWS)/bad/check.txt
-	@for check in $(FLOW_VIEW_FAULTS); do \
-	    grep -q "^FAIL $$check:" $(FLOW_VIEWS)/bad/check.txt || { echo "views: the planted fault of '$$check' passed"; exit 1; }; \
+	@for fault in $(FLOW_VIEW_FAULTS); do \
+	    grep -qF -- "- $$fault" $(FLOW_VIEWS)/bad/check.txt || { echo "views: the planted fault '$$fault' was not reported"; exit 1; }; \
 	done
 	$(FLOW_VIEW_CHECK) --lef $(FLOW_VIEWS)/$(DESIGN_NAME).lef --slow-lib $(FLOW_VIEWS)/$(DESIGN_NAME)_slow.lib \
-	    --fast-lib $(FLOW_VIEWS)/$(DESIGN_NAME)_fast.lib --slow-spef $(FLOW_VIEWS)/$(DESIGN_NAME)_slow.spef \
+	    --fast-lib $(FLOW_VIEWS)/$(DESIGN_NAME)_fast.lib --slow-timing $(FLOW_VIEWS)/work/ports_slow.txt \
+	    --fast-timing $(FLOW_VIEWS)/work/ports_fast.txt --slow-spef $(FLOW_VIEWS)/$(DESIGN_NAME)_slow.spef \
 	    --fast-spef $(FLOW_VIEWS)/$(DESIGN_NAME)_fast.spef --netlist $(FLOW_VIEWS)/$(DESIGN_NAME).v > $(FLOW_VIEWS)/check.txt \
 	    || { cat $(FLOW_VIEWS)/check.txt; exit 1; }
 	@cat $(FLOW_VIEWS)/check.txt
