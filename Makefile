@@ -44,6 +44,21 @@ signoff: layout
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN_NAME) || status=1; \
 	exit $$status
 
+# static IR drop with the supplies fed only where a chip's TopMetal2 straps cross the TopMetal1 pins,
+# at two strap pitches (the sign-off feeds the pins over their whole length)
+FEED_PITCHES ?= 180 540
+.PHONY: ir-feeds
+ir-feeds:
+	mkdir -p build/checks
+	for pitch in $(FEED_PITCHES); do \
+	    python3 scripts/feed_points.py --def $(FLOW_OUT)/final/$(DESIGN_NAME).def --pitch $$pitch \
+	        --out build/checks/feed$$pitch.toml || exit 1; \
+	    $(SIGNOFF) run build/checks/feed$$pitch.toml --only power,ir -j 4 --out build/checks/feed$$pitch \
+	        > build/checks/feed$$pitch.log 2>&1 || { tail -5 build/checks/feed$$pitch.log; exit 1; }; \
+	    python3 scripts/feed_points.py --def $(FLOW_OUT)/final/$(DESIGN_NAME).def --pitch $$pitch --out /dev/null \
+	        --report build/checks/feed$$pitch/report.json || exit 1; \
+	done
+
 # layout picture of a stage's DEF
 PICTURE_DEF ?= build/flow/placed.def
 PICTURE_PNG ?= build/flow/layout.png
