@@ -821,11 +821,11 @@ def marginal():
     depend on the soft values of the equalizer and the decoder, and one burst
     through a two-tap channel decodes only by a single soft value of 2. One
     more noisy burst, from a fixed seed, keeps its information bits (with a
-    parity error) only through the soft value of -2 of c(55). The
-    loud burst correlates best at offset 175 and leaves more energy in the
-    odd offsets 173 to 179 than the faint burst behind it has in any window,
-    so a window sum carried over from one burst to the next would be
-    selected.
+    parity error) only through the soft value of -2 of c(55), and another
+    decodes cleanly only while c(48) stays at -2 and not -3. The loud burst
+    correlates best at offset 175 and leaves more energy in the odd offsets
+    173 to 179 than the faint burst behind it has in any window, so a window
+    sum carried over from one burst to the next would be selected.
     """
     config = Config()
 
@@ -854,6 +854,14 @@ def marginal():
                and 55 in hinge_positions(borderline.buffer, config.tap_headroom),
                "marginal: the borderline burst does not hinge on c(55)")
 
+        # a clean burst that c(48) at -3 breaks, from a fixed seed as well
+        fragile = faded_carrier(18, 2107, config, 70, 120.0)
+        start, taps, shift = estimate(fragile.buffer, config.tap_headroom)
+        soft = equalize(fragile.buffer, start, taps, shift)
+        expect(decodes(fragile.entry, fragile.information[2]) and soft[48] == -2
+               and decode(soft[:48] + [-3] + soft[49:])[:25] != fragile.information[2],
+               "marginal: the clean burst does not hinge on c(48) at -3")
+
         probe = energies(faded_carrier(20, seed, config, 60, 2.0, gain=5.0))
         peak = FIRST_OFFSET + probe.index(max(probe))
         loud = faded_carrier(20, seed, config, 60, 2.0, gain=5.0, delay=175 - peak)
@@ -865,7 +873,7 @@ def marginal():
         expect(loud_tail > max(faint_windows), "marginal: the faint burst outweighs the loud burst's tail")
 
         schedule = Schedule(seed)
-        pipeline(schedule, noisy + [hinged, borderline])
+        pipeline(schedule, noisy + [hinged, borderline, fragile])
         schedule.drain()
         round_robin(schedule, [loud, faint], faint.full_index + 1)
         schedule.drain()

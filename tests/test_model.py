@@ -877,3 +877,29 @@ def test_marginal_catches_a_stuck_bound_bit(monkeypatch, entries, compared):
     monkeypatch.setattr(receiver, "exchange_step", exchange_with_stuck_bound(entries, compared))
     mutated = [entry for entry in cases.run_events(case.events).report_entries() if entry >> 62 == 2]
     assert len(mutated) == len(expected) and mutated != expected
+
+
+# a stuck reliability bit taken into the exchange
+
+def exchange_with_stuck_reliability(rows, decisions, deltas):
+    """exchange_step with bit 0 of entry 13 of state 6 held at 1 where state 11 takes that row."""
+    new_rows = exchange_step(rows, decisions, deltas)
+    if decisions[11] == 0:
+        hard, kept = rows[6][13]
+        kept |= 1
+        if hard != rows[7][13][0]:
+            kept = min(kept, min(15, deltas[11] >> 5))
+        new_rows[11][14] = (hard, kept)
+    return new_rows
+
+
+def test_marginal_catches_a_stuck_reliability_bit(monkeypatch):
+    case = built("marginal")
+    expected = cases.sb_entries(case)
+    monkeypatch.setattr(receiver, "exchange_step", exchange_with_stuck_reliability)
+    mutated = [entry for entry in cases.run_events(case.events).report_entries() if entry >> 62 == 2]
+    assert len(mutated) == len(expected)
+    changed = [(before, after) for before, after in zip(expected, mutated) if before != after]
+    assert len(changed) == 1
+    (before, after), = changed
+    assert before >> 56 & 1 and not after >> 56 & 1
