@@ -49,7 +49,7 @@
       "+test=backpressure +ready=phases",
       "+test=aligned",
       "+test=core_reset_even,core_reset_odd",
-      "+test=ring_reset_even,ring_reset_odd,ring_status,ring_cut",
+      "+test=ring_reset_even,ring_reset_odd,ring_status,ring_cut,status_age",
       "+test=saturation,marginal",
       "+test=fcch_offsets",
       "+test=levels",

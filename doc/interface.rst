@@ -391,8 +391,13 @@ Status word
      - dropped frequency corrections, saturating at 7
 
 All counters are cleared by the core reset. A capture shows a copy that is
-renewed every few hundred nanoseconds. After a ring reset the status reads
-zero until the first copy arrives.
+renewed every six ``ring_clk`` cycles (with ``clk`` faster than three times
+``ring_clk``). The ring loads the status at the ``ring_clk`` edge after the
+one that samples ``cfg_capture`` high, and the loaded status counts every
+event made 9 ``ring_clk`` cycles less 2 ``clk`` cycles (433 ns) or more
+before that edge, and no event made less than 4 ``ring_clk`` cycles less 2
+``clk`` cycles (183 ns) before it. After a ring reset the status reads zero
+until the first copy arrives.
 
 Resets
 ------

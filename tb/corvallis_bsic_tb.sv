@@ -56,6 +56,18 @@ module tb;
   // Q stays zero, so no tone block is ever coherent
   localparam logic [95:0] CUT_SAMPLES = {4{24'h100_000}};
 
+  // status_age sequence: carrier 0 alone, with an RSSI window of four beats
+  localparam logic [63:0] AGE_WORD = 64'h0000_0a40_0000_0001;
+  localparam int AGE_FILL = 64;
+  localparam int AGE_POINTS = 60;
+  localparam int AGE_RING_CYCLES = 12;
+  localparam int STATUS_PERIOD = 6;
+
+  // A beat waits up to three cycles for its read slot, so the entry that it
+  // closes is dropped, and counted, 9 to 12 clk cycles after it.
+  localparam int DROP_CYCLES_MIN = 9;
+  localparam int DROP_CYCLES_MAX = 12;
+
   localparam int READY_HIGH = 0;
   localparam int READY_PULSE = 1;
   localparam int READY_DROP = 2;
@@ -177,7 +189,7 @@ module tb;
   int sb_after_rise = 0;
   int rssi_made_next [32];
 
-  // RSSI entries per carrier while ring_cut runs
+  // RSSI entries per carrier while ring_cut or status_age runs
   bit cut_running = 1'b0;
   int entry_count [32] = '{default: 0};
   int entry_first [32] = '{default: 0};
@@ -187,6 +199,11 @@ module tb;
   bit ring_known = 1'b0;
   logic [63:0] last_status = '0;
   bit status_read_done = 1'b0;
+
+  // ring_clk edge at which the ring loads the status, the one after cfg_capture is sampled
+  bit capture_sampled = 1'b0;
+  real status_load_ns = 0.0;
+  longint ring_falls = 0;
 
   task automatic fail(string reason);
     if (!failed) begin
@@ -457,7 +474,14 @@ module tb;
       fail($sformatf("watchdog after %0d cycles", cycle));
   end
 
+  always @(negedge ring_clk)
+    ring_falls++;
+
   always @(posedge ring_clk) begin
+    if (capture_sampled)
+      status_load_ns = $realtime;
+    capture_sampled = cfg_capture;
+
     if (!ring_rst_n) begin
       ring_reset_cycles++;
       if (ring_reset_cycles > 1) begin
@@ -921,6 +945,123 @@ module tb;
     cut_running = 1'b0;
   endtask
 
+  // Each point drops one RSSI entry at a full queue, with a beat a swept
+  // number of clk cycles after a ring_clk edge, and loads the status a fixed
+  // number of ring_clk cycles after that edge. The edge steps through the
+  // six phases of the status handshake. A count shows in no status loaded
+  // less than 4 ring_clk cycles less 2 clk cycles after it, and in every
+  // status loaded 9 ring_clk cycles less 2 clk cycles or more after it.
+  task automatic status_age();
+    logic [63:0] word;
+    real period_ns = 8.695;
+    real hidden_ns;
+    real shown_ns;
+    int baseline;
+    int made = 0;
+    int round = 0;
+    real youngest = 1.0e9;
+    real oldest = 0.0;
+    real youngest_shown = 1.0e9;
+    real oldest_hidden = 0.0;
+    string outcomes = "";
+
+    // bounds from the beat
+    void'($value$plusargs("period_ns=%f", period_ns));
+    hidden_ns = 8.0 * RING_HALF_NS + (DROP_CYCLES_MIN - 2) * period_ns;
+    shown_ns = 18.0 * RING_HALF_NS + (DROP_CYCLES_MAX - 2) * period_ns;
+
+    event_count = 0;
+    fc_count = 0;
+    report_count = 0;
+    cut_running = 1'b1;
+    clear_entries();
+
+    ring_write(AGE_WORD);
+
+    // fill the queue
+    ready_forced = 1'b1;
+    forced_level = 1'b0;
+    stream_rounds(32'h1, 0, 4 * AGE_FILL);
+    round = 4 * AGE_FILL;
+    repeat (CUT_DRAIN) @(posedge clk);
+    status_read(word);
+    baseline = word[60:55];
+    if (baseline + AGE_POINTS > 63)
+      fail($sformatf("%0d RSSI drops counted before the sweep, too many for %0d more", baseline, AGE_POINTS));
+
+    for (int point = 0; point < AGE_POINTS && !failed; point++) begin
+      real beat_ns;
+      real age_ns;
+      int drops;
+      bit shown;
+
+      stream_rounds(32'h1, round, round + 3);
+      round += 3;
+
+      do
+        @(posedge ring_clk);
+      while (ring_falls % STATUS_PERIOD != point % STATUS_PERIOD);
+
+      fork
+        begin
+          repeat (AGE_RING_CYCLES - 2) @(posedge ring_clk);
+          status_read(word);
+        end
+        begin
+          repeat (point + 1) @(posedge clk);
+          posted_tag = '0;
+          posted_frame = round;
+          posted_data = CUT_SAMPLES;
+          beat_posted = 1'b1;
+          beats_sent++;
+          @(posedge clk);
+          beat_ns = $realtime;
+        end
+      join
+      round++;
+
+      drops = int'(word[60:55]) - baseline;
+      age_ns = status_load_ns - beat_ns;
+      if (drops != made && drops != made + 1) begin
+        fail($sformatf("status_age point %0d: %0d RSSI drops counted, %0d made before this one", point, drops, made));
+        break;
+      end
+      shown = drops == made + 1;
+      made++;
+      outcomes = {outcomes, shown ? "S" : "h"};
+      if (age_ns < youngest)
+        youngest = age_ns;
+      if (age_ns > oldest)
+        oldest = age_ns;
+      if (shown && age_ns < youngest_shown)
+        youngest_shown = age_ns;
+      if (!shown && age_ns > oldest_hidden)
+        oldest_hidden = age_ns;
+
+      if (shown && age_ns < hidden_ns)
+        fail($sformatf("status_age point %0d: the status loaded %0.3f ns after the beat already counts its drop, under %0.3f ns", point,
+                       age_ns, hidden_ns));
+      else if (!shown && age_ns >= shown_ns)
+        fail($sformatf("status_age point %0d: the status loaded %0.3f ns after the beat does not count its drop yet, %0.3f ns or more",
+                       point, age_ns, shown_ns));
+    end
+
+    // release and count
+    if (!failed) begin
+      ready_forced = 1'b0;
+      repeat (4 * CUT_DRAIN) @(posedge clk);
+      status_read(word);
+      $display("tb: status_age: drops shown (S) or hidden (h) %s, youngest shown %0.3f ns (bound %0.3f), oldest hidden %0.3f ns (bound %0.3f)",
+               outcome_runs(outcomes), youngest_shown, hidden_ns, oldest_hidden, shown_ns);
+      if (youngest >= hidden_ns || oldest < shown_ns)
+        fail($sformatf("status_age: the loads come %0.3f to %0.3f ns after the beats, which does not span both bounds", youngest, oldest));
+      else if (entry_count[0] + word[60:55] != AGE_FILL + AGE_POINTS)
+        fail($sformatf("status_age: %0d windows closed, but %0d entries came and %0d drops are counted", AGE_FILL + AGE_POINTS,
+                       entry_count[0], word[60:55]));
+    end
+    cut_running = 1'b0;
+  endtask
+
   // bench state back to its start, for the next case of a run
   task automatic start_case(string name, string ready_choice, int seed);
     test_name = name;
@@ -1026,6 +1167,11 @@ module tb;
       if (names[n] == "ring_cut") begin
         power_on();
         ring_cut();
+        continue;
+      end
+      if (names[n] == "status_age") begin
+        power_on();
+        status_age();
         continue;
       end
       load_case();
