@@ -44,6 +44,12 @@ signoff: layout
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN_NAME) || status=1; \
 	exit $$status
 
+# release: the whole sign-off, the release run with its bars (nothing may be open) and the hand-off views
+.PHONY: release
+release: signoff
+	$(SIGNOFF) run $(CONFIG) --release -j 8 --out build/signoff-release/$(DESIGN_NAME)
+	$(MAKE) views
+
 # static IR drop with the supplies fed only where a chip's TopMetal2 straps cross the TopMetal1 pins,
 # at two strap pitches (the sign-off feeds the pins over their whole length)
 FEED_PITCHES ?= 180 540

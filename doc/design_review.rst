@@ -9,6 +9,8 @@ are named by their folders under ``tests/cases``, and a bench run can chain
 several of them.
 
 A second reading of the plan against the requirements found R14 to R18.
+A reading of the design at its first full sign-off found R19 to R23, which
+concern the design and its layout rather than the plan.
 Each case was worked through the design as it then stood, and a test that
 shows it was added and run. R14 failed and R15 failed in part, so the
 design was changed for them. R16 to R18 were left open by the plan and were
@@ -170,12 +172,11 @@ already settled by the specification, which now states them in full.
        plan's wording allows, starves carriers 4 and 5 of six; the waiting
        carrier rule does not.)
      - serious
-     - The waiting carrier is cleared after 7,500 of its beats (twelve
-       frames) without a declaration.
-     - Bench cases ``expiry`` (the waiting carrier fades, and two grants an
-       occasion return after its 7,500 beats) and ``turns`` (six
-       frame-aligned carriers, each served). Model tests of the expiry and
-       of the bound of n - 1 occasions for 3 to 8 carriers.
+     - The waiting carrier is cleared twelve frames after it was last
+       refused (R20 replaced the first rule, 7,500 of its own beats).
+     - Bench cases ``expiry`` and ``turns`` (six frame-aligned carriers,
+       each served). Model tests of the expiry and of the bound of n - 1
+       occasions for 3 to 8 carriers.
    * - R16
      - The plan does not say whether the correction word is a residual or a
        total. A channelizer that loads each word as its correction undoes
@@ -209,3 +210,64 @@ already settled by the specification, which now states them in full.
      - Bench case ``queue_full`` (``rpt_ready`` held low while RSSI reports
        fill the queue and SCH bursts complete, every SB entry delivered
        afterwards, the drops counted).
+   * - R19
+     - A ring reset in the few core cycles of a configuration load reset the
+       transfer word while the core could be loading it, so the core could
+       hold the default or a mixed word until the default transfer that
+       follows the release. That is a transfer accepted while the logic
+       behind it is in reset.
+     - serious
+     - The transfer register has no reset, and no transfer starts while the
+       ring is in reset or in the cycle in which it leaves it. A cut load is
+       taken whole or not at all, and the default follows the release.
+     - Bench sequence ``ring_cut`` in the ring-reset run: the ring reset at
+       every core cycle 0 to 63 after an update, the held word classified
+       from RSSI reports. It failed on the old design at cycle 6 (default
+       held) and passes now (old word at 0 to 5, new word at 6 to 63).
+   * - R20
+     - The waiting carrier expired after 7,500 of its own beats. A carrier
+       that the channelizer stops streaming without a configuration load
+       gives no beats, so it kept its claim, and every occasion granted one
+       buffer instead of two until the next load.
+     - moderate
+     - The claim is marked with the frame number (``tdma_frame[23:10]``) of
+       the refusal and cleared by any accepted beat 12 or more frames later,
+       before that beat's own declaration. The interface document requires
+       the timer's frame field.
+     - Bench case ``expiry`` (the waiting carrier stops streaming in the
+       last frame before the timer wraps, a refusal at the last beat of mark
+       + 11, a frame-aligned pair served together at mark + 12). Model tests
+       of 11 against 12 frames, the wrap and disabled beats.
+   * - R21
+     - The timing exceptions were given only as a total of excepted
+       endpoints (11,785 of 34,218), so it was not shown that each covers
+       only what its comment says. The shift mode's false paths removed the
+       hold check from every functional port.
+     - moderate
+     - See the run record Closure, section Exceptions, for the breakdown by
+       exception and mode and the narrowed exceptions.
+     - The project's exception check (``make exceptions``), seen to fail on
+       a widened copy of the constraints.
+   * - R22
+     - Global routing cleared its overflow only in its extra rounds (2,034
+       gcell edges at the first routes, 164 after the main phases), so the
+       layout had little room for later repairs.
+     - moderate
+     - Capture buffer B mirrored so that its pins face the channel towards
+       its readers, and placement that swells cells where the router's
+       demand passes 80% of its capacity.
+     - Congestion map of the first global route (``make congestion``) and
+       the usage per layer, run record Closure.
+   * - R23
+     - Mutants survived the sign-off's draw: gated clocks kept running, a
+       capture buffer read during its own writes, the status snapshot
+       renewed in every cycle of a request, and after the closure's RTL
+       changes one stuck bit of an exchange reliability.
+     - minor
+     - None in the design. The interface document states how old an event
+       must be to show in the status. For the gated clocks and the buffer
+       read, the run record Closure, section Mutants, gives why no port
+       can show them (no finished proof).
+     - Bench sequence ``status_age`` (60 status loads across the
+       handshake, both age bounds) and a burst of ``marginal`` that decodes
+       only while c(48) stays at -2. Mutants check 28 of 30 and 20 of 20.

@@ -1,81 +1,259 @@
 Corvallis-BSIC integration notes
 ================================
 
-Corvallis-BSIC is delivered as one flat hard macro in IHP SG13G2. It is
-placed with its south edge against the channelizer and the measurement
-buffer, which sit side by side along that edge, and its west edge towards
-the clock and configuration sources.
+Corvallis-BSIC is delivered as one flat hard macro in IHP SG13G2, 1,795.20 by
+1,122.66 um, with five SRAM macros inside. It runs on ``clk`` at 115 MHz and
+on the register-ring clock ``ring_clk`` at 20 MHz, and it takes its supply
+from TopMetal1 straps that the chip's TopMetal2 grid crosses. These notes
+give what chip integration needs beside the views. The ports and their
+behaviour are specified in the Corvallis-BSIC interface document, and the
+function in the Corvallis-BSIC specification. Figures below come from the
+release run named in the README.
 
 Views
 -----
 
+``make views`` builds every view from the routed database and checks it.
+No view is kept in the repository.
+
 .. list-table::
    :header-rows: 1
+   :widths: 24 76
 
    * - view
      - content
    * - GDS
      - the full layout, standard cells and SRAM macros merged
    * - abstract LEF
-     - outline, pins, obstructions on Metal1 to TopMetal1
+     - outline, signal pins on Metal2 (south edge) and Metal3 (west edge),
+       supply pins VDD and VSS on TopMetal1, obstructions on Metal1 to
+       Metal5 and TopMetal1 over the whole block
    * - Liberty, slow and fast
-     - timing models at 1.08 V 125 C and 1.32 V -40 C
+     - port arcs at 1.08 V 125 C and 1.32 V -40 C: setup and hold at each
+       input, clock to output at each output, and the insertion delay of
+       each clock pin
    * - netlist
-     - the routed Verilog netlist with the scan chains
+     - the routed Verilog netlist with the scan chains, without fill cells
    * - SPEF
-     - parasitics at the slow and fast corners
+     - parasitics at the slow and the fast corner
    * - SDC
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
+     - ``func.sdc`` (functional mode) and ``shift.sdc`` (scan shift)
    * - pin order
-     - ``flow/pin_order.cfg``, written from the port lists
+     - ``pin_order.cfg``, written from the interface document's port table
 
-Pins and power
---------------
+The views' own check compares the LEF's pins with the pin order file and the
+routed DEF, the Liberty's ports with the interface document, each Liberty
+arc with the routed block's timing at that corner under the functional
+constraints, the SPEF nets with the routed nets, and the netlist with the
+routed netlist. A Liberty arc may differ from the routed timing by at most
+the tolerance that the check prints (the larger of 10 ps and 1%). The check
+is run once on damaged copies of the views first, and every damage must be
+reported. The views were not checked against a chip-level timing run or a
+chip-level LVS, neither of which exists here.
+
+Placement
+---------
+
+The block is placed in R0, with its south edge against the channelizer and
+the measurement buffer and its west edge towards the clock, reset and ring
+sources. It must not be rotated or mirrored, because its pin order follows
+the channelizer's and the measurement buffer's port order from west to
+east. The chip keeps its standard cells 10 um from the outline, so that the
+wires from the block's edge pins can turn before they meet the chip's rows.
+The block uses Metal1 to Metal5 and TopMetal1 everywhere inside its outline,
+and the chip may route only TopMetal2 across it.
+
+Pins
+----
 
 The wide ports (``smp_*``, ``tdma_frame``, ``fc_*``, ``rpt_*``) are on the
-south edge in the channelizer's and the measurement buffer's port order,
-from west to east. Clocks, resets, the ring and the scan ports are on the
-west edge. Signal pins are on Metal2 and Metal3. The supply nets VDD and VSS
-leave on TopMetal1 vertical straps, which the chip's grid joins from
-TopMetal2. The block uses no routing on TopMetal2.
+south edge on Metal2 at a pitch of 4.32 um, in the port order of the
+channelizer and the measurement buffer, and end 44 um west of the report
+queue's halo. Clocks, resets, the ring and the scan ports are on the west
+edge on Metal3. The pin order file lists every pin with its edge.
+
+Power
+-----
+
+VDD and VSS leave the block as vertical TopMetal1 straps, 2.2 um wide, over
+the full height of the core, one of each net every 75.6 um (23 of VDD and
+24 of VSS). The chip's TopMetal2 straps run horizontally across the block and
+must be joined by vias to every TopMetal1 strap that they cross. The block
+draws 33.5 mW at the workload's activity at the typical corner (1.20 V,
+25 C), about 28 mA, of which 7.4 mW in the SRAMs and 6.6 mW in the clock
+trees (sign-off power figures).
+
+The sign-off's static IR drop assumes that every TopMetal1 strap is fed
+along its whole length. A chip grid joins the straps only where its
+TopMetal2 straps cross them, which drops more inside the block
+(``make ir-feeds``, ideal supplies at the crossings):
+
+.. list-table::
+   :header-rows: 1
+
+   * - feed
+     - static IR drop inside the block
+   * - every TopMetal1 strap over its whole length (sign-off)
+     - 0.070% (0.85 mV)
+   * - TopMetal2 straps every 180 um, joined to every strap they cross
+     - 0.077% (0.92 mV)
+   * - TopMetal2 straps every 540 um (three crossings on each strap)
+     - 0.113% (1.36 mV)
+
+Every TopMetal1 strap must be joined at least once near each end and once
+near the middle. The drop in the chip's own grid up to the crossings comes on
+top and is the chip's to analyse.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - insertion delay, slow corner (min, mean, max)
+     - skew
+   * - ``clk``
+     - 8.695 ns
+     - 1.311, 1.391, 1.444 ns
+     - 0.133 ns
+   * - ``ring_clk``
+     - 50 ns
+     - 0.561, 0.566, 0.572 ns
+     - 0.011 ns
+
+The port budgets of the interface document (3.5 ns input delay on the
+sample and timer ports, 3.9 ns on the correction and report ports and on
+``rpt_ready``, 20 ns on the ring ports) are counted from the mean clock
+arrival at the block's registers, so the chip's clock tree must deliver the
+clock edge at the clock pin that much earlier than it reaches the chip's
+own registers on these interfaces. The Liberty views state the insertion
+delay of each clock pin. The skew among the port registers themselves is
+0.046 ns (sign-off port skew). ``clk`` and ``ring_clk`` are unrelated, and
+the block needs no phase relation between them.
+
+Port timing
+-----------
+
+The Liberty views hold the port arcs at both corners. The table gives the
+worst of each group of ports, in ns, against the clock edge at the block's
+clock pin: the setup and hold requirement at the input pins, and the clock
+to output delay at the output pins from the earliest to the latest. The
+figures are the routed timing with the block's 5% derates, at an input
+transition of 0 and a load of 20 fF (the constraints' point); the Liberty
+tables give them at other transitions and loads, and their clock-to-output
+and insertion arcs carry no derates, so the chip applies its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ports
+     - slow corner
+     - fast corner
+   * - ``smp_*``, ``tdma_frame``
+     - setup 1.532, hold 0.920
+     - setup 0.543, hold 0.449
+   * - ``rpt_ready``
+     - setup 2.070, hold 0.770
+     - setup 0.744, hold 0.389
+   * - ``cfg_si``, ``cfg_shift``, ``cfg_update``, ``cfg_capture``
+     - setup 0.258, hold 0.152
+     - setup 0.062, hold 0.102
+   * - ``scan_in[7:0]``
+     - setup 0.012, hold 0.889
+     - setup -0.122, hold 0.442
+   * - ``scan_in[8]``
+     - setup 0.524, hold -0.194
+     - setup 0.123, hold 0.013
+   * - ``fc_valid``, ``fc_data``
+     - 1.833 to 2.668
+     - 0.805 to 1.107
+   * - ``rpt_valid``, ``rpt_data``
+     - 1.836 to 3.356
+     - 0.812 to 1.346
+   * - ``cfg_so``
+     - 1.237 to 1.505
+     - 0.510 to 0.627
+   * - ``scan_out[7:0]``
+     - 2.140 to 3.840
+     - 0.906 to 1.524
+   * - ``scan_out[8]``
+     - 1.590 to 1.948
+     - 0.633 to 0.783
+
+The chip must meet the outside part of each budget. At the slow corner a
+channelizer register's clock to output and the wire must leave the setup
+requirement before the next edge at the block's clock pin, and at the fast
+corner the data must not change within the hold requirement after it. The
+scan ports are timed in functional mode too, at half the chain clock's
+period outside the block; they carry no functional traffic.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the register ring. Each is
+asserted asynchronously and released inside the block through its own
+two-flip-flop synchronizer, so either may be asserted at any time and
+released without regard to the clock. The release takes effect in the
+block two cycles of its clock after the pin rises, so the clock must run
+then.
+
+A core reset clears the core's state, buffers, counters and report queue,
+and the core then waits for a configuration, which the ring sends by
+itself. A ring reset restores the default configuration word and sends it
+to the core, which restarts its carriers; a load that the ring reset cuts is
+taken whole or not at all. Neither reset disturbs the other side, so the
+resets may be released in either order. After power-up both resets must be
+asserted once.
+
+Register ring
+-------------
+
+The ring is written by 64 shifts on ``cfg_si`` with ``cfg_shift`` high,
+bit 0 first, followed by one cycle of ``cfg_update``, and read by one cycle
+of ``cfg_capture`` followed by 64 shifts on ``cfg_so``. A configuration
+reaches the core within 6 ``ring_clk`` and 6 ``clk`` cycles after the update
+(400 ns) and restarts every carrier. A further update given before that is
+sent when the transfer ends, so only the last value is sure to take effect.
+The status that a capture reads is at most a few hundred nanoseconds old.
+The default word, ``0x0000_0A44_FFFF_FFFF``, enables all 32 carriers.
 
 Channelizer and measurement buffer
 ----------------------------------
 
-The channelizer must add each frequency-correction offset to the correction
-that it holds for the carrier, because the offset is measured on samples
-that are already corrected (interface document, section
-Frequency-correction output). It streams every enabled carrier without
-pause, since the block cannot stall the samples.
+The channelizer offers one beat of four samples of a carrier at a time,
+with at least four cycles between beats, and streams every enabled carrier
+without pause, since the block cannot stall the samples.
 
-``tdma_frame`` should carry the scanner's frame timer in the cycle of each
-beat. The block copies it without reading it: an SB entry carries the value
-of the capture window's first beat, and the scanner finds the SCH at the
-reported window sample after that beat (interface document, section Burst
-time).
+Each frequency-correction word on ``fc_data`` is a residual offset measured
+on samples that are already corrected. The channelizer must add it to the
+correction that it holds for the carrier (unit 8.265 Hz, positive when the
+carrier lies above its nominal frequency); loading it as the whole
+correction undoes the previous one. See the interface document, section
+Frequency-correction output.
 
-The measurement buffer may hold ``rpt_ready`` low for any time. RSSI entries
-are then dropped and counted in the status word, while SB entries wait and
-stop the back end, so holding the port long also costs refused
-reservations, which are counted as well.
+``tdma_frame`` must carry the scanner's frame timer in the cycle of each
+beat, with the TDMA frame number, modulo 16,384, in bits 23:10. The block
+reads that field to let a waiting carrier's buffer claim expire after twelve
+frames and copies the whole value into its reports: an SB entry carries the
+value of the capture window's first beat, and the SCH lies at the reported
+window sample after that beat (interface document, section Burst time).
 
-Clocks, resets and timing
--------------------------
-
-``clk`` runs at 115 MHz and ``ring_clk`` at 20 MHz, unrelated to each other.
-The port budgets of the interface document (3.5 ns input delay on the
-sample and timer ports, 3.9 ns on the correction and report ports and on
-``rpt_ready``, 20 ns on the ring ports) are held from the mean clock
-arrival at the port registers, so the chip's clock tree must deliver
-``clk`` to the block's clock pin with the latency that the block's timing
-models state. Both resets may be asserted at any time and are released
-inside the block through its own synchronizers.
+The measurement buffer may hold ``rpt_ready`` low for any time. The report
+queue then fills: RSSI entries are dropped from 62 entries on and counted in
+the status word, while an SB entry waits and stops the back end, so a long
+hold also costs refused buffer reservations, which are counted too.
+``rpt_valid`` and ``rpt_data`` hold while ``rpt_ready`` is low.
 
 Test
 ----
 
 In scan shift ``scan_mode`` and ``scan_en`` are high and both clocks run at
-up to 25 MHz. Nine chains run from ``scan_in[i]`` to ``scan_out[i]``: eight
-on ``clk`` and chain 8 on ``ring_clk``. In functional mode ``scan_en`` and
-``scan_mode`` must be low. The SRAMs have no BIST connection; their BIST
-ports are tied inactive inside the block.
+up to 25 MHz. Nine chains run from ``scan_in[i]`` to ``scan_out[i]``: chains
+0 to 7 on ``clk`` with 680 or 681 flip-flops each, and chain 8 on
+``ring_clk`` with 234. ``scan_mode`` also routes each reset pin around its synchronizer, so
+the tester controls the resets directly. In functional mode ``scan_en`` and
+``scan_mode`` must be held low. The SRAMs have no BIST connection; their
+BIST ports are tied inactive inside the block.
