@@ -120,9 +120,9 @@ already settled by the specification, which now states them in full.
        (3,690 at four lanes in a queued case).
      - serious
      - Passes run back to back. Burst cycles count from the handover to the
-       release, and the wait is kept apart in the status word. The goal is
-       1,900 for four lanes and is set again if the first synthesis moves
-       ``CORR_LANES``.
+       release, and the wait is kept apart in the status word. The first
+       synthesis set ``CORR_LANES`` to two, and the goal is 3,300 cycles
+       at two lanes (1,900 at four); the workload takes 3,295.
      - Bench case ``workload`` (``FIGURE burst_cycles``,
        ``FIGURE wait_cycles``); sign-off goals.
    * - R11

@@ -190,6 +190,12 @@ corner the data must not change within the hold requirement after it. The
 scan ports are timed in functional mode too, at half the chain clock's
 period outside the block; they carry no functional traffic.
 
+Each output pin of the Liberty views carries the block's own wire from its
+output buffer to the pin as pin capacitance (up to 3.8 fF), and the delay
+tables count it in the load. A tool that leaves a driver pin's capacitance
+out of the load reads clock to output up to 12 ps short at the slow corner
+and 4 ps at the fast corner.
+
 Resets
 ------
 

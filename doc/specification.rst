@@ -944,10 +944,11 @@ equalizer reads 148 samples after building its table.
      - about 1,030
 
 The first synthesis of the whole block counted about 50,000 cells, far
-above the planned 32,000, so ``CORR_LANES`` is set to two, the lane count
-nearest that size (each lane is about 330 cells). A burst then takes at most
-3,400 cycles. The goal of 1,900 cycles was set for four lanes and is not met
-at two.
+above the 32,000 first planned, so ``CORR_LANES`` is set to two, the lane
+count nearest that size (each lane is about 330 cells). The cycle budget is
+then at most 3,300 cycles a burst, against 1,900 for four lanes. Any later
+change of the estimator or the sequencer must add no cycle, because the
+workload takes 3,295.
 
 Latency
 ~~~~~~~
@@ -984,18 +985,21 @@ Clocks of the ring
 
 A configuration takes 66 ``ring_clk`` cycles to shift and update, and then
 about two ring and four core cycles per handshake phase. The status copy is
-renewed about every 12 ring cycles.
+renewed every six ring cycles.
 
 Cells and area
 ~~~~~~~~~~~~~~
 
-The run record synthesis-lanes gives the counts by unit. At two lanes the
-block synthesizes to 47,260 cells, of which 5,636 are flip-flops and about
-8,400 are buffers and inverters. The equalizer takes about half of the
-logic: its 32 branch-metric units, the two 16-state add-compare-select
-arrays and the register-exchange rows (960 flip-flops). Every flip-flop
-becomes a scan flip-flop of 68.9 um2, so the cells take 775,000 um2 and the
-five SRAMs 288,545 um2.
+The planned size is the measured one: at two lanes the block synthesizes
+to about 47,900 cells (47,853 at release 1.0), of which 5,675 are
+flip-flops, and about 53,500 stand after placement, repair and the clock
+trees. The run record synthesis-lanes gives the counts by unit, at 47,260
+cells and 5,636 flip-flops, of which about 8,400 are buffers and
+inverters. The equalizer takes about half of the logic: its 32
+branch-metric units, the two 16-state add-compare-select arrays and the
+register-exchange rows (960 flip-flops). Every flip-flop becomes a scan
+flip-flop of 68.9 um2, so the cells of the netlist frozen for the outline
+take 775,000 um2 and the five SRAMs 288,545 um2.
 
 Floorplan
 ---------

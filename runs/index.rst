@@ -80,3 +80,48 @@ and fast corners where the run had a clock tree.
      - 0
      - 0
      - 2,015,399 (die)
+   * - closure, routability-driven placement at 0.8
+     - a87bd68 and a placement setting, not committed
+     - global route
+     - +0.977 (clock tree)
+     - 0
+     - +0.100 (fast)
+     - 80 edges after the main phases
+     - not run
+     - 1,965,928 (core)
+   * - closure, buffer B mirrored
+     - a87bd68 and 77bc7a5's flow, not committed
+     - global route
+     - +0.782 (clock tree)
+     - 0
+     - +0.100 (fast)
+     - 26 edges after the main phases
+     - not run
+     - 1,965,928 (core)
+   * - closure, half-density bands at the SRAM pin edges
+     - c1aedc6 and a placement setting, not committed
+     - clock tree (failed: 11 SRAM outputs over their capacitance limit)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - 1,965,928 (core)
+   * - closure
+     - 4785fd8
+     - sign-off (SIGNOFF PASS)
+     - +1.168
+     - 0
+     - +0.074 (fast)
+     - 0 (1 extra round)
+     - 0
+     - 2,015,399 (die)
+   * - release-1.0
+     - 4785fd8
+     - release run (SIGNOFF PASS)
+     - +1.168
+     - 0
+     - +0.074 (fast)
+     - 0 (1 extra round)
+     - 0
+     - 2,015,399 (die)

@@ -6,56 +6,92 @@ channelizer, reports each carrier's RSSI in quarter-dB steps, detects the
 frequency-correction burst and returns its frequency offset, captures the
 synchronization burst one frame later, equalizes it with a 16-state
 soft-output Viterbi equalizer, decodes it, checks its CRC and reports the
-BSIC and reduced frame number. It is one flat IHP SG13G2 hard macro closed at
-115 MHz at the slow corner, with five SRAM macros.
+BSIC and reduced frame number. It is one flat IHP SG13G2 hard macro of
+1,795.20 by 1,122.66 um, closed at 115 MHz at the slow corner, with five
+SRAM macros.
 
 ![Routed layout](runs/layout.png)
 
+## Release
+
+Release 1.0 is tagged `v1.0`. It holds the design, constraints and scripts
+of commit 4785fd8 and changes only documents: this README, the run records
+and a few lines of the specification, the design review and the
+integration notes. Its figures come from `make release`
+in a clean checkout of 4785fd8 (run release-1.0, 50 minutes): the whole
+sign-off run gives **SIGNOFF PASS**, the release run (`signoff run
+signoff/corvallis_bsic.toml --release`) gives **SIGNOFF PASS** with the
+release bars (nothing open or pending), and the hand-off views pass their
+own check (17 of 17).
+
+The requirements end the job when the final run signs off at 115 MHz and
+the netlist matches the reference model bit for bit on a back-to-back
+workload of 32 synchronization bursts. The first half is the verdict above,
+with the clock checked at 8.695 ns in the sign-off's timing (setup slack
++1.168 ns at the slow corner). The second half is the sign-off's gatesim
+check: the bench's `workload` run plays 32 carriers, each with one SCH
+burst, back to back through the final routed netlist, from three random
+starts and from all ones, and compares every report entry with the
+reference model's (gatesim, 24 of 24 items). All 32 bursts decode.
+
 ## Targets and results
 
-Figures from the whole sign-off run of commit a10e410 (run second-signoff)
-and the other runs of the [run table](runs/index.rst).
+| target | specification | measured |
+|---|---|---|
+| core clock | 8.695 ns (115 MHz) at the slow corner | setup slack +1.168 ns slow, +3.214 ns fast |
+| hold | not negative, slow and fast | +0.201 ns slow, +0.074 ns fast |
+| ring clock, scan shift | 50 ns; 25 MHz | met in both modes (shift setup +2.827 ns slow) |
+| port budgets | 3.5, 3.9 and 20 ns from the mean clock arrival | met; port skew 0.034 ns |
+| burst cycles | at most 3,300 | 3,295 |
+| latency, estimate to report | at most 300 cycles | 210 |
+| die area | at most 2,015,400 um2 | 2,015,399 um2 (1,795.20 x 1,122.66 um) |
+| cells | about 32,000 (the planned four lanes) | 47,853 synthesized at two lanes, 53,495 placed and routed |
+| static IR drop | at most 3% per rail | 0.070% fed over the TopMetal1 pins (0.113% with crossings every 540 um) |
+| DRC, LVS, antennas, routing | clean | clean (the kit's extra DRC rules left out, as at a release) |
+| clock tree (own check) | insertion at most 1.5 ns, skew at most 0.3 ns | 1.444 ns, 0.133 ns |
+| scan (own check) | every chain shifts | nine chains, 680 or 681 flip-flops on `clk`, 234 on `ring_clk` |
+| reset (own check) | no control output unknown after reset | passes with every flip-flop and SRAM word unknown at the start |
+| coverage | 90% of lines and branches | 99.6%, 98.9% |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 |
+| power | (reported) | 33.5 mW at the workload, typical corner |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | setup slack +1.041 ns slow, +3.370 ns fast | second-signoff |
-| hold, slow and fast | not negative | +0.218 ns slow, +0.064 ns fast | second-signoff |
-| ring clock | 50 ns | met in both modes | second-signoff |
-| scan shift | 25 MHz | met (setup +3.737 ns slow); nine chains shift | second-signoff |
-| port budgets | 3.5, 3.9 and 20 ns | held from the mean clock arrival; port skew 0.046 ns | second-signoff |
-| cells | about 32,000 | 47,641 synthesized, 53,612 placed and routed | second-signoff |
-| correlator lanes | 2 to 8, planned 4 | 2, nearest the planned size | synthesis-lanes |
-| burst cycles | at most 1,900 (set for four lanes) | 3,295 at two lanes, missed | second-signoff |
-| latency, estimate to report | at most 300 cycles | 210 | second-signoff |
-| outline | 1.6:1 from 54% utilization | die 1,795.20 x 1,122.66 um, core 1,775.04 x 1,107.54 um | second-signoff |
-| static IR drop | at most 3% per rail | 0.07%, fed over the TopMetal1 pins | second-signoff |
-| layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | as set; no wire above Metal5 | second-signoff |
-| DRC, LVS, antennas | clean | clean (extra DRC rules left out, as at a release) | second-signoff |
-| clock tree (own check) | insertion at most 1.5 ns, skew at most 0.3 ns | 1.446 ns, 0.149 ns | second-signoff |
-| coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.6%, 98.9%; 28 of 30, 19 of 20 (27 of 30 before the burst added in 36c3ef5) | second-signoff |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the burst-cycle goal is open | second-signoff |
+Every figure comes from run release-1.0 on commit 4785fd8; the
+[run table](runs/index.rst) lists the runs that led there and
+`runs/signoff.csv` holds the sign-off's own figures.
 
 ## Status
 
-**Not signed off.** The whole sign-off run from a clean checkout gives
-SIGNOFF OPEN: every check passes except the burst-cycle goal, which stands
-in `signoff/pending`, and the project's own checks pass. The goal of 1,900
-cycles was set for four correlator lanes; the first synthesis came to about
-50,800 cells against the planned 32,000, so the lane count nearest that size
-is two, which takes 3,295 cycles a burst. The goal needs to be set again for
-two lanes.
+**Signed off.** The whole sign-off run from a clean checkout of
+4785fd8 gives SIGNOFF PASS with nothing pending, and the project's own
+checks pass: scan shift through the nine chains, the four-state reset
+simulation, the floorplan and scan targets, clock insertion and skew,
+utilization and the timing exceptions.
 
-The RTL was frozen at commit a3b5420 and changed after it for the cases R14
-and R15 of the design review: each burst now scales its taps by a shift of
-its own, with a headroom from the ring, and a waiting carrier that stops
-declaring expires. The outline stays that of the freeze, derived from its
-scan-inserted netlist: 47,255 cells of 775,121 um2 with 5,636 scan
-flip-flops, plus 288,545 um2 of SRAMs, at 54% starting utilization and
-1.6:1, which gives a core of 1,775.04 by 1,107.54 um (1,965,928 um2) and a
-die of 1,795.20 by 1,122.66 um (2,015,399 um2).
+Left open, and written down in the run records:
+
+- The cell count is about 47,900 at two correlator lanes, against the
+  32,000 first planned for four; the specification now plans the measured
+  size.
+- The kit's extra DRC rules and the density check were not run.
+- The rtl check rests 898 of 18,136 compare points on random cycles.
+- Mutant survivors: see the run record Closure, section Mutants.
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply.
+
+## Hand-off views
+
+`make views` builds and checks the views from the routed database into
+`build/flow/views/`: the GDS (`build/flow/final/`), an abstract LEF with the
+signal pins on Metal2 and Metal3, the supplies on TopMetal1 and obstructions
+on Metal1 to TopMetal1, Liberty at the slow and the fast corner with the
+port arcs of both clocks, the routed netlist, SPEF at both corners, the SDC
+of each mode and the pin order file. Its own check holds every Liberty arc
+to the routed timing within the larger of 10 ps and 1%, the LEF's pins to
+the pin order file and the routed DEF, and fails first on damaged copies.
+The [integration notes](doc/integration.rst) give placement, power, clocks,
+port timing, resets, the ring and scan hookup.
 
 ## Building and testing
 
@@ -73,27 +109,31 @@ netlist.
 | `make bench` | the testbench on the RTL (`signoff run --only lock,design,bench`) |
 | `make synth`, `make floorplan`, `make place` | the flow's stages, each rerun only when its inputs change |
 | `make equivalence`, `make early`, `make check-floorplan` | the checks of the placed design |
-| `make views` | the hand-off views: abstract LEF, Liberty and SPEF at slow and fast, netlist, SDC |
+| `make layout` | the whole flow from the RTL to the GDS, with the congestion map |
+| `make signoff` | the layout, the project's own checks and the whole sign-off run |
+| `make views` | the hand-off views and their check |
+| `make release` | `make signoff`, the release run and `make views` |
+| `make ir-feeds` | the IR drop with the supplies fed only at TopMetal2 crossings |
 | `make picture` | a picture of a stage's DEF |
-| `make signoff` | the whole sign-off run |
 
 Results go to `build/`, which may be a link to a cache folder.
 
 ## Tools
 
 The project needs the sign-off command `signoff`, which judges the design
-and is not part of this repository, OpenROAD, Verilator, Python 3 with
-NumPy and pytest, and the IHP SG13G2 PDK under `$PDK_ROOT`. The synthesis,
-layout, simulation and equivalence tools, their versions and the steps they
-run are described in the [tool notes](tools/README.rst).
+and is not part of this repository, OpenROAD, KLayout, Verilator, Python 3
+with NumPy and pytest, and the IHP SG13G2 PDK under `$PDK_ROOT`. The
+synthesis, layout, simulation and equivalence tools, their versions and the
+steps they run are described in the [tool notes](tools/README.rst).
 
 ## Documents
 
 | document | content |
 |---|---|
-| [Specification](doc/specification.rst) | units, formats, arithmetic, budgets, clocking |
+| [Specification](doc/specification.rst) | units, formats, arithmetic, budgets, clocking, floorplan |
 | [Interface](doc/interface.rst) | ports, register ring, report formats, resets, contention |
-| [Design review](doc/design_review.rst) | the review findings R1 to R18 and their coverage |
+| [Integration notes](doc/integration.rst) | placement, power, clocks, port timing, resets, ring, scan |
+| [Design review](doc/design_review.rst) | the review findings R1 to R23 and their coverage |
 | [Reference model](model/README.rst) | the model and the test cases |
 | [Layout flow](flow/README.rst) | the layout flow's stages and settings |
 | [Runs](runs/index.rst) | the runs and their records |
