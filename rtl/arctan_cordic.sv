@@ -1,6 +1,7 @@
 module arctan_cordic (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        decl_valid,
   input  logic [4:0]  decl_tag,
   input  logic [21:0] decl_lag_re,

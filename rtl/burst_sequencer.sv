@@ -1,6 +1,7 @@
 module burst_sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        full_valid,
   input  logic        full_buffer,
   input  logic [4:0]  full_tag,

@@ -1,6 +1,7 @@
 module capture_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        cfg_load,
   input  logic        beat_valid,
   input  logic [13:0] beat_frame,
@@ -174,6 +175,8 @@ module capture_control (
 
   sram_512x32 u_buffer_a (
     .clk   (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .req   (sram_req[0]),
     .we    (sram_we[0]),
     .addr  (sram_addr[0]),
@@ -183,6 +186,8 @@ module capture_control (
 
   sram_512x32 u_buffer_b (
     .clk   (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .req   (sram_req[1]),
     .we    (sram_we[1]),
     .addr  (sram_addr[1]),

@@ -3,6 +3,7 @@ module channel_estimator #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic [1:0]               cfg_tap_headroom,
   input  logic                     pass_valid,
   input  logic [7:0]               pass_base,

@@ -9,6 +9,7 @@ module config_ring (
 
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic [31:0] cfg_enable,
   output logic [3:0]  cfg_rssi_log2,
   output logic [3:0]  cfg_block_beats,

@@ -3,6 +3,7 @@ module correlator #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     corr_start,
   output logic                     corr_rd_en,
   output logic [8:0]               corr_rd_addr,

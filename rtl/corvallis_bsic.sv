@@ -175,6 +175,7 @@ module corvallis_bsic #(
     .cfg_so           (cfg_so),
     .clk              (clk),
     .rst_n            (rst_n_sync),
+    .scan_en          (scan_en),
     .cfg_enable       (cfg_enable),
     .cfg_rssi_log2    (cfg_rssi_log2),
     .cfg_block_beats  (cfg_block_beats),
@@ -195,6 +196,7 @@ module corvallis_bsic #(
   sample_frontend u_sample_frontend (
     .clk             (clk),
     .rst_n           (rst_n_sync),
+    .scan_en         (scan_en),
     .smp_valid       (smp_valid),
     .smp_tag         (smp_tag),
     .smp_data        (smp_data),
@@ -228,6 +230,7 @@ module corvallis_bsic #(
   arctan_cordic u_arctan_cordic (
     .clk         (clk),
     .rst_n       (rst_n_sync),
+    .scan_en     (scan_en),
     .decl_valid  (decl_valid),
     .decl_tag    (decl_tag),
     .decl_lag_re (decl_lag_re),
@@ -240,6 +243,7 @@ module corvallis_bsic #(
   capture_control u_capture_control (
     .clk            (clk),
     .rst_n          (rst_n_sync),
+    .scan_en        (scan_en),
     .cfg_load       (cfg_load),
     .beat_valid     (beat_valid),
     .beat_frame     (beat_frame),
@@ -269,6 +273,7 @@ module corvallis_bsic #(
   burst_sequencer u_burst_sequencer (
     .clk            (clk),
     .rst_n          (rst_n_sync),
+    .scan_en        (scan_en),
     .full_valid     (full_valid),
     .full_buffer    (full_buffer),
     .full_tag       (full_tag),
@@ -310,6 +315,7 @@ module corvallis_bsic #(
   ) u_correlator (
     .clk          (corr_clk),
     .rst_n        (rst_n_sync),
+    .scan_en      (scan_en),
     .corr_start   (corr_start),
     .corr_rd_en   (corr_rd_en),
     .corr_rd_addr (corr_rd_addr),
@@ -325,6 +331,7 @@ module corvallis_bsic #(
   ) u_channel_estimator (
     .clk              (corr_clk),
     .rst_n            (rst_n_sync),
+    .scan_en          (scan_en),
     .cfg_tap_headroom (cfg_tap_headroom),
     .pass_valid       (pass_valid),
     .pass_base        (pass_base),
@@ -358,6 +365,7 @@ module corvallis_bsic #(
   decoder u_decoder (
     .clk        (dec_clk),
     .rst_n      (rst_n_sync),
+    .scan_en    (scan_en),
     .dec_start  (dec_start),
     .soft_valid (soft_valid),
     .soft_bit   (soft_bit),
@@ -369,6 +377,7 @@ module corvallis_bsic #(
   sb_result u_sb_result (
     .clk          (clk),
     .rst_n        (rst_n_sync),
+    .scan_en      (scan_en),
     .info_valid   (info_valid),
     .info_bits    (info_bits),
     .burst_tag    (burst_tag),
@@ -385,6 +394,7 @@ module corvallis_bsic #(
   report_queue u_report_queue (
     .clk          (clk),
     .rst_n        (rst_n_sync),
+    .scan_en      (scan_en),
     .rssi_valid   (rssi_valid),
     .rssi_entry   (rssi_entry),
     .sb_valid     (sb_valid),

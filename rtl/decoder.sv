@@ -1,6 +1,7 @@
 module decoder (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        dec_start,
   input  logic        soft_valid,
   input  logic [4:0]  soft_bit,
@@ -116,6 +117,8 @@ module decoder (
   // survivor store
   sram_256x16 u_survivor_store (
     .clk   (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .req   (store_write | trace_req),
     .we    (store_write),
     .addr  ({2'b00, store_write ? store_step : trace_addr}),

@@ -1,6 +1,7 @@
 module power_integrator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [3:0]  cfg_rssi_log2,
   input  logic [1:0]  phase,
   input  logic [15:0] power_term,

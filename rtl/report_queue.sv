@@ -1,6 +1,7 @@
 module report_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        rssi_valid,
   input  logic [63:0] rssi_entry,
   input  logic        sb_valid,
@@ -142,6 +143,8 @@ module report_queue (
   // queue SRAM
   sram_64x64 u_queue_store (
     .clk   (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .req   (store_write | store_read),
     .we    (store_write),
     .addr  (store_write ? write_ptr[5:0] : read_ptr[5:0]),

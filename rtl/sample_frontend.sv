@@ -1,6 +1,7 @@
 module sample_frontend (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        smp_valid,
   input  logic [4:0]  smp_tag,
   input  logic [95:0] smp_data,
@@ -149,6 +150,8 @@ module sample_frontend (
 
   sram_64x64 u_context (
     .clk   (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .req   (sram_req),
     .we    (phase[1]),
     .addr  (sram_addr),
@@ -279,6 +282,7 @@ module sample_frontend (
   power_integrator u_power (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .cfg_rssi_log2  (cfg_rssi_log2),
     .phase          (phase),
     .power_term     (power_term),
@@ -296,6 +300,7 @@ module sample_frontend (
   tone_detector u_tone (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .cfg_block_beats (cfg_block_beats),
     .cfg_coh_blocks  (cfg_coh_blocks),
     .phase           (phase),

@@ -1,6 +1,7 @@
 module sb_result (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        info_valid,
   input  logic [34:0] info_bits,
   input  logic [4:0]  burst_tag,

@@ -1,5 +1,7 @@
 module sram_256x16 (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        req,
   input  logic        we,
   input  logic [7:0]  addr,

@@ -1,5 +1,7 @@
 module sram_512x32 (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        req,
   input  logic        we,
   input  logic [8:0]  addr,

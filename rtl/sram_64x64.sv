@@ -1,5 +1,7 @@
 module sram_64x64 (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        req,
   input  logic        we,
   input  logic [5:0]  addr,

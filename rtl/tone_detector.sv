@@ -1,6 +1,7 @@
 module tone_detector (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic [3:0]         cfg_block_beats,
   input  logic [3:0]         cfg_coh_blocks,
   input  logic [1:0]         phase,
