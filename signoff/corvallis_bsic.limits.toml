@@ -73,3 +73,7 @@ max = 300
 [[goal]]
 figure = "die_area_um2"
 max = 2015400
+
+[[goal]]
+figure = "power_mw"
+max = 26.8
