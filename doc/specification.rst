@@ -727,9 +727,9 @@ restores the default configuration, which then reaches the core by one
 transfer. The ring crossings are the only clock-domain crossings, and all go
 through ``sync_2ff``.
 
-Clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``) stop the correlator
-with the channel estimator, the equalizer and the decoder between bursts.
-Their test enable is ``scan_en``.
+Unit clock gates stop the correlator with the channel estimator, the
+equalizer and the decoder between bursts, and bank clock gates stop every
+register bank between its loads (Clock gating).
 
 The clock tree of ``clk`` is built to a skew of 0.15 ns, so that the
 registers on port paths stay near the mean arrival from which the port
@@ -738,6 +738,65 @@ budgets count. The routed tree is held to an insertion delay of at most
 insertion bound keeps small the latency that the chip's tree must match and
 the share of the 5% clock derate that falls outside the common path (75 ps
 at 1.5 ns).
+
+Clock gating
+------------
+
+Every register bank that does not load in every cycle is clocked through a
+clock gate of its own, so that it draws no clock power while it holds. A
+bank is the set of registers that one update condition writes. Flip-flops
+clocked in every cycle draw about 4.4 uW each in the workload whether they
+load or hold, and a held value costs nothing behind a closed gate.
+
+Each gate is an instance of ``clock_gate``, which holds the kit's
+latch-based integrated clock gate ``sg13g2_slgcp_1``. Its latch is open
+while the clock is low, so the enable is taken in the cycle before the edge
+that it passes, like any register input, and the gated clock cannot glitch.
+Gates are instantiated by hand in the RTL rather than inferred by synthesis,
+for three reasons. Each enable is then an expression of the RTL that this
+section and the tests can name, and the test enable is wired in the RTL. In
+a trial on the release 1.0 RTL, synthesis with gate inference gated only the
+125 bits of the front end's held sample word and left every other enable as
+a multiplexer.
+
+The rules for every gate:
+
+- A bank of four or more bits whose update condition is not true in every
+  cycle has its own gate. Smaller banks may share a gate of the same
+  condition or stay on the free clock. Registers that load in every cycle
+  (pipelines and free-running counters), the synchronizers and the reset
+  synchronizers stay on the free clock.
+- The enable is the bank's update condition, the OR of its branches, or the
+  core reset (the ring's reset for a gate on ``ring_clk``). The reset term
+  makes the registers take their reset values even where the reset is
+  already asserted at power-up and never shows an edge.
+- The registers load on every gated edge, so the gate is the only hold. No
+  condition inside the bank repeats the enable.
+- The test enable of every gate is ``scan_en``, so every gate is open during
+  scan shift. In capture (``scan_en`` low) the gates follow their enables.
+- An SRAM wrapper registers the macro's output beside the macro. The output
+  changes only in the cycle after an access, so that register is gated by a
+  flag that holds the previous cycle's ``A_MEN``.
+- ``A_MEN`` of every macro is high only in a cycle that reads or writes it
+  (Memories), so an idle macro draws only its leakage and the small clock
+  power that the macro's Liberty gives with ``A_MEN`` low.
+
+When no beat arrives, no burst is in the back end, no report waits and no
+ring transfer runs, every bank gate is closed. The table Bank clock gates
+lists every gate, its bank, its enable and the cycle in which the enable is
+known.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate sits at the root of its bank's subtree, so its clock arrives earlier
+than the bank's registers' clocks by the latency of that subtree (0.2 to
+0.4 ns). The enable path is timed to the gate's clock pin as a clock-gating
+setup check at the slow corner and a clock-gating hold check at the fast
+corner. Enables that come from the sample ports (``smp_valid``) arrive 3.5 ns
+into the cycle. The clock tree balances the gated branches against the free
+ones within the skew bound of Clocks and resets, and the insertion bound of
+1.5 ns holds for both.
 
 Scan
 ----
@@ -755,7 +814,10 @@ Memories
 
 All five memories are single-port SRAM macros of the kit, each behind a
 wrapper that ties the BIST inputs inactive, ties A_DLY to 1, writes whole
-words and registers the read data beside the macro.
+words and registers the read data beside the macro. Each unit raises the
+wrapper's request, which drives A_MEN, only in a cycle that reads or writes
+the macro. At the typical corner an access costs 18 to 57 pJ, depending on
+the macro, and a clock edge with A_MEN low under 3 pJ.
 
 .. list-table::
    :header-rows: 1
