@@ -125,3 +125,12 @@ and fast corners where the run had a clock tree.
      - 0 (1 extra round)
      - 0
      - 2,015,399 (die)
+   * - power-baseline
+     - 4a17819
+     - sign-off (SIGNOFF FAIL: power goal, 33.46 mW)
+     - +1.168
+     - 0
+     - +0.074 (fast)
+     - 0 (1 extra round)
+     - 0
+     - 2,015,399 (die)
