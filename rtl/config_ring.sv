@@ -74,12 +74,21 @@ module config_ring (
   end
 
   // shift register
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  logic ring_shift_clk;
+
+  clock_gate u_ring_shift_gate (
+    .clk         (ring_clk),
+    .enable      (capture | shift | !ring_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ring_shift_clk)
+  );
+
+  always_ff @(posedge ring_shift_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       ring <= '0;
     end else if (capture) begin
       ring <= status_word;
-    end else if (shift) begin
+    end else begin
       ring <= {serial_in, ring[63:1]};
     end
   end
@@ -87,10 +96,19 @@ module config_ring (
   assign cfg_so = ring[0];
 
   // configuration register
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  logic config_word_clk;
+
+  clock_gate u_config_word_gate (
+    .clk         (ring_clk),
+    .enable      (update | !ring_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (config_word_clk)
+  );
+
+  always_ff @(posedge config_word_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       config_word <= DEFAULT_WORD;
-    end else if (update) begin
+    end else begin
       config_word <= ring[44:0];
     end
   end
@@ -124,22 +142,46 @@ module config_ring (
   end
 
   // transfer register, without reset
-  always_ff @(posedge ring_clk) begin
-    if (config_start) begin
-      transfer_word <= config_word;
-    end
+  // the gate leaves out the ring reset, because the core can still be loading
+  // this word from a request that the reset cut, and it must not change then
+  logic transfer_word_clk;
+
+  clock_gate u_transfer_word_gate (
+    .clk         (ring_clk),
+    .enable      (config_start),
+    .test_enable (scan_en),
+    .gated_clk   (transfer_word_clk)
+  );
+
+  always_ff @(posedge transfer_word_clk) begin
+    transfer_word <= config_word;
   end
 
   // status request and copy
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       status_req <= 1'b0;
-      status_word <= '0;
     end else if (status_req && status_ack_sync) begin
       status_req <= 1'b0;
-      status_word <= snapshot;
     end else if (!status_req && !status_ack_sync) begin
       status_req <= 1'b1;
+    end
+  end
+
+  logic status_word_clk;
+
+  clock_gate u_status_word_gate (
+    .clk         (ring_clk),
+    .enable      ((status_req && status_ack_sync) | !ring_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (status_word_clk)
+  );
+
+  always_ff @(posedge status_word_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      status_word <= '0;
+    end else begin
+      status_word <= snapshot;
     end
   end
 
@@ -182,25 +224,32 @@ module config_ring (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       config_ack <= 1'b1;
-      cfg_loaded <= 1'b0;
       cfg_load <= 1'b0;
     end else begin
       config_ack <= config_req_sync;
       cfg_load <= config_take;
-      if (config_take) begin
-        cfg_loaded <= 1'b1;
-      end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic cfg_clk;
+
+  clock_gate u_cfg_gate (
+    .clk         (clk),
+    .enable      (config_take | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk or negedge rst_n) begin
     if (!rst_n) begin
+      cfg_loaded <= 1'b0;
       cfg_enable <= DEFAULT_WORD[31:0];
       cfg_rssi_log2 <= 4'd8;
       cfg_block_beats <= 4'd8;
       cfg_coh_blocks <= 4'd5;
       cfg_tap_headroom <= 2'd2;
-    end else if (config_take) begin
+    end else begin
+      cfg_loaded <= 1'b1;
       cfg_enable <= transfer_word[31:0];
       cfg_rssi_log2 <= (transfer_word[34:32] > 3'd4) ? 4'd8 : 4'd4 + 4'(transfer_word[34:32]);
       cfg_block_beats <= (transfer_word[38:35] < 4'd2) ? 4'd2 : (transfer_word[38:35] > 4'd10) ? 4'd10 : transfer_word[38:35];
@@ -210,29 +259,77 @@ module config_ring (
   end
 
   // event counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic sb_count_clk;
+  logic crc_fail_count_clk;
+  logic refusal_count_clk;
+  logic rssi_drop_count_clk;
+
+  clock_gate u_sb_count_gate (
+    .clk         (clk),
+    .enable      (ev_sb | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sb_count_clk)
+  );
+
+  always_ff @(posedge sb_count_clk or negedge rst_n) begin
     if (!rst_n) begin
       sb_count <= '0;
-      crc_fail_count <= '0;
-      refusal_count <= '0;
-      rssi_drop_count <= '0;
-      fc_drop_count <= '0;
     end else begin
-      if (ev_sb) begin
-        sb_count <= sb_count + 8'd1;
-      end
-      if (ev_crc_fail) begin
-        crc_fail_count <= crc_fail_count + 8'd1;
-      end
-      if (ev_refusal && refusal_count != '1) begin
-        refusal_count <= refusal_count + 6'd1;
-      end
-      if (ev_rssi_drop && rssi_drop_count != '1) begin
-        rssi_drop_count <= rssi_drop_count + 6'd1;
-      end
-      if (ev_fc_drop && fc_drop_count != '1) begin
-        fc_drop_count <= fc_drop_count + 3'd1;
-      end
+      sb_count <= sb_count + 8'd1;
+    end
+  end
+
+  clock_gate u_crc_fail_count_gate (
+    .clk         (clk),
+    .enable      (ev_crc_fail | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (crc_fail_count_clk)
+  );
+
+  always_ff @(posedge crc_fail_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc_fail_count <= '0;
+    end else begin
+      crc_fail_count <= crc_fail_count + 8'd1;
+    end
+  end
+
+  clock_gate u_refusal_count_gate (
+    .clk         (clk),
+    .enable      ((ev_refusal && refusal_count != '1) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (refusal_count_clk)
+  );
+
+  always_ff @(posedge refusal_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refusal_count <= '0;
+    end else begin
+      refusal_count <= refusal_count + 6'd1;
+    end
+  end
+
+  clock_gate u_rssi_drop_count_gate (
+    .clk         (clk),
+    .enable      ((ev_rssi_drop && rssi_drop_count != '1) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rssi_drop_count_clk)
+  );
+
+  always_ff @(posedge rssi_drop_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rssi_drop_count <= '0;
+    end else begin
+      rssi_drop_count <= rssi_drop_count + 6'd1;
+    end
+  end
+
+  // three bits are below the size that pays for a gate
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fc_drop_count <= '0;
+    end else if (ev_fc_drop && fc_drop_count != '1) begin
+      fc_drop_count <= fc_drop_count + 3'd1;
     end
   end
 
@@ -240,12 +337,25 @@ module config_ring (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_ack <= 1'b0;
-      snapshot <= '0;
     end else begin
       status_ack <= status_req_sync;
-      if (status_req_sync && !status_ack) begin
-        snapshot <= {fc_drop_count, rssi_drop_count, refusal_count, crc_fail_count, sb_count, max_wait, max_latency, max_burst};
-      end
+    end
+  end
+
+  logic snapshot_clk;
+
+  clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      ((status_req_sync && !status_ack) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot <= '0;
+    end else begin
+      snapshot <= {fc_drop_count, rssi_drop_count, refusal_count, crc_fail_count, sb_count, max_wait, max_latency, max_burst};
     end
   end
 

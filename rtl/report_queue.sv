@@ -43,12 +43,25 @@ module report_queue (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rssi_pending <= 1'b0;
-      rssi_held    <= '0;
     end else begin
       rssi_pending <= rssi_valid & ~rssi_drop;
-      if (rssi_valid) begin
-        rssi_held <= rssi_entry;
-      end
+    end
+  end
+
+  logic rssi_held_clk;
+
+  clock_gate u_rssi_held_gate (
+    .clk         (clk),
+    .enable      (rssi_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rssi_held_clk)
+  );
+
+  always_ff @(posedge rssi_held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rssi_held <= '0;
+    end else begin
+      rssi_held <= rssi_entry;
     end
   end
 
@@ -66,11 +79,20 @@ module report_queue (
   assign load_output  = rpt_ready | ~rpt_valid;
   assign take_fetched = fetched_valid & (load_output | ~prefetch_valid);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic rpt_data_clk;
+
+  clock_gate u_rpt_data_gate (
+    .clk         (clk),
+    .enable      (load_output | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rpt_data_clk)
+  );
+
+  always_ff @(posedge rpt_data_clk or negedge rst_n) begin
     if (!rst_n) begin
       rpt_valid <= 1'b0;
       rpt_data  <= '0;
-    end else if (load_output) begin
+    end else begin
       rpt_valid <= prefetch_valid | fetched_valid;
       if (prefetch_valid) begin
         rpt_data <= prefetch;
@@ -90,12 +112,28 @@ module report_queue (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prefetch_valid <= 1'b0;
-      prefetch       <= '0;
     end else begin
       prefetch_valid <= prefetch_valid_next;
-      if (take_fetched) begin
-        prefetch <= fetched;
-      end
+    end
+  end
+
+  // the taken pointer shares this gate because it loads on the same condition
+  logic prefetch_clk;
+
+  clock_gate u_prefetch_gate (
+    .clk         (clk),
+    .enable      (take_fetched | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (prefetch_clk)
+  );
+
+  always_ff @(posedge prefetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prefetch  <= '0;
+      taken_ptr <= '0;
+    end else begin
+      prefetch  <= fetched;
+      taken_ptr <= taken_ptr + 7'd1;
     end
   end
 
@@ -122,21 +160,36 @@ module report_queue (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic write_ptr_clk;
+  logic read_ptr_clk;
+
+  clock_gate u_write_ptr_gate (
+    .clk         (clk),
+    .enable      (store_write | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_ptr_clk)
+  );
+
+  always_ff @(posedge write_ptr_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr <= '0;
-      read_ptr  <= '0;
-      taken_ptr <= '0;
     end else begin
-      if (store_write) begin
-        write_ptr <= write_ptr + 7'd1;
-      end
-      if (store_read) begin
-        read_ptr <= read_ptr + 7'd1;
-      end
-      if (take_fetched) begin
-        taken_ptr <= taken_ptr + 7'd1;
-      end
+      write_ptr <= write_ptr + 7'd1;
+    end
+  end
+
+  clock_gate u_read_ptr_gate (
+    .clk         (clk),
+    .enable      (store_read | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_ptr_clk)
+  );
+
+  always_ff @(posedge read_ptr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ptr <= '0;
+    end else begin
+      read_ptr <= read_ptr + 7'd1;
     end
   end
 

@@ -46,14 +46,23 @@ module sb_result (
   logic [6:0]  entry_timing;
   logic [23:0] entry_stamp;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic entry_clk;
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (info_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_tag    <= '0;
       entry_crc_ok <= 1'b0;
       entry_info   <= '0;
       entry_timing <= '0;
       entry_stamp  <= '0;
-    end else if (info_valid) begin
+    end else begin
       entry_tag    <= burst_tag;
       entry_crc_ok <= crc_ok;
       entry_info   <= info_field;
