@@ -20,24 +20,38 @@ module arctan_cordic (
   logic        last_step;
   logic        take;
   logic        push;
+  logic        queue_clk;
 
   // the head leaves the queue in the cycle the cordic takes it, so a
   // declaration in that cycle finds room even when four were waiting
   assign take = (queue_count != 3'd0) & (!busy | last_step);
   assign push = decl_valid & ((queue_count != 3'd4) | take);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (push | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int entry = 0; entry < 4; entry++) begin
         queue[entry] <= '0;
       end
+    end else begin
+      queue[write_index] <= {decl_tag, decl_lag_re, decl_lag_im};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_index <= '0;
       read_index <= '0;
       queue_count <= '0;
       ev_fc_drop <= 1'b0;
     end else begin
       if (push) begin
-        queue[write_index] <= {decl_tag, decl_lag_re, decl_lag_im};
         write_index <= write_index + 2'd1;
       end
       if (take) begin
@@ -61,6 +75,8 @@ module arctan_cordic (
   logic signed [23:0] y_next;
   logic signed [15:0] z_next;
   logic [48:0]        head;
+  logic               vector_clk;
+  logic               tag_clk;
 
   always_comb begin
     case (step)
@@ -89,27 +105,47 @@ module arctan_cordic (
   assign z_next = y[23] ? z - $signed(16'(angle)) : z + $signed(16'(angle));
   assign head = queue[read_index];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_vector_gate (
+    .clk         (clk),
+    .enable      (take | busy | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (vector_clk)
+  );
+
+  always_ff @(posedge vector_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       step <= '0;
       x <= '0;
       y <= '0;
       z <= '0;
-      tag <= '0;
     end else if (take) begin
       busy <= 1'b1;
       step <= '0;
       x <= 24'($signed(head[43:22]));
       y <= 24'($signed(head[21:0]));
       z <= -16'sd8192;
-      tag <= head[48:44];
-    end else if (busy) begin
+    end else begin
       busy <= !last_step;
       step <= step + 4'd1;
       x <= x_next;
       y <= y_next;
       z <= z_next;
+    end
+  end
+
+  clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (take | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag <= '0;
+    end else begin
+      tag <= head[48:44];
     end
   end
 

@@ -39,10 +39,13 @@ module burst_sequencer (
 );
 
   // waiting full buffers
+  // the entries of the two buffers run on separate gated clocks
+  // verilator lint_off MULTIDRIVEN
   logic [1:0]  waiting;
   logic [4:0]  waiting_tag [2];
   logic [23:0] waiting_stamp [2];
   logic [11:0] wait_count [2];
+  // verilator lint_on MULTIDRIVEN
   logic        first_full;
   logic        front_busy;
   logic        front_buffer;
@@ -66,25 +69,47 @@ module burst_sequencer (
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
     logic fill;
     logic take;
+    logic wait_clk;
+    logic stamp_clk;
 
     assign fill = full_valid & (full_buffer == 1'(buffer));
     assign take = handover & (first_full == 1'(buffer));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_wait_gate (
+      .clk         (clk),
+      .enable      (fill | take | (waiting[buffer] & !(&wait_count[buffer])) | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (wait_clk)
+    );
+
+    always_ff @(posedge wait_clk or negedge rst_n) begin
       if (!rst_n) begin
-        waiting[buffer]       <= 1'b0;
-        waiting_tag[buffer]   <= '0;
-        waiting_stamp[buffer] <= '0;
-        wait_count[buffer]    <= '0;
+        waiting[buffer]    <= 1'b0;
+        wait_count[buffer] <= '0;
       end else if (fill) begin
-        waiting[buffer]       <= 1'b1;
-        waiting_tag[buffer]   <= full_tag;
-        waiting_stamp[buffer] <= full_stamp;
-        wait_count[buffer]    <= 12'd1;
+        waiting[buffer]    <= 1'b1;
+        wait_count[buffer] <= 12'd1;
       end else if (take) begin
         waiting[buffer] <= 1'b0;
-      end else if (waiting[buffer] & !(&wait_count[buffer])) begin
+      end else begin
         wait_count[buffer] <= wait_count[buffer] + 12'd1;
+      end
+    end
+
+    clock_gate u_stamp_gate (
+      .clk         (clk),
+      .enable      (fill | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (stamp_clk)
+    );
+
+    always_ff @(posedge stamp_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        waiting_tag[buffer]   <= '0;
+        waiting_stamp[buffer] <= '0;
+      end else begin
+        waiting_tag[buffer]   <= full_tag;
+        waiting_stamp[buffer] <= full_stamp;
       end
     end
   end
@@ -92,30 +117,42 @@ module burst_sequencer (
   // handover to release
   logic        start_pending;
   logic [11:0] burst_count;
+  logic        front_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      start_pending <= 1'b0;
+      corr_start    <= 1'b0;
+      release_valid <= 1'b0;
+    end else begin
+      start_pending <= handover;
+      corr_start    <= start_pending;
+      release_valid <= eq_read_done;
+    end
+  end
+
+  clock_gate u_front_gate (
+    .clk         (clk),
+    .enable      (handover | eq_read_done | (front_busy & !(&burst_count)) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (front_clk)
+  );
+
+  always_ff @(posedge front_clk or negedge rst_n) begin
+    if (!rst_n) begin
       front_busy     <= 1'b0;
       front_buffer   <= 1'b0;
-      start_pending  <= 1'b0;
-      corr_start     <= 1'b0;
-      release_valid  <= 1'b0;
       release_buffer <= 1'b0;
       burst_count    <= '0;
+    end else if (handover) begin
+      front_busy   <= 1'b1;
+      front_buffer <= first_full;
+      burst_count  <= 12'd1;
+    end else if (eq_read_done) begin
+      front_busy     <= 1'b0;
+      release_buffer <= front_buffer;
     end else begin
-      start_pending  <= handover;
-      corr_start     <= start_pending;
-      release_valid  <= eq_read_done;
-      if (handover) begin
-        front_busy   <= 1'b1;
-        front_buffer <= first_full;
-        burst_count  <= 12'd1;
-      end else if (eq_read_done) begin
-        front_busy     <= 1'b0;
-        release_buffer <= front_buffer;
-      end else if (front_busy & !(&burst_count)) begin
-        burst_count <= burst_count + 12'd1;
-      end
+      burst_count <= burst_count + 12'd1;
     end
   end
 
@@ -133,6 +170,7 @@ module burst_sequencer (
   logic back_busy;
   logic decode;
   logic decode_pending;
+  logic burst_clk;
 
   assign decode = (est_valid | estimated) & !back_busy;
 
@@ -143,22 +181,35 @@ module burst_sequencer (
       decode_pending <= 1'b0;
       eq_start       <= 1'b0;
       dec_start      <= 1'b0;
-      burst_tag      <= '0;
-      burst_stamp    <= '0;
-      burst_timing   <= '0;
     end else begin
       estimated      <= (est_valid | estimated) & !decode;
       decode_pending <= decode;
       eq_start       <= decode_pending;
       dec_start      <= decode_pending;
       if (decode) begin
-        back_busy    <= 1'b1;
-        burst_tag    <= waiting_tag[front_buffer];
-        burst_stamp  <= waiting_stamp[front_buffer];
-        burst_timing <= 7'(est_start - 8'd84);
+        back_busy <= 1'b1;
       end else if (sb_written) begin
         back_busy <= 1'b0;
       end
+    end
+  end
+
+  clock_gate u_burst_gate (
+    .clk         (clk),
+    .enable      (decode | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (burst_clk)
+  );
+
+  always_ff @(posedge burst_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_tag    <= '0;
+      burst_stamp  <= '0;
+      burst_timing <= '0;
+    end else begin
+      burst_tag    <= waiting_tag[front_buffer];
+      burst_stamp  <= waiting_stamp[front_buffer];
+      burst_timing <= 7'(est_start - 8'd84);
     end
   end
 
@@ -167,22 +218,40 @@ module burst_sequencer (
   // count runs apart until it enters the equalizer.
   logic [8:0] front_latency;
   logic [8:0] back_latency;
+  logic       front_latency_clk;
+  logic       back_latency_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_front_latency_gate (
+    .clk         (clk),
+    .enable      (est_valid | (estimated & !(&front_latency)) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (front_latency_clk)
+  );
+
+  always_ff @(posedge front_latency_clk or negedge rst_n) begin
     if (!rst_n) begin
       front_latency <= '0;
-      back_latency  <= '0;
+    end else if (est_valid) begin
+      front_latency <= 9'd1;
     end else begin
-      if (est_valid) begin
-        front_latency <= 9'd1;
-      end else if (estimated & !(&front_latency)) begin
-        front_latency <= front_latency + 9'd1;
-      end
-      if (decode) begin
-        back_latency <= est_valid ? 9'd1 : front_latency + {8'd0, !(&front_latency)};
-      end else if (back_busy & !(&back_latency)) begin
-        back_latency <= back_latency + 9'd1;
-      end
+      front_latency <= front_latency + 9'd1;
+    end
+  end
+
+  clock_gate u_back_latency_gate (
+    .clk         (clk),
+    .enable      (decode | (back_busy & !(&back_latency)) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (back_latency_clk)
+  );
+
+  always_ff @(posedge back_latency_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      back_latency <= '0;
+    end else if (decode) begin
+      back_latency <= est_valid ? 9'd1 : front_latency + {8'd0, !(&front_latency)};
+    end else begin
+      back_latency <= back_latency + 9'd1;
     end
   end
 
@@ -214,25 +283,55 @@ module burst_sequencer (
   // largest figures since reset
   logic [11:0] handed_wait;
   logic [11:0] finished_burst;
+  logic        max_wait_clk;
+  logic        max_burst_clk;
+  logic        max_latency_clk;
 
   assign handed_wait    = wait_count[first_full];
   assign finished_burst = burst_count + {11'd0, !(&burst_count)};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_max_wait_gate (
+    .clk         (clk),
+    .enable      ((handover & (handed_wait > max_wait)) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (max_wait_clk)
+  );
+
+  always_ff @(posedge max_wait_clk or negedge rst_n) begin
     if (!rst_n) begin
-      max_burst   <= '0;
-      max_latency <= '0;
-      max_wait    <= '0;
+      max_wait <= '0;
     end else begin
-      if (handover & (handed_wait > max_wait)) begin
-        max_wait <= handed_wait;
-      end
-      if (eq_read_done & (finished_burst > max_burst)) begin
-        max_burst <= finished_burst;
-      end
-      if (sb_written & back_busy & (back_latency > max_latency)) begin
-        max_latency <= back_latency;
-      end
+      max_wait <= handed_wait;
+    end
+  end
+
+  clock_gate u_max_burst_gate (
+    .clk         (clk),
+    .enable      ((eq_read_done & (finished_burst > max_burst)) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (max_burst_clk)
+  );
+
+  always_ff @(posedge max_burst_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      max_burst <= '0;
+    end else begin
+      max_burst <= finished_burst;
+    end
+  end
+
+  clock_gate u_max_latency_gate (
+    .clk         (clk),
+    .enable      ((sb_written & back_busy & (back_latency > max_latency)) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (max_latency_clk)
+  );
+
+  always_ff @(posedge max_latency_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      max_latency <= '0;
+    end else begin
+      max_latency <= back_latency;
     end
   end
 

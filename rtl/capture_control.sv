@@ -40,6 +40,8 @@ module capture_control (
   logic        waiting_live;
   logic        waiting_match;
   logic        refused;
+  logic        frame_clk;
+  logic        tag_clk;
 
   assign free = ~reserved & ~full;
 
@@ -59,22 +61,46 @@ module capture_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting_valid <= 1'b0;
-      waiting_tag <= '0;
-      waiting_frame <= '0;
       ev_refusal <= 1'b0;
     end else begin
       ev_refusal <= refused;
-      if (refused & (waiting_match | !waiting_live)) begin
-        waiting_frame <= beat_frame;
-      end
       if (cfg_load) begin
         waiting_valid <= 1'b0;
       end else if (refused & !waiting_live) begin
         waiting_valid <= 1'b1;
-        waiting_tag <= resv_tag;
       end else if (expired | (resv_grant & waiting_match)) begin
         waiting_valid <= 1'b0;
       end
+    end
+  end
+
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      ((refused & (waiting_match | !waiting_live)) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting_frame <= '0;
+    end else begin
+      waiting_frame <= beat_frame;
+    end
+  end
+
+  clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      ((!cfg_load & refused & !waiting_live) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting_tag <= '0;
+    end else begin
+      waiting_tag <= resv_tag;
     end
   end
 
@@ -85,42 +111,72 @@ module capture_control (
   logic [6:0]  write_beat;
   logic [95:0] write_samples;
   logic        last_write;
+  logic        write_clk;
+  logic        beat_clk;
 
   assign last_write = write_active & (write_index == 2'd3) & (write_beat == 7'd97);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (cfg_load | cap_valid | write_active | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_active <= 1'b0;
       write_index <= '0;
-      write_buffer <= 1'b0;
-      write_beat <= '0;
       write_samples <= '0;
     end else if (cfg_load) begin
       write_active <= 1'b0;
     end else if (cap_valid) begin
       write_active <= 1'b1;
       write_index <= '0;
-      write_buffer <= cap_buffer;
-      write_beat <= cap_beat;
       write_samples <= cap_samples;
-    end else if (write_active) begin
+    end else begin
       write_active <= write_index != 2'd3;
       write_index <= write_index + 2'd1;
       write_samples <= {24'd0, write_samples[95:24]};
     end
   end
 
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      ((!cfg_load & cap_valid) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_buffer <= 1'b0;
+      write_beat <= '0;
+    end else begin
+      write_buffer <= cap_buffer;
+      write_beat <= cap_beat;
+    end
+  end
+
   // window stamp and carrier of each buffer
   logic [4:0]  owner [2];
   logic [23:0] stamp [2];
+  logic        stamp_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_stamp_gate (
+    .clk         (clk),
+    .enable      ((cap_valid && cap_beat == 7'd0) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stamp_clk)
+  );
+
+  always_ff @(posedge stamp_clk or negedge rst_n) begin
     if (!rst_n) begin
       owner[0] <= '0;
       owner[1] <= '0;
       stamp[0] <= '0;
       stamp[1] <= '0;
-    end else if (cap_valid && cap_beat == 7'd0) begin
+    end else begin
       owner[cap_buffer] <= cap_tag;
       stamp[cap_buffer] <= cap_stamp;
     end

@@ -32,6 +32,7 @@ module channel_estimator #(
   logic [7:0]           lane_offset;
   logic [7:0]           step_offset;
   logic                 step;
+  logic                 lane_clk;
 
   for (genvar lane = 0; lane < CORR_LANES; lane++) begin : g_lane
     assign lane_sum[lane] = pass_corr[38*lane +: 38];
@@ -40,7 +41,14 @@ module channel_estimator #(
   assign step_offset = pass_valid ? pass_base : lane_offset;
   assign step = (pass_valid | lane_stepping) & (step_offset < 8'd180);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (pass_valid | lane_stepping | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_index    <= '0;
       lane_stepping <= 1'b0;
@@ -49,7 +57,7 @@ module channel_estimator #(
       lane_index    <= LANE_BITS'(1);
       lane_stepping <= 1'b1;
       lane_offset   <= pass_base + 8'd2;
-    end else if (lane_stepping) begin
+    end else begin
       lane_index    <= (lane_index == LAST_LANE) ? '0 : lane_index + LANE_BITS'(1);
       lane_stepping <= lane_index != LAST_LANE;
       lane_offset   <= lane_offset + 8'd2;
@@ -60,18 +68,30 @@ module channel_estimator #(
   logic        valid1;
   logic [7:0]  offset1;
   logic [37:0] value1;
+  logic        stage1_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid1  <= 1'b0;
+      valid1 <= 1'b0;
+    end else begin
+      valid1 <= step;
+    end
+  end
+
+  clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (step | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk or negedge rst_n) begin
+    if (!rst_n) begin
       offset1 <= '0;
       value1  <= '0;
     end else begin
-      valid1 <= step;
-      if (step) begin
-        offset1 <= step_offset;
-        value1  <= lane_sum[lane_index];
-      end
+      offset1 <= step_offset;
+      value1  <= lane_sum[lane_index];
     end
   end
 
@@ -85,6 +105,7 @@ module channel_estimator #(
   logic [22:0]        square_re;
   logic [22:0]        square_im;
   logic [37:0]        history [5];
+  logic               stage2_clk;
 
   assign scaled_re  = value1[37:25];
   assign scaled_im  = value1[18:6];
@@ -94,7 +115,21 @@ module channel_estimator #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid2    <= 1'b0;
+      valid2 <= 1'b0;
+    end else begin
+      valid2 <= valid1;
+    end
+  end
+
+  clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (valid1 | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk or negedge rst_n) begin
+    if (!rst_n) begin
       offset2   <= '0;
       square_re <= '0;
       square_im <= '0;
@@ -102,15 +137,12 @@ module channel_estimator #(
         history[entry] <= '0;
       end
     end else begin
-      valid2 <= valid1;
-      if (valid1) begin
-        offset2   <= offset1;
-        square_re <= product_re;
-        square_im <= product_im;
-        history[0] <= value1;
-        for (int entry = 1; entry < 5; entry++) begin
-          history[entry] <= history[entry-1];
-        end
+      offset2   <= offset1;
+      square_re <= product_re;
+      square_im <= product_im;
+      history[0] <= value1;
+      for (int entry = 1; entry < 5; entry++) begin
+        history[entry] <= history[entry-1];
       end
     end
   end
@@ -129,6 +161,8 @@ module channel_estimator #(
   logic [25:0] best_energy;
   logic [7:0]  best_start;
   logic        take;
+  logic        partial_clk;
+  logic        best_energy_clk;
 
   assign energy        = {1'b0, square_re} + {1'b0, square_im};
   assign window_energy = partial4 + {2'b0, energy};
@@ -136,14 +170,21 @@ module channel_estimator #(
   assign window_ready  = !parity_first & (energy_count == 3'd4);
   assign take          = valid2 & window_ready & (!have_best | (window_energy > best_energy));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (valid2 | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk or negedge rst_n) begin
     if (!rst_n) begin
       partial1     <= '0;
       partial2     <= '0;
       partial3     <= '0;
       partial4     <= '0;
       energy_count <= '0;
-    end else if (valid2) begin
+    end else begin
       partial1     <= energy;
       partial2     <= {1'b0, partial1} + {1'b0, energy};
       partial3     <= partial2 + {1'b0, energy};
@@ -152,14 +193,21 @@ module channel_estimator #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_best_energy_gate (
+    .clk         (clk),
+    .enable      ((pass_valid & (pass_base == 8'd84)) | take | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (best_energy_clk)
+  );
+
+  always_ff @(posedge best_energy_clk or negedge rst_n) begin
     if (!rst_n) begin
       have_best   <= 1'b0;
       best_energy <= '0;
       best_start  <= '0;
     end else if (pass_valid & (pass_base == 8'd84)) begin
       have_best <= 1'b0;
-    end else if (take) begin
+    end else begin
       have_best   <= 1'b1;
       best_energy <= window_energy;
       best_start  <= offset2 - 8'd8;
@@ -170,29 +218,40 @@ module channel_estimator #(
   logic finishing;
   logic start_reads;
   logic [1:0] read_count;
+  logic       read_clk;
 
   assign start_reads = finishing & !lane_stepping & !valid1 & !valid2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      finishing   <= 1'b0;
+      finishing <= 1'b0;
+    end else if (start_reads) begin
+      finishing <= 1'b0;
+    end else if (corr_done) begin
+      finishing <= 1'b1;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (start_reads | est_rd_en | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
       est_rd_en   <= 1'b0;
       est_rd_addr <= '0;
       read_count  <= '0;
     end else if (start_reads) begin
-      finishing   <= 1'b0;
       est_rd_en   <= 1'b1;
       est_rd_addr <= {1'b0, best_start} + 9'd128;
       read_count  <= '0;
     end else begin
-      if (corr_done) begin
-        finishing <= 1'b1;
-      end
-      if (est_rd_en) begin
-        est_rd_en   <= read_count != 2'd3;
-        est_rd_addr <= est_rd_addr + 9'd2;
-        read_count  <= read_count + 2'd1;
-      end
+      est_rd_en   <= read_count != 2'd3;
+      est_rd_addr <= est_rd_addr + 9'd2;
+      read_count  <= read_count + 2'd1;
     end
   end
 
@@ -209,6 +268,7 @@ module channel_estimator #(
   logic [37:0] reduced [1:4];
   logic        rounding;
   logic [15:0] rounded;
+  logic        best_clk;
 
   assign sample_valid = sample_pipe[1];
 
@@ -264,7 +324,14 @@ module channel_estimator #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (take | sample_valid | rounding | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge best_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int place = 0; place < 5; place++) begin
         best[place] <= '0;
@@ -279,7 +346,7 @@ module channel_estimator #(
         best[place-1] <= (place + int'(sample_index) <= 4) ? reduced[place] : best[place];
       end
       best[4] <= best[0];
-    end else if (rounding) begin
+    end else begin
       for (int place = 1; place <= 4; place++) begin
         best[place-1] <= best[place];
       end
@@ -293,6 +360,8 @@ module channel_estimator #(
   logic [17:0] magnitude_or;
   logic [17:0] final_or;
   logic [3:0]  shift;
+  logic        magnitude_clk;
+  logic        shift_clk;
 
   function automatic logic [17:0] magnitude(logic [18:0] value);
     return value[18] ? 18'(-value) : value[17:0];
@@ -311,17 +380,33 @@ module channel_estimator #(
 
   assign final_or = magnitude_or | magnitude(best[0][37:19]) | magnitude(best[0][18:0]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_magnitude_gate (
+    .clk         (clk),
+    .enable      (sample_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk or negedge rst_n) begin
     if (!rst_n) begin
       magnitude_or <= '0;
-      shift        <= '0;
     end else begin
-      if (sample_valid) begin
-        magnitude_or <= (sample_index == 2'd0) ? magnitude(best[0][37:19]) | magnitude(best[0][18:0]) : final_or;
-      end
-      if (taps_ready) begin
-        shift <= leading_shift(final_or, cfg_tap_headroom);
-      end
+      magnitude_or <= (sample_index == 2'd0) ? magnitude(best[0][37:19]) | magnitude(best[0][18:0]) : final_or;
+    end
+  end
+
+  clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (taps_ready | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift <= '0;
+    end else begin
+      shift <= leading_shift(final_or, cfg_tap_headroom);
     end
   end
 
@@ -371,20 +456,33 @@ module channel_estimator #(
   end
 
   // registered estimate
+  logic estimate_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       est_valid <= 1'b0;
+    end else begin
+      est_valid <= rounded_all;
+    end
+  end
+
+  clock_gate u_estimate_gate (
+    .clk         (clk),
+    .enable      (rounded_all | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
+    if (!rst_n) begin
       est_taps  <= '0;
       est_shift <= '0;
       est_start <= '0;
     end else begin
-      est_valid <= rounded_all;
-      if (rounded_all) begin
-        est_taps  <= {best[0][26:19], best[0][7:0], best[4][26:19], best[4][7:0], best[3][26:19], best[3][7:0],
-                      best[2][26:19], best[2][7:0], best[1][26:19], best[1][7:0]};
-        est_shift <= shift;
-        est_start <= best_start;
-      end
+      est_taps  <= {best[0][26:19], best[0][7:0], best[4][26:19], best[4][7:0], best[3][26:19], best[3][7:0],
+                    best[2][26:19], best[2][7:0], best[1][26:19], best[1][7:0]};
+      est_shift <= shift;
+      est_start <= best_start;
     end
   end
 

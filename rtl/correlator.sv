@@ -24,36 +24,61 @@ module correlator #(
   logic [6:0] read_index;
   logic       read_last;
   logic [7:0] next_base;
+  logic       read_clk;
+  logic       read_base_clk;
 
   assign read_last = read_index == LAST_READ;
   assign next_base = read_base + BASE_STEP;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (corr_start | corr_rd_en | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       corr_rd_en   <= 1'b0;
       corr_rd_addr <= '0;
-      read_base    <= '0;
       read_index   <= '0;
     end else if (corr_start) begin
       corr_rd_en   <= 1'b1;
       corr_rd_addr <= 9'd84;
-      read_base    <= 8'd84;
       read_index   <= '0;
-    end else if (corr_rd_en) begin
+    end else begin
       if (!read_last) begin
         read_index   <= read_index + 7'd1;
         corr_rd_addr <= corr_rd_addr + 9'd2;
       end else if (next_base < 8'd180) begin
         read_index   <= '0;
-        read_base    <= next_base;
         corr_rd_addr <= {1'b0, next_base};
       end else if (!read_base[0]) begin
         read_index   <= '0;
-        read_base    <= 8'd85;
         corr_rd_addr <= 9'd85;
       end else begin
         corr_rd_en <= 1'b0;
       end
+    end
+  end
+
+  // base of each pass
+  clock_gate u_read_base_gate (
+    .clk         (clk),
+    .enable      (corr_start | (corr_rd_en & read_last) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_base_clk)
+  );
+
+  always_ff @(posedge read_base_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_base <= '0;
+    end else if (corr_start) begin
+      read_base <= 8'd84;
+    end else if (next_base < 8'd180) begin
+      read_base <= next_base;
+    end else if (!read_base[0]) begin
+      read_base <= 8'd85;
     end
   end
 
@@ -105,6 +130,7 @@ module correlator #(
     correlator_lane u_lane (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .enable    (control_pipe[lane+1].active),
       .first     (control_pipe[lane+1].first),
       .swap      (control_pipe[lane+1].swap),
@@ -118,10 +144,19 @@ module correlator #(
   // pass results
   // the base is taken with the first data of a pass, because the read side
   // has moved on to the next pass by the time the last lane finishes.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic pass_base_clk;
+
+  clock_gate u_pass_base_gate (
+    .clk         (clk),
+    .enable      ((control_pipe[1].active & control_pipe[1].first) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pass_base_clk)
+  );
+
+  always_ff @(posedge pass_base_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_base <= '0;
-    end else if (control_pipe[1].active & control_pipe[1].first) begin
+    end else begin
       pass_base <= read_base;
     end
   end

@@ -1,6 +1,7 @@
 module correlator_lane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        first,
   input  logic        swap,
@@ -16,6 +17,7 @@ module correlator_lane (
   logic [18:0] term_im;
   logic [18:0] sum_re;
   logic [18:0] sum_im;
+  logic        sum_clk;
 
   assign sample_i = sample[23:12];
   assign sample_q = sample[11:0];
@@ -25,11 +27,18 @@ module correlator_lane (
   assign term_im = swap ? {{7{sample_i[11]}}, sample_i} : {{7{sample_q[11]}}, sample_q};
 
   // add or subtract the term
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (enable | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_re <= '0;
       sum_im <= '0;
-    end else if (enable) begin
+    end else begin
       sum_re <= (first ? 19'd0 : sum_re) + (term_re ^ {19{negate_re}}) + {18'd0, negate_re};
       sum_im <= (first ? 19'd0 : sum_im) + (term_im ^ {19{negate_im}}) + {18'd0, negate_im};
     end
