@@ -58,6 +58,7 @@ module power_integrator (
   logic signed [5:0] excess;
   logic [4:0]        fraction;
   logic              log_valid;
+  logic              log_clk;
 
   always_comb begin
     leading = '0;
@@ -71,14 +72,25 @@ module power_integrator (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       log_valid <= 1'b0;
+    end else begin
+      log_valid <= (phase == 2'd2) & beat_live & window_closed;
+    end
+  end
+
+  clock_gate u_log_gate (
+    .clk         (clk),
+    .enable      ((phase == 2'd2) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (log_clk)
+  );
+
+  always_ff @(posedge log_clk or negedge rst_n) begin
+    if (!rst_n) begin
       excess <= '0;
       fraction <= '0;
     end else begin
-      log_valid <= (phase == 2'd2) & beat_live & window_closed;
-      if (phase == 2'd2) begin
-        excess <= $signed({1'b0, leading}) - $signed({2'b0, cfg_rssi_log2});
-        fraction <= 5'({rssi_acc, 5'd0} >> leading);
-      end
+      excess <= $signed({1'b0, leading}) - $signed({2'b0, cfg_rssi_log2});
+      fraction <= 5'({rssi_acc, 5'd0} >> leading);
     end
   end
 
@@ -87,6 +99,7 @@ module power_integrator (
   logic signed [10:0] log_mean;
   logic [7:0]         scaled;
   logic [7:0]         rssi_code;
+  logic               rssi_code_clk;
 
   always_comb begin
     case (fraction)
@@ -134,12 +147,23 @@ module power_integrator (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rssi_valid <= 1'b0;
-      rssi_code <= '0;
     end else begin
       rssi_valid <= log_valid;
-      if (phase == 2'd3) begin
-        rssi_code <= (log_mean > 11'sd0) ? scaled : 8'd0;
-      end
+    end
+  end
+
+  clock_gate u_rssi_code_gate (
+    .clk         (clk),
+    .enable      ((phase == 2'd3) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rssi_code_clk)
+  );
+
+  always_ff @(posedge rssi_code_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rssi_code <= '0;
+    end else begin
+      rssi_code <= (log_mean > 11'sd0) ? scaled : 8'd0;
     end
   end
 

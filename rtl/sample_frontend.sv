@@ -48,20 +48,32 @@ module sample_frontend (
   logic [4:0]  held_tag;
   logic [95:0] held_data;
   logic [23:0] held_frame;
+  logic        held_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
+    end else begin
+      held_valid <= smp_valid | (held_valid & (phase != 2'd0));
+    end
+  end
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (smp_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
       held_tag <= '0;
       held_data <= '0;
       held_frame <= '0;
     end else begin
-      held_valid <= smp_valid | (held_valid & (phase != 2'd0));
-      if (smp_valid) begin
-        held_tag <= smp_tag;
-        held_data <= smp_data;
-        held_frame <= tdma_frame;
-      end
+      held_tag <= smp_tag;
+      held_data <= smp_data;
+      held_frame <= tdma_frame;
     end
   end
 
@@ -80,43 +92,66 @@ module sample_frontend (
   logic [95:0] write_data;
   logic [23:0] write_frame;
   logic [31:0] context_valid;
+  logic        stage_clk;
+  logic        context_valid_clk;
 
   // a load drops every beat already past its read slot, so that none of them
   // writes a context or sets a valid flag after the flags are cleared
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
-      read_context_valid <= 1'b0;
-      read_tag <= '0;
-      read_data <= '0;
-      read_frame <= '0;
       write_valid <= 1'b0;
-      write_tag <= '0;
-      write_data <= '0;
-      write_frame <= '0;
     end else if (phase == 2'd0) begin
       read_valid <= accept;
-      read_context_valid <= context_valid[held_tag] & !cfg_load;
-      read_tag <= held_tag;
-      read_data <= held_data;
-      read_frame <= held_frame;
       write_valid <= read_valid & !cfg_load;
-      write_tag <= read_tag;
-      write_data <= read_data;
-      write_frame <= read_frame;
     end else if (cfg_load) begin
       read_valid <= 1'b0;
       write_valid <= 1'b0;
     end
   end
 
+  // stage words, loaded in the read slot
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      ((phase == 2'd0) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_context_valid <= 1'b0;
+      read_tag <= '0;
+      read_data <= '0;
+      read_frame <= '0;
+      write_tag <= '0;
+      write_data <= '0;
+      write_frame <= '0;
+    end else begin
+      read_context_valid <= context_valid[held_tag] & !cfg_load;
+      read_tag <= held_tag;
+      read_data <= held_data;
+      read_frame <= held_frame;
+      write_tag <= read_tag;
+      write_data <= read_data;
+      write_frame <= read_frame;
+    end
+  end
+
   // context valid flags
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_context_valid_gate (
+    .clk         (clk),
+    .enable      (cfg_load | (phase == 2'd3 && write_valid) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (context_valid_clk)
+  );
+
+  always_ff @(posedge context_valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       context_valid <= '0;
     end else if (cfg_load) begin
       context_valid <= '0;
-    end else if (phase == 2'd3 && write_valid) begin
+    end else begin
       context_valid[write_tag] <= 1'b1;
     end
   end
@@ -164,21 +199,39 @@ module sample_frontend (
   logic [63:0] context_word;
   logic [63:0] context_even;
   logic [63:12] context_odd;
+  logic         context_even_clk;
+  logic         context_odd_clk;
 
   assign bypass = write_valid & (write_tag == read_tag);
   assign context_word = bypass ? sram_wdata : (read_context_valid ? sram_rdata : '0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_context_even_gate (
+    .clk         (clk),
+    .enable      ((phase == 2'd2) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (context_even_clk)
+  );
+
+  always_ff @(posedge context_even_clk or negedge rst_n) begin
     if (!rst_n) begin
       context_even <= '0;
+    end else begin
+      context_even <= context_word;
+    end
+  end
+
+  clock_gate u_context_odd_gate (
+    .clk         (clk),
+    .enable      ((phase == 2'd3) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (context_odd_clk)
+  );
+
+  always_ff @(posedge context_odd_clk or negedge rst_n) begin
+    if (!rst_n) begin
       context_odd <= '0;
     end else begin
-      if (phase == 2'd2) begin
-        context_even <= context_word;
-      end
-      if (phase == 2'd3) begin
-        context_odd <= context_word[63:12];
-      end
+      context_odd <= context_word[63:12];
     end
   end
 
@@ -323,12 +376,21 @@ module sample_frontend (
   );
 
   // words written back
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic sram_wdata_clk;
+
+  clock_gate u_sram_wdata_gate (
+    .clk         (clk),
+    .enable      ((phase == 2'd1) | (phase == 2'd2) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sram_wdata_clk)
+  );
+
+  always_ff @(posedge sram_wdata_clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_wdata <= '0;
     end else if (phase == 2'd1) begin
       sram_wdata <= {rssi_cnt_field, rssi_acc_field, lag_re_field, write_data[95:84]};
-    end else if (phase == 2'd2) begin
+    end else begin
       sram_wdata <= {tone_field, write_data[83:72]};
     end
   end
