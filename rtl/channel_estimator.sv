@@ -2,6 +2,8 @@ module channel_estimator #(
   parameter int CORR_LANES = 4
 ) (
   input  logic                     clk,
+  input  logic                     root_clk,
+  input  logic                     clk_en,
   input  logic                     rst_n,
   input  logic                     scan_en,
   input  logic [1:0]               cfg_tap_headroom,
@@ -42,8 +44,8 @@ module channel_estimator #(
   assign step = (pass_valid | lane_stepping) & (step_offset < 8'd180);
 
   clock_gate u_lane_gate (
-    .clk         (clk),
-    .enable      (pass_valid | lane_stepping | !rst_n),
+    .clk         (root_clk),
+    .enable      ((clk_en & (pass_valid | lane_stepping)) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
   );
@@ -79,8 +81,8 @@ module channel_estimator #(
   end
 
   clock_gate u_stage1_gate (
-    .clk         (clk),
-    .enable      (step | !rst_n),
+    .clk         (root_clk),
+    .enable      ((clk_en & step) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (stage1_clk)
   );
@@ -122,8 +124,8 @@ module channel_estimator #(
   end
 
   clock_gate u_stage2_gate (
-    .clk         (clk),
-    .enable      (valid1 | !rst_n),
+    .clk         (root_clk),
+    .enable      ((clk_en & valid1) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (stage2_clk)
   );
@@ -171,8 +173,8 @@ module channel_estimator #(
   assign take          = valid2 & window_ready & (!have_best | (window_energy > best_energy));
 
   clock_gate u_partial_gate (
-    .clk         (clk),
-    .enable      (valid2 | !rst_n),
+    .clk         (root_clk),
+    .enable      ((clk_en & valid2) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (partial_clk)
   );
@@ -194,8 +196,8 @@ module channel_estimator #(
   end
 
   clock_gate u_best_energy_gate (
-    .clk         (clk),
-    .enable      ((pass_valid & (pass_base == 8'd84)) | take | !rst_n),
+    .clk         (root_clk),
+    .enable      ((clk_en & ((pass_valid & (pass_base == 8'd84)) | take)) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (best_energy_clk)
   );
@@ -233,8 +235,8 @@ module channel_estimator #(
   end
 
   clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (start_reads | est_rd_en | !rst_n),
+    .clk         (root_clk),
+    .enable      ((clk_en & (start_reads | est_rd_en)) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
@@ -325,8 +327,8 @@ module channel_estimator #(
   end
 
   clock_gate u_best_gate (
-    .clk         (clk),
-    .enable      (take | sample_valid | rounding | !rst_n),
+    .clk         (root_clk),
+    .enable      ((clk_en & (take | sample_valid | rounding)) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (best_clk)
   );
@@ -381,8 +383,8 @@ module channel_estimator #(
   assign final_or = magnitude_or | magnitude(best[0][37:19]) | magnitude(best[0][18:0]);
 
   clock_gate u_magnitude_gate (
-    .clk         (clk),
-    .enable      (sample_valid | !rst_n),
+    .clk         (root_clk),
+    .enable      ((clk_en & sample_valid) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (magnitude_clk)
   );
@@ -396,8 +398,8 @@ module channel_estimator #(
   end
 
   clock_gate u_shift_gate (
-    .clk         (clk),
-    .enable      (taps_ready | !rst_n),
+    .clk         (root_clk),
+    .enable      ((clk_en & taps_ready) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (shift_clk)
   );
@@ -467,8 +469,8 @@ module channel_estimator #(
   end
 
   clock_gate u_estimate_gate (
-    .clk         (clk),
-    .enable      (rounded_all | !rst_n),
+    .clk         (root_clk),
+    .enable      ((clk_en & rounded_all) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (estimate_clk)
   );

@@ -2,6 +2,8 @@ module correlator #(
   parameter int CORR_LANES = 4
 ) (
   input  logic                     clk,
+  input  logic                     root_clk,
+  input  logic                     clk_en,
   input  logic                     rst_n,
   input  logic                     scan_en,
   input  logic                     corr_start,
@@ -31,8 +33,8 @@ module correlator #(
   assign next_base = read_base + BASE_STEP;
 
   clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (corr_start | corr_rd_en | !rst_n),
+    .clk         (root_clk),
+    .enable      ((clk_en & (corr_start | corr_rd_en)) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
@@ -64,8 +66,8 @@ module correlator #(
 
   // base of each pass
   clock_gate u_read_base_gate (
-    .clk         (clk),
-    .enable      (corr_start | (corr_rd_en & read_last) | !rst_n),
+    .clk         (root_clk),
+    .enable      ((clk_en & (corr_start | (corr_rd_en & read_last))) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (read_base_clk)
   );
@@ -128,7 +130,8 @@ module correlator #(
   // lanes
   for (genvar lane = 0; lane < CORR_LANES; lane++) begin : g_lane
     correlator_lane u_lane (
-      .clk       (clk),
+      .root_clk  (root_clk),
+      .clk_en    (clk_en),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
       .enable    (control_pipe[lane+1].active),
@@ -147,8 +150,8 @@ module correlator #(
   logic pass_base_clk;
 
   clock_gate u_pass_base_gate (
-    .clk         (clk),
-    .enable      ((control_pipe[1].active & control_pipe[1].first) | !rst_n),
+    .clk         (root_clk),
+    .enable      ((clk_en & (control_pipe[1].active & control_pipe[1].first)) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (pass_base_clk)
   );

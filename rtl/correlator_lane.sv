@@ -1,5 +1,6 @@
 module correlator_lane (
-  input  logic        clk,
+  input  logic        root_clk,
+  input  logic        clk_en,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        enable,
@@ -28,8 +29,8 @@ module correlator_lane (
 
   // add or subtract the term
   clock_gate u_sum_gate (
-    .clk         (clk),
-    .enable      (enable | !rst_n),
+    .clk         (root_clk),
+    .enable      ((clk_en & enable) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );

@@ -314,6 +314,8 @@ module corvallis_bsic #(
     .CORR_LANES (CORR_LANES)
   ) u_correlator (
     .clk          (corr_clk),
+    .root_clk     (clk),
+    .clk_en       (corr_clk_en),
     .rst_n        (rst_n_sync),
     .scan_en      (scan_en),
     .corr_start   (corr_start),
@@ -330,6 +332,8 @@ module corvallis_bsic #(
     .CORR_LANES (CORR_LANES)
   ) u_channel_estimator (
     .clk              (corr_clk),
+    .root_clk         (clk),
+    .clk_en           (corr_clk_en),
     .rst_n            (rst_n_sync),
     .scan_en          (scan_en),
     .cfg_tap_headroom (cfg_tap_headroom),

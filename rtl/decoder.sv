@@ -106,7 +106,6 @@ module decoder (
   traceback u_traceback (
     .clk        (clk),
     .rst_n      (rst_n),
-    .scan_en    (scan_en),
     .start      (last_write),
     .rd_req     (trace_req),
     .rd_addr    (trace_addr),

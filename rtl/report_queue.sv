@@ -81,9 +81,11 @@ module report_queue (
 
   logic rpt_data_clk;
 
+  // with nothing to show the register already holds zeros, so it loads only
+  // while an entry is shown or waits
   clock_gate u_rpt_data_gate (
     .clk         (clk),
-    .enable      (load_output | !rst_n),
+    .enable      ((load_output & (rpt_valid | prefetch_valid | fetched_valid)) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (rpt_data_clk)
   );

@@ -100,9 +100,11 @@ module sample_frontend (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
+      read_context_valid <= 1'b0;
       write_valid <= 1'b0;
     end else if (phase == 2'd0) begin
       read_valid <= accept;
+      read_context_valid <= context_valid[held_tag] & !cfg_load;
       write_valid <= read_valid & !cfg_load;
     end else if (cfg_load) begin
       read_valid <= 1'b0;
@@ -110,17 +112,27 @@ module sample_frontend (
     end
   end
 
-  // stage words, loaded in the read slot
+  // stage words, loaded in a read slot only while a new beat moves through,
+  // because a read slot without one would load the words that they already hold
+  logic stage_live;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_live <= 1'b0;
+    end else if (phase == 2'd0) begin
+      stage_live <= held_valid;
+    end
+  end
+
   clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      ((phase == 2'd0) | !rst_n),
+    .enable      (((phase == 2'd0) & (held_valid | stage_live)) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (stage_clk)
   );
 
   always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_context_valid <= 1'b0;
       read_tag <= '0;
       read_data <= '0;
       read_frame <= '0;
@@ -128,7 +140,6 @@ module sample_frontend (
       write_data <= '0;
       write_frame <= '0;
     end else begin
-      read_context_valid <= context_valid[held_tag] & !cfg_load;
       read_tag <= held_tag;
       read_data <= held_data;
       read_frame <= held_frame;

@@ -1,7 +1,6 @@
 module traceback (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        start,
   output logic        rd_req,
   output logic [5:0]  rd_addr,
@@ -43,21 +42,12 @@ module traceback (
 
   // decoded path
   // the low four bits are the current state, and word k shifts in u(k-4)
-  logic info_bits_clk;
-
-  clock_gate u_info_bits_gate (
-    .clk         (clk),
-    .enable      (start | data_valid[1] | !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (info_bits_clk)
-  );
-
-  always_ff @(posedge info_bits_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       info_bits <= '0;
     end else if (start) begin
       info_bits <= '0;
-    end else begin
+    end else if (data_valid[1]) begin
       info_bits <= {info_bits[33:0], rd_data[info_bits[3:0]]};
     end
   end
