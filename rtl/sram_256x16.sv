@@ -10,8 +10,6 @@ module sram_256x16 (
 );
 
   logic [15:0] macro_rdata;
-  logic        access;
-  logic        rdata_clk;
 
   RM_IHPSG13_1P_256x16_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -33,25 +31,8 @@ module sram_256x16 (
     .A_BIST_BM   ('0)
   );
 
-  // the macro output only moves on the edge that ends an access, so rdata
-  // needs a clock only in the cycle after one
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      access <= 1'b0;
-    end else begin
-      access <= req;
-    end
-  end
-
-  clock_gate u_rdata_gate (
-    .clk         (clk),
-    .enable      (access | !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (rdata_clk)
-  );
-
   // no reset here because the macro output is unknown until its first read
-  always_ff @(posedge rdata_clk) begin
+  always_ff @(posedge clk) begin
     rdata <= macro_rdata;
   end
 
