@@ -28,7 +28,7 @@ include tools/flow.mk
 
 # continuous integration: model, bench, flow through placement, equivalence,
 # early sign-off and the floorplan targets
-ci: model-test check-cases mutants check-floorplan equivalence early scan-shift reset-x
+ci: model-test check-cases mutants check-floorplan equivalence check-gates early scan-shift reset-x
 
 # the whole sign-off from the RTL: the layout, the project's own checks on
 # the routed netlist, then the sign-off command (SIGNOFF_ARGS=--record renews
@@ -41,6 +41,7 @@ signoff: layout
 	$(MAKE) reset-x RESET_NETLIST=$(FLOW_OUT)/final/$(DESIGN_NAME).v || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) exceptions || status=1; \
+	$(MAKE) check-gates || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN_NAME) || status=1; \
 	exit $$status
 
@@ -74,8 +75,16 @@ picture:
 
 # project checks beside sign-off, each seen to fail on a bad copy first
 include tools/own.mk
-.PHONY: scan-shift reset-x clock-report
+.PHONY: scan-shift reset-x clock-report check-gates
 CHECK_OUT ?= build/checks
+
+# every clock gate of the synthesized netlist against the specification's table, and the table against them
+check-gates: $(FLOW_OUT)/synth/$(DESIGN_NAME).v
+	mkdir -p $(CHECK_OUT)
+	sed '/- ``u_shift_gate``/d' doc/specification.rst > $(CHECK_OUT)/gates_bad.rst
+	! python3 scripts/check_gates.py --spec $(CHECK_OUT)/gates_bad.rst --netlist $< > $(CHECK_OUT)/gates_bad.txt
+	grep -q 'FAIL u_channel_estimator.u_shift_gate is in the netlist but not in the table' $(CHECK_OUT)/gates_bad.txt
+	python3 scripts/check_gates.py --netlist $<
 GATE_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(foreach sram,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(sram).v)

@@ -781,10 +781,389 @@ The rules for every gate:
   (Memories), so an idle macro draws only its leakage and the small clock
   power that the macro's Liberty gives with ``A_MEN`` low.
 
-When no beat arrives, no burst is in the back end, no report waits and no
-ring transfer runs, every bank gate is closed. The table Bank clock gates
-lists every gate, its bank, its enable and the cycle in which the enable is
-known.
+Bank clock gates
+~~~~~~~~~~~~~~~~
+
+Every gate below but ``u_transfer_word_gate`` also opens in reset. Gates in
+``u_correlator`` and ``u_channel_estimator`` take the free clock and the
+unit enable ``corr_clk_en``, so that no register sits behind two gates. An
+enable is computed in the cycle that ends with the edge that it passes, from
+the registers or ports named in the last column; ``smp_valid`` and
+``rpt_ready`` arrive 3.5 and 3.9 ns into that cycle. The unit gates
+``u_corr_gate``, ``u_eq_gate`` and ``u_dec_gate`` are in the top level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 30 6 40 14
+
+   * - instance
+     - gate
+     - registers
+     - bits
+     - enable
+     - enable from
+   * - ``u_sample_frontend``
+     - ``u_held_gate``
+     - held_tag, held_data, held_frame
+     - 125
+     - smp_valid
+     - port smp_valid
+   * - ``u_sample_frontend``
+     - ``u_stage_gate``
+     - read_tag, read_data, read_frame, write_tag, write_data, write_frame
+     - 250
+     - phase == 0 and (held_valid or stage_live)
+     - registers
+   * - ``u_sample_frontend``
+     - ``u_context_valid_gate``
+     - context_valid
+     - 32
+     - cfg_load, or phase == 3 and write_valid
+     - registers
+   * - ``u_sample_frontend``
+     - ``u_context_even_gate``
+     - context_even
+     - 64
+     - phase == 2
+     - registers
+   * - ``u_sample_frontend``
+     - ``u_context_odd_gate``
+     - context_odd
+     - 52
+     - phase == 3
+     - registers
+   * - ``u_sample_frontend``
+     - ``u_sram_wdata_gate``
+     - sram_wdata
+     - 64
+     - phase == 1 or phase == 2
+     - registers
+   * - ``u_sample_frontend.u_context``
+     - ``u_rdata_gate``
+     - rdata
+     - 64
+     - access (the request of the cycle before)
+     - registers
+   * - ``u_sample_frontend.u_power``
+     - ``u_log_gate``
+     - excess, fraction
+     - 11
+     - phase == 2
+     - registers
+   * - ``u_sample_frontend.u_power``
+     - ``u_rssi_code_gate``
+     - rssi_code
+     - 8
+     - phase == 3
+     - registers
+   * - ``u_capture_control``
+     - ``u_frame_gate``
+     - waiting_frame
+     - 14
+     - refused and (waiting_match or not waiting_live)
+     - front-end logic
+   * - ``u_capture_control``
+     - ``u_tag_gate``
+     - waiting_tag
+     - 5
+     - refused and not waiting_live and not cfg_load
+     - front-end logic
+   * - ``u_capture_control``
+     - ``u_write_gate``
+     - write_active, write_index, write_samples
+     - 99
+     - cfg_load or cap_valid or write_active
+     - front-end logic
+   * - ``u_capture_control``
+     - ``u_beat_gate``
+     - write_buffer, write_beat
+     - 8
+     - cap_valid and not cfg_load
+     - front-end logic
+   * - ``u_capture_control``
+     - ``u_stamp_gate``
+     - owner, stamp (both buffers)
+     - 58
+     - cap_valid and cap_beat == 0
+     - front-end logic
+   * - ``u_capture_control.u_buffer_a``
+     - ``u_rdata_gate``
+     - rdata
+     - 32
+     - access
+     - registers
+   * - ``u_capture_control.u_buffer_b``
+     - ``u_rdata_gate``
+     - rdata
+     - 32
+     - access
+     - registers
+   * - ``u_correlator``
+     - ``u_read_gate``
+     - corr_rd_en, corr_rd_addr, read_index
+     - 17
+     - corr_clk_en and (corr_start or corr_rd_en)
+     - registers
+   * - ``u_correlator``
+     - ``u_read_base_gate``
+     - read_base
+     - 8
+     - corr_clk_en and (corr_start or corr_rd_en and read_last)
+     - registers
+   * - ``u_correlator``
+     - ``u_pass_base_gate``
+     - pass_base
+     - 8
+     - corr_clk_en and the first data of a pass
+     - registers
+   * - ``u_correlator.g_lane[0..1].u_lane``
+     - ``u_sum_gate``
+     - sum_re, sum_im
+     - 38 each
+     - corr_clk_en and the lane's data valid
+     - registers
+   * - ``u_channel_estimator``
+     - ``u_lane_gate``
+     - lane_index, lane_stepping, lane_offset
+     - 11
+     - corr_clk_en and (pass_valid or lane_stepping)
+     - registers
+   * - ``u_channel_estimator``
+     - ``u_stage1_gate``
+     - offset1, value1
+     - 46
+     - corr_clk_en and step
+     - registers
+   * - ``u_channel_estimator``
+     - ``u_stage2_gate``
+     - offset2, square_re, square_im, history
+     - 244
+     - corr_clk_en and valid1
+     - registers
+   * - ``u_channel_estimator``
+     - ``u_partial_gate``
+     - partial1 to partial4, energy_count
+     - 103
+     - corr_clk_en and valid2
+     - registers
+   * - ``u_channel_estimator``
+     - ``u_best_energy_gate``
+     - have_best, best_energy, best_start
+     - 35
+     - corr_clk_en and (the first pass or take)
+     - estimator logic
+   * - ``u_channel_estimator``
+     - ``u_read_gate``
+     - est_rd_en, est_rd_addr, read_count
+     - 12
+     - corr_clk_en and (start_reads or est_rd_en)
+     - registers
+   * - ``u_channel_estimator``
+     - ``u_best_gate``
+     - best
+     - 190
+     - corr_clk_en and (take or sample_valid or rounding)
+     - estimator logic
+   * - ``u_channel_estimator``
+     - ``u_magnitude_gate``
+     - magnitude_or
+     - 18
+     - corr_clk_en and sample_valid
+     - registers
+   * - ``u_channel_estimator``
+     - ``u_shift_gate``
+     - shift
+     - 4
+     - corr_clk_en and taps_ready
+     - registers
+   * - ``u_channel_estimator``
+     - ``u_estimate_gate``
+     - est_taps, est_shift, est_start
+     - 92
+     - corr_clk_en and rounded_all
+     - registers
+   * - ``u_arctan_cordic``
+     - ``u_queue_gate``
+     - queue
+     - 196
+     - push
+     - front-end logic
+   * - ``u_arctan_cordic``
+     - ``u_vector_gate``
+     - busy, step, x, y, z
+     - 69
+     - take or busy
+     - registers
+   * - ``u_arctan_cordic``
+     - ``u_tag_gate``
+     - tag
+     - 5
+     - take
+     - registers
+   * - ``u_burst_sequencer.g_buffer[0..1]``
+     - ``u_wait_gate``
+     - waiting, wait_count
+     - 13 each
+     - fill or take or (waiting and wait_count not at its maximum)
+     - capture logic
+   * - ``u_burst_sequencer.g_buffer[0..1]``
+     - ``u_stamp_gate``
+     - waiting_tag, waiting_stamp
+     - 29 each
+     - fill
+     - capture logic
+   * - ``u_burst_sequencer``
+     - ``u_front_gate``
+     - front_busy, front_buffer, release_buffer, burst_count
+     - 15
+     - handover or eq_read_done or (front_busy and burst_count not at its maximum)
+     - registers
+   * - ``u_burst_sequencer``
+     - ``u_burst_gate``
+     - burst_tag, burst_stamp, burst_timing
+     - 36
+     - decode
+     - registers
+   * - ``u_burst_sequencer``
+     - ``u_front_latency_gate``
+     - front_latency
+     - 9
+     - est_valid or (estimated and front_latency not at its maximum)
+     - registers
+   * - ``u_burst_sequencer``
+     - ``u_back_latency_gate``
+     - back_latency
+     - 9
+     - decode or (back_busy and back_latency not at its maximum)
+     - registers
+   * - ``u_burst_sequencer``
+     - ``u_max_wait_gate``
+     - max_wait
+     - 12
+     - a handover whose wait exceeds max_wait
+     - registers
+   * - ``u_burst_sequencer``
+     - ``u_max_burst_gate``
+     - max_burst
+     - 12
+     - a burst whose cycles exceed max_burst
+     - registers
+   * - ``u_burst_sequencer``
+     - ``u_max_latency_gate``
+     - max_latency
+     - 9
+     - a burst whose latency exceeds max_latency
+     - registers
+   * - ``u_report_queue``
+     - ``u_rssi_held_gate``
+     - rssi_held
+     - 64
+     - rssi_valid
+     - registers
+   * - ``u_report_queue``
+     - ``u_rpt_data_gate``
+     - rpt_valid, rpt_data
+     - 65
+     - (rpt_ready or not rpt_valid) and (rpt_valid or prefetch_valid or fetched_valid)
+     - port rpt_ready
+   * - ``u_report_queue``
+     - ``u_prefetch_gate``
+     - prefetch, taken_ptr
+     - 71
+     - take_fetched
+     - port rpt_ready
+   * - ``u_report_queue``
+     - ``u_write_ptr_gate``
+     - write_ptr
+     - 7
+     - store_write
+     - registers
+   * - ``u_report_queue``
+     - ``u_read_ptr_gate``
+     - read_ptr
+     - 7
+     - store_read
+     - port rpt_ready
+   * - ``u_report_queue.u_queue_store``
+     - ``u_rdata_gate``
+     - rdata
+     - 64
+     - access
+     - registers
+   * - ``u_sb_result``
+     - ``u_entry_gate``
+     - entry_tag, entry_crc_ok, entry_info, entry_timing, entry_stamp
+     - 62
+     - info_valid
+     - registers
+   * - ``u_config_ring``
+     - ``u_cfg_gate``
+     - cfg_enable, cfg_rssi_log2, cfg_block_beats, cfg_coh_blocks, cfg_tap_headroom, cfg_loaded
+     - 47
+     - config_take
+     - registers
+   * - ``u_config_ring``
+     - ``u_snapshot_gate``
+     - snapshot
+     - 64
+     - status_req_sync and not status_ack
+     - registers
+   * - ``u_config_ring``
+     - ``u_sb_count_gate``
+     - sb_count
+     - 8
+     - ev_sb
+     - registers
+   * - ``u_config_ring``
+     - ``u_crc_fail_count_gate``
+     - crc_fail_count
+     - 8
+     - ev_crc_fail
+     - registers
+   * - ``u_config_ring``
+     - ``u_refusal_count_gate``
+     - refusal_count
+     - 6
+     - ev_refusal and the count below its maximum
+     - registers
+   * - ``u_config_ring``
+     - ``u_rssi_drop_count_gate``
+     - rssi_drop_count
+     - 6
+     - ev_rssi_drop and the count below its maximum
+     - report-queue logic
+   * - ``u_config_ring (ring_clk)``
+     - ``u_ring_shift_gate``
+     - ring
+     - 64
+     - capture or shift
+     - ring registers
+   * - ``u_config_ring (ring_clk)``
+     - ``u_config_word_gate``
+     - config_word
+     - 45
+     - update
+     - ring registers
+   * - ``u_config_ring (ring_clk)``
+     - ``u_transfer_word_gate``
+     - transfer_word
+     - 45
+     - config_start, with no reset term
+     - ring registers
+   * - ``u_config_ring (ring_clk)``
+     - ``u_status_word_gate``
+     - status_word
+     - 64
+     - status_req and status_ack_sync
+     - ring registers
+
+The 62 bank gates hold 2935 register bits. While no beat arrives, no
+burst is in the back end, no report waits and the ring is quiet, every bank
+gate is closed but six. ``u_context_even_gate``, ``u_context_odd_gate``,
+``u_sram_wdata_gate`` and the two gates of ``u_power`` open once in each
+four-cycle frame of the front end, because their words follow the frame
+whether a beat moves or not. ``u_snapshot_gate`` opens once in each status
+transfer, which the ring repeats without a pause.
 
 Enable timing
 ~~~~~~~~~~~~~
