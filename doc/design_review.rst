@@ -10,7 +10,11 @@ several of them.
 
 A second reading of the plan against the requirements found R14 to R18.
 A reading of the design at its first full sign-off found R19 to R23, which
-concern the design and its layout rather than the plan.
+concern the design and its layout rather than the plan. A reading of the
+clock-gating plan for release 1.1 (Clock gating in the specification)
+against the requirements, before its RTL, found R24 to R31; its cases were
+worked on the release 1.0 design, the kit's gate cell and small trial
+trees, since no gated design existed yet.
 Each case was worked through the design as it then stood, and a test that
 shows it was added and run. R14 failed and R15 failed in part, so the
 design was changed for them. R16 to R18 were left open by the plan and were
@@ -271,3 +275,82 @@ already settled by the specification, which now states them in full.
      - Bench sequence ``status_age`` (60 status loads across the
        handshake, both age bounds) and a burst of ``marginal`` that decodes
        only while c(48) stays at -2. Mutants check 28 of 30 and 20 of 20.
+   * - R24
+     - Gates open while the block is idle. In 2,000 idle cycles of the
+       release 1.0 RTL the report output register's condition
+       (``rpt_ready`` or not ``rpt_valid``) held in every cycle, the front
+       end's stage words' (read slot) in 500 and the status snapshot's in
+       58, so the plan's claim that every gate closes while idle was false.
+     - moderate
+     - The report output register loads only while an entry is shown or
+       waits; without one it already holds zeros. The stage words load in
+       a read slot only while a new beat moves through (a one-bit flag).
+       Both enables are exact, so no register takes another value. The
+       gates that still open while idle are named in the specification
+       (the front end's frame words and the status snapshot).
+     - Gate-watch bench (``tests/bench``), which checks every gate's enable
+       cycle by cycle. Bench 16 of 16 with unchanged figures.
+   * - R25
+     - The plan named a table of bank gates that did not exist, so no
+       enable could be checked against it.
+     - moderate
+     - The table Bank clock gates lists all 62 gates with their registers,
+       bits, enable and its source.
+     - ``make check-gates`` holds the synthesized netlist's gates to the
+       table, seen to fail on a copy without one row; the gate-watch bench
+       reads its enables.
+   * - R26
+     - A bank gate behind a unit gate adds a gate level. On the sign-off's
+       own parasitics the release 1.0 tree already reached 1.497 ns at the
+       slow corner without derates, and in a trial tree one gate behind
+       another raised insertion from 0.645 to 0.841 ns and skew from 0.017
+       to 0.089 ns.
+     - serious
+     - The bank gates of the correlator and the estimator take the free
+       clock, with the unit enable ``corr_clk_en`` in their enable, which
+       passes the same edges as the two gates in series. The decoder's
+       traceback and survivor store keep no bank gate.
+     - Clock report of the routed block (insertion at most 1.5 ns, skew at
+       most 0.3 ns) and the sign-off's clocks check, run record Power
+       recovery.
+   * - R27
+     - A gate's clock arrives 0.8 to 1.0 ns before its registers' at the
+       slow corner (0.35 to 0.4 ns at the fast), not the 0.2 to 0.4 ns of
+       the plan, so every enable has that much less time. No path failed on
+       the release 1.0 figures.
+     - minor
+     - The specification gives the measured figure. Enables are timed as
+       clock-gating checks after the tree is built.
+     - The sign-off's slack check (clock-gating setup and hold at both
+       corners).
+   * - R28
+     - ``scan_en`` is held by case analysis in both modes, so no path
+       through a gate's test enable or a flip-flop's scan select is timed.
+     - minor
+     - None in the design: ``scan_en`` is static during shift and capture.
+       The integration notes give how long it must be stable before the
+       first and after the last shift edge.
+     - Not covered by a run (written reason).
+   * - R29
+     - The reset term of a gate's enable rises asynchronously. A runt pulse
+       on the gated clock at reset entry was suspected.
+     - note
+     - None needed. The gate's latch passes the enable only while the
+       clock is low, when the gated clock is low too, and holds it while
+       the clock is high, so a change of the enable cannot cut a pulse.
+     - Reasoned only, not run.
+   * - R30
+     - The reset term on the gate of the ring's transfer register, which
+       has no reset, would load the default word during a ring reset while
+       the core may be taking a cut load (R19).
+     - moderate
+     - ``u_transfer_word_gate`` has no reset term.
+     - Bench sequence ``ring_cut``.
+   * - R31
+     - ``rpt_ready`` becomes a gate enable beside ``smp_valid``, so the
+       integration notes' port timing no longer follows from the plan.
+     - minor
+     - The port table of the integration notes is taken again from the
+       routed block's timing.
+     - The hand-off views' check (``make views``), which holds the Liberty
+       arcs to the routed port timing.

@@ -261,5 +261,10 @@ up to 25 MHz. Nine chains run from ``scan_in[i]`` to ``scan_out[i]``: chains
 0 to 7 on ``clk`` with 680 or 681 flip-flops each, and chain 8 on
 ``ring_clk`` with 234. ``scan_mode`` also routes each reset pin around its synchronizer, so
 the tester controls the resets directly. In functional mode ``scan_en`` and
-``scan_mode`` must be held low. The SRAMs have no BIST connection; their
+``scan_mode`` must be held low. ``scan_en`` also holds every clock gate of
+the block open, so in shift every flip-flop takes every edge, and in capture
+the gates follow their functional enables. Its paths are not timed in
+either mode, since the constraints hold it constant in each, so it must be
+stable for one period of the slower clock in use (40 ns in shift) before the
+first edge after it changes. The SRAMs have no BIST connection; their
 BIST ports are tied inactive inside the block.

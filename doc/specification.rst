@@ -789,8 +789,12 @@ Every gate below but ``u_transfer_word_gate`` also opens in reset. Gates in
 unit enable ``corr_clk_en``, so that no register sits behind two gates. An
 enable is computed in the cycle that ends with the edge that it passes, from
 the registers or ports named in the last column; ``smp_valid`` and
-``rpt_ready`` arrive 3.5 and 3.9 ns into that cycle. The unit gates
-``u_corr_gate``, ``u_eq_gate`` and ``u_dec_gate`` are in the top level.
+``rpt_ready`` arrive 3.5 and 3.9 ns into that cycle. The unit gates are in
+the top level: ``u_corr_gate``, ``u_dec_gate``, and for the equalizer three
+gates of one enable (``u_eq_gate`` for its control and add-compare-select
+array, ``u_eq_metrics_gate`` for its branch metrics and
+``u_eq_exchange_gate`` for its register exchange), so that none of their
+subtrees needs more levels than the free tree.
 
 .. list-table::
    :header-rows: 1

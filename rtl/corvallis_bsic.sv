@@ -30,6 +30,8 @@ module corvallis_bsic #(
   logic        ring_rst_n_sync;
   logic        corr_clk;
   logic        eq_clk;
+  logic        eq_metrics_clk;
+  logic        eq_exchange_clk;
   logic        dec_clk;
   logic        corr_clk_en;
   logic        eq_clk_en;
@@ -151,11 +153,27 @@ module corvallis_bsic #(
     .gated_clk   (corr_clk)
   );
 
+  // the equalizer's 2,000 flip-flops take three gates of one enable, so that
+  // no subtree behind a gate needs more levels than the free tree
   clock_gate u_eq_gate (
     .clk         (clk),
     .enable      (eq_clk_en | in_reset),
     .test_enable (scan_en),
     .gated_clk   (eq_clk)
+  );
+
+  clock_gate u_eq_metrics_gate (
+    .clk         (clk),
+    .enable      (eq_clk_en | in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (eq_metrics_clk)
+  );
+
+  clock_gate u_eq_exchange_gate (
+    .clk         (clk),
+    .enable      (eq_clk_en | in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (eq_exchange_clk)
   );
 
   clock_gate u_dec_gate (
@@ -352,6 +370,8 @@ module corvallis_bsic #(
 
   equalizer u_equalizer (
     .clk           (eq_clk),
+    .metrics_clk   (eq_metrics_clk),
+    .exchange_clk  (eq_exchange_clk),
     .rst_n         (rst_n_sync),
     .eq_start      (eq_start),
     .est_taps      (est_taps),

@@ -1,5 +1,7 @@
 module equalizer (
   input  logic        clk,
+  input  logic        metrics_clk,
+  input  logic        exchange_clk,
   input  logic        rst_n,
   input  logic        eq_start,
   input  logic [79:0] est_taps,
@@ -87,7 +89,7 @@ module equalizer (
   logic [319:0] bm;
 
   eq_branch_metrics u_branch_metrics (
-    .clk            (clk),
+    .clk            (metrics_clk),
     .rst_n          (rst_n),
     .est_taps       (est_taps),
     .est_shift      (est_shift),
@@ -171,7 +173,7 @@ module equalizer (
   logic [3:0] tail_reliability;
 
   sova_exchange u_exchange (
-    .clk              (clk),
+    .clk              (exchange_clk),
     .rst_n            (rst_n),
     .decision         (decision),
     .delta            (delta),
