@@ -790,11 +790,13 @@ unit enable ``corr_clk_en``, so that no register sits behind two gates. An
 enable is computed in the cycle that ends with the edge that it passes, from
 the registers or ports named in the last column; ``smp_valid`` and
 ``rpt_ready`` arrive 3.5 and 3.9 ns into that cycle. The unit gates are in
-the top level: ``u_corr_gate``, ``u_dec_gate``, and for the equalizer three
-gates of one enable (``u_eq_gate`` for its control and add-compare-select
-array, ``u_eq_metrics_gate`` for its branch metrics and
-``u_eq_exchange_gate`` for its register exchange), so that none of their
-subtrees needs more levels than the free tree.
+the top level: ``u_corr_gate``, ``u_dec_gate``, and for the equalizer five
+gates of one enable, so that none of their subtrees needs more levels than
+the free tree. ``u_eq_gate`` clocks its control and add-compare-select
+array, ``u_eq_metrics_gate`` and ``u_eq_table_gate`` its branch metrics and
+their table of expected values, and ``u_eq_exchange_gate`` and
+``u_eq_exchange_upper_gate`` rows 0 to 7 and 8 to 15 of its register
+exchange.
 
 .. list-table::
    :header-rows: 1

@@ -31,7 +31,9 @@ module corvallis_bsic #(
   logic        corr_clk;
   logic        eq_clk;
   logic        eq_metrics_clk;
+  logic        eq_table_clk;
   logic        eq_exchange_clk;
+  logic        eq_exchange_upper_clk;
   logic        dec_clk;
   logic        corr_clk_en;
   logic        eq_clk_en;
@@ -153,7 +155,7 @@ module corvallis_bsic #(
     .gated_clk   (corr_clk)
   );
 
-  // the equalizer's 2,000 flip-flops take three gates of one enable, so that
+  // the equalizer's 2,000 flip-flops take five gates of one enable, so that
   // no subtree behind a gate needs more levels than the free tree
   clock_gate u_eq_gate (
     .clk         (clk),
@@ -169,11 +171,25 @@ module corvallis_bsic #(
     .gated_clk   (eq_metrics_clk)
   );
 
+  clock_gate u_eq_table_gate (
+    .clk         (clk),
+    .enable      (eq_clk_en | in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (eq_table_clk)
+  );
+
   clock_gate u_eq_exchange_gate (
     .clk         (clk),
     .enable      (eq_clk_en | in_reset),
     .test_enable (scan_en),
     .gated_clk   (eq_exchange_clk)
+  );
+
+  clock_gate u_eq_exchange_upper_gate (
+    .clk         (clk),
+    .enable      (eq_clk_en | in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (eq_exchange_upper_clk)
   );
 
   clock_gate u_dec_gate (
@@ -369,21 +385,23 @@ module corvallis_bsic #(
   );
 
   equalizer u_equalizer (
-    .clk           (eq_clk),
-    .metrics_clk   (eq_metrics_clk),
-    .exchange_clk  (eq_exchange_clk),
-    .rst_n         (rst_n_sync),
-    .eq_start      (eq_start),
-    .est_taps      (est_taps),
-    .est_shift     (est_shift),
-    .est_start     (est_start),
-    .eq_rd_en      (eq_rd_en),
-    .eq_rd_addr    (eq_rd_addr),
-    .rd_data       (rd_data),
-    .eq_read_done  (eq_read_done),
-    .soft_valid    (soft_valid),
-    .soft_bit      (soft_bit),
-    .eq_done       (eq_done)
+    .clk                (eq_clk),
+    .metrics_clk        (eq_metrics_clk),
+    .table_clk          (eq_table_clk),
+    .exchange_clk       (eq_exchange_clk),
+    .exchange_upper_clk (eq_exchange_upper_clk),
+    .rst_n              (rst_n_sync),
+    .eq_start           (eq_start),
+    .est_taps           (est_taps),
+    .est_shift          (est_shift),
+    .est_start          (est_start),
+    .eq_rd_en           (eq_rd_en),
+    .eq_rd_addr         (eq_rd_addr),
+    .rd_data            (rd_data),
+    .eq_read_done       (eq_read_done),
+    .soft_valid         (soft_valid),
+    .soft_bit           (soft_bit),
+    .eq_done            (eq_done)
   );
 
   decoder u_decoder (

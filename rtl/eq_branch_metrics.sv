@@ -1,5 +1,6 @@
 module eq_branch_metrics (
   input  logic         clk,
+  input  logic         table_clk,
   input  logic         rst_n,
   input  logic [79:0]  est_taps,
   input  logic [3:0]   est_shift,
@@ -82,7 +83,7 @@ module eq_branch_metrics (
   logic signed [10:0] expected_q [16];
 
   for (genvar e = 0; e < 16; e++) begin : g_table
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge table_clk or negedge rst_n) begin
       if (!rst_n) begin
         expected_i[e] <= '0;
         expected_q[e] <= '0;

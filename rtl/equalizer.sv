@@ -1,7 +1,9 @@
 module equalizer (
   input  logic        clk,
   input  logic        metrics_clk,
+  input  logic        table_clk,
   input  logic        exchange_clk,
+  input  logic        exchange_upper_clk,
   input  logic        rst_n,
   input  logic        eq_start,
   input  logic [79:0] est_taps,
@@ -90,6 +92,7 @@ module equalizer (
 
   eq_branch_metrics u_branch_metrics (
     .clk            (metrics_clk),
+    .table_clk      (table_clk),
     .rst_n          (rst_n),
     .est_taps       (est_taps),
     .est_shift      (est_shift),
@@ -174,6 +177,7 @@ module equalizer (
 
   sova_exchange u_exchange (
     .clk              (exchange_clk),
+    .upper_clk        (exchange_upper_clk),
     .rst_n            (rst_n),
     .decision         (decision),
     .delta            (delta),

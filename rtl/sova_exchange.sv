@@ -1,5 +1,6 @@
 module sova_exchange (
   input  logic         clk,
+  input  logic         upper_clk,
   input  logic         rst_n,
   input  logic [15:0]  decision,
   input  logic [175:0] delta,
@@ -61,13 +62,27 @@ module sova_exchange (
       assign next_reliability[4*i +: 4] = (differ[i-1] && bound < kept) ? bound : kept;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        hard[s]        <= '0;
-        reliability[s] <= '0;
-      end else begin
-        hard[s]        <= next_hard;
-        reliability[s] <= next_reliability;
+    // rows 8 to 15 take a clock of their own, so that each half has a
+    // shallow subtree
+    if (s < 8) begin : g_lower
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          hard[s]        <= '0;
+          reliability[s] <= '0;
+        end else begin
+          hard[s]        <= next_hard;
+          reliability[s] <= next_reliability;
+        end
+      end
+    end else begin : g_upper
+      always_ff @(posedge upper_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          hard[s]        <= '0;
+          reliability[s] <= '0;
+        end else begin
+          hard[s]        <= next_hard;
+          reliability[s] <= next_reliability;
+        end
       end
     end
   end

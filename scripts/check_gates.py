@@ -5,7 +5,8 @@ import argparse
 import re
 import sys
 
-UNIT_GATES = {"u_corr_gate", "u_eq_gate", "u_eq_metrics_gate", "u_eq_exchange_gate", "u_dec_gate"}
+UNIT_GATES = {"u_corr_gate", "u_eq_gate", "u_eq_metrics_gate", "u_eq_table_gate", "u_eq_exchange_gate",
+              "u_eq_exchange_upper_gate", "u_dec_gate"}
 
 
 def table_gates(path):
