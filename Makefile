@@ -66,6 +66,16 @@ ir-feeds:
 	        --report build/checks/feed$$pitch/report.json || exit 1; \
 	done
 
+# the kit's extra DRC rules on the routed layout, which a sign-off run leaves out at this size
+# (about 50 minutes on one core)
+.PHONY: extra-drc
+extra-drc:
+	mkdir -p $(CHECK_OUT)
+	sed 's/^extra_rules = false/extra_rules = true/' $(CONFIG) > $(CHECK_OUT)/extra_drc.toml
+	grep -q '^extra_rules = true' $(CHECK_OUT)/extra_drc.toml
+	sed -i '1i name = "$(DESIGN_NAME)"' $(CHECK_OUT)/extra_drc.toml
+	$(SIGNOFF) run $(CHECK_OUT)/extra_drc.toml --only drc --out build/signoff-extra-drc/$(DESIGN_NAME)
+
 # layout picture of a stage's DEF
 PICTURE_DEF ?= build/flow/placed.def
 PICTURE_PNG ?= build/flow/layout.png

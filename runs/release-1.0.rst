@@ -5,9 +5,11 @@ Release 1.0 was made from a clean checkout of commit 4785fd8 with one
 command, ``make release SIGNOFF_ARGS=--record``, which lays out the block
 from the RTL, runs the project's own checks and the whole sign-off, then the
 release run and the hand-off views. It took 50 minutes on this
-machine. The tag ``v1.0`` is on the commit that adds this record and the
+machine. Release 1.0 is commit 4a17819, which adds this record and the
 README to 4785fd8 and changes a few lines of the specification, the design
-review and the integration notes, and nothing else.
+review and the integration notes, and nothing else. The tag ``v1.0`` marks
+it in the repository where it was made, but a clone does not carry tags, so
+the release is named by its commit.
 
 Verdicts
 --------

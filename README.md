@@ -14,10 +14,17 @@ SRAM macros.
 
 ## Release
 
-Release 1.0 is tagged `v1.0`. It holds the design, constraints and scripts
-of commit 4785fd8 and changes only documents: this README, the run records
+The signed-off release is 1.0, commit 4a17819 (a clone carries no tags, so
+releases are named by commit). It holds the design, constraints and scripts
+of commit 4785fd8 and changes only documents: the README, the run records
 and a few lines of the specification, the design review and the
-integration notes. Its figures come from `make release`
+integration notes.
+
+Main holds the work towards release 1.1, which recovers power by clock
+gating at the same function, clock and outline. The locked limits now hold
+power to at most 26.8 mW on the workload run, 20% below release 1.0's
+33.5 mW, and that goal stays in `signoff/pending` until a whole sign-off
+of main passes it. The figures below are release 1.0's. Its figures come from `make release`
 in a clean checkout of 4785fd8 (run release-1.0, 50 minutes): the whole
 sign-off run gives **SIGNOFF PASS**, the release run (`signoff run
 signoff/corvallis_bsic.toml --release`) gives **SIGNOFF PASS** with the
