@@ -17,7 +17,8 @@ set_timing_derate -late 1.05 -net_delay
 # test controls
 # scan_en selects SCD on every flip-flop and holds every clock gate open while the chains shift
 set_case_analysis 1 [get_ports scan_en]
-# the tester drives the resets straight through the scan bypass of reset_sync
+# the tester drives the resets straight through the scan bypass of reset_sync, and so into the reset term
+# of every clock gate's enable
 set_case_analysis 1 [get_ports scan_mode]
 
 # drivers and loads
@@ -51,7 +52,8 @@ set_input_delay {*}$ring_edge -min 0.0 [get_ports {cfg_si cfg_shift cfg_update c
 set_output_delay {*}$ring_edge -max 20.0 [get_ports cfg_so]
 set_output_delay {*}$ring_edge -min 0.0 [get_ports cfg_so]
 # while the chains shift, nothing outside samples the functional outputs, and the functional inputs reach only
-# D pins, which scan_en deselects, and the request pins of the report queue's SRAM, whose contents no chain reads
+# D pins, which scan_en deselects, clock gate enables, which scan_en overrides, and the request pins of the
+# report queue's SRAM, whose contents no chain reads
 # the budgets above are those of functional mode, so only setup is cut here and hold stays timed
 set_false_path -setup -from [get_ports {smp_valid smp_tag[*] smp_data[*] tdma_frame[*] rpt_ready cfg_si cfg_shift cfg_update cfg_capture}]
 set_false_path -setup -to [get_ports {fc_valid fc_data[*] rpt_valid rpt_data[*] cfg_so}]

@@ -1175,13 +1175,15 @@ Enable timing
 ~~~~~~~~~~~~~
 
 A gate sits at the root of its bank's subtree, so its clock arrives earlier
-than the bank's registers' clocks by the latency of that subtree (0.2 to
-0.4 ns). The enable path is timed to the gate's clock pin as a clock-gating
+than the bank's registers' clocks by the latency of that subtree, 0.6 to
+0.9 ns at the slow corner with the gate's own delay. The enable path is timed to the gate's clock pin as a clock-gating
 setup check at the slow corner and a clock-gating hold check at the fast
 corner. Enables that come from the sample ports (``smp_valid``) arrive 3.5 ns
 into the cycle. The clock tree balances the gated branches against the free
 ones within the skew bound of Clocks and resets, and the insertion bound of
-1.5 ns holds for both.
+1.5 ns holds for both. The subtrees behind the gates set the insertion, so
+the tree aims at 80 ps of slew at the register pins, which keeps their
+levels fast.
 
 Scan
 ----

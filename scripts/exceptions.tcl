@@ -26,13 +26,13 @@ set scope {
     {*snapshot*}
         {u_config_ring.status_word*/D}
     {set_false_path -setup -from \[get_ports ?smp_valid *}
-        {*/D u_report_queue.*/A_*}
+        {*/D */GATE u_report_queue.*/A_*}
     {set_false_path -setup -to \[get_ports ?fc_valid *}
         {fc_valid fc_data* rpt_valid rpt_data* cfg_so}
     {set_case_analysis ? \[get_ports scan_en\]}
         {*/SCE}
     {set_case_analysis ? \[get_ports scan_mode\]}
-        {u_core_reset.u_bypass/* u_ring_reset.u_bypass/* */RESET_B}
+        {u_core_reset.u_bypass/* u_ring_reset.u_bypass/* */RESET_B */GATE}
 }
 
 # names of endpoint kinds, by pin
