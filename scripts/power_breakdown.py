@@ -94,6 +94,39 @@ def print_units(table, title):
     print(rule)
 
 
+def print_comparison(before, after, title):
+    # unit gates of the top level join one row, since their number changed
+    def merged(table):
+        result = collections.defaultdict(collections.Counter)
+        for unit, counts in table.items():
+            result["unit clock gates" if unit.endswith("_gate") else unit].update(counts)
+        return result
+    before, after = merged(before), merged(after)
+    units = sorted(set(before) | set(after), key=lambda name: -sum(before[name].values()))
+    print(f"{title} (mW)")
+    print()
+    header = ["unit", "before", "after", "change"]
+    lines = []
+    for unit in units:
+        old, new = sum(before[unit].values()), sum(after[unit].values())
+        lines.append([unit, f"{old:.2f}", f"{new:.2f}", f"{new - old:+.2f}"])
+    for kind in KINDS:
+        old = sum(counts[kind] for counts in before.values())
+        new = sum(counts[kind] for counts in after.values())
+        lines.append([f"kind: {kind}", f"{old:.2f}", f"{new:.2f}", f"{new - old:+.2f}"])
+    old = sum(sum(counts.values()) for counts in before.values())
+    new = sum(sum(counts.values()) for counts in after.values())
+    lines.append(["total", f"{old:.2f}", f"{new:.2f}", f"{new - old:+.2f}"])
+    widths = [max(len(row[column]) for row in [header] + lines) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    print(rule)
+    print("  ".join(name.ljust(width) for name, width in zip(header, widths)))
+    print(rule)
+    for row in lines:
+        print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)))
+    print(rule)
+
+
 def print_banks(rows, least):
     banks = collections.defaultdict(lambda: [0, 0.0, set()])
     for instance, cell, internal, switching, leakage, total in rows:
@@ -114,10 +147,13 @@ def main():
     parser.add_argument("--banks", action="store_true", help="list register banks instead")
     parser.add_argument("--least", type=float, default=0.0, help="smallest bank power in mW to list")
     parser.add_argument("--title", default="power by unit and kind")
+    parser.add_argument("--before", help="an earlier instance table to compare with")
     arguments = parser.parse_args()
     rows = read_table(arguments.table)
     if arguments.banks:
         print_banks(rows, arguments.least)
+    elif arguments.before:
+        print_comparison(by_unit(read_table(arguments.before)), by_unit(rows), arguments.title)
     else:
         print_units(by_unit(rows), arguments.title)
 
