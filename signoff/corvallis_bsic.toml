@@ -6,6 +6,11 @@ synth = "build/flow/synth/corvallis_bsic.v"
 def = "build/flow/final/corvallis_bsic.def"
 gds = "build/flow/final/corvallis_bsic.gds"
 
+[[extra_bench]]
+top = "tb"
+files = ["tb/corvallis_bsic_tb.sv", "tests/bench/gate_watch.sv"]
+plusargs = ["+test=workload", "+test=expiry,ring_status,queue_full"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
