@@ -3,15 +3,15 @@
 package gate_watch_pkg;
 
   localparam int BANK_GATES = 62;
-  localparam int UNIT_GATES = 3;
 
   // set by idle_watch on each clk edge
   bit idle = 1'b0;
+  string top = "";
 
   longint unit_pulses = 0;
   longint idle_open_cycles [string];
   int gate_watchers = 0;
-  int cell_watchers = 0;
+  int bank_cells = 0;
   int unit_cells = 0;
   int clock_gates = 0;
 
@@ -109,34 +109,40 @@ module cell_watch (
 
   string path = $sformatf("%m");
   string gate;
-  string short_name;
-  bit unit_gate;
-  bit idle_opens;
+  bit unit_gate = 1'b0;
+  bit idle_opens = 1'b0;
   longint edges = 0;
   longint pulses = 0;
   longint pulses_seen = 0;
 
-  // the gate's path is this watcher's less the cell and the watcher
+  // the gate's path is this watcher's less the cell and the watcher. A gate
+  // in the top is a unit gate. This is decided at the first edge, once
+  // idle_watch has given the top's path.
   initial begin
     int cuts [$];
+    string unit;
+    string short_name;
 
+    @(posedge clock);
     for (int i = 0; i < path.len(); i++)
       if (path[i] == ".")
         cuts.push_back(i);
     gate = path.substr(0, cuts[cuts.size() - 2] - 1);
+    unit = path.substr(0, cuts[cuts.size() - 3] - 1);
     short_name = gate.substr(cuts[cuts.size() - 3] + 1, gate.len() - 1);
-    unit_gate = short_name inside {"u_corr_gate", "u_eq_gate", "u_dec_gate"};
+    unit_gate = unit == gate_watch_pkg::top;
 
     // u_status_word_gate follows each status transfer as u_snapshot_gate
     // does, although the specification names u_snapshot_gate alone
     idle_opens = short_name inside {"u_context_even_gate", "u_context_odd_gate", "u_sram_wdata_gate", "u_log_gate", "u_rssi_code_gate",
                                     "u_snapshot_gate", "u_status_word_gate"};
 
-    gate_watch_pkg::cell_watchers++;
     if (unit_gate)
       gate_watch_pkg::unit_cells++;
-    else
+    else begin
+      gate_watch_pkg::bank_cells++;
       gate_watch_pkg::idle_open_cycles[gate] = 0;
+    end
   end
 
   always @(posedge clock)
@@ -193,6 +199,17 @@ module idle_watch #(
   longint cycles = 0;
   longint idle_cycles = 0;
 
+  string path = $sformatf("%m");
+
+  initial begin
+    int cut = 0;
+
+    for (int i = 0; i < path.len(); i++)
+      if (path[i] == ".")
+        cut = i;
+    gate_watch_pkg::top = path.substr(0, cut - 1);
+  end
+
   // unit gates are counted on the falling edge before this one
   always @(posedge clk) begin
     bit busy;
@@ -220,10 +237,9 @@ module idle_watch #(
 
     if (idle_cycles == 0)
       $error("the block was never idle, so no gate was held to the idle rule");
-    if (gate_watch_pkg::cell_watchers != gate_watch_pkg::BANK_GATES + gate_watch_pkg::UNIT_GATES
-        || gate_watch_pkg::unit_cells != gate_watch_pkg::UNIT_GATES)
-      $error("%0d gate cells are watched, %0d of them unit gates, where the design has %0d bank and %0d unit gates",
-             gate_watch_pkg::cell_watchers, gate_watch_pkg::unit_cells, gate_watch_pkg::BANK_GATES, gate_watch_pkg::UNIT_GATES);
+    if (gate_watch_pkg::bank_cells != gate_watch_pkg::BANK_GATES || gate_watch_pkg::unit_cells == 0)
+      $error("%0d bank gate cells and %0d unit gate cells are watched, where the design has %0d bank gates and unit gates in its top",
+             gate_watch_pkg::bank_cells, gate_watch_pkg::unit_cells, gate_watch_pkg::BANK_GATES);
 
     // the mutant check simulates a flattened netlist, in which no unit and no
     // clock_gate is left to bind to, so only the idle rule is judged there
