@@ -116,12 +116,19 @@ Clocks
      - skew
    * - ``clk``
      - 8.695 ns
-     - 1.311, 1.391, 1.444 ns
-     - 0.133 ns
+     - 1.298, 1.393, 1.445 ns
+     - 0.147 ns
    * - ``ring_clk``
      - 50 ns
-     - 0.561, 0.566, 0.572 ns
-     - 0.011 ns
+     - 1.013, 1.025, 1.035 ns
+     - 0.022 ns
+
+Most of the block's registers are clocked through its own clock gates
+(Clock gating in the specification). The figures include the gates, and the
+clock tree balances the gated branches against the free ones, so the chip
+sees one insertion delay for each clock pin. The gates on the ring's
+registers put ``ring_clk`` at about 1.0 ns, against 0.57 ns in release 1.0.
+The figures are the project's clock report on the routed block.
 
 The port budgets of the interface document (3.5 ns input delay on the
 sample and timer ports, 3.9 ns on the correction and report ports and on

@@ -920,13 +920,13 @@ exchange.
      - ``u_pass_base_gate``
      - pass_base
      - 8
-     - corr_clk_en and the first data of a pass
+     - corr_clk_en and control_pipe[1].active and control_pipe[1].first
      - registers
    * - ``u_correlator.g_lane[0..1].u_lane``
      - ``u_sum_gate``
      - sum_re, sum_im
      - 38 each
-     - corr_clk_en and the lane's data valid
+     - corr_clk_en and the lane's enable (control_pipe[lane + 1].active)
      - registers
    * - ``u_channel_estimator``
      - ``u_lane_gate``
@@ -956,7 +956,7 @@ exchange.
      - ``u_best_energy_gate``
      - have_best, best_energy, best_start
      - 35
-     - corr_clk_en and (the first pass or take)
+     - corr_clk_en and (pass_valid and pass_base == 84, or take)
      - estimator logic
    * - ``u_channel_estimator``
      - ``u_read_gate``
@@ -1046,19 +1046,19 @@ exchange.
      - ``u_max_wait_gate``
      - max_wait
      - 12
-     - a handover whose wait exceeds max_wait
+     - handover and wait_count[first_full] > max_wait
      - registers
    * - ``u_burst_sequencer``
      - ``u_max_burst_gate``
      - max_burst
      - 12
-     - a burst whose cycles exceed max_burst
+     - eq_read_done and the finished burst's count (burst_count + 1, held at its maximum) > max_burst
      - registers
    * - ``u_burst_sequencer``
      - ``u_max_latency_gate``
      - max_latency
      - 9
-     - a burst whose latency exceeds max_latency
+     - sb_written and back_busy and back_latency > max_latency
      - registers
    * - ``u_report_queue``
      - ``u_rssi_held_gate``
@@ -1164,11 +1164,12 @@ exchange.
      - ring registers
 
 The 62 bank gates hold 2935 register bits. While no beat arrives, no
-burst is in the back end, no report waits and the ring is quiet, every bank
-gate is closed but six. ``u_context_even_gate``, ``u_context_odd_gate``,
-``u_sram_wdata_gate`` and the two gates of ``u_power`` open once in each
-four-cycle frame of the front end, because their words follow the frame
-whether a beat moves or not. ``u_snapshot_gate`` opens once in each status
+burst is in the back end, no report waits and the ring's pins are quiet,
+every bank gate is closed but seven. ``u_context_even_gate``,
+``u_context_odd_gate`` and the two gates of ``u_power`` open once and
+``u_sram_wdata_gate`` twice in each four-cycle frame of the front end,
+because their words follow the frame whether a beat moves or not.
+``u_snapshot_gate`` and ``u_status_word_gate`` open once in each status
 transfer, which the ring repeats without a pause.
 
 Enable timing

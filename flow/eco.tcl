@@ -21,14 +21,16 @@ report_corners $out/eco/before.txt
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 
 # repair round
-# Only a design that misses setup, hold or a limit is touched. Fill comes out first and goes back after the route.
-# The hold margin is half that of the earlier stages, so that the round moves few cells.
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $limits > 0} {
+# Only a design that misses setup, a limit or a hold margin of 80 ps is touched. With the bank clock gates the
+# context SRAM's data inputs came out of routing 47 ps over their hold time at the fast corner, against 74 ps
+# for release 1.0. Fill comes out first and goes back after the route.
+set hold_margin 0.08
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin || $limits > 0} {
     remove_fillers
     global_route -start_incremental
     repair_design
     repair_timing -setup
-    repair_timing -hold -hold_margin 0.05
+    repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $out/eco/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
