@@ -9,10 +9,10 @@ from model.block import (
     Block, Event, ModelError,
 )
 from model.receiver import (
-    DEFAULT_CONFIG_WORD, EXPIRY_FRAMES, FRAME_MODULUS, QUEUE_DEPTH, QUEUE_DROP_LEVEL, RESERVED,
-    STATUS_RSSI_DROP_MASK, STATUS_TIMING_MASK, Config, Context, FIRST_OFFSET, LAST_WINDOW, WINDOW_SAMPLES,
-    back_end, burst_shift, correlate, decode, equalize, estimate, frame_number, frontend_beat,
-    offset_energy, pack_beat, round_away, select_window, tap_sums, unpack_context, wrap,
+    DEFAULT_CONFIG_WORD, EXPIRY_FRAMES, FRAME_MODULUS, METRIC_HALF, METRIC_MASK, QUEUE_DEPTH, QUEUE_DROP_LEVEL,
+    RESERVED, STATUS_RSSI_DROP_MASK, STATUS_TIMING_MASK, Config, Context, FIRST_OFFSET, LAST_WINDOW,
+    WINDOW_SAMPLES, back_end, burst_shift, correlate, decode, equalize, estimate, frame_number,
+    frontend_beat, offset_energy, pack_beat, round_away, select_window, tap_sums, unpack_context, wrap,
 )
 from model.transmitter import (
     FRAME_SAMPLES, channel, fcch_burst, frame_bits, modulate, normal_burst, quantize, sch_burst,
@@ -156,6 +156,21 @@ def linear_window(rng, taps, noise, start=132):
         value *= 1j ** ((n + 2) % 4)
         window[start - 84 + 2 * n] = (int(np.clip(round(value.real), -2048, 2047)),
                                       int(np.clip(round(value.imag), -2048, 2047)))
+    return window, information
+
+
+def interfered_window(rng, taps, noise, first, length, interference, start=132):
+    """A linear window whose positions first to first + length - 1 carry further white noise.
+
+    The interference, of the given deviation per part, is drawn after the
+    window and is clipped to 12 bits like the samples.
+    """
+    window, information = linear_window(rng, taps, noise, start)
+    extra = interference * rng.standard_normal((length, 2))
+    for n, (i, q) in zip(range(first, first + length), extra):
+        index = start - 84 + 2 * n
+        part_i, part_q = window[index]
+        window[index] = (int(np.clip(round(part_i + i), -2048, 2047)), int(np.clip(round(part_q + q), -2048, 2047)))
     return window, information
 
 
@@ -887,6 +902,58 @@ def marginal():
         return case
 
     return with_seeds(build, range(945, 985))
+
+
+def first_minimum(values):
+    chosen = 0
+    for candidate in range(1, len(values)):
+        if (values[candidate] - values[chosen]) & METRIC_MASK >= METRIC_HALF:
+            chosen = candidate
+    return chosen
+
+
+def late_group_biased(metrics):
+    """best_state as it comes out with bit 3 of the best metric of states 12 to 15 held at 1."""
+    states = [4 * group + first_minimum(metrics[4 * group:4 * group + 4]) for group in range(4)]
+    group_metrics = [metrics[state] for state in states]
+    group_metrics[3] |= 8
+    group = first_minimum(group_metrics)
+    return states[group], group_metrics[group]
+
+
+def interference():
+    """An SCH with strong noise over part of its first half that decodes only under the right clamp.
+
+    The window comes from a fixed seed. Positions 20 to 44 carry
+    interference at a deviation of 1,000 per part, where many branch
+    metrics reach their limit and the state metrics are clamped at
+    best(n-2) + 1024. The burst decodes with a correct CRC. With bit 3 of
+    the best metric of states 12 to 15 held at 1, the best metric of step
+    25 is read 8 higher, the clamp of step 27 follows it, c(21) moves from
+    -5 to -6 and the CRC fails.
+    """
+    config = Config()
+    rng = np.random.default_rng(331033)
+    second = 400 * rng.uniform(0.2, 1.0) * np.exp(2j * math.pi * rng.uniform())
+    window, information = interfered_window(rng, (400, second), 40.0, 20, 25, 1000.0)
+
+    def build(seed):
+        burst = faded_carrier(9, seed, config, 80, 3.0, window=window)
+        start, taps, shift = estimate(burst.buffer, config.tap_headroom)
+        biased = decode(equalize(burst.buffer, start, taps, shift, select=late_group_biased))
+        expect(decodes(burst.entry, information) and biased[:25] != information,
+               "interference: the burst does not turn on the best metric of states 12 to 15")
+
+        schedule = Schedule(seed)
+        pipeline(schedule, [burst])
+        schedule.drain()
+        schedule.status()
+        case = finish_case("interference", schedule)
+        entries = sb_entries(case)
+        expect(len(entries) == 1 and decodes(entries[0], information), "interference: SCH decoding")
+        return case
+
+    return with_seeds(build, range(1500, 1540))
 
 
 def levels():

@@ -19,6 +19,7 @@ BUILDERS = {
     "saturation": cases.saturation,
     "fcch_offsets": cases.fcch_offsets,
     "marginal": cases.marginal,
+    "interference": cases.interference,
     "levels": cases.levels,
     "closed_loop": cases.closed_loop,
     "turns": cases.turns,

@@ -624,8 +624,13 @@ def soft_bit(entry):
     return -reliability if hard else reliability
 
 
-def equalizer_trace(buffer, start, taps, shift, clamp=True, bound=INPUT_BOUND):
-    """Run the equalizer and keep the results of every step."""
+def equalizer_trace(buffer, start, taps, shift, clamp=True, bound=INPUT_BOUND, select=None):
+    """Run the equalizer and keep the results of every step.
+
+    select, best_state by default, gives the state whose row is read and
+    the metric that sets the clamp two steps later.
+    """
+    select = select or best_state
     inputs = equalizer_inputs(buffer, start, shift, bound)
     table = expected_values(taps)
     metrics = [0] * 16
@@ -639,7 +644,7 @@ def equalizer_trace(buffer, start, taps, shift, clamp=True, bound=INPUT_BOUND):
         limit = (best[-2] + 1024) & METRIC_MASK if clamp else None
         metrics, decisions, deltas = acs_step(metrics, branch, limit)
         rows = exchange_step(rows, decisions, deltas)
-        state, metric = best_state(metrics)
+        state, metric = select(metrics)
         best.append(metric)
         arguments.append(state)
         steps.append({
@@ -658,9 +663,9 @@ def equalizer_trace(buffer, start, taps, shift, clamp=True, bound=INPUT_BOUND):
     }
 
 
-def equalize(buffer, start, taps, shift, clamp=True):
+def equalize(buffer, start, taps, shift, clamp=True, select=None):
     """Return the 78 soft bits c(0..77)."""
-    decided = equalizer_trace(buffer, start, taps, shift, clamp)["decided"]
+    decided = equalizer_trace(buffer, start, taps, shift, clamp, select=select)["decided"]
     return [soft_bit(decided[n]) for n in CODED_POSITIONS]
 
 

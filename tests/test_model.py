@@ -903,3 +903,15 @@ def test_marginal_catches_a_stuck_reliability_bit(monkeypatch):
     assert len(changed) == 1
     (before, after), = changed
     assert before >> 56 & 1 and not after >> 56 & 1
+
+
+# bit 3 of the best metric of states 12 to 15 held at 1, which raises the clamp two steps later
+
+def test_interference_catches_a_stuck_group_metric_bit(monkeypatch):
+    case = built("interference")
+    expected = cases.sb_entries(case)
+    monkeypatch.setattr(receiver, "best_state", cases.late_group_biased)
+    mutated = [entry for entry in cases.run_events(case.events).report_entries() if entry >> 62 == 2]
+    assert len(expected) == len(mutated) == 1
+    (before,), (after,) = expected, mutated
+    assert before >> 56 & 1 and not after >> 56 & 1
