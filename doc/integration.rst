@@ -116,11 +116,11 @@ Clocks
      - skew
    * - ``clk``
      - 8.695 ns
-     - 1.298, 1.393, 1.445 ns
-     - 0.147 ns
+     - 1.298, 1.393, 1.446 ns
+     - 0.148 ns
    * - ``ring_clk``
      - 50 ns
-     - 1.013, 1.025, 1.035 ns
+     - 1.014, 1.025, 1.036 ns
      - 0.022 ns
 
 Most of the block's registers are clocked through its own clock gates
@@ -137,7 +137,7 @@ arrival at the block's registers, so the chip's clock tree must deliver the
 clock edge at the clock pin that much earlier than it reaches the chip's
 own registers on these interfaces. The Liberty views state the insertion
 delay of each clock pin. The skew among the port registers themselves is
-0.046 ns (sign-off port skew). ``clk`` and ``ring_clk`` are unrelated, and
+0.055 ns (sign-off port skew). ``clk`` and ``ring_clk`` are unrelated, and
 the block needs no phase relation between them.
 
 Port timing

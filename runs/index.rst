@@ -134,3 +134,48 @@ and fast corners where the run had a clock tree.
      - 0 (1 extra round)
      - 0
      - 2,015,399 (die)
+   * - power-recovery, first gated layout
+     - 2b906b2
+     - layout and sign-off power, slack, clocks (power 20.93 mW; clk insertion 1.517 ns, over the clock report's bound)
+     - +1.068
+     - 0
+     - +0.067 (fast)
+     - 1 edge (1 extra round)
+     - not run
+     - 2,015,399 (die)
+   * - power-recovery, equalizer on three gates
+     - 3d68276
+     - layout (clk insertion 1.616 ns)
+     - +0.762 (clock tree)
+     - 0
+     - +0.100 (fast, clock tree)
+     - not noted
+     - not run
+     - 2,015,399 (die)
+   * - power-recovery, equalizer on five gates
+     - b02d4a7
+     - layout (clk insertion 1.514 ns)
+     - +1.022 (clock tree)
+     - 0
+     - +0.100 (fast, clock tree)
+     - not noted
+     - not run
+     - 2,015,399 (die)
+   * - power-recovery, slew aim of 80 ps
+     - 8e7b989
+     - sign-off (SIGNOFF FAIL: record only; power 21.91 mW, clk insertion 1.445 ns)
+     - +1.227
+     - 0
+     - +0.033 (fast)
+     - 0 (19 edges before the extra round)
+     - 0, extra rules 0
+     - 2,015,399 (die)
+   * - release-1.1
+     - 882701f
+     - release run (SIGNOFF PASS)
+     - +1.227
+     - 0
+     - +0.117 (fast)
+     - 0 (19 edges before the extra round)
+     - 0
+     - 2,015,399 (die)
