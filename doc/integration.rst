@@ -79,8 +79,8 @@ VDD and VSS leave the block as vertical TopMetal1 straps, 2.2 um wide, over
 the full height of the core, one of each net every 75.6 um (23 of VDD and
 24 of VSS). The chip's TopMetal2 straps run horizontally across the block and
 must be joined by vias to every TopMetal1 strap that they cross. The block
-draws 33.5 mW at the workload's activity at the typical corner (1.20 V,
-25 C), about 28 mA, of which 7.4 mW in the SRAMs and 6.6 mW in the clock
+draws 21.9 mW at the workload's activity at the typical corner (1.20 V,
+25 C), about 18 mA, of which 7.4 mW in the SRAMs and 3.7 mW in the clock
 trees (sign-off power figures).
 
 The sign-off's static IR drop assumes that every TopMetal1 strap is fed
@@ -94,11 +94,11 @@ TopMetal2 straps cross them, which drops more inside the block
    * - feed
      - static IR drop inside the block
    * - every TopMetal1 strap over its whole length (sign-off)
-     - 0.070% (0.85 mV)
+     - 0.082% (0.99 mV)
    * - TopMetal2 straps every 180 um, joined to every strap they cross
-     - 0.077% (0.92 mV)
+     - 0.084% (1.00 mV)
    * - TopMetal2 straps every 540 um (three crossings on each strap)
-     - 0.113% (1.36 mV)
+     - 0.140% (1.68 mV)
 
 Every TopMetal1 strap must be joined at least once near each end and once
 near the middle. The drop in the chip's own grid up to the crossings comes on
@@ -160,35 +160,35 @@ and insertion arcs carry no derates, so the chip applies its own.
      - slow corner
      - fast corner
    * - ``smp_*``, ``tdma_frame``
-     - setup 1.532, hold 0.920
-     - setup 0.543, hold 0.449
+     - setup 0.266, hold 0.897
+     - setup 0.021, hold 0.419
    * - ``rpt_ready``
-     - setup 2.070, hold 0.770
-     - setup 0.744, hold 0.389
+     - setup 1.194, hold 0.638
+     - setup 0.388, hold 0.372
    * - ``cfg_si``, ``cfg_shift``, ``cfg_update``, ``cfg_capture``
-     - setup 0.258, hold 0.152
-     - setup 0.062, hold 0.102
+     - setup 0.184, hold 0.263
+     - setup -0.004, hold 0.156
    * - ``scan_in[7:0]``
-     - setup 0.012, hold 0.889
-     - setup -0.122, hold 0.442
+     - setup 0.214, hold 0.836
+     - setup -0.055, hold 0.411
    * - ``scan_in[8]``
-     - setup 0.524, hold -0.194
-     - setup 0.123, hold 0.013
+     - setup 0.943, hold -0.447
+     - setup 0.247, hold -0.055
    * - ``fc_valid``, ``fc_data``
-     - 1.833 to 2.668
-     - 0.805 to 1.107
+     - 1.937 to 2.325
+     - 0.840 to 1.011
    * - ``rpt_valid``, ``rpt_data``
-     - 1.836 to 3.356
-     - 0.812 to 1.346
+     - 1.942 to 2.381
+     - 0.828 to 1.018
    * - ``cfg_so``
-     - 1.237 to 1.505
-     - 0.510 to 0.627
+     - 1.635 to 1.963
+     - 0.659 to 0.793
    * - ``scan_out[7:0]``
-     - 2.140 to 3.840
-     - 0.906 to 1.524
+     - 2.077 to 3.471
+     - 0.882 to 1.411
    * - ``scan_out[8]``
-     - 1.590 to 1.948
-     - 0.633 to 0.783
+     - 2.204 to 2.675
+     - 0.858 to 1.040
 
 The chip must meet the outside part of each budget. At the slow corner a
 channelizer register's clock to output and the wire must leave the setup
@@ -198,10 +198,10 @@ scan ports are timed in functional mode too, at half the chain clock's
 period outside the block; they carry no functional traffic.
 
 Each output pin of the Liberty views carries the block's own wire from its
-output buffer to the pin as pin capacitance (up to 3.8 fF), and the delay
+output buffer to the pin as pin capacitance (up to 5.1 fF), and the delay
 tables count it in the load. A tool that leaves a driver pin's capacitance
-out of the load reads clock to output up to 12 ps short at the slow corner
-and 4 ps at the fast corner.
+out of the load reads clock to output up to 24 ps short at the slow corner
+and 8 ps at the fast corner.
 
 Resets
 ------

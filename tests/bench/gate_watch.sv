@@ -132,8 +132,7 @@ module cell_watch (
     short_name = gate.substr(cuts[cuts.size() - 3] + 1, gate.len() - 1);
     unit_gate = unit == gate_watch_pkg::top;
 
-    // u_status_word_gate follows each status transfer as u_snapshot_gate
-    // does, although the specification names u_snapshot_gate alone
+    // u_status_word_gate follows each status transfer as u_snapshot_gate does
     idle_opens = short_name inside {"u_context_even_gate", "u_context_odd_gate", "u_sram_wdata_gate", "u_log_gate", "u_rssi_code_gate",
                                     "u_snapshot_gate", "u_status_word_gate"};
 

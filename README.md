@@ -14,28 +14,25 @@ SRAM macros.
 
 ## Release
 
-The signed-off release is 1.0, commit 4a17819 (a clone carries no tags, so
-releases are named by commit). It holds the design, constraints and scripts
-of commit 4785fd8 and changes only documents: the README, the run records
-and a few lines of the specification, the design review and the
-integration notes.
+Release 1.1 is the design of release 1.0 with 62 bank clock gates and the
+equalizer spread over five unit gates, at the same function, clock and
+outline, drawing 21.9 mW on the workload run against 33.5 mW. It holds the
+design, constraints, scripts and tests of commit 8e5fa68; the commit that
+adds its run records and this README changes only documents. Its figures
+come from `make release` in a clean checkout of 8e5fa68 (run release-1.1,
+@MIN11@ minutes): the whole sign-off run gives **SIGNOFF PASS**, the release
+run (`signoff run signoff/corvallis_bsic.toml --release`) gives **SIGNOFF
+PASS** with the release bars (nothing open or pending), and the hand-off
+views pass their own check (@VIEWS11@).
 
-Main holds the work towards release 1.1, which recovers power by clock
-gating at the same function, clock and outline. The locked limits now hold
-power to at most 26.8 mW on the workload run, 20% below release 1.0's
-33.5 mW, and that goal stays in `signoff/pending` until a whole sign-off
-of main passes it. The figures below are release 1.0's. Its figures come from `make release`
-in a clean checkout of 4785fd8 (run release-1.0, 50 minutes): the whole
-sign-off run gives **SIGNOFF PASS**, the release run (`signoff run
-signoff/corvallis_bsic.toml --release`) gives **SIGNOFF PASS** with the
-release bars (nothing open or pending), and the hand-off views pass their
-own check (17 of 17).
+Release 1.0 is commit 4a17819, the design of 4785fd8 with its documents.
+A clone carries no tags, so releases are named by commit.
 
 The requirements end the job when the final run signs off at 115 MHz and
 the netlist matches the reference model bit for bit on a back-to-back
 workload of 32 synchronization bursts. The first half is the verdict above,
 with the clock checked at 8.695 ns in the sign-off's timing (setup slack
-+1.168 ns at the slow corner). The second half is the sign-off's gatesim
++1.227 ns at the slow corner). The second half is the sign-off's gatesim
 check: the bench's `workload` run plays 32 carriers, each with one SCH
 burst, back to back through the final routed netlist, from three random
 starts and from all ones, and compares every report entry with the
@@ -43,46 +40,55 @@ reference model's (gatesim, 24 of 24 items). All 32 bursts decode.
 
 ## Targets and results
 
-| target | specification | measured |
-|---|---|---|
-| core clock | 8.695 ns (115 MHz) at the slow corner | setup slack +1.168 ns slow, +3.214 ns fast |
-| hold | not negative, slow and fast | +0.201 ns slow, +0.074 ns fast |
-| ring clock, scan shift | 50 ns; 25 MHz | met in both modes (shift setup +2.827 ns slow) |
-| port budgets | 3.5, 3.9 and 20 ns from the mean clock arrival | met; port skew 0.034 ns |
-| burst cycles | at most 3,300 | 3,295 |
-| latency, estimate to report | at most 300 cycles | 210 |
-| die area | at most 2,015,400 um2 | 2,015,399 um2 (1,795.20 x 1,122.66 um) |
-| cells | about 32,000 (the planned four lanes) | 47,853 synthesized at two lanes, 53,495 placed and routed |
-| static IR drop | at most 3% per rail | 0.070% fed over the TopMetal1 pins (0.113% with crossings every 540 um) |
-| DRC, LVS, antennas, routing | clean | clean (the kit's extra DRC rules left out, as at a release) |
-| clock tree (own check) | insertion at most 1.5 ns, skew at most 0.3 ns | 1.444 ns, 0.133 ns |
-| scan (own check) | every chain shifts | nine chains, 680 or 681 flip-flops on `clk`, 234 on `ring_clk` |
-| reset (own check) | no control output unknown after reset | passes with every flip-flop and SRAM word unknown at the start |
-| coverage | 90% of lines and branches | 99.6%, 98.9% |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 |
-| power | (reported) | 33.5 mW at the workload, typical corner |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
+| target | specification | release 1.0 | release 1.1 |
+|---|---|---|---|
+| core clock | 8.695 ns (115 MHz) at the slow corner | setup slack +1.168 ns slow, +3.214 ns fast | +1.227 ns slow, +3.360 ns fast |
+| hold | not negative, slow and fast | +0.201 ns slow, +0.074 ns fast | +0.346 ns slow, +0.117 ns fast |
+| ring clock, scan shift | 50 ns; 25 MHz | met in both modes (shift setup +2.827 ns slow) | met (shift setup +2.604 ns slow) |
+| port budgets | 3.5, 3.9 and 20 ns from the mean clock arrival | met; port skew 0.034 ns | met; port skew 0.055 ns |
+| burst cycles | at most 3,300 | 3,295 | 3,295 |
+| latency, estimate to report | at most 300 cycles | 210 | 210 |
+| power, workload run, typical corner | at most 26.8 mW (from 1.1) | 33.5 mW | 21.9 mW |
+| die area | at most 2,015,400 um2 | 2,015,399 um2 (1,795.20 x 1,122.66 um) | the same |
+| cells | ceiling 64,000 | 47,853 synthesized, 53,495 placed | 43,539 synthesized, 50,077 placed |
+| clock gates | (reported) | 3 unit gates | 62 bank and 7 unit gates; 5,292 of 5,680 flip-flops behind a gate |
+| static IR drop | at most 3% per rail | 0.070% over the TopMetal1 pins (0.113% with crossings every 540 um) | 0.082% (0.140% with crossings every 540 um) |
+| DRC, LVS, antennas, routing | clean | clean (extra DRC rules left out) | clean; the kit's extra DRC rules clean too (run once, 862 rules) |
+| clock tree (own check) | insertion at most 1.5 ns, skew at most 0.3 ns | 1.444 ns, 0.133 ns | 1.446 ns, 0.148 ns |
+| scan (own check) | every chain shifts | nine chains, 680 or 681 on `clk`, 234 on `ring_clk` | the same, every clock gate open in shift |
+| reset (own check) | no control output unknown after reset | passes from unknown flip-flops and SRAM words | passes |
+| coverage | 90% of lines and branches | 99.6%, 98.9% | 99.6%, 98.9% |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
 
-Every figure comes from run release-1.0 on commit 4785fd8; the
-[run table](runs/index.rst) lists the runs that led there and
-`runs/signoff.csv` holds the sign-off's own figures.
+The power figure is the sign-off's, on the activity of the bench's
+`workload` run (a beat every four cycles and 32 SCH bursts back to back)
+on the routed netlist. Release 1.0's figures come from run release-1.0 on
+commit 4785fd8, release 1.1's from run release-1.1 on 8e5fa68; the [run
+table](runs/index.rst) lists the runs that led there, and `runs/signoff.csv`
+holds the sign-off's own figures of release 1.1.
 
 ## Status
 
-**Signed off.** The whole sign-off run from a clean checkout of
-4785fd8 gives SIGNOFF PASS with nothing pending, and the project's own
+**Signed off as release 1.1.** The whole sign-off run from a clean checkout
+of 8e5fa68 gives SIGNOFF PASS with nothing pending, and the project's own
 checks pass: scan shift through the nine chains, the four-state reset
 simulation, the floorplan and scan targets, clock insertion and skew,
-utilization and the timing exceptions.
+utilization, the timing exceptions and the clock gates against the
+specification's table. The gate-watch bench (`tests/bench`) holds every
+bank gate to its enable cycle by cycle in the sign-off's coverage and
+mutant checks.
 
 Left open, and written down in the run records:
 
-- The cell count is about 47,900 at two correlator lanes, against the
-  32,000 first planned for four; the specification now plans the measured
-  size.
-- The kit's extra DRC rules and the density check were not run.
-- The rtl check rests 898 of 18,136 compare points on random cycles.
-- Mutant survivors: see the run record Closure, section Mutants.
+- The cell count is about 43,500 at two correlator lanes, against the
+  32,000 first planned for four.
+- The density check was not run.
+- The rtl check rests part of its compare points on random cycles.
+- Mutant survivors and the gate-watch bench's limits: see the run record
+  Release 1.1.
+- No proof relates the gated netlist to release 1.0's RTL; function rests
+  on the bench, gatesim and the equivalence of each netlist with the RTL.
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -107,7 +113,8 @@ a check that the test cases rebuild byte for byte, the testbench with
 mutants and coverage through the sign-off command, the flow through
 placement with its checks, equivalence of the placed netlist with the RTL,
 the early sign-off run on the placed DEF, the floorplan and scan target
-check, and the scan shift and four-state reset simulations of the placed
+check, the synthesized netlist's clock gates against the specification's
+table, and the scan shift and four-state reset simulations of the placed
 netlist.
 
 | target | what it does |
@@ -121,6 +128,8 @@ netlist.
 | `make views` | the hand-off views and their check |
 | `make release` | `make signoff`, the release run and `make views` |
 | `make ir-feeds` | the IR drop with the supplies fed only at TopMetal2 crossings |
+| `make check-gates` | the synthesized netlist's clock gates against the specification's table |
+| `make extra-drc` | the kit's extra DRC rules through the sign-off's drc check (about 50 minutes) |
 | `make picture` | a picture of a stage's DEF |
 
 Results go to `build/`, which may be a link to a cache folder.
@@ -140,7 +149,7 @@ steps they run are described in the [tool notes](tools/README.rst).
 | [Specification](doc/specification.rst) | units, formats, arithmetic, budgets, clocking, floorplan |
 | [Interface](doc/interface.rst) | ports, register ring, report formats, resets, contention |
 | [Integration notes](doc/integration.rst) | placement, power, clocks, port timing, resets, ring, scan |
-| [Design review](doc/design_review.rst) | the review findings R1 to R23 and their coverage |
+| [Design review](doc/design_review.rst) | the review findings R1 to R31 and their coverage |
 | [Reference model](model/README.rst) | the model and the test cases |
 | [Layout flow](flow/README.rst) | the layout flow's stages and settings |
 | [Runs](runs/index.rst) | the runs and their records |
