@@ -171,7 +171,7 @@ and fast corners where the run had a clock tree.
      - 0, extra rules 0
      - 2,015,399 (die)
    * - release-1.1
-     - 882701f
+     - 8e5fa68 (882701f gave the same layout and verdicts)
      - release run (SIGNOFF PASS)
      - +1.227
      - 0

@@ -1,10 +1,10 @@
 Release 1.1
 ===========
 
-Release 1.1 was made from a clean checkout of commit @DESIGN@ with one
+Release 1.1 was made from a clean checkout of commit 8e5fa68 with one
 command, ``make release SIGNOFF_ARGS=--record``, which lays out the block
 from the RTL, runs the project's own checks and the whole sign-off, then the
-release run and the hand-off views. It took @MINUTES@ minutes on this
+release run and the hand-off views. It took 45 minutes on this
 machine. The design is release 1.0's with 62 bank clock gates and the
 equalizer spread over five unit gates (run record Power recovery); the
 function, the clocks, the outline and the pins are unchanged.
@@ -14,7 +14,18 @@ Verdicts
 
 .. code-block:: text
 
-@VERDICTS@
+   make signoff:  SIGNOFF PASS corvallis_bsic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   --release:     SIGNOFF PASS corvallis_bsic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   make views:    views: 17 passed, 0 failed
+
+The project's own checks of the same run passed: scan shift through the
+nine chains (680 or 681 flip-flops on ``clk``, 234 on ``ring_clk``, every
+clock gate open in shift), the four-state reset simulation (104 of 104),
+the floorplan and scan targets, the clock report below, the timing
+exceptions of both modes (12 and 14) and the 69 clock gates against the
+specification's table. A run on 882701f, which differs only in the
+``interference`` case and documents, gave the same layout byte for byte and
+the same verdicts (51 minutes).
 
 Figures
 -------

@@ -17,13 +17,14 @@ SRAM macros.
 Release 1.1 is the design of release 1.0 with 62 bank clock gates and the
 equalizer spread over five unit gates, at the same function, clock and
 outline, drawing 21.9 mW on the workload run against 33.5 mW. It holds the
-design, constraints, scripts and tests of commit 8e5fa68; the commit that
-adds its run records and this README changes only documents. Its figures
+design, constraints, scripts and tests of commit 8e5fa68; the commits that
+add its run records and this README change only documents and one comment
+of the gate-watch bench. Its figures
 come from `make release` in a clean checkout of 8e5fa68 (run release-1.1,
-@MIN11@ minutes): the whole sign-off run gives **SIGNOFF PASS**, the release
+45 minutes): the whole sign-off run gives **SIGNOFF PASS**, the release
 run (`signoff run signoff/corvallis_bsic.toml --release`) gives **SIGNOFF
 PASS** with the release bars (nothing open or pending), and the hand-off
-views pass their own check (@VIEWS11@).
+views pass their own check (17 of 17).
 
 Release 1.0 is commit 4a17819, the design of 4785fd8 with its documents.
 A clone carries no tags, so releases are named by commit.
