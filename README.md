@@ -59,7 +59,7 @@ reference model's (gatesim, 24 of 24 items). All 32 bursts decode.
 | scan (own check) | every chain shifts | nine chains, 680 or 681 on `clk`, 234 on `ring_clk` | the same, every clock gate open in shift |
 | reset (own check) | no control output unknown after reset | passes from unknown flip-flops and SRAM words | passes |
 | coverage | 90% of lines and branches | 99.6%, 98.9% | 99.6%, 98.9% |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 (29 and 19 in the release run, which counts the design's own bench alone) |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
 
 The power figure is the sign-off's, on the activity of the bench's
@@ -77,8 +77,9 @@ checks pass: scan shift through the nine chains, the four-state reset
 simulation, the floorplan and scan targets, clock insertion and skew,
 utilization, the timing exceptions and the clock gates against the
 specification's table. The gate-watch bench (`tests/bench`) holds every
-bank gate to its enable cycle by cycle in the sign-off's coverage and
-mutant checks.
+bank gate to its enable cycle by cycle in the sign-off's coverage check;
+in its mutant check, which flattens the design, only the bench's idle rule
+acts.
 
 Left open, and written down in the run records:
 
