@@ -25,6 +25,7 @@ mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff-mutants
 
 include tools/flow.mk
+include tools/eco.mk
 
 # continuous integration: model, bench, flow through placement, equivalence,
 # early sign-off and the floorplan targets

@@ -347,7 +347,12 @@ Configuration word
      - tap headroom
      - H = value, 0 to 3; values above 3 read as 3
      - 2
-   * - 63:45
+   * - 45
+     - FCCH search disable S (from release 1.2; ignored by releases 1.0
+       and 1.1)
+     - 1: no FCCH is declared, RSSI as with 0
+     - 0
+   * - 63:46
      - unused, ignored
      -
      - zero

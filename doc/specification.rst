@@ -129,11 +129,57 @@ document, section Register ring). The core uses these fields:
      - H
      - 0 to 3
      - 2
+   * - FCCH search disable (from release 1.2)
+     - S
+     - 0 or 1
+     - 0
 
 Every configuration load restarts the carriers: all context valid flags are
 cleared, reservations of buffers that are not yet full are released, and the
 waiting carrier of the reservation rule is cleared. Full buffers, the back end
 and the report queue are not affected.
+
+A load also drops every beat that was accepted before it and has not yet
+been declared. Such a beat writes no context and makes no RSSI entry,
+declaration or capture write, and a capture that it would have ended is
+not handed on. A beat whose declaration falls in the cycle before
+``cfg_load`` or earlier keeps that declaration: its correction is still
+sent, and its reservation is released by the load. The first beat that the
+new fields govern is the first one accepted in the cycle of ``cfg_load`` or
+later, and it starts its carrier's new run from an invalid context.
+
+Search disable
+~~~~~~~~~~~~~~
+
+S serves a sweep that wants the RSSI of every carrier and nothing else.
+With S set, the tone detector declares no FCCH, so no beat accepted after
+the load leads to a correction, a buffer reservation or an SB entry. RSSI
+entries are made exactly as with S clear. The core holds S as K = 0 (Tone
+detector), so S has no register of its own in the core.
+
+While the core is out of reset, S changes only through a configuration
+load, and it takes effect together with the load's restart. In either
+direction:
+
+* a carrier in state reserved (waiting for its SCH) or capture loses its
+  context and its buffer, and the partly captured buffer is not handed on;
+* a full buffer, a burst in the back end, a report waiting in
+  ``sb_result`` and the report queue go on, so at most three SB entries
+  (one of each) can follow a load that sets S, besides entries already in
+  the queue;
+* the arctangent queue goes on, so at most five corrections (four queued
+  and one in the CORDIC) can follow a load that sets S;
+* the status counters are not cleared. While S is set, refusals and
+  dropped corrections do not rise, and the SB and CRC counts rise only for
+  the bursts of the second item;
+* after a load that clears S, every carrier searches again from its next
+  accepted beat, so an FCCH is declared only when all K of its coherent
+  blocks lie after the load.
+
+A ring reset restores the default word and with it S = 0, which reaches the
+core with the transfer that follows the release. A core reset leaves the
+ring's word in place, and the transfer that the ring then sends brings S
+back before any beat is accepted.
 
 Sample front end and carrier context
 ------------------------------------
@@ -311,6 +357,11 @@ At the end of a block:
   ``coh_cnt + 1 = K``, declares an FCCH; a block that is not coherent sets
   ``coh_cnt = 0``;
 * ``lag_re``, ``lag_im``, ``pow_acc`` and ``blk_cnt`` restart from zero.
+
+``coh_cnt`` has three bits and counts modulo 8, and the test ``coh_cnt + 1
+= K`` is made in four bits. K = 0, which the search disable sets, is
+therefore never reached, so no block declares and the carrier never leaves
+state search.
 
 The block count runs from the carrier's first accepted beat after its
 context became invalid, so blocks start at beat boundaries and the first
@@ -1163,7 +1214,9 @@ exchange.
      - status_req and status_ack_sync
      - ring registers
 
-The 62 bank gates hold 2935 register bits. While no beat arrives, no
+The 62 bank gates hold 2935 register bits. This table gives release 1.1.
+Release 1.2 adds bit 45 to ``config_word`` and ``transfer_word``, 46 bits
+each, and 2937 bits in all. While no beat arrives, no
 burst is in the back end, no report waits and the ring's pins are quiet,
 every bank gate is closed but seven. ``u_context_even_gate``,
 ``u_context_odd_gate`` and the two gates of ``u_power`` open once and
@@ -1256,7 +1309,7 @@ request: a request in cycle t gives data in cycle t + 2.
 Configuration fields leave ``config_ring`` decoded and clamped:
 ``cfg_enable[31:0]``, ``cfg_rssi_log2[3:0]`` (N, 4 to 8),
 ``cfg_block_beats[3:0]`` (B/4, 2 to 10), ``cfg_coh_blocks[3:0]``
-(K, 1 to 8) and ``cfg_tap_headroom[1:0]`` (H, 0 to 3), with ``cfg_loaded``
+(K, 1 to 8, or 0 with S set from release 1.2) and ``cfg_tap_headroom[1:0]`` (H, 0 to 3), with ``cfg_loaded``
 (high from the first load after the core reset) and the pulse ``cfg_load``, which is high
 in the cycle in which new values appear.
 

@@ -1,0 +1,148 @@
+Release 1.2: FCCH search disable
+================================
+
+Release 1.2 is a functional ECO on the routed layout of release 1.1. It
+turns configuration bit 45, unused until now, into the FCCH search disable
+S of the specification (section Configuration). With S set, the tone
+detector declares no FCCH, and RSSI entries are made as before. The
+default word 0x0000_0A44_FFFF_FFFF has S clear, so every configuration
+with bit 45 clear behaves as in release 1.1.
+
+Release 1.1 stays frozen. Its RTL, model, testbench, cases and scripts are
+not edited, and ``make`` still rebuilds its routed layout from them. Every
+change of the RTL, the model, the cases and the specification is a patch in
+this folder, which make applies to a copy of the tree in
+``build/eco1/src``. The layout of release 1.2 is made by a script on the
+routed database of release 1.1, not by a new implementation.
+
+RTL change
+----------
+
+Only ``config_ring`` changes:
+
+* ``config_word`` and ``transfer_word`` grow from 45 to 46 bits, and the
+  default word keeps bit 45 clear;
+* ``cfg_coh_blocks`` loads zero when ``transfer_word[45]`` is set, and
+  ``1 + transfer_word[41:39]`` otherwise.
+
+K = 0 is a count that the tone detector never reaches, since it compares K
+with ``coh_cnt + 1``, which runs from 1 to 8. The tone detector, capture
+control and everything after them are untouched. S needs no register in
+the core and no new clock gate: the two new bits sit behind the gates of
+their banks, ``u_config_word_gate`` and ``u_transfer_word_gate``.
+
+Netlist change
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - kind
+     - inputs
+     - output
+   * - ``u_config_ring.config_word[45]``
+     - scan flip-flop with reset, as ``config_word[44]``
+     - D ``ring[45]``, clock of ``u_config_word_gate``, ring reset
+     - ``config_word[45]``
+   * - ``u_config_ring.transfer_word[45]``
+     - scan flip-flop, reset tied off, as ``transfer_word[44]``
+     - D ``config_word[45]``, clock of ``u_transfer_word_gate``
+     - ``transfer_word[45]``
+   * - four two-input gates
+     - Y = A and not S, or Y = A or S
+     - A the net at the D pin of ``cfg_coh_blocks[k]``, S ``transfer_word[45]``
+     - D pin of ``cfg_coh_blocks[k]``, k = 0 to 3
+
+Bits 0 and 2 of ``cfg_coh_blocks`` reset to 1 (K = 5), and the kit's scan
+flip-flop resets only to 0, so synthesis stores their complement, which the
+register names show by the suffix of their reset value. Zero is loaded into
+such a register by forcing its D input high, so those two bits take the OR
+gate.
+
+The new flip-flops take their names from synthesis of the patched RTL, so
+that the equivalence checks pair them by name. Clock, reset and
+``scan_en`` come from the nets that already serve the neighbouring bits,
+choosing a net that stays within the fanout limit of 8.
+
+Layout steps
+------------
+
+The script (``flow/eco_search_disable.tcl``) reads the final DEF of release
+1.1 and finds every object by name or connection:
+
+1. Remove the fill cells.
+2. Create the cells of the table and connect them.
+3. Place each new cell at the free site nearest the centre of the pins that
+   it connects to, with every cell of release 1.1 locked, so that no start
+   cell moves.
+4. Stitch both flip-flops into the ``ring_clk`` chain (chain 8), the
+   configuration bit first, each after the flip-flop of the chain nearest to
+   it that is not the chain's last, so that ``scan_out[8]`` keeps its
+   driver. That chain grows from 234 to 236.
+5. Route incrementally: only nets whose pins changed lose their wires.
+6. Check the new paths, and repair hold or slew only on nets that the change
+   touched.
+7. Put the fill back, write the DEF and the netlist, and stream the GDS.
+
+Paths and checks
+----------------
+
+* ``ring[45]`` to ``config_word[45]`` and on to ``transfer_word[45]`` are
+  ``ring_clk`` paths of 50 ns, like those of the other 45 bits.
+* ``transfer_word[45]`` to ``cfg_coh_blocks`` crosses to ``clk`` under the
+  existing qualified scheme: the word holds still from the request to the
+  acknowledge, and the core loads it only under the synchronized request.
+  The constraint of the transfer word (a maximum delay of one ``clk``
+  period) and the sign-off's crossing entry match the new bit by name.
+* The equivalence checker proves the netlist after the ECO equal to the
+  patched RTL, and the netlist from synthesis of the patched RTL equal to
+  it as well.
+
+Tests
+-----
+
+The model gets S as K = 0, and new cases check the RTL against it. Each is
+chained into an existing run of the bench, which takes at most twelve runs,
+and each case of a run starts from both resets. No new case goes into the
+workload run, whose figures stay those of release 1.1.
+
+* ``search_sweep``: S set from the start, all 32 carriers streamed with FCCH
+  and SCH bursts, at B = 32 and again at B = 8, where one FCCH wraps
+  ``coh_cnt`` several times. Every RSSI entry equals the model's,
+  ``fc_valid`` never rises and no SB entry appears.
+* ``search_set``: a load that sets S while one carrier waits for its SCH,
+  one buffer is being captured, one buffer is full, one burst is in the back
+  end and declarations wait in the arctangent queue.
+* ``search_clear``: a load that clears S again in the middle of an FCCH,
+  whose blocks before the load do not count, after which FCCH declarations
+  and SB decoding resume.
+* ``search_ring_reset`` and ``search_core_reset``: each reset in mid-traffic
+  with S set. After the ring reset the default word clears S; after the
+  core reset the resent word keeps it.
+
+The locked bench holds traffic back for 3 us after each update, so its cases
+cannot place a beat next to a load. The extra bench ``load_edge_tb``
+(``tests/bench/load_edge.sv`` in the patched copy) drives the block itself,
+streams tone beats of one carrier across loads that set and clear S, and
+finds each load's cycle inside the block. It checks that beats accepted
+before the load are dropped, that the first beat accepted in the load's
+cycle or later starts the new run, and that the first declaration after a
+clearing load comes from exactly the K-th block of that run.
+
+The ``ring_status`` case is the only case of release 1.1 that writes bit 45
+(its first and second words, 0xB4B4_A50E_FFFF_FDDF and 0xFFFF_F068_FFFF_FFFF),
+to show that the unused field is ignored. The patch clears bit 45 in those
+words, so the case still shows that bits 63:46 are ignored, with its
+reports unchanged. No other case and no sequence of the locked bench sets
+bit 45.
+
+Sign-off
+--------
+
+``signoff/corvallis_bsic_eco1.toml`` includes the same limits as release
+1.1, names its own design file (``eco/design.json``, which points into the
+patched copy), and holds a ``[frozen]`` table whose start is the routed DEF
+of release 1.1. It keeps the pins, the pin order, the outline and the
+placement of every start cell, and sets goals on the number of cells added
+and moved and of nets rerouted.
