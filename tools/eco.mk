@@ -6,7 +6,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_FLOW := $(ECO_DIR)/flow
 ECO_CHECKS := $(ECO_DIR)/checks
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_TREE := rtl model tests doc
+ECO_TREE := rtl model tests doc scripts
 ECO_CASES := search_sweep search_set search_clear search_ring_reset search_core_reset ring_status
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 ECO_CONFIG := signoff/$(DESIGN_NAME)_eco1.toml
@@ -58,7 +58,7 @@ eco-equivalence-synth: $(ECO_FLOW)/synth/$(DESIGN_NAME).v
 	$(call eco_eqcheck,synth,$<,$(ECO_FLOW)/synth/stages)
 
 # the ECO script on release 1.1's final layout
-$(ECO_FLOW)/eco.inputs: flow-stamps | $(ECO_START)
+$(ECO_FLOW)/eco.inputs: flow-stamps | $(FLOW_FINAL)/$(DESIGN_NAME).gds
 	$(call flow_stamp,$(ECO_START) flow/eco_search_disable.tcl $(FLOW_ROUTE_SCRIPTS) tools/eco.mk,$(FLOW_ROUTE_SETTINGS) SCAN_CHAINS,$(LAYPNR) -version;)
 
 eco-layout: $(ECO_FLOW)/final/$(DESIGN_NAME).gds
