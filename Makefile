@@ -27,9 +27,15 @@ mutants:
 include tools/flow.mk
 include tools/eco.mk
 
+# release 1.2: bench, mutants and coverage on the patched copy of the sources
+eco-mutants: eco-src
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff-eco-mutants
+
 # continuous integration: model, bench, flow through placement, equivalence,
-# early sign-off and the floorplan targets
-ci: model-test check-cases mutants check-floorplan equivalence check-gates early scan-shift reset-x
+# early sign-off and the floorplan targets; for the ECO, its bench and mutants
+# and the equivalence of the patched RTL with its synthesis
+ci: model-test check-cases mutants check-floorplan equivalence check-gates early scan-shift reset-x \
+    eco-mutants eco-equivalence-synth
 
 # the whole sign-off from the RTL: the layout, the project's own checks on
 # the routed netlist, then the sign-off command (SIGNOFF_ARGS=--record renews
@@ -44,13 +50,44 @@ signoff: layout
 	$(MAKE) exceptions || status=1; \
 	$(MAKE) check-gates || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN_NAME) || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
+
+# release 1.2: the ECO on release 1.1's final layout, the project's own checks on its netlist and layout,
+# then the sign-off command with the ECO's configuration
+ECO_FINAL = $(ECO_FLOW)/final/$(DESIGN_NAME)
+.PHONY: eco-signoff eco-checks eco-views
+eco-checks: eco-layout
+	status=0; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_FINAL).v SCAN_REPORT=$(ECO_FLOW)/eco/changes.txt CHECK_OUT=$(ECO_CHECKS) || status=1; \
+	$(MAKE) reset-x RESET_NETLIST=$(ECO_FINAL).v CHECK_OUT=$(ECO_CHECKS) || status=1; \
+	$(MAKE) clock-report CLOCK_DEF=$(ECO_FINAL).def CHECK_OUT=$(ECO_CHECKS) || status=1; \
+	$(MAKE) exceptions EXCEPTIONS_DEF=$(ECO_FINAL).def CHECK_OUT=$(ECO_CHECKS) || status=1; \
+	$(MAKE) check-gates GATES_NETLIST=$(ECO_FINAL).v GATES_SPEC=$(ECO_SRC)/doc/specification.rst CHECK_OUT=$(ECO_CHECKS) \
+	    || status=1; \
+	! python3 $(ECO_SRC)/scripts/check_floorplan.py --def $(FLOW_BAD_CASE)/bad.def --config $(FLOW_BAD_CASE)/settings.mk \
+	    > $(ECO_CHECKS)/check_floorplan_bad.txt || status=1; \
+	grep '^FAIL' $(ECO_CHECKS)/check_floorplan_bad.txt | diff - $(FLOW_BAD_CASE)/bad.expected || status=1; \
+	python3 $(ECO_SRC)/scripts/check_floorplan.py --def $(ECO_FINAL).def --config flow/config.mk || status=1; \
+	exit $$status
+
+eco-signoff: eco-src eco-layout eco-synth eco-equivalence
+	status=0; \
+	$(MAKE) eco-checks || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN_NAME)_eco1 || status=1; \
+	exit $$status
+
+# hand-off views of the ECO's layout, by the same rules as release 1.1's
+eco-views: eco-layout
+	$(MAKE) -o $(ECO_FINAL).gds views FLOW_OUT=$(ECO_FLOW)
 
 # release: the whole sign-off, the release run with its bars (nothing may be open) and the hand-off views
 .PHONY: release
 release: signoff
 	$(SIGNOFF) run $(CONFIG) --release -j 8 --out build/signoff-release/$(DESIGN_NAME)
 	$(MAKE) views
+	$(SIGNOFF) run $(ECO_CONFIG) --release -j 8 --out build/signoff-release/$(DESIGN_NAME)_eco1
+	$(MAKE) eco-views
 
 # static IR drop with the supplies fed only where a chip's TopMetal2 straps cross the TopMetal1 pins,
 # at two strap pitches (the sign-off feeds the pins over their whole length)
@@ -90,12 +127,14 @@ include tools/own.mk
 CHECK_OUT ?= build/checks
 
 # every clock gate of the synthesized netlist against the specification's table, and the table against them
-check-gates: $(FLOW_OUT)/synth/$(DESIGN_NAME).v
+GATES_NETLIST ?= $(FLOW_OUT)/synth/$(DESIGN_NAME).v
+GATES_SPEC ?= doc/specification.rst
+check-gates: $(GATES_NETLIST)
 	mkdir -p $(CHECK_OUT)
-	sed '/- ``u_shift_gate``/d' doc/specification.rst > $(CHECK_OUT)/gates_bad.rst
+	sed '/- ``u_shift_gate``/d' $(GATES_SPEC) > $(CHECK_OUT)/gates_bad.rst
 	! python3 scripts/check_gates.py --spec $(CHECK_OUT)/gates_bad.rst --netlist $< > $(CHECK_OUT)/gates_bad.txt
 	grep -q 'FAIL u_channel_estimator.u_shift_gate is in the netlist but not in the table' $(CHECK_OUT)/gates_bad.txt
-	python3 scripts/check_gates.py --netlist $<
+	python3 scripts/check_gates.py --spec $(GATES_SPEC) --netlist $<
 GATE_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(foreach sram,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(sram).v)

@@ -14,7 +14,11 @@ concern the design and its layout rather than the plan. A reading of the
 clock-gating plan for release 1.1 (Clock gating in the specification)
 against the requirements, before its RTL, found R24 to R31; its cases were
 worked on the release 1.0 design, the kit's gate cell and small trial
-trees, since no gated design existed yet.
+trees, since no gated design existed yet. A reading of the release 1.2 ECO
+(the search disable S in the specification and the ECO plan in
+``eco/README.rst``) against the requirements, before its patch, found R32
+to R41; its cases were worked on the documents alone, and R32 and R34 were
+then settled against the release 1.1 RTL.
 Each case was worked through the design as it then stood, and a test that
 shows it was added and run. R14 failed and R15 failed in part, so the
 design was changed for them. R16 to R18 were left open by the plan and were
@@ -354,3 +358,88 @@ already settled by the specification, which now states them in full.
        routed block's timing.
      - The hand-off views' check (``make views``), which holds the Liberty
        arcs to the routed port timing.
+   * - R32
+     - A beat in flight when ``cfg_load`` rises: the documents did not say
+       which K it sees, whether its context write sets the valid flag again,
+       or whether a capture that it ends is handed on. Either reading broke
+       a sentence of the new text on S.
+     - major
+     - None in the design. The front end drops every beat accepted before
+       the load that has not been declared (no context write, RSSI entry,
+       declaration or capture write), and a declaration made before the
+       load keeps its correction. The specification now says so, and that
+       the first beat governed by the new fields is the first one accepted
+       in the cycle of ``cfg_load`` or later.
+     - Extra bench ``load_edge_tb`` (beats at every offset from the load).
+   * - R33
+     - "Up to two SB entries can follow a load that sets S" misses a report
+       waiting in ``sb_result`` while ``rpt_ready`` is low.
+     - moderate
+     - The bound is three (a full buffer, a burst in the back end and a
+       waiting report), besides entries already queued.
+     - Case ``search_set``.
+   * - R34
+     - K = 0 never declares only if the test ``coh_cnt + 1 = K`` is made in
+       four bits; in three bits it would declare on the eighth coherent
+       block, which an FCCH covers at B = 32 but not at B = 40.
+     - moderate
+     - The release 1.1 RTL compares in four bits, and ``coh_cnt`` wraps
+       modulo 8. The specification states both.
+     - Case ``search_sweep`` at B = 32 and B = 8 (the FCCH wraps
+       ``coh_cnt``).
+   * - R35
+     - A case that writes bit 45 for another reason changes meaning and still
+       passes against the patched model.
+     - moderate
+     - The cases of release 1.1 were searched: only ``ring_status`` sets bit
+       45 (two words), and the patch clears it there. The ECO plan lists
+       the words.
+     - Every bench run of release 1.1 on the patched copy, with its figures.
+   * - R36
+     - New cases chained into an existing run can move its figures, and a
+       case after one that leaves bursts in the back end sees SB entries.
+     - moderate
+     - No new case goes into the workload run, and each case of a run
+       starts from both resets.
+     - Workload run on the patched copy: burst 3,295 and latency 210.
+   * - R37
+     - The planned cases could not show a beat next to a load (the locked
+       bench holds traffic for 3 us after an update), left out stages of
+       ``search_set``, and put no FCCH across a clearing load.
+     - moderate
+     - ``search_set`` covers every stage, ``search_clear`` splits an FCCH
+       at the load, and an extra bench streams beats across loads.
+     - Cases ``search_set`` and ``search_clear``; extra bench
+       ``load_edge_tb``.
+   * - R38
+     - No test covered a ring or core reset while S is set; an RTL that
+       gave the new bit no reset would pass the planned cases.
+     - moderate
+     - Two cases added.
+     - Cases ``search_ring_reset`` and ``search_core_reset``.
+   * - R39
+     - "At most five corrections within about 100 cycles" gave no bound that
+       a test can check.
+     - minor
+     - The bound is five (four queued, one in the CORDIC), and no
+       declaration is made at or after the load (R32). The cycle figure is
+       dropped.
+     - Case ``search_set``.
+   * - R40
+     - The insertion of the new flip-flops into chain 8 was not defined,
+       and the last flip-flop of the chain could have been chosen.
+     - minor
+     - The configuration bit goes after the nearest flip-flop of the chain
+       that is not its last, and the transfer bit right after it. Chain 8
+       grows from 234 to 236.
+     - Scan shift through the nine chains of the ECO netlist.
+   * - R41
+     - The bank table's total (2,935 bits) did not follow the two new bits,
+       "S changes only through a load" ignored the core reset, and the
+       specification and interface document would describe different
+       releases.
+     - minor
+     - The table's patch gives 2,937 bits; the text says "while the core is
+       out of reset"; the specification and the interface document give S
+       with the release that brings it.
+     - The clock gates against the patched table (``check-gates``).

@@ -76,14 +76,17 @@ The script (``flow/eco_search_disable.tcl``) reads the final DEF of release
 3. Place each new cell at the free site nearest the centre of the pins that
    it connects to, with every cell of release 1.1 locked, so that no start
    cell moves.
-4. Stitch both flip-flops into the ``ring_clk`` chain (chain 8), the
-   configuration bit first, each after the flip-flop of the chain nearest to
-   it that is not the chain's last, so that ``scan_out[8]`` keeps its
-   driver. That chain grows from 234 to 236.
+4. Stitch both flip-flops into the ``ring_clk`` chain (chain 8): the
+   configuration bit after the flip-flop of the chain nearest to it that is
+   not the chain's last, so that ``scan_out[8]`` keeps its driver, and the
+   transfer bit right after the configuration bit, which changes one net of
+   the chain less. That chain grows from 234 to 236.
 5. Route incrementally: only nets whose pins changed lose their wires.
-6. Check the new paths, and repair hold or slew only on nets that the change
-   touched.
-7. Put the fill back, write the DEF and the netlist, and stream the GDS.
+6. Put the fill back, write the DEF and the netlist, and stream the GDS.
+7. Read the constraints, which then also match the new bit of the transfer
+   word, and report timing on the extracted wires, with the paths through
+   the new cells apart. A repair of hold or slew on the nets that the change
+   touched follows only where these miss.
 
 Paths and checks
 ----------------
