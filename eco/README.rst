@@ -85,8 +85,8 @@ The script (``flow/eco_search_disable.tcl``) reads the final DEF of release
 6. Put the fill back, write the DEF and the netlist, and stream the GDS.
 7. Read the constraints, which then also match the new bit of the transfer
    word, and report timing on the extracted wires, with the paths through
-   the new cells apart. A repair of hold or slew on the nets that the change
-   touched follows only where these miss.
+   the new cells apart. The run fails where a path or a limit misses, since
+   a repair round would then be due; none was needed.
 
 Paths and checks
 ----------------
