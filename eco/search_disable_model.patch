@@ -97,7 +97,7 @@
  
      def detuned(offset_hz):
          return lambda rng: replace(random_radio(rng), offset_hz=offset_hz)
-@@ -1345,3 +1346,278 @@
+@@ -1345,3 +1346,279 @@
          return case
  
      return with_seeds(build, range(1400, 1440))
@@ -272,9 +272,10 @@
 +        group = [across, later, quiet]
 +        schedule = Schedule(seed)
 +        schedule.ring_write(setting)
-+        while contexts_of(schedule).get(6, Context()).coh_cnt < 3:
++        while contexts_of(schedule).get(6, Context()).coh_cnt < 3 and across.position < 40:
 +            round_robin(schedule, group, 1)
-+        expect(across.position * 4 < 60 + 5 * 8, "search_clear: coherent blocks before carrier 6's FCCH")
++        expect(contexts_of(schedule)[6].coh_cnt == 3 and across.position * 4 < 60 + 5 * 8,
++               "search_clear: three coherent blocks of carrier 6's FCCH before the load")
 +        schedule.ring_write(clearing)
 +
 +        first = across.position
