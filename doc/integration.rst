@@ -10,6 +10,22 @@ behaviour are specified in the Corvallis-BSIC interface document, and the
 function in the Corvallis-BSIC specification. Figures below come from the
 release run named in the README.
 
+Release 1.2
+-----------
+
+Release 1.2 is an ECO of release 1.1 and is the release to integrate. It
+adds the FCCH search disable, bit 45 of the configuration word (interface
+document, section Configuration word), with two flip-flops and four gates
+placed in free sites of release 1.1's layout. Nothing changes at the pins:
+ports, pin shapes, pin order, outline, supply pins and every cell of
+release 1.1 stay where they were, which the ECO's sign-off holds to release
+1.1's layout. The routed port timing of the two releases differs by at most
+0.6 ps (the clock to output of ``scan_out[8]``), the insertion delays and
+skews below are the same, and the power figure rose by 0.01 mW. Chain 8
+grows from 234 to 236 flip-flops, so scan patterns must be generated on the
+release 1.2 netlist. A chip whose software never sets bit 45 sees the
+behaviour of release 1.1.
+
 Views
 -----
 
@@ -266,7 +282,7 @@ Test
 In scan shift ``scan_mode`` and ``scan_en`` are high and both clocks run at
 up to 25 MHz. Nine chains run from ``scan_in[i]`` to ``scan_out[i]``: chains
 0 to 7 on ``clk`` with 680 or 681 flip-flops each, and chain 8 on
-``ring_clk`` with 234. ``scan_mode`` also routes each reset pin around its synchronizer, so
+``ring_clk`` with 236 (234 in release 1.1). ``scan_mode`` also routes each reset pin around its synchronizer, so
 the tester controls the resets directly. In functional mode ``scan_en`` and
 ``scan_mode`` must be held low. ``scan_en`` also holds every clock gate of
 the block open, so in shift every flip-flop takes every edge, and in capture

@@ -114,12 +114,16 @@ workload run, whose figures stay those of release 1.1.
   and SCH bursts, at B = 32 and again at B = 8, where one FCCH wraps
   ``coh_cnt`` several times. Every RSSI entry equals the model's,
   ``fc_valid`` never rises and no SB entry appears.
-* ``search_set``: a load that sets S while one carrier waits for its SCH,
-  one buffer is being captured, one buffer is full, one burst is in the back
-  end and declarations wait in the arctangent queue.
-* ``search_clear``: a load that clears S again in the middle of an FCCH,
-  whose blocks before the load do not count, after which FCCH declarations
-  and SB decoding resume.
+* ``search_set``: two loads that set S, since two buffers cannot hold a
+  reserved carrier, a capture, a full buffer and a burst in the back end at
+  once. At the first one carrier is capturing, one is reserved and one is
+  the waiting carrier; at the second one buffer is in the back end, the
+  other is full and a carrier waits. Exactly two SB entries follow the
+  second load. Corrections queued at a load and a report waiting in
+  ``sb_result`` are not reached by any case.
+* ``search_clear``: a load that clears S after three coherent blocks of an
+  FCCH (B = 8, K = 2); the carrier declares exactly at the K-th block after
+  the load, and FCCH declarations and SB decoding resume.
 * ``search_ring_reset`` and ``search_core_reset``: each reset in mid-traffic
   with S set. After the ring reset the default word clears S; after the
   core reset the resent word keeps it.
