@@ -179,3 +179,30 @@ and fast corners where the run had a clock tree.
      - 0 (19 edges before the extra round)
      - 0
      - 2,015,399 (die)
+   * - eco1, first ECO runs (record ECO 1)
+     - 6adc799, with the ECO script not yet committed
+     - ECO on release 1.1's layout, frozen check (21 nets rerouted)
+     - +0.351 (flow's extraction; new bit timed as a one-cycle crossing)
+     - 0
+     - +0.045 (fast, flow's extraction)
+     - 0
+     - 0
+     - 2,015,399 (die)
+   * - eco1, layout checks (record ECO 1)
+     - 6115f00
+     - sign-off of the layout (SIGNOFF PARTIAL, 23 passed)
+     - +1.227
+     - 0
+     - +0.117 (fast)
+     - 0
+     - 0
+     - 2,015,399 (die)
+   * - release-1.2 (record ECO 1)
+     - 3bdbfb2
+     - release runs of releases 1.1 and 1.2 (SIGNOFF PASS)
+     - +1.227
+     - 0
+     - +0.117 (fast)
+     - 0
+     - 0
+     - 2,015,399 (die)

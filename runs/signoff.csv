@@ -15,3 +15,19 @@ corvallis_bsic,setup_slack_ns,1.22727
 corvallis_bsic,synth_cells,43539
 corvallis_bsic,timed_endpoints,34114
 corvallis_bsic,wire_length_um,2.29689e+06
+corvallis_bsic_eco1,bench_burst_cycles,3295
+corvallis_bsic_eco1,bench_latency_cycles,210
+corvallis_bsic_eco1,bench_wait_cycles,612
+corvallis_bsic_eco1,cell_area_um2,817378
+corvallis_bsic_eco1,core_area_um2,1.96593e+06
+corvallis_bsic_eco1,die_area_um2,2.0154e+06
+corvallis_bsic_eco1,excepted_endpoints,11567
+corvallis_bsic_eco1,exceptions,26
+corvallis_bsic_eco1,hold_slack_ns,0.116772
+corvallis_bsic_eco1,max_delays_ns,8.695
+corvallis_bsic_eco1,period_ns,8.695
+corvallis_bsic_eco1,power_mw,21.9251
+corvallis_bsic_eco1,setup_slack_ns,1.22727
+corvallis_bsic_eco1,synth_cells,43495
+corvallis_bsic_eco1,timed_endpoints,34124
+corvallis_bsic_eco1,wire_length_um,2.29759e+06

@@ -14,6 +14,18 @@ SRAM macros.
 
 ## Release
 
+Release 1.2 adds the FCCH search disable, configuration bit 45, to release
+1.1 by an ECO on release 1.1's routed layout: two scan flip-flops and four
+gates in free sites, 20 nets rerouted and no cell of release 1.1 moved. With
+the bit clear, the block behaves as release 1.1. Its layout
+(`build/eco1/flow/final`) is the hand-off. Release 1.2 is commit 3bdbfb2:
+release 1.1's frozen sources with the patches of `eco/`, which make applies
+to a copy, and the ECO script. Its figures come from `make release` in a
+clean checkout of 3bdbfb2 (record [ECO 1](runs/eco1-search-disable.rst),
+107 minutes), which rebuilt release 1.1's layout byte for byte and gave
+**SIGNOFF PASS** for both releases, in the whole sign-off and in the release
+runs, and 17 of 17 in the views' check of each.
+
 Release 1.1 is the design of release 1.0 with 62 bank clock gates and the
 equalizer spread over five unit gates, at the same function, clock and
 outline, drawing 21.9 mW on the workload run against 33.5 mW. It holds the
@@ -41,26 +53,26 @@ reference model's (gatesim, 24 of 24 items). All 32 bursts decode.
 
 ## Targets and results
 
-| target | specification | release 1.0 | release 1.1 |
-|---|---|---|---|
-| core clock | 8.695 ns (115 MHz) at the slow corner | setup slack +1.168 ns slow, +3.214 ns fast | +1.227 ns slow, +3.360 ns fast |
-| hold | not negative, slow and fast | +0.201 ns slow, +0.074 ns fast | +0.346 ns slow, +0.117 ns fast |
-| ring clock, scan shift | 50 ns; 25 MHz | met in both modes (shift setup +2.827 ns slow) | met (shift setup +2.604 ns slow) |
-| port budgets | 3.5, 3.9 and 20 ns from the mean clock arrival | met; port skew 0.034 ns | met; port skew 0.055 ns |
-| burst cycles | at most 3,300 | 3,295 | 3,295 |
-| latency, estimate to report | at most 300 cycles | 210 | 210 |
-| power, workload run, typical corner | at most 26.8 mW (from 1.1) | 33.5 mW | 21.9 mW |
-| die area | at most 2,015,400 um2 | 2,015,399 um2 (1,795.20 x 1,122.66 um) | the same |
-| cells | ceiling 64,000 | 47,853 synthesized, 53,495 placed | 43,539 synthesized, 50,077 placed |
-| clock gates | (reported) | 3 unit gates | 62 bank and 7 unit gates; 5,292 of 5,680 flip-flops behind a gate |
-| static IR drop | at most 3% per rail | 0.070% over the TopMetal1 pins (0.113% with crossings every 540 um) | 0.082% (0.140% with crossings every 540 um) |
-| DRC, LVS, antennas, routing | clean | clean (extra DRC rules left out) | clean; the kit's extra DRC rules clean too (run once, 862 rules) |
-| clock tree (own check) | insertion at most 1.5 ns, skew at most 0.3 ns | 1.444 ns, 0.133 ns | 1.446 ns, 0.148 ns |
-| scan (own check) | every chain shifts | nine chains, 680 or 681 on `clk`, 234 on `ring_clk` | the same, every clock gate open in shift |
-| reset (own check) | no control output unknown after reset | passes from unknown flip-flops and SRAM words | passes |
-| coverage | 90% of lines and branches | 99.6%, 98.9% | 99.6%, 98.9% |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 (29 and 19 in the release run, which counts the design's own bench alone) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| target | specification | release 1.0 | release 1.1 | release 1.2 (ECO of 1.1) |
+|---|---|---|---|---|
+| core clock | 8.695 ns (115 MHz) at the slow corner | setup slack +1.168 ns slow, +3.214 ns fast | +1.227 ns slow, +3.360 ns fast | +1.227 ns slow, +3.360 ns fast |
+| hold | not negative, slow and fast | +0.201 ns slow, +0.074 ns fast | +0.346 ns slow, +0.117 ns fast | +0.346 ns slow, +0.117 ns fast |
+| ring clock, scan shift | 50 ns; 25 MHz | met in both modes (shift setup +2.827 ns slow) | met (shift setup +2.604 ns slow) | met (shift setup +2.604 ns slow) |
+| port budgets | 3.5, 3.9 and 20 ns from the mean clock arrival | met; port skew 0.034 ns | met; port skew 0.055 ns | met; port skew 0.055 ns |
+| burst cycles | at most 3,300 | 3,295 | 3,295 | 3,295 |
+| latency, estimate to report | at most 300 cycles | 210 | 210 | 210 |
+| power, workload run, typical corner | at most 26.8 mW (from 1.1) | 33.5 mW | 21.9 mW | 21.9 mW (21.93 against 21.92) |
+| die area | at most 2,015,400 um2 | 2,015,399 um2 (1,795.20 x 1,122.66 um) | the same | the same |
+| cells | ceiling 64,000 | 47,853 synthesized, 53,495 placed | 43,539 synthesized, 50,077 placed | 43,495 synthesized from the patched RTL; release 1.1 with 6 cells added by the ECO, none moved |
+| clock gates | (reported) | 3 unit gates | 62 bank and 7 unit gates; 5,292 of 5,680 flip-flops behind a gate | the same gates; 5,294 of 5,682 flip-flops behind a gate |
+| static IR drop | at most 3% per rail | 0.070% over the TopMetal1 pins (0.113% with crossings every 540 um) | 0.082% (0.140% with crossings every 540 um) | 0.082% |
+| DRC, LVS, antennas, routing | clean | clean (extra DRC rules left out) | clean; the kit's extra DRC rules clean too (run once, 862 rules) | clean (extra DRC rules not run) |
+| clock tree (own check) | insertion at most 1.5 ns, skew at most 0.3 ns | 1.444 ns, 0.133 ns | 1.446 ns, 0.148 ns | 1.446 ns, 0.148 ns |
+| scan (own check) | every chain shifts | nine chains, 680 or 681 on `clk`, 234 on `ring_clk` | the same, every clock gate open in shift | chain 8 of 236 on `ring_clk`, the others as in 1.1 |
+| reset (own check) | no control output unknown after reset | passes from unknown flip-flops and SRAM words | passes | passes |
+| coverage | 90% of lines and branches | 99.6%, 98.9% | 99.6%, 98.9% | 99.6%, 98.9% |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 (29 and 19 in the release run, which counts the design's own bench alone) | 29 of 30, 20 of 20 (29 and 19 in the release run) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (with the frozen check) |
 
 The power figure is the sign-off's, on the activity of the bench's
 `workload` run (a beat every four cycles and 32 SCH bursts back to back)
@@ -71,15 +83,22 @@ holds the sign-off's own figures of release 1.1.
 
 ## Status
 
-**Signed off as release 1.1.** The whole sign-off run from a clean checkout
-of 8e5fa68 gives SIGNOFF PASS with nothing pending, and the project's own
-checks pass: scan shift through the nine chains, the four-state reset
-simulation, the floorplan and scan targets, clock insertion and skew,
-utilization, the timing exceptions and the clock gates against the
-specification's table. The gate-watch bench (`tests/bench`) holds every
-bank gate to its enable cycle by cycle in the sign-off's coverage check;
-in its mutant check, which flattens the design, only the bench's idle rule
-acts.
+**Signed off as release 1.2, which is the hand-off.** The hand-off layout
+is release 1.2's (`build/eco1/flow/final` and the views in
+`build/eco1/flow/views`). One `make release` from a clean checkout of
+3bdbfb2 gives SIGNOFF PASS with nothing pending for release 1.1
+(`signoff/corvallis_bsic.toml`) and for its ECO, release 1.2
+(`signoff/corvallis_bsic_eco1.toml`, which also holds release 1.2's pins,
+pin order, outline and the place of every cell of release 1.1 to release
+1.1's layout), in the whole sign-off and in the release runs. The project's
+own checks pass on both layouts: scan shift through the nine chains, the
+four-state reset simulation, the floorplan and scan targets, clock
+insertion and skew, utilization, the timing exceptions and the clock gates
+against the specification's table. The equivalence checker proves release
+1.2's routed netlist equal to the patched RTL. The gate-watch bench
+(`tests/bench`) holds every bank gate to its enable cycle by cycle in the
+sign-off's coverage check; in its mutant check, which flattens the design,
+only the bench's idle rule acts.
 
 Left open, and written down in the run records:
 
@@ -91,6 +110,10 @@ Left open, and written down in the run records:
   Release 1.1.
 - No proof relates the gated netlist to release 1.0's RTL; function rests
   on the bench, gatesim and the equivalence of each netlist with the RTL.
+- Release 1.2: no case has corrections queued or a report waiting at a
+  load that sets the search disable, so the bounds that the specification
+  gives for them rest on reasoning; the extra DRC rules were not run on its
+  layout (record ECO 1).
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -116,7 +139,9 @@ mutants and coverage through the sign-off command, the flow through
 placement with its checks, equivalence of the placed netlist with the RTL,
 the early sign-off run on the placed DEF, the floorplan and scan target
 check, the synthesized netlist's clock gates against the specification's
-table, and the scan shift and four-state reset simulations of the placed
+table, the scan shift and four-state reset simulations of the placed
+netlist, and for release 1.2 the testbench with mutants and coverage on the
+patched copy and the equivalence of the patched RTL with its synthesized
 netlist.
 
 | target | what it does |
@@ -133,8 +158,26 @@ netlist.
 | `make check-gates` | the synthesized netlist's clock gates against the specification's table |
 | `make extra-drc` | the kit's extra DRC rules through the sign-off's drc check (about 50 minutes) |
 | `make picture` | a picture of a stage's DEF |
+| `make eco-src` | the patched copy of the sources for release 1.2, with its cases |
+| `make eco-layout` | release 1.2: the ECO script on release 1.1's final layout, and its GDS |
+| `make eco-signoff` | release 1.2: the ECO, its equivalence, the project's own checks and the whole sign-off run |
+| `make eco-mutants`, `make eco-views` | release 1.2: bench, mutants and coverage on the patched copy; the hand-off views |
 
 Results go to `build/`, which may be a link to a cache folder.
+
+Release 1.2 is an ECO, so release 1.1's RTL, model, tests and scripts stay
+as they are and `make` rebuilds release 1.1's layout from them. The changes
+of release 1.2 are patches in `eco/` (RTL, model and cases, the extra bench,
+the specification's table of clock gates and the floorplan check), which
+`make eco-src` applies to a copy in `build/eco1/src`. `make eco-layout` runs
+the ECO script (`flow/eco_search_disable.tcl`) on release 1.1's final DEF:
+it adds the new cells in free sites, stitches them into the ring chain and
+routes only the nets whose pins changed, without moving any cell of release
+1.1. `make signoff` signs off release 1.1 and then runs `make eco-signoff`,
+which signs off release 1.2 with its own configuration, and `make release`
+adds the release runs and the views of both. CI adds the bench, mutants and
+coverage on the patched copy and the equivalence of the patched RTL with its
+synthesis. The [ECO plan](eco/README.rst) gives the change step by step.
 
 ## Tools
 
@@ -151,7 +194,7 @@ steps they run are described in the [tool notes](tools/README.rst).
 | [Specification](doc/specification.rst) | units, formats, arithmetic, budgets, clocking, floorplan |
 | [Interface](doc/interface.rst) | ports, register ring, report formats, resets, contention |
 | [Integration notes](doc/integration.rst) | placement, power, clocks, port timing, resets, ring, scan |
-| [Design review](doc/design_review.rst) | the review findings R1 to R31 and their coverage |
+| [Design review](doc/design_review.rst) | the review findings R1 to R41 and their coverage |
 | [Reference model](model/README.rst) | the model and the test cases |
 | [Layout flow](flow/README.rst) | the layout flow's stages and settings |
 | [Runs](runs/index.rst) | the runs and their records |
