@@ -8,7 +8,10 @@ from TopMetal1 straps that the chip's TopMetal2 grid crosses. These notes
 give what chip integration needs beside the views. The ports and their
 behaviour are specified in the Corvallis-BSIC interface document, and the
 function in the Corvallis-BSIC specification. Figures below come from the
-release run named in the README.
+release runs named in the README. Those of the clock tree, port timing,
+power and IR drop were taken on release 1.1's layout, and release 1.2's
+sign-off gives the same within the amounts stated in section Release 1.2;
+``make ir-feeds`` was not run again on release 1.2.
 
 Release 1.2
 -----------

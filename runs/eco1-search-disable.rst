@@ -92,6 +92,17 @@ as well (a ``scan_en`` buffer net and ``status_word[46]``).
    frozen: placement, pins, pin_order, outline: 0 changes
    figures: cells_added=6 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=20
 
+The sign-off's crossings check finds the new bit's four crossings under the
+transfer word's existing scheme (137 crossings of that entry, against 133
+in release 1.1):
+
+.. code-block:: text
+
+   func  u_config_ring.transfer_word[45]  ring_clk  u_config_ring.cfg_coh_blocks[0]  clk  qualified/u_config_ring.transfer_word
+   func  u_config_ring.transfer_word[45]  ring_clk  u_config_ring.cfg_coh_blocks[1]  clk  qualified/u_config_ring.transfer_word
+   func  u_config_ring.transfer_word[45]  ring_clk  u_config_ring.cfg_coh_blocks[2]  clk  qualified/u_config_ring.transfer_word
+   func  u_config_ring.transfer_word[45]  ring_clk  u_config_ring.cfg_coh_blocks[3]  clk  qualified/u_config_ring.transfer_word
+
 Timing before and after
 -----------------------
 
@@ -116,6 +127,9 @@ Timing before and after
    * - worst path through a new cell
      -
      - setup +7.114 ns (``transfer_word[40]`` to ``cfg_coh_blocks[2]``, within the transfer word's 8.695 ns), hold +0.125 ns fast (``config_word[45]`` to ``transfer_word[45]``)
+   * - shift-mode setup through the transfer word (max delay)
+     - +7.299 ns (``transfer_word[40]`` to ``cfg_coh_blocks[2]``)
+     - +7.107 ns, the same path through the new OR gate
    * - clock insertion and skew, clk / ring_clk
      - 1.446 / 0.148, 1.036 / 0.022 ns
      - the same
