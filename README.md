@@ -20,7 +20,8 @@ gates in free sites, 20 nets rerouted and no cell of release 1.1 moved. With
 the bit clear, the block behaves as release 1.1. Its layout
 (`build/eco1/flow/final`) is the hand-off. Release 1.2 is commit 3bdbfb2:
 release 1.1's frozen sources with the patches of `eco/`, which make applies
-to a copy, and the ECO script. Its figures come from `make release` in a
+to a copy, and the ECO script. The commits after it change only documents
+and run records. Its figures come from `make release` in a
 clean checkout of 3bdbfb2 (record [ECO 1](runs/eco1-search-disable.rst),
 107 minutes), which rebuilt release 1.1's layout byte for byte and gave
 **SIGNOFF PASS** for both releases, in the whole sign-off and in the release
