@@ -18,7 +18,13 @@ trees, since no gated design existed yet. A reading of the release 1.2 ECO
 (the search disable S in the specification and the ECO plan in
 ``eco/README.rst``) against the requirements, before its patch, found R32
 to R41; its cases were worked on the documents alone, and R32 and R34 were
-then settled against the release 1.1 RTL.
+then settled against the release 1.1 RTL. A reading of the plan of the
+140 MHz speed grade (Speed grade 140 MHz in the specification) against the
+requirements and the grade's limits found R42 to R54. Its cases were
+worked on the documents, the kit's SRAM Liberty and the logs of trial
+layouts of the grade, which had been placed, clocked and in part routed
+to size the path classes. The grade's layout of record was built after
+the fixes.
 Each case was worked through the design as it then stood, and a test that
 shows it was added and run. R14 failed and R15 failed in part, so the
 design was changed for them. R16 to R18 were left open by the plan and were
@@ -448,3 +454,116 @@ already settled by the specification, which now states them in full.
        out of reset"; the specification and the interface document give S
        with the release that brings it.
      - The clock gates against the patched table (``check-gates``).
+   * - R42
+     - The lead of the early SRAM clock was bounded against the mean
+       arrival at all registers, while the read data is captured by the
+       SRAM's own read registers behind their clock gate, and the derates
+       act on the clock paths that the two do not share. In a trial, a
+       reported lead of 0.497 ns gave the read path 0.381 ns and +0.18 ns
+       of slack, so the planned lower bound of 0.3 ns would have passed the
+       clock report and failed sign-off. The plan's shortfall (0.22 ns) and
+       clock-to-output (6.38 to 6.52 ns) were too low: the table reaches
+       6.69 ns with clock slew and load.
+     - major
+     - The lead is asked and measured against the earliest clock arrival
+       at the SRAM's own read registers, and must lie between 0.40 and
+       0.80 ns at the slow corner without derates. The shortfall is given
+       as about 0.3 ns and the clock-to-output as 6.38 to 6.69 ns.
+     - Clock report of the grade's routed layout (both leads); sign-off
+       setup at the slow corner on the capture buffers' ``rdata``.
+   * - R43
+     - The rule for the tap had no bound on distance or on the other sinks
+       of the tapped buffer. A trial took a trunk buffer 1,075 um away, and
+       another got 0.342 ns of lead where 0.45 ns was asked.
+     - major
+     - A chain of ``sg13g2_buf_8``, one beside the SRAMs and one every
+       350 um back to the tap, with each stage counted in the choice of the
+       tap; the chain may delay the tap's other sinks by at most 25 ps, or
+       the tree step stops.
+     - The tree step's report of the tap, its chain and the delay at its
+       other sinks; sign-off clock check of the registers on port paths.
+   * - R44
+     - The plan did not state how releases 1.1 and 1.2 keep their layouts
+       while shared scripts change, and no check compared their rebuilt
+       layouts.
+     - major
+     - Every shared script takes the grade's values through a variable
+       whose default reproduces the old run (listed in the plan), and
+       ``make signoff`` compares the final DEF and GDS of both releases
+       with the sums of release 1.2's sign-off run, seen first to fail on a
+       changed sum.
+     - ``make layout-sums``.
+   * - R45
+     - The insertion bound of 1.5 ns had 54 ps of margin in release 1.1, and
+       trial trees of the grade read later.
+     - moderate
+     - The grade keeps the bound; the clock report judges it on the routed
+       layout, and a miss would change the tree's settings before the bound.
+     - Clock report of the grade's routed layout.
+   * - R46
+     - The budget left out reset recovery and removal, the reset bound in
+       both modes and the ring crossings, all tightened by the shorter
+       period.
+     - moderate
+     - A row for them in the period budget; timing repair covers the reset
+       fan-out, and the bounds are checked in both modes.
+     - Sign-off slack (recovery, removal) and the constrained and exceptions
+       checks in both modes; the project's exceptions check.
+   * - R47
+     - The rule for an RTL change named no report or number of attempts,
+       and a patch on release 1.2's patched copy would change release 1.2's
+       build.
+     - moderate
+     - The decision is the sign-off's setup items of a class after three
+       recorded layout attempts, and a patch goes on a separate copy.
+     - None needed: no RTL change was made.
+   * - R48
+     - Routability at the fixed outline was not budgeted, and a placement
+       setting appeared in trials that the plan did not list.
+     - moderate
+     - The plan lists every changed setting by stage, with the routability
+       target and its reason, and gives the synthesis figures behind high
+       effort.
+     - The flow's overflow check at global route.
+   * - R49
+     - The plan named no hand-off views or integration notes for the grade,
+       whose Liberty, insertion, port timing and power differ from release
+       1.2's.
+     - moderate
+     - The grade has its own views, built by the same rules, and its own
+       section in the integration notes.
+     - The views check on the grade's layout.
+   * - R50
+     - The drop-in check covered pins, pin order and outline only, not the
+       supply straps or the macro places.
+     - moderate
+     - The grade's abstract view is compared pin by pin with release 1.2's,
+       supply pins included, and the SRAM places and orientations in the
+       two DEF files, seen first to fail on a damaged view and a moved SRAM.
+     - ``make grade-views``.
+   * - R51
+     - The power limit's reason was misstated, an instance path lacked its
+       prefix, and the corner of the lead window was not given.
+     - minor
+     - Corrected: 32.6 mW is the block's 26.8 mW at the faster clock; full
+       instance paths; slow corner.
+     - None beyond reading; the power goal is the sign-off's.
+   * - R52
+     - "Setup within 1% at global route" did not say the figure, stage or
+       parasitics.
+     - minor
+     - The gate is stated: setup no worse than -0.087 ns at the slow corner
+       after the repair at global route, with global-route parasitics.
+     - The route step's own gate.
+   * - R53
+     - At 7.142 ns the core clock is 7.0008 ring clocks, so the bench at the
+       grade's period sees the ring crossings at nearly one phase.
+     - minor
+     - The ring and reset cases also run at 7.3 ns as an extra bench.
+     - Extra bench of the grade's sign-off configuration.
+   * - R54
+     - Records and CI of the grade were not planned.
+     - minor
+     - CI adds the grade's synthesis, placement, early sign-off and
+       equivalence; ``runs/signoff.csv`` gets the grade's figures.
+     - CI; the sign-off's record check in the grade's release run.

@@ -8,7 +8,9 @@ frequency-correction burst (FCCH) of each carrier and returns its frequency
 offset to the channelizer, captures the synchronization burst (SCH) one
 frame later, equalizes and decodes it, and reports the BSIC and the reduced
 frame number. The block is one flat hard macro in IHP SG13G2, closed at
-115 MHz at the slow corner, with five SRAM macros.
+115 MHz at the slow corner, with five SRAM macros. Release 1.3 is a
+second implementation of the same function closed at 140 MHz (Speed grade
+140 MHz).
 
 The ports, the register ring and the outcome of every contention seen at the
 ports are given in the Corvallis-BSIC interface document. This
@@ -1550,3 +1552,165 @@ regular pitch and over each SRAM where they cross its Metal4 supply pins
 and TopMetal1 vertical straps that carry the block's supply pins. Signals
 use Metal1 to Metal5. TopMetal2 is left to the chip. The block is one flat
 level, so the whole 3% static IR-drop budget per rail is its own.
+
+Speed grade 140 MHz
+-------------------
+
+Release 1.3 is a second implementation of release 1.2's function for a
+faster part: the same RTL (release 1.2's patched sources), the same pins,
+pin order, outline, macro places and power grid, with its own placement,
+clock tree and routing, signed off with ``clk`` at 7.142 ns (140 MHz) at
+the slow corner. Release 1.2 stays the 115 MHz part. The grade's limits
+differ from the block's in the period of ``clk``, in the bound of every
+crossing and reset path (7.142 ns in both modes) and in power (at most
+32.6 mW on the workload, the block's 26.8 mW scaled to the faster clock).
+The port budgets stay in absolute time: 3.5 ns on the sample and timer
+inputs, 3.9 ns on the outputs and on ``rpt_ready``, 20 ns on the ring.
+Uncertainty (0.26 ns for setup), the 5% derates, scan shift at 25 MHz and
+the ring at 20 MHz are unchanged.
+
+The RTL changes only where the sign-off's setup items of a path class still
+fail after three different layout attempts, each recorded in the run table.
+Such a change is a patch of its own, applied to a separate copy of release
+1.2's patched sources, so that release 1.2's sources and build stay as they
+are. It must keep every bench result bit for bit, the 3,300-cycle burst
+budget and the 300-cycle latency budget.
+
+Period budget
+~~~~~~~~~~~~~
+
+Release 1.1's sign-off timing at the slow corner, read against a period
+1.553 ns shorter, leaves 342 endpoints under zero. The classes below hold
+the worst of them. Each is closed at its cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path class
+     - short by at 7.142 ns
+     - cause
+     - fix
+   * - equalizer, ``received_q`` to ``bm`` (236 endpoints)
+     - about 0.33 ns
+     - about 6.8 ns of logic, largely ripple-carry chains
+     - synthesis at high effort, then timing repair after the tree and at
+       global route against the grade's period
+   * - capture buffers, SRAM read data to ``rdata`` (48 endpoints)
+     - about 0.32 ns
+     - the 512x32 macro's clock-to-output (6.38 to 6.69 ns at the slow
+       corner before the derate, rising with clock slew and output load);
+       no logic lies on the path
+     - the two macros are clocked ahead of their read registers (SRAM read
+       paths, below)
+   * - ACS loop, ``u_acs.metrics`` to the metrics and the exchange rows
+     - about 0.15 ns
+     - add, compare and select with the clamp in one cycle, the loop that
+       the requirements name
+     - timing-driven placement keeps the arrays and the exchange rows
+       together in the open middle, and timing repair sizes the loop
+   * - front-end products, estimator ``square_im`` to ``best``, CORDIC,
+       correlator control
+     - up to 0.21 ns
+     - adders and compares of 20 to 30 bits
+     - as for the equalizer
+   * - core reset to the asynchronous pins (recovery), the reset bound in
+       both modes, the ring crossings
+     - none expected (release 1.1 kept more than 1 ns and 5 ns)
+     - reset fan-out of 5,700 flip-flops through repair buffers
+     - timing repair; the bound of 7.142 ns is checked in both modes
+
+Synthesis at high effort maps the patched RTL to 43,719 cells and
+928,589 um2 against 44,843 cells and 936,951 um2 at the default effort,
+and its estimate rates 0.8% better. The layout's gate is that of the
+block: setup at the slow corner no worse than -0.087 ns after the repair
+at global route, with global-route parasitics, before detailed routing
+starts.
+
+SRAM read paths
+~~~~~~~~~~~~~~~
+
+A read of a capture buffer leaves the macro 6.4 to 6.7 ns after its clock
+at the slow corner (up to 7.0 ns with the derate), and ``rdata`` must take
+it 0.26 ns of uncertainty and its own setup time (about 0.33 ns) before
+the next edge. With the macro and its read registers clocked together the
+path misses 7.142 ns by about 0.3 ns at any placement. The grade therefore
+clocks the two 512x32 macros (``u_capture_control.u_buffer_a.u_macro``
+and ``u_capture_control.u_buffer_b.u_macro``) about 0.55 ns ahead of
+their read registers:
+
+- their clock pins leave ``clk``'s net before the tree is built;
+- after the tree, a chain of ``sg13g2_buf_8`` drives both pins: one
+  beside the macros and one every 350 um back to a buffer of the tree
+  whose output arrives early enough, chosen nearest to the macros among
+  those with room under the fanout limit of 8;
+- the chain may delay the other sinks of that tree buffer by at most
+  25 ps, so the registers on port paths stay near the mean arrival from
+  which the port budgets count;
+- the tree, its skew bound of 0.15 ns and its slew aim are otherwise
+  those of releases 1.1 and 1.2.
+
+The lead costs the paths into these macros (address, data, enables) as
+much as it gains on the read: at 7.142 ns they keep about 1.1 ns before
+the lead (release 1.1's slack of 2.7 ns or more, less 1.553 ns), so about
+0.5 ns after it. The read registers' outgoing paths and the other three
+SRAMs are not moved.
+
+Hold at the fast corner: the macro's clock-to-output is 2.30 ns or more
+there, so the read data cannot reach ``rdata`` within the lead and the
+registers' hold time (about 1.8 ns of margin). Into the macros, the
+launching registers are clocked after the macro, so the lead adds to the
+hold margin of the address, data and enable inputs. Hold repair at both
+corners runs as before.
+
+Clock check
+~~~~~~~~~~~
+
+The project's clock report measures ``clk`` over its registers and the
+three SRAMs left on the tree: insertion at most 1.5 ns and skew at most
+0.3 ns at the slow corner without derates, as for release 1.2. The two
+capture-buffer macros are measured apart, at the slow corner without
+derates: each must lead the earliest clock arrival at its own read
+registers by 0.40 to 0.80 ns. At 0.40 ns, the derates on the paths that
+the clocks do not share leave the read path about 0.1 ns. At 0.80 ns, the
+paths into the macros keep about 0.3 ns. The sign-off's clock check
+(registers on port paths near the mean arrival, clock-pin slew) applies
+unchanged.
+
+Floorplan and settings
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, the pins and their order, the macro places and orientations,
+the power grid and the placement density are release 1.2's, so the grade
+drops into the same place. The sign-off compares pins, pin order and
+outline with release 1.2's routed layout, and the grade's abstract view is
+compared pin by pin, supply pins included, with release 1.2's, and its
+macro places with release 1.2's. What changes, by stage:
+
+- synthesis: the grade's own constraints (functional and shift mode) at
+  its period, the scan ports of the functional mode at half of 7.142 ns,
+  and high effort;
+- placement: a routability target of 70% of the routing capacity, against
+  80% for the block, because global routing of the high-effort netlist,
+  repaired against the grade's period, ended one track over the adjusted
+  capacity at 80% and at 75%;
+- clock tree: the capture-buffer clocking above;
+- repair: every step works against 7.142 ns, so the cell count rises; the
+  64,000-cell limit and the die area bound stay.
+
+Each shared script takes these values through a variable whose default
+gives releases 1.1 and 1.2 exactly as before: ``SYNTH_EFFORT`` (unset),
+``PLACE_ROUTABILITY_TARGET`` (unset, 80%), ``EARLY_MACROS`` (none) and
+``EARLY_MACRO_LEAD``, and for the clock report ``CLOCK_EARLY_PINS`` (none).
+``make signoff`` compares the DEF and GDS of both releases with the sums of
+release 1.2's sign-off run.
+
+Power scales with the clock: release 1.2's 21.93 mW at 115 MHz gives about
+26.7 mW at 140 MHz before the added repair cells, under the limit of
+32.6 mW. The static IR drop scales with it from 0.08% of the supply. The
+grade has its own hand-off views (GDS, abstract, Liberty at both corners,
+netlist, parasitics, constraints and pin order) and its own section in the
+integration notes.
+
+At 7.142 ns the core clock is almost exactly seven ring clocks, so the
+bench at the grade's period sees the ring crossings at nearly one phase.
+The ring and reset cases therefore also run at 7.3 ns as an extra bench.
