@@ -13,13 +13,19 @@ SIGNOFF ?= signoff
 KLAYOUT ?= klayout
 
 FLOW_RTL := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(sort $(wildcard rtl/*.sv)))
-FLOW_SYNTH_SETTINGS = DESIGN_NAME SLOW_LIB_FILES TECH_LEF DONT_USE_CELLS CLOCK_GATE_CELL SCAN_FLOP_AREA
+EARLY_CONFIG = signoff/$(DESIGN_NAME).toml
+
+# a speed grade's settings over the block's (GRADE=140 reads flow/grade_140.mk, and the Makefile tools/grade_140.mk)
+ifdef GRADE
+include flow/grade_$(GRADE).mk
+endif
+FLOW_SYNTH_SETTINGS = DESIGN_NAME SLOW_LIB_FILES TECH_LEF DONT_USE_CELLS CLOCK_GATE_CELL SCAN_FLOP_AREA SYNTH_EFFORT
 FLOW_FLOORPLAN_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS CELL_AREA CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE \
     MACRO_PLACE_HALO MACRO_CHANNEL CONTEXT_SRAM IO_PLACER_H IO_PLACER_V
-FLOW_PLACE_SETTINGS = SLOW_LIB_FILES SETRC_FILE DONT_USE_CELLS CLOCK_GATE_CELL SCAN_FLOP SCAN_CHAINS PLACE_DENSITY \
+FLOW_PLACE_SETTINGS = SLOW_LIB_FILES SETRC_FILE DONT_USE_CELLS CLOCK_GATE_CELL SCAN_FLOP SCAN_CHAINS PLACE_DENSITY PLACE_ROUTABILITY_TARGET \
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 FLOW_ROUTE_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES SETRC_FILE DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-    FLOW_ROUTE_THREADS
+    FLOW_ROUTE_THREADS EARLY_MACROS EARLY_MACRO_LEAD
 FLOW_GDS_SETTINGS = DESIGN_NAME TECH_LEF SC_LEF ADDITIONAL_LEFS SETRC_FILE
 
 # The clock tree and the router run on more threads than the stages before them, always on the same number.
@@ -121,7 +127,7 @@ $(FLOW_OUT)/eqcheck/pass: $(FLOW_OUT)/eqcheck.inputs | $(FLOW_OUT)/placed.def
 
 # constraints and taps of the placed block
 early: $(FLOW_OUT)/placed.def
-	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --early $(FLOW_OUT)/placed.def --out $(FLOW_OUT)/early
+	$(SIGNOFF) run $(EARLY_CONFIG) --early $(FLOW_OUT)/placed.def --out $(FLOW_OUT)/early
 
 # floorplan and scan targets, seen to fail on the planted faults of the test case first
 FLOW_BAD_CASE = tests/cases/check_floorplan
@@ -135,7 +141,7 @@ check-floorplan: $(FLOW_OUT)/placed.def
 FLOW_ROUTE_SCRIPTS = flow/session.tcl flow/supplies.tcl flow/checks.tcl flow/tracks.tcl flow/layer_adjustments.tcl $(SDC_FILE) /opt/signoff/sdc.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 $(FLOW_OUT)/cts.inputs: flow-stamps | $(FLOW_OUT)/placed.def
-	$(call flow_stamp,$(FLOW_OUT)/placed.def flow/cts.tcl $(FLOW_ROUTE_SCRIPTS) tools/flow.mk,$(FLOW_ROUTE_SETTINGS),$(LAYPNR) -version;)
+	$(call flow_stamp,$(FLOW_OUT)/placed.def flow/cts.tcl flow/early_macros.tcl $(FLOW_ROUTE_SCRIPTS) tools/flow.mk,$(FLOW_ROUTE_SETTINGS),$(LAYPNR) -version;)
 
 $(FLOW_OUT)/route.inputs: flow-stamps | $(FLOW_OUT)/cts.def
 	$(call flow_stamp,$(FLOW_OUT)/cts.def flow/route.tcl $(FLOW_ROUTE_SCRIPTS) tools/flow.mk,$(FLOW_ROUTE_SETTINGS),$(LAYPNR) -version;)

@@ -21,7 +21,12 @@ set_keep_registers
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 set_dont_touch [get_cells -quiet -hierarchical -filter "ref_name == $::env(CLOCK_GATE_CELL)"]
 
-synthesize -stages $out/stages
+# SYNTH_EFFORT raises the mapping effort for a faster grade; unset, synthesis runs at its default effort
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize {*}$effort -stages $out/stages
 
 write_netlist $out/$top.v
 report_results > $out/results.txt
