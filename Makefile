@@ -26,6 +26,9 @@ mutants:
 
 include tools/flow.mk
 include tools/eco.mk
+ifdef GRADE
+include tools/grade_$(GRADE).mk
+endif
 
 # release 1.2: bench, mutants and coverage on the patched copy of the sources
 eco-mutants: eco-src
@@ -33,9 +36,10 @@ eco-mutants: eco-src
 
 # continuous integration: model, bench, flow through placement, equivalence,
 # early sign-off and the floorplan targets; for the ECO, its bench and mutants
-# and the equivalence of the patched RTL with its synthesis
+# and the equivalence of the patched RTL with its synthesis; for the speed grade,
+# its synthesis and placement, early sign-off and equivalence
 ci: model-test check-cases mutants check-floorplan equivalence check-gates early scan-shift reset-x \
-    eco-mutants eco-equivalence-synth
+    eco-mutants eco-equivalence-synth grade-ci
 
 # the whole sign-off from the RTL: the layout, the project's own checks on
 # the routed netlist, then the sign-off command (SIGNOFF_ARGS=--record renews
@@ -51,6 +55,8 @@ signoff: layout
 	$(MAKE) check-gates || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN_NAME) || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) layout-sums || status=1; \
+	$(MAKE) grade-signoff || status=1; \
 	exit $$status
 
 # release 1.2: the ECO on release 1.1's final layout, the project's own checks on its netlist and layout,
@@ -81,6 +87,71 @@ eco-signoff: eco-src eco-layout eco-synth eco-equivalence
 eco-views: eco-layout
 	$(MAKE) -o $(ECO_FINAL).gds views FLOW_OUT=$(ECO_FLOW)
 
+# release 1.3: the speed grade at 140 MHz, from release 1.2's patched sources with its own constraints and layout
+GRADE_MAKE = $(MAKE) GRADE=140
+GRADE_FLOW := build/grade_140/flow
+GRADE_FINAL = $(GRADE_FLOW)/final/$(DESIGN_NAME)
+GRADE_CONFIG := signoff/$(DESIGN_NAME)_140.toml
+GRADE_CHECKS := build/grade_140/checks
+GRADE_EARLY_PINS = u_capture_control.u_buffer_a.u_macro/A_CLK u_capture_control.u_buffer_b.u_macro/A_CLK
+.PHONY: grade-ci grade-layout grade-checks grade-signoff grade-views grade-mutants
+
+# synthesis, placement, the early sign-off and the equivalence of the placed netlist with the patched RTL
+grade-ci: eco-src
+	$(GRADE_MAKE) check-floorplan equivalence early
+
+grade-layout: eco-src
+	$(GRADE_MAKE) layout
+
+grade-mutants: eco-src
+	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff-grade-mutants
+
+# the project's own checks on the grade's routed netlist and layout
+grade-checks: grade-layout
+	mkdir -p $(GRADE_CHECKS)
+	status=0; \
+	$(GRADE_MAKE) scan-shift SCAN_NETLIST=$(GRADE_FINAL).v CHECK_OUT=$(GRADE_CHECKS) || status=1; \
+	$(GRADE_MAKE) reset-x RESET_NETLIST=$(GRADE_FINAL).v CHECK_OUT=$(GRADE_CHECKS) || status=1; \
+	$(GRADE_MAKE) clock-report CLOCK_EARLY_PINS='$(GRADE_EARLY_PINS)' CLOCK_EARLY_LEAD='0.3 0.7' CHECK_OUT=$(GRADE_CHECKS) \
+	    || status=1; \
+	$(GRADE_MAKE) exceptions CHECK_OUT=$(GRADE_CHECKS) || status=1; \
+	$(GRADE_MAKE) check-gates GATES_NETLIST=$(GRADE_FINAL).v GATES_SPEC=$(ECO_SRC)/doc/specification.rst CHECK_OUT=$(GRADE_CHECKS) \
+	    || status=1; \
+	python3 $(ECO_SRC)/scripts/check_floorplan.py --def $(GRADE_FINAL).def --config flow/config.mk || status=1; \
+	exit $$status
+
+# the sign-off of the grade compares its pins and outline with release 1.2's final layout
+grade-signoff: grade-layout eco-layout eco-synth
+	status=0; \
+	$(GRADE_MAKE) equivalence-final || status=1; \
+	$(MAKE) grade-checks || status=1; \
+	$(SIGNOFF) run $(GRADE_CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN_NAME)_140 || status=1; \
+	exit $$status
+
+# hand-off views of the grade, by the same rules as release 1.2's, with the abstract's size and pins and the
+# SRAM places held to 1.2's
+grade-views: grade-layout eco-views
+	$(GRADE_MAKE) views
+	sed 's/^\(    - u_capture_control.u_buffer_b.u_macro RM_[^(]*( \)[0-9]*/\1999/' $(GRADE_FINAL).def \
+	    > $(GRADE_FLOW)/views/bad_macro.def
+	! python3 scripts/compare_pins.py $(ECO_FLOW)/views/$(DESIGN_NAME).lef $(ECO_FLOW)/views/bad/$(DESIGN_NAME).lef \
+	    --reference-def $(ECO_FINAL).def --def $(GRADE_FLOW)/views/bad_macro.def > $(GRADE_FLOW)/views/pins_bad.txt
+	grep -q '^FAIL pin smp_valid: shapes differs$$' $(GRADE_FLOW)/views/pins_bad.txt
+	grep -q '^FAIL macro u_capture_control.u_buffer_b.u_macro' $(GRADE_FLOW)/views/pins_bad.txt
+	python3 scripts/compare_pins.py $(ECO_FLOW)/views/$(DESIGN_NAME).lef $(GRADE_FLOW)/views/$(DESIGN_NAME).lef \
+	    --reference-def $(ECO_FINAL).def --def $(GRADE_FINAL).def | tee $(GRADE_FLOW)/views/pins.txt
+
+# releases 1.1 and 1.2 rebuild byte for byte: their final DEF and GDS against the sums of release 1.2's
+# sign-off run, seen first to fail on a copy with one sum changed
+LAYOUT_SUMS = tests/cases/layout_sums/releases.md5
+.PHONY: layout-sums
+layout-sums: eco-layout
+	mkdir -p $(CHECK_OUT)
+	sed '1s/^a/b/;t;1s/^./a/' $(LAYOUT_SUMS) > $(CHECK_OUT)/layout_sums_bad.md5
+	! md5sum --quiet -c $(CHECK_OUT)/layout_sums_bad.md5 > $(CHECK_OUT)/layout_sums_bad.txt 2>&1
+	grep -q 'corvallis_bsic.def: FAILED' $(CHECK_OUT)/layout_sums_bad.txt
+	md5sum -c $(LAYOUT_SUMS)
+
 # release: the whole sign-off, the release run with its bars (nothing may be open) and the hand-off views
 .PHONY: release
 release: signoff
@@ -88,6 +159,8 @@ release: signoff
 	$(MAKE) views
 	$(SIGNOFF) run $(ECO_CONFIG) --release -j 8 --out build/signoff-release/$(DESIGN_NAME)_eco1
 	$(MAKE) eco-views
+	$(SIGNOFF) run $(GRADE_CONFIG) --release -j 8 --out build/signoff-release/$(DESIGN_NAME)_140
+	$(MAKE) grade-views
 
 # static IR drop with the supplies fed only where a chip's TopMetal2 straps cross the TopMetal1 pins,
 # at two strap pitches (the sign-off feeds the pins over their whole length)
@@ -105,14 +178,26 @@ ir-feeds:
 	done
 
 # the kit's extra DRC rules on the routed layout, which a sign-off run leaves out at this size
-# (about 50 minutes on one core)
+# (about 50 minutes on one core); EXTRA_DRC_CONFIG names the release's configuration
+EXTRA_DRC_CONFIG ?= $(CONFIG)
+EXTRA_DRC_NAME = $(basename $(notdir $(EXTRA_DRC_CONFIG)))
 .PHONY: extra-drc
 extra-drc:
 	mkdir -p $(CHECK_OUT)
-	sed 's/^extra_rules = false/extra_rules = true/' $(CONFIG) > $(CHECK_OUT)/extra_drc.toml
+	sed 's/^extra_rules = false/extra_rules = true/' $(EXTRA_DRC_CONFIG) > $(CHECK_OUT)/extra_drc.toml
 	grep -q '^extra_rules = true' $(CHECK_OUT)/extra_drc.toml
-	sed -i '1i name = "$(DESIGN_NAME)"' $(CHECK_OUT)/extra_drc.toml
-	$(SIGNOFF) run $(CHECK_OUT)/extra_drc.toml --only drc --out build/signoff-extra-drc/$(DESIGN_NAME)
+	sed -i '1i name = "$(EXTRA_DRC_NAME)"' $(CHECK_OUT)/extra_drc.toml
+	$(SIGNOFF) run $(CHECK_OUT)/extra_drc.toml --only drc --out build/signoff-extra-drc/$(EXTRA_DRC_NAME)
+
+# the kit's density rules on a streamed layout (the block has no metal fill of its own)
+DENSITY_GDS ?= $(FLOW_OUT)/final/$(DESIGN_NAME).gds
+DENSITY_OUT ?= $(CHECK_OUT)/density
+.PHONY: density
+density:
+	rm -rf $(DENSITY_OUT) && mkdir -p $(DENSITY_OUT)
+	$(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(DENSITY_GDS) --topcell=$(DESIGN_NAME) \
+	    --density_only --density_thr=4 --run_dir=$(DENSITY_OUT) > $(DENSITY_OUT)/run.log 2>&1 || { tail -20 $(DENSITY_OUT)/run.log; exit 1; }
+	python3 scripts/density_report.py $(DENSITY_OUT)
 
 # layout picture of a stage's DEF
 PICTURE_DEF ?= build/flow/placed.def
@@ -172,7 +257,10 @@ CLOCK_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 MAX_CLOCK_SKEW = 0.3
 MAX_CLOCK_INSERTION = 1.5
 MIN_UTILIZATION = 50
-CLOCK_REPORT = CLOCK_SDC=$(SDC_FILE) MAX_CLOCK_SKEW=$(MAX_CLOCK_SKEW) \
+# a speed grade's SRAM clock pins that lead the registers on purpose, and the bounds of their lead
+CLOCK_EARLY_PINS ?=
+CLOCK_EARLY_LEAD ?=
+CLOCK_REPORT = CLOCK_SDC=$(SDC_FILE) CLOCK_EARLY_PINS='$(CLOCK_EARLY_PINS)' CLOCK_EARLY_LEAD='$(CLOCK_EARLY_LEAD)' MAX_CLOCK_SKEW=$(MAX_CLOCK_SKEW) \
     MAX_CLOCK_INSERTION=$(MAX_CLOCK_INSERTION) MIN_UTILIZATION=$(MIN_UTILIZATION) $(LAYOUT_TCL)
 
 clock-report:

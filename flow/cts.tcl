@@ -33,8 +33,21 @@ detailed_placement
 # Limits that only the tree builder of the tool in use takes come from the hook.
 set cts_args {}
 hook before_cts
+
+# EARLY_MACROS names SRAMs that a speed grade clocks ahead of the registers by EARLY_MACRO_LEAD ns
+set early_macros {}
+if {[info exists ::env(EARLY_MACROS)]} {
+    set early_macros $::env(EARLY_MACROS)
+}
+if {[llength $early_macros]} {
+    source flow/early_macros.tcl
+    detach_early_macros $early_macros
+}
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 {*}$cts_args
+if {[llength $early_macros]} {
+    attach_early_macros $::env(EARLY_MACRO_LEAD) $out/cts/early_macros.txt
+}
 report_cts -out_file $out/cts/cts.txt
 
 # port budgets from the mean clock arrival

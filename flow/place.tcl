@@ -34,8 +34,13 @@ hook after_read
 # demand passes 80% of the capacity, so that the layout keeps room for later repairs; at the default of 100% the
 # cells crowded west of the front end and round capture buffer B, and global routing cleared its overflow only in
 # its extra rounds.
+# PLACE_ROUTABILITY_TARGET lowers that share for a layout with denser logic; unset, it is 80%.
+set routability_target 0.8
+if {[info exists ::env(PLACE_ROUTABILITY_TARGET)] && $::env(PLACE_ROUTABILITY_TARGET) ne ""} {
+    set routability_target $::env(PLACE_ROUTABILITY_TARGET)
+}
 source flow/layer_adjustments.tcl
-global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.8 -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $routability_target -density $::env(PLACE_DENSITY)
 write_def $out/global.def
 
 # scan chains by location

@@ -34,12 +34,21 @@ proc judge {report name value limit relation} {
     return [expr {!$pass}]
 }
 
+# SRAM clock pins that a speed grade clocks ahead of the registers on purpose
+set early_pins {}
+if {[info exists ::env(CLOCK_EARLY_PINS)]} {
+    set early_pins $::env(CLOCK_EARLY_PINS)
+}
+
 # insertion delay and skew at the registers and SRAMs of each clock
 foreach clock {clk ring_clk} {
     set port_net [get_nets -of_objects [get_ports $clock]]
     set latencies {}
     set untreed 0
     foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[get_full_name $pin] in $early_pins} {
+            continue
+        }
         lappend latencies [get_property $pin arrival_max_rise]
         if {[get_full_name [get_nets -of_objects $pin]] eq [get_full_name $port_net]} {
             incr untreed
@@ -61,6 +70,22 @@ foreach clock {clk ring_clk} {
     }
     incr failures [judge $report "$clock insertion (ns)" $maximum $::env(MAX_CLOCK_INSERTION) <=]
     incr failures [judge $report "$clock skew (ns)" [expr {$maximum - $minimum}] $::env(MAX_CLOCK_SKEW) <=]
+    if {$clock eq "clk"} {
+        set clk_mean $mean
+    }
+}
+
+# lead of the early SRAM clock pins on the mean arrival at the registers of clk
+foreach name $early_pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        puts $report "$name: no such pin  FAIL"
+        incr failures
+        continue
+    }
+    set lead [expr {$clk_mean - [get_property $pin arrival_max_rise]}]
+    incr failures [judge $report "$name lead (ns)" $lead [lindex $::env(CLOCK_EARLY_LEAD) 0] >=]
+    incr failures [judge $report "$name lead (ns)" $lead [lindex $::env(CLOCK_EARLY_LEAD) 1] <=]
 }
 
 # utilization of the core by cells and SRAMs, fill left out
