@@ -112,7 +112,10 @@ grade-checks: grade-layout
 	status=0; \
 	$(GRADE_MAKE) scan-shift SCAN_NETLIST=$(GRADE_FINAL).v CHECK_OUT=$(GRADE_CHECKS) || status=1; \
 	$(GRADE_MAKE) reset-x RESET_NETLIST=$(GRADE_FINAL).v CHECK_OUT=$(GRADE_CHECKS) || status=1; \
-	$(GRADE_MAKE) clock-report CLOCK_EARLY_PINS='$(GRADE_EARLY_PINS)' CLOCK_EARLY_LEAD='0.3 0.7' CHECK_OUT=$(GRADE_CHECKS) \
+	! $(GRADE_MAKE) clock-report CLOCK_EARLY_PINS='$(GRADE_EARLY_PINS)' CLOCK_EARLY_LEAD='0.90 1.20' \
+	    CHECK_OUT=$(GRADE_CHECKS)/lead_bad > $(GRADE_CHECKS)/lead_bad.txt 2>&1 || status=1; \
+	grep -q 'u_buffer_b.u_macro/A_CLK lead (ns) .* >= *0.900  FAIL' $(GRADE_CHECKS)/lead_bad/clock.txt || status=1; \
+	$(GRADE_MAKE) clock-report CLOCK_EARLY_PINS='$(GRADE_EARLY_PINS)' CLOCK_EARLY_LEAD='0.40 0.80' CHECK_OUT=$(GRADE_CHECKS) \
 	    || status=1; \
 	$(GRADE_MAKE) exceptions CHECK_OUT=$(GRADE_CHECKS) || status=1; \
 	$(GRADE_MAKE) check-gates GATES_NETLIST=$(GRADE_FINAL).v GATES_SPEC=$(ECO_SRC)/doc/specification.rst CHECK_OUT=$(GRADE_CHECKS) \

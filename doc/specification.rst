@@ -1689,10 +1689,11 @@ macro places with release 1.2's. What changes, by stage:
 - synthesis: the grade's own constraints (functional and shift mode) at
   its period, the scan ports of the functional mode at half of 7.142 ns,
   and high effort;
-- placement: a routability target of 70% of the routing capacity, against
+- placement: a routability target of 75% of the routing capacity, against
   80% for the block, because global routing of the high-effort netlist,
   repaired against the grade's period, ended one track over the adjusted
-  capacity at 80% and at 75%;
+  capacity at 80%; at 70% the cells spread so far that the clock tree took
+  one more level and missed the insertion bound;
 - clock tree: the capture-buffer clocking above;
 - repair: every step works against 7.142 ns, so the cell count rises; the
   64,000-cell limit and the die area bound stay.

@@ -6,9 +6,10 @@ FLOW_RTL = $(ECO_RTL)
 export SDC_FILE = constraints/grade_140/func.sdc
 export SHIFT_SDC_FILE = constraints/grade_140/shift.sdc
 
-# The logic of the high-effort netlist comes out denser after repair against the grade's period, and global
-# routing ended one track over the adjusted capacity at routability targets of 80% and 75%.
-export PLACE_ROUTABILITY_TARGET = 0.70
+# After repair against the grade's period, global routing of the high-effort netlist ended one track over the
+# adjusted capacity at the block's routability target of 80%. At 70% the spread cells took the clock tree one
+# level deeper, to 1.566 ns of insertion.
+export PLACE_ROUTABILITY_TARGET = 0.75
 
 # capture buffers clocked ahead of their read registers
 export EARLY_MACROS = u_capture_control.u_buffer_a.u_macro u_capture_control.u_buffer_b.u_macro

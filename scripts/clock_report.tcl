@@ -70,20 +70,24 @@ foreach clock {clk ring_clk} {
     }
     incr failures [judge $report "$clock insertion (ns)" $maximum $::env(MAX_CLOCK_INSERTION) <=]
     incr failures [judge $report "$clock skew (ns)" [expr {$maximum - $minimum}] $::env(MAX_CLOCK_SKEW) <=]
-    if {$clock eq "clk"} {
-        set clk_mean $mean
-    }
 }
 
-# lead of the early SRAM clock pins on the mean arrival at the registers of clk
+# lead of each early SRAM clock pin on the earliest arrival at the read registers beside it (rdata of its wrapper)
 foreach name $early_pins {
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-        puts $report "$name: no such pin  FAIL"
+    set wrapper [regsub {\.[^.]+/[^/]+$} $name ""]
+    set captures {}
+    foreach register [all_registers -clock_pins] {
+        if {[string match "$wrapper.rdata*" [get_full_name $register]]} {
+            lappend captures [get_property $register arrival_max_rise]
+        }
+    }
+    if {$pin eq "" || ![llength $captures]} {
+        puts $report "$name: no such pin or no read registers beside it  FAIL"
         incr failures
         continue
     }
-    set lead [expr {$clk_mean - [get_property $pin arrival_max_rise]}]
+    set lead [expr {[lindex [lsort -real $captures] 0] - [get_property $pin arrival_max_rise]}]
     incr failures [judge $report "$name lead (ns)" $lead [lindex $::env(CLOCK_EARLY_LEAD) 0] >=]
     incr failures [judge $report "$name lead (ns)" $lead [lindex $::env(CLOCK_EARLY_LEAD) 1] <=]
 }
