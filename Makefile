@@ -192,14 +192,16 @@ extra-drc:
 	sed -i '1i name = "$(EXTRA_DRC_NAME)"' $(CHECK_OUT)/extra_drc.toml
 	$(SIGNOFF) run $(CHECK_OUT)/extra_drc.toml --only drc --out build/signoff-extra-drc/$(EXTRA_DRC_NAME)
 
-# the kit's density rules on a streamed layout (the block has no metal fill of its own)
+# the kit's density rules on a streamed layout; the block has no fill of its own, so the rules of minimum
+# density fail until the chip fills it, and the report lists each rule with its ratio
 DENSITY_GDS ?= $(FLOW_OUT)/final/$(DESIGN_NAME).gds
 DENSITY_OUT ?= $(CHECK_OUT)/density
 .PHONY: density
 density:
 	rm -rf $(DENSITY_OUT) && mkdir -p $(DENSITY_OUT)
 	$(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(DENSITY_GDS) --topcell=$(DESIGN_NAME) \
-	    --density_only --density_thr=4 --run_dir=$(DENSITY_OUT) > $(DENSITY_OUT)/run.log 2>&1 || { tail -20 $(DENSITY_OUT)/run.log; exit 1; }
+	    --density_only --density_thr=4 --run_dir=$(DENSITY_OUT) > $(DENSITY_OUT)/run.log 2>&1 \
+	    || grep -q 'Violations were detected' $(DENSITY_OUT)/run.log || { tail -20 $(DENSITY_OUT)/run.log; exit 1; }
 	python3 scripts/density_report.py $(DENSITY_OUT)
 
 # layout picture of a stage's DEF

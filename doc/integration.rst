@@ -2,8 +2,9 @@ Corvallis-BSIC integration notes
 ================================
 
 Corvallis-BSIC is delivered as one flat hard macro in IHP SG13G2, 1,795.20 by
-1,122.66 um, with five SRAM macros inside. It runs on ``clk`` at 115 MHz and
-on the register-ring clock ``ring_clk`` at 20 MHz, and it takes its supply
+1,122.66 um, with five SRAM macros inside. It runs on ``clk`` at 115 MHz
+(release 1.2) or 140 MHz (release 1.3) and on the register-ring clock
+``ring_clk`` at 20 MHz, and it takes its supply
 from TopMetal1 straps that the chip's TopMetal2 grid crosses. These notes
 give what chip integration needs beside the views. The ports and their
 behaviour are specified in the Corvallis-BSIC interface document, and the
@@ -16,7 +17,7 @@ sign-off gives the same within the amounts stated in section Release 1.2;
 Release 1.2
 -----------
 
-Release 1.2 is an ECO of release 1.1 and is the release to integrate. It
+Release 1.2 is an ECO of release 1.1 and the 115 MHz release to integrate. It
 adds the FCCH search disable, bit 45 of the configuration word (interface
 document, section Configuration word), with two flip-flops and four gates
 placed in free sites of release 1.1's layout. Nothing changes at the pins:
@@ -28,6 +29,84 @@ skews below are the same, and the power figure rose by 0.01 mW. Chain 8
 grows from 234 to 236 flip-flops, so scan patterns must be generated on the
 release 1.2 netlist. A chip whose software never sets bit 45 sees the
 behaviour of release 1.1.
+
+Release 1.3, 140 MHz
+--------------------
+
+Release 1.3 is release 1.2's function laid out anew for ``clk`` at
+7.142 ns (140 MHz), with its own views in ``build/grade_140/flow/views``.
+It drops into release 1.2's place. Its sign-off holds its pins, pin order
+and outline to release 1.2's final layout, its abstract view equals release
+1.2's in size and in every pin shape, supply pins included, and the five
+SRAMs stand where they stand in release 1.2. Only the antenna figures of the
+abstract differ, because the wires behind the pins are new. The ring, the
+resets, the scan hookup (the same chain lengths as release 1.2) and the
+interface document hold unchanged, as do the placement rules and the power
+straps below.
+
+What differs for the chip is timing and power. The Liberty views of release
+1.3 carry its own port arcs and insertion delays, and the chip must time the
+block with them and with ``func.sdc`` of release 1.3, whose ``clk`` is
+7.142 ns. The port budgets are the same absolute times as release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ports, release 1.3 (release 1.2 in brackets)
+     - slow corner
+     - fast corner
+   * - ``smp_*``, ``tdma_frame``
+     - setup 0.035 (0.266), hold 0.895 (0.897)
+     - setup -0.043 (0.021), hold 0.424 (0.419)
+   * - ``rpt_ready``
+     - setup 1.016 (1.194), hold 0.757 (0.638)
+     - setup 0.297 (0.388), hold 0.378 (0.372)
+   * - ``cfg_si``, ``cfg_shift``, ``cfg_update``, ``cfg_capture``
+     - setup 0.127 (0.184), hold 0.175 (0.263)
+     - setup 0.011 (-0.004), hold 0.106 (0.156)
+   * - ``scan_in[7:0]``
+     - setup 0.200 (0.214), hold 0.830 (0.836)
+     - setup -0.062 (-0.055), hold 0.420 (0.411)
+   * - ``scan_in[8]``
+     - setup 0.635 (0.943), hold -0.250 (-0.447)
+     - setup 0.158 (0.247), hold -0.005 (-0.055)
+   * - ``fc_valid``, ``fc_data``
+     - 1.926 to 2.402 (1.937 to 2.325)
+     - 0.823 to 1.009 (0.840 to 1.012)
+   * - ``rpt_valid``, ``rpt_data``
+     - 1.887 to 2.348 (1.942 to 2.381)
+     - 0.812 to 1.008 (0.828 to 1.018)
+   * - ``cfg_so``
+     - 1.339 to 1.601 (1.635 to 1.963)
+     - 0.549 to 0.657 (0.659 to 0.793)
+   * - ``scan_out[7:0]``
+     - 2.171 to 3.543 (2.077 to 3.471)
+     - 0.907 to 1.448 (0.882 to 1.411)
+   * - ``scan_out[8]``
+     - 1.901 to 2.309 (2.205 to 2.675)
+     - 0.740 to 0.899 (0.858 to 1.041)
+
+The figures are those of the Port timing section below, taken the same
+way from each release's views. At 7.142 ns the channelizer keeps 7.142 less
+3.5 ns for its own clock to output and wire.
+
+``clk`` reaches the registers 1.316 to 1.458 ns after the clock pin at the
+slow corner (mean 1.408 ns, skew 0.141 ns), and ``ring_clk`` 0.754 to
+0.796 ns (project's clock report, no derates). The two capture-buffer SRAMs
+are clocked about 0.46 ns ahead of their read registers on purpose
+(Speed grade 140 MHz in the specification), so the Liberty's shortest clock
+tree path of ``clk`` (0.92 ns at the slow corner, 0.40 ns at the fast) is
+theirs; the latest is 1.566 ns and 0.718 ns. Nothing outside the block
+depends on these two pins.
+
+Release 1.3 draws 26.8 mW on the workload run at 140 MHz at the typical
+corner (1.20 V, 25 C), about 22 mA, of which 9.0 mW in the SRAMs and 4.5 mW
+in the clock trees, against 21.9 mW for release 1.2 at 115 MHz: per cycle
+the two releases take the same energy, 191 pJ. Its static IR drop over the
+TopMetal1 pins is 0.109% (1.31 mV), against 0.082%. ``make ir-feeds`` was
+not run on release 1.3, so the drop with the chip's crossings rests on
+release 1.1's table below, scaled by the current.
 
 Views
 -----
@@ -81,6 +160,14 @@ east. The chip keeps its standard cells 10 um from the outline, so that the
 wires from the block's edge pins can turn before they meet the chip's rows.
 The block uses Metal1 to Metal5 and TopMetal1 everywhere inside its outline,
 and the chip may route only TopMetal2 across it.
+
+The block carries no fill. The kit's density rules, run on the GDS of
+release 1.2 and of release 1.3 alone (``make density``), find the global
+densities under their minimum of 35% (Activ 32.6%, Metal1 27.5%, Metal2 to
+Metal5 10 to 14%), the coverage of 800 um windows under 25% on Metal2 to
+Metal5 (7 to 19%), and TopMetal1 at 5.7% and TopMetal2 at 0% against 25%.
+The chip's fill step must bring the block's area up to these densities on
+the merged layout.
 
 Pins
 ----
