@@ -1635,8 +1635,9 @@ it 0.26 ns of uncertainty and its own setup time (about 0.33 ns) before
 the next edge. With the macro and its read registers clocked together the
 path misses 7.142 ns by about 0.3 ns at any placement. The grade therefore
 clocks the two 512x32 macros (``u_capture_control.u_buffer_a.u_macro``
-and ``u_capture_control.u_buffer_b.u_macro``) about 0.55 ns ahead of
-their read registers:
+and ``u_capture_control.u_buffer_b.u_macro``) about 0.5 ns ahead of
+their read registers. The tree step asks 0.55 ns, which it estimates at
+the slow corner with the derates:
 
 - their clock pins leave ``clk``'s net before the tree is built;
 - after the tree, a chain of ``sg13g2_buf_8`` drives both pins: one

@@ -206,3 +206,39 @@ and fast corners where the run had a clock tree.
      - 0
      - 0
      - 2,015,399 (die)
+   * - grade-140, base (record grade-140)
+     - 0724821 with the grade's constraints, not committed
+     - clock tree and repair
+     - -0.219 (48 SRAM reads, flow's estimate)
+     - -9.18
+     - not judged
+     - not run
+     - not run
+     - 1,965,928 (core)
+   * - grade-140, early-clock trials try1 to try4 (record grade-140)
+     - between 0724821 and 791e46c, not committed
+     - clock tree (try1, try2) or routing (try3, try4)
+     - +0.094 (try1, tree) to +0.263 (try4, routed, flow's extraction)
+     - 0
+     - +0.082 (try4, fast, flow's extraction)
+     - try2: 1 track over (Metal4)
+     - 0 (try3, try4)
+     - 1,965,928 (core)
+   * - grade-140, first runs after the review (record grade-140)
+     - ad5ed0d and its working tree
+     - global route (75%, overflow), routing (70%), sign-off stopped for the clock report's insertion (1.566 ns)
+     - +0.251 (70%, flow's extraction)
+     - 0
+     - +0.100 (fast, flow's extraction)
+     - 75%: 1 track over (Metal2); 70%: 0
+     - 0
+     - 1,965,928 (core)
+   * - grade-140, layout of record (record grade-140)
+     - 2b1987a (layout), fd69b31 (sign-off)
+     - whole sign-off (SIGNOFF FAIL on record alone, before the grade's rows existed)
+     - +0.198
+     - 0
+     - +0.118 (fast)
+     - 0 (1,269 tracks before the extra rounds)
+     - 0
+     - 2,015,399 (die)
