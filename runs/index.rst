@@ -242,3 +242,12 @@ and fast corners where the run had a clock tree.
      - 0 (1,269 tracks before the extra rounds)
      - 0
      - 2,015,399 (die)
+   * - release-1.3 (record release-1.3)
+     - fd69b31
+     - whole sign-off of releases 1.1, 1.2 and 1.3 (SIGNOFF PASS each); release runs of 1.1 and 1.3 (SIGNOFF PASS), of 1.2 (SIGNOFF FAIL on an undecided equivalence proof, tool)
+     - +0.198 (1.3), +1.227 (1.1, 1.2)
+     - 0
+     - +0.118 (1.3, fast), +0.117 (1.1, 1.2, fast)
+     - 0
+     - 0, extra rules 0 (1.2, 1.3; record DRC and density)
+     - 2,015,399 (die)

@@ -15,6 +15,22 @@ corvallis_bsic,setup_slack_ns,1.22727
 corvallis_bsic,synth_cells,43539
 corvallis_bsic,timed_endpoints,34114
 corvallis_bsic,wire_length_um,2.29689e+06
+corvallis_bsic_140,bench_burst_cycles,3295
+corvallis_bsic_140,bench_latency_cycles,210
+corvallis_bsic_140,bench_wait_cycles,612
+corvallis_bsic_140,cell_area_um2,825536
+corvallis_bsic_140,core_area_um2,1.96593e+06
+corvallis_bsic_140,die_area_um2,2.0154e+06
+corvallis_bsic_140,excepted_endpoints,11567
+corvallis_bsic_140,exceptions,26
+corvallis_bsic_140,hold_slack_ns,0.118137
+corvallis_bsic_140,max_delays_ns,7.142
+corvallis_bsic_140,period_ns,7.142
+corvallis_bsic_140,power_mw,26.7634
+corvallis_bsic_140,setup_slack_ns,0.198018
+corvallis_bsic_140,synth_cells,43714
+corvallis_bsic_140,timed_endpoints,34124
+corvallis_bsic_140,wire_length_um,2.32203e+06
 corvallis_bsic_eco1,bench_burst_cycles,3295
 corvallis_bsic_eco1,bench_latency_cycles,210
 corvallis_bsic_eco1,bench_wait_cycles,612

@@ -7,114 +7,143 @@ frequency-correction burst and returns its frequency offset, captures the
 synchronization burst one frame later, equalizes it with a 16-state
 soft-output Viterbi equalizer, decodes it, checks its CRC and reports the
 BSIC and reduced frame number. It is one flat IHP SG13G2 hard macro of
-1,795.20 by 1,122.66 um, closed at 115 MHz at the slow corner, with five
-SRAM macros.
+1,795.20 by 1,122.66 um with five SRAM macros, delivered in two speed
+grades on the same pins and outline: release 1.2 at 115 MHz and release 1.3
+at 140 MHz, both at the slow corner.
 
-![Routed layout](runs/layout.png)
+| release 1.2, 115 MHz | release 1.3, 140 MHz |
+|---|---|
+| ![Routed layout of release 1.2](runs/layout.png) | ![Routed layout of release 1.3](runs/layout-140.png) |
 
 ## Release
 
-Release 1.2 adds the FCCH search disable, configuration bit 45, to release
-1.1 by an ECO on release 1.1's routed layout: two scan flip-flops and four
-gates in free sites, 20 nets rerouted and no cell of release 1.1 moved. With
-the bit clear, the block behaves as release 1.1. Its layout
-(`build/eco1/flow/final`) is the hand-off. Release 1.2 is commit 3bdbfb2:
-release 1.1's frozen sources with the patches of `eco/`, which make applies
-to a copy, and the ECO script. The commits after it change only documents
-and run records. Its figures come from `make release` in a
-clean checkout of 3bdbfb2 (record [ECO 1](runs/eco1-search-disable.rst),
-107 minutes), which rebuilt release 1.1's layout byte for byte and gave
-**SIGNOFF PASS** for both releases, in the whole sign-off and in the release
-runs, and 17 of 17 in the views' check of each.
+Release 1.2 and release 1.3 are the hand-offs. Their figures come from one
+`make release SIGNOFF_ARGS=--record` in a clean checkout of fd69b31 (run
+[release-1.3](runs/release-1.3.rst)). It rebuilt the layouts of releases
+1.1 and 1.2 byte for byte and gave **SIGNOFF PASS** for releases 1.1, 1.2
+and 1.3 in the whole sign-off, and 17 of 17 in the views' check of each.
+The release runs gave **SIGNOFF PASS** for releases 1.1 and 1.3. Release
+1.2's release run ended in SIGNOFF FAIL on one item, twice: the sign-off's
+equivalence proof left 31 multiplier registers undecided, which the whole
+run of the same bytes had proved, as had release 1.2's own release run on
+3bdbfb2. It stands in `signoff/pending` as a fault of the tool, and the
+equivalence checker's proof of the routed netlist against the patched RTL
+stands in for it.
 
-Release 1.1 is the design of release 1.0 with 62 bank clock gates and the
-equalizer spread over five unit gates, at the same function, clock and
-outline, drawing 21.9 mW on the workload run against 33.5 mW. It holds the
-design, constraints, scripts and tests of commit 8e5fa68; the commits that
-add its run records and this README change only documents and one comment
-of the gate-watch bench. Its figures
-come from `make release` in a clean checkout of 8e5fa68 (run release-1.1,
-45 minutes): the whole sign-off run gives **SIGNOFF PASS**, the release
-run (`signoff run signoff/corvallis_bsic.toml --release`) gives **SIGNOFF
-PASS** with the release bars (nothing open or pending), and the hand-off
-views pass their own check (17 of 17).
+- **Release 1.3** (140 MHz, commit fd69b31) is release 1.2's function laid
+  out anew for `clk` at 7.142 ns: release 1.2's patched sources, its own
+  constraints (`constraints/grade_140`), synthesis at high effort, the two
+  capture-buffer SRAMs clocked about 0.46 ns ahead of their read registers,
+  and its own placement, tree and routing (plan in the specification,
+  section Speed grade 140 MHz; record [grade-140](runs/grade-140.rst)). Its
+  pins, pin order and outline equal release 1.2's, and so do its abstract
+  view's pins and its SRAM places. Its layout is `build/grade_140/flow/final`.
+- **Release 1.2** (115 MHz, commit 3bdbfb2) adds the FCCH search disable,
+  configuration bit 45, to release 1.1 by an ECO on release 1.1's routed
+  layout (record [ECO 1](runs/eco1-search-disable.rst)). Its layout is
+  `build/eco1/flow/final`.
+- Release 1.1 (commit 8e5fa68, record [release-1.1](runs/release-1.1.rst))
+  added clock gating to release 1.0 and is the layout that release 1.2
+  edits.
+- Release 1.0 is commit 4a17819 (record [release-1.0](runs/release-1.0.rst)).
 
-Release 1.0 is commit 4a17819, the design of 4785fd8 with its documents.
-A clone carries no tags, so releases are named by commit.
+A clone carries no tags, so releases are named by commit. The commits
+after fd69b31 change only documents, run records (with
+`runs/signoff.csv`) and `signoff/pending`.
 
-The requirements end the job when the final run signs off at 115 MHz and
-the netlist matches the reference model bit for bit on a back-to-back
-workload of 32 synchronization bursts. The first half is the verdict above,
-with the clock checked at 8.695 ns in the sign-off's timing (setup slack
-+1.227 ns at the slow corner). The second half is the sign-off's gatesim
-check: the bench's `workload` run plays 32 carriers, each with one SCH
-burst, back to back through the final routed netlist, from three random
+The requirements end the job when the final run signs off and the netlist
+matches the reference model bit for bit on a back-to-back workload of 32
+synchronization bursts. For each release the second half is the sign-off's
+gatesim check: the bench's `workload` run plays 32 carriers, each with one
+SCH burst, back to back through the final routed netlist, from three random
 starts and from all ones, and compares every report entry with the
 reference model's (gatesim, 24 of 24 items). All 32 bursts decode.
 
 ## Targets and results
 
-| target | specification | release 1.0 | release 1.1 | release 1.2 (ECO of 1.1) |
-|---|---|---|---|---|
-| core clock | 8.695 ns (115 MHz) at the slow corner | setup slack +1.168 ns slow, +3.214 ns fast | +1.227 ns slow, +3.360 ns fast | +1.227 ns slow, +3.360 ns fast |
-| hold | not negative, slow and fast | +0.201 ns slow, +0.074 ns fast | +0.346 ns slow, +0.117 ns fast | +0.346 ns slow, +0.117 ns fast |
-| ring clock, scan shift | 50 ns; 25 MHz | met in both modes (shift setup +2.827 ns slow) | met (shift setup +2.604 ns slow) | met (shift setup +2.604 ns slow) |
-| port budgets | 3.5, 3.9 and 20 ns from the mean clock arrival | met; port skew 0.034 ns | met; port skew 0.055 ns | met; port skew 0.055 ns |
-| burst cycles | at most 3,300 | 3,295 | 3,295 | 3,295 |
-| latency, estimate to report | at most 300 cycles | 210 | 210 | 210 |
-| power, workload run, typical corner | at most 26.8 mW (from 1.1) | 33.5 mW | 21.9 mW | 21.9 mW (21.93 against 21.92) |
-| die area | at most 2,015,400 um2 | 2,015,399 um2 (1,795.20 x 1,122.66 um) | the same | the same |
-| cells | ceiling 64,000 | 47,853 synthesized, 53,495 placed | 43,539 synthesized, 50,077 placed | 43,495 synthesized from the patched RTL; release 1.1 with 6 cells added by the ECO, none moved |
-| clock gates | (reported) | 3 unit gates | 62 bank and 7 unit gates; 5,292 of 5,680 flip-flops behind a gate | the same gates; 5,294 of 5,682 flip-flops behind a gate |
-| static IR drop | at most 3% per rail | 0.070% over the TopMetal1 pins (0.113% with crossings every 540 um) | 0.082% (0.140% with crossings every 540 um) | 0.082% |
-| DRC, LVS, antennas, routing | clean | clean (extra DRC rules left out) | clean; the kit's extra DRC rules clean too (run once, 862 rules) | clean (extra DRC rules not run) |
-| clock tree (own check) | insertion at most 1.5 ns, skew at most 0.3 ns | 1.444 ns, 0.133 ns | 1.446 ns, 0.148 ns | 1.446 ns, 0.148 ns |
-| scan (own check) | every chain shifts | nine chains, 680 or 681 on `clk`, 234 on `ring_clk` | the same, every clock gate open in shift | chain 8 of 236 on `ring_clk`, the others as in 1.1 |
-| reset (own check) | no control output unknown after reset | passes from unknown flip-flops and SRAM words | passes | passes |
-| coverage | 90% of lines and branches | 99.6%, 98.9% | 99.6%, 98.9% | 99.6%, 98.9% |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 (29 and 19 in the release run, which counts the design's own bench alone) | 29 of 30, 20 of 20 (29 and 19 in the release run) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (with the frozen check) |
+| target | specification | release 1.2 (115 MHz) | release 1.3 (140 MHz) |
+|---|---|---|---|
+| core clock, slow corner | 8.695 ns (1.2), 7.142 ns (1.3) | setup slack +1.227 ns slow, +3.360 ns fast | +0.198 ns slow, +2.044 ns fast |
+| hold | not negative, slow and fast | +0.346 ns slow, +0.117 ns fast | +0.337 ns slow, +0.118 ns fast |
+| ring clock, scan shift | 50 ns; 25 MHz | met (shift setup +2.604 ns slow) | met (shift setup +2.079 ns slow) |
+| port budgets | 3.5, 3.9 and 20 ns from the mean clock arrival | met; port skew 0.055 ns | met; port skew 0.056 ns |
+| burst cycles | at most 3,300 | 3,295 | 3,295 |
+| latency, estimate to report | at most 300 cycles | 210 | 210 |
+| power, workload run, typical corner | at most 26.8 mW (1.2), 32.6 mW (1.3) | 21.93 mW | 26.76 mW (191 pJ a cycle for both) |
+| die area | at most 2,015,400 um2 | 2,015,399 um2 (1,795.20 x 1,122.66 um) | the same outline and pins |
+| cells | ceiling 64,000 | 43,495 synthesized from the patched RTL; 50,083 placed | 43,714 synthesized at high effort; 50,955 placed |
+| clock gates | (reported) | 62 bank and 7 unit gates; 5,294 of 5,682 flip-flops behind a gate | the same |
+| static IR drop | at most 3% per rail | 0.082% | 0.109% |
+| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules clean too (run once, 3,328 s) | clean; the kit's extra DRC rules clean too (run once, 2,938 s) |
+| density (kit's rules, block alone) | (run once each) | 12 rules under their minimum: the block has no fill | the same 12 rules |
+| clock tree (own check) | insertion at most 1.5 ns, skew at most 0.3 ns | 1.446 ns, 0.148 ns | 1.458 ns, 0.141 ns; capture-buffer SRAMs 0.457 and 0.472 ns ahead of their read registers (0.40 to 0.80) |
+| scan (own check) | every chain shifts | nine chains, 680 or 681 on `clk`, 236 on `ring_clk` | the same |
+| reset (own check) | no control output unknown after reset | passes | passes |
+| coverage | 90% of lines and branches | 99.6%, 98.9% | 99.6%, 98.9% |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (29 and 19 in the release run) | 29 of 30, 20 of 20 (29 and 19 in the release run) |
+| drop-in | pins, pin order and outline of 1.2 | (reference) | equal (frozen check); abstract pins and SRAM places equal |
+| sign-off | SIGNOFF PASS | whole run SIGNOFF PASS, 30 checks; release run FAIL on an undecided equivalence proof (tool, pending) | whole run SIGNOFF PASS, 30 checks; release run SIGNOFF PASS, 31 checks |
 
 The power figure is the sign-off's, on the activity of the bench's
 `workload` run (a beat every four cycles and 32 SCH bursts back to back)
-on the routed netlist. Release 1.0's figures come from run release-1.0 on
-commit 4785fd8, release 1.1's from run release-1.1 on 8e5fa68; the [run
-table](runs/index.rst) lists the runs that led there, and `runs/signoff.csv`
-holds the sign-off's own figures of release 1.1.
+on the routed netlist, with `clk` at the configuration's period. Every
+figure comes from run release-1.3, whose release 1.2 figures equal those of
+run release-1.2 (record ECO 1), except the extra DRC rules and the density
+check, which ran once on the same GDS bytes in a working build (record
+[DRC and density](runs/drc-density.rst)). The [run table](runs/index.rst)
+lists the runs that led there, and `runs/signoff.csv` holds the sign-off's
+own figures of each configuration.
 
 ## Status
 
-**Signed off as release 1.2, which is the hand-off.** The hand-off layout
-is release 1.2's (`build/eco1/flow/final` and the views in
-`build/eco1/flow/views`). One `make release` from a clean checkout of
-3bdbfb2 gives SIGNOFF PASS with nothing pending for release 1.1
-(`signoff/corvallis_bsic.toml`) and for its ECO, release 1.2
-(`signoff/corvallis_bsic_eco1.toml`, which also holds release 1.2's pins,
-pin order, outline and the place of every cell of release 1.1 to release
-1.1's layout), in the whole sign-off and in the release runs. The project's
-own checks pass on both layouts: scan shift through the nine chains, the
-four-state reset simulation, the floorplan and scan targets, clock
-insertion and skew, utilization, the timing exceptions and the clock gates
-against the specification's table. The equivalence checker proves release
-1.2's routed netlist equal to the patched RTL. The gate-watch bench
-(`tests/bench`) holds every bank gate to its enable cycle by cycle in the
-sign-off's coverage check; in its mutant check, which flattens the design,
-only the bench's idle rule acts.
+**Release 1.3 (140 MHz) is signed off, and release 1.2 (115 MHz) stays
+signed off by its release run of 3bdbfb2; both are the hand-offs.** One
+`make release` from a clean checkout of fd69b31 gives SIGNOFF PASS for
+release 1.1 (`signoff/corvallis_bsic.toml`), release 1.2
+(`signoff/corvallis_bsic_eco1.toml`) and release 1.3
+(`signoff/corvallis_bsic_140.toml`, whose frozen check holds its pins, pin
+order and outline to release 1.2's layout) in the whole sign-off, and for
+releases 1.1 and 1.3 in the release runs. Release 1.2's release run failed
+on the sign-off's equivalence proof alone, which left 31 registers of
+`u_sample_frontend.product_iq` undecided after 857 and 911 s in two runs
+on the same bytes that the whole run and the earlier release run had
+proved. The row `corvallis_bsic_eco1:equiv:registers` in
+`signoff/pending` holds it as the tool's, and `make eco-equivalence`, in
+which the equivalence checker proves release 1.2's routed netlist equal to
+the patched RTL, stands in. The project's own checks pass on all three layouts: scan
+shift through the nine chains, the four-state reset simulation, the
+floorplan and scan targets, clock insertion and skew (and the lead of the
+early SRAM clocks on release 1.3), utilization, the timing exceptions and
+the clock gates against the specification's table. `make layout-sums`
+holds the rebuilt DEF and GDS of releases 1.1 and 1.2 to the sums of
+release 1.2's sign-off run. The equivalence checker proves the routed
+netlists of releases 1.2 and 1.3 equal to the patched RTL.
 
 Left open, and written down in the run records:
 
+- Release 1.2's release run: the sign-off's equivalence proof is undecided
+  in some runs (above; `signoff/pending`).
+- Density: the block carries no fill, so on its own it misses the kit's
+  minimum densities on Activ, Metal1 to Metal5 and TopMetal1 (and
+  TopMetal2, which it leaves to the chip), in both hand-offs. The chip's
+  fill must cover it (integration notes, Placement). The kit's density
+  rules are not among the sign-off's checks, which note that density was
+  not checked.
+- Release 1.3's clock insertion is 1.458 ns against the bound of 1.5 ns,
+  and holds only at a routability target of 75%, with a tap of the tree
+  1,320 um from the SRAMs.
+- `make ir-feeds` was not run on releases 1.2 and 1.3.
 - The cell count is about 43,500 at two correlator lanes, against the
   32,000 first planned for four.
-- The density check was not run.
-- The rtl check rests part of its compare points on random cycles.
-- Mutant survivors and the gate-watch bench's limits: see the run record
-  Release 1.1.
+- The rtl check rests part of its compare points on random cycles (915 of
+  18,157 on release 1.3).
+- Mutant 26 survives in all three releases, with a written reason; the
+  gate-watch bench's limits are in the record Release 1.1.
 - No proof relates the gated netlist to release 1.0's RTL; function rests
   on the bench, gatesim and the equivalence of each netlist with the RTL.
 - Release 1.2: no case has corrections queued or a report waiting at a
   load that sets the search disable, so the bounds that the specification
-  gives for them rest on reasoning; the extra DRC rules were not run on its
-  layout (record ECO 1).
+  gives for them rest on reasoning (record ECO 1).
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -129,8 +158,14 @@ port arcs of both clocks, the routed netlist, SPEF at both corners, the SDC
 of each mode and the pin order file. Its own check holds every Liberty arc
 to the routed timing within the larger of 10 ps and 1%, the LEF's pins to
 the pin order file and the routed DEF, and fails first on damaged copies.
-The [integration notes](doc/integration.rst) give placement, power, clocks,
-port timing, resets, the ring and scan hookup.
+`make eco-views` builds release 1.2's views into `build/eco1/flow/views/`
+and `make grade-views` release 1.3's into `build/grade_140/flow/views/`, by
+the same rules. The latter also compares release 1.3's abstract view pin by
+pin, supply pins included, and its SRAM places with release 1.2's, after a
+first run on a damaged view and a moved SRAM. The
+[integration notes](doc/integration.rst) give placement, power, clocks,
+port timing, resets, the ring and scan hookup, and what release 1.3
+changes for the chip.
 
 ## Building and testing
 
@@ -141,9 +176,11 @@ placement with its checks, equivalence of the placed netlist with the RTL,
 the early sign-off run on the placed DEF, the floorplan and scan target
 check, the synthesized netlist's clock gates against the specification's
 table, the scan shift and four-state reset simulations of the placed
-netlist, and for release 1.2 the testbench with mutants and coverage on the
+netlist, for release 1.2 the testbench with mutants and coverage on the
 patched copy and the equivalence of the patched RTL with its synthesized
-netlist.
+netlist, and for release 1.3 its synthesis and placement, the early
+sign-off run and the equivalence of its placed netlist with the patched
+RTL.
 
 | target | what it does |
 |---|---|
@@ -152,17 +189,22 @@ netlist.
 | `make synth`, `make floorplan`, `make place` | the flow's stages, each rerun only when its inputs change |
 | `make equivalence`, `make early`, `make check-floorplan` | the checks of the placed design |
 | `make layout` | the whole flow from the RTL to the GDS, with the congestion map |
-| `make signoff` | the layout, the project's own checks and the whole sign-off run |
+| `make signoff` | the layouts, the project's own checks and the whole sign-off runs of releases 1.1, 1.2 and 1.3 |
 | `make views` | the hand-off views and their check |
-| `make release` | `make signoff`, the release run and `make views` |
+| `make release` | `make signoff`, the release runs and the views of the three releases |
 | `make ir-feeds` | the IR drop with the supplies fed only at TopMetal2 crossings |
 | `make check-gates` | the synthesized netlist's clock gates against the specification's table |
-| `make extra-drc` | the kit's extra DRC rules through the sign-off's drc check (about 50 minutes) |
+| `make extra-drc` | the kit's extra DRC rules through the sign-off's drc check (about 50 minutes; `EXTRA_DRC_CONFIG` names the release's configuration) |
 | `make picture` | a picture of a stage's DEF |
 | `make eco-src` | the patched copy of the sources for release 1.2, with its cases |
 | `make eco-layout` | release 1.2: the ECO script on release 1.1's final layout, and its GDS |
 | `make eco-signoff` | release 1.2: the ECO, its equivalence, the project's own checks and the whole sign-off run |
 | `make eco-mutants`, `make eco-views` | release 1.2: bench, mutants and coverage on the patched copy; the hand-off views |
+| `make grade-ci`, `make grade-layout` | release 1.3: synthesis, placement and their checks; the whole layout (`make GRADE=140 TARGET` runs any flow target for it) |
+| `make grade-checks`, `make grade-signoff` | release 1.3: the project's own checks on its layout; with the equivalence of its routed netlist and the whole sign-off run |
+| `make grade-views`, `make grade-mutants` | release 1.3: the hand-off views with the comparison against release 1.2's; bench, mutants and coverage |
+| `make layout-sums` | the DEF and GDS of releases 1.1 and 1.2 against the sums of release 1.2's sign-off run |
+| `make density` | the kit's density rules on a GDS (`DENSITY_GDS`), with a report of each rule |
 
 Results go to `build/`, which may be a link to a cache folder.
 
@@ -174,11 +216,19 @@ the specification's table of clock gates and the floorplan check), which
 the ECO script (`flow/eco_search_disable.tcl`) on release 1.1's final DEF:
 it adds the new cells in free sites, stitches them into the ring chain and
 routes only the nets whose pins changed, without moving any cell of release
-1.1. `make signoff` signs off release 1.1 and then runs `make eco-signoff`,
-which signs off release 1.2 with its own configuration, and `make release`
-adds the release runs and the views of both. CI adds the bench, mutants and
+1.1. `make eco-signoff` signs off release 1.2 with its own configuration.
+CI adds the bench, mutants and
 coverage on the patched copy and the equivalence of the patched RTL with its
 synthesis. The [ECO plan](eco/README.rst) gives the change step by step.
+
+Release 1.3 builds with every rule of the flow: `make GRADE=140` reads
+`flow/grade_140.mk` over `flow/config.mk`, so that the flow takes release
+1.2's patched sources and the grade's constraints and settings, and writes
+to `build/grade_140`. The shared scripts take the grade's values only
+through variables whose defaults leave releases 1.1 and 1.2 as they were.
+`make signoff` signs off releases 1.1 and 1.2, checks their layout sums and
+then runs `make grade-signoff`, and `make release` adds the release runs and
+views of all three.
 
 ## Tools
 
@@ -192,10 +242,10 @@ steps they run are described in the [tool notes](tools/README.rst).
 
 | document | content |
 |---|---|
-| [Specification](doc/specification.rst) | units, formats, arithmetic, budgets, clocking, floorplan |
+| [Specification](doc/specification.rst) | units, formats, arithmetic, budgets, clocking, floorplan, the 140 MHz grade |
 | [Interface](doc/interface.rst) | ports, register ring, report formats, resets, contention |
 | [Integration notes](doc/integration.rst) | placement, power, clocks, port timing, resets, ring, scan |
-| [Design review](doc/design_review.rst) | the review findings R1 to R41 and their coverage |
+| [Design review](doc/design_review.rst) | the review findings R1 to R54 and their coverage |
 | [Reference model](model/README.rst) | the model and the test cases |
 | [Layout flow](flow/README.rst) | the layout flow's stages and settings |
 | [Runs](runs/index.rst) | the runs and their records |
