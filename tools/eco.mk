@@ -41,11 +41,13 @@ $(ECO_FLOW)/synth/$(DESIGN_NAME).v: $(ECO_FLOW)/synth.inputs
 	python3 tools/unit_cells.py --netlist $@ --liberty $(firstword $(SLOW_LIB_FILES)) --scan-area $(SCAN_FLOP_AREA) > $(@D)/units.txt
 
 # equivalence of a netlist with the patched RTL; the scan output ports leave both sides
+# (arguments: name, netlist, synthesis stages as hints, and the folder of the RTL's copy, by default
+# release 1.2's synthesis)
 ECO_EQ = $(realpath $(ECO_DIR))/eqcheck
 define eco_eqcheck
 	rm -rf $(ECO_EQ)/$(1) && mkdir -p $(ECO_EQ)/$(1)/in
 	$(GATESYN) ref --top $(DESIGN_NAME) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) --remove-port scan_out \
-	    --findings $(ECO_EQ)/$(1)/in/ref.findings -o $(ECO_EQ)/$(1)/in/ref.v $(ECO_FLOW)/synth/rtl/*.sv > $(ECO_EQ)/$(1)/ref.log 2>&1 \
+	    --findings $(ECO_EQ)/$(1)/in/ref.findings -o $(ECO_EQ)/$(1)/in/ref.v $(or $(4),$(ECO_FLOW)/synth/rtl)/*.sv > $(ECO_EQ)/$(1)/ref.log 2>&1 \
 	    || { tail -20 $(ECO_EQ)/$(1)/ref.log; exit 1; }
 	python3 tools/drop_ports.py scan_out < $(2) > $(ECO_EQ)/$(1)/in/placed.v
 	cp -r $(3) $(ECO_EQ)/$(1)/in/stages
