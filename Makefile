@@ -155,11 +155,14 @@ layout-sums: eco-layout
 	grep -q 'corvallis_bsic.def: FAILED' $(CHECK_OUT)/layout_sums_bad.txt
 	md5sum -c $(LAYOUT_SUMS)
 
-# release: the whole sign-off, the release run with its bars (nothing may be open) and the hand-off views
+# release: the whole sign-off, the release run with its bars (nothing may be open) and the hand-off views;
+# release 1.2's synthesis is made again by its own settings (a no-op when its inputs are unchanged) ahead of
+# its release run, whose equivalence check reads it
 .PHONY: release
 release: signoff
 	$(SIGNOFF) run $(CONFIG) --release -j 8 --out build/signoff-release/$(DESIGN_NAME)
 	$(MAKE) views
+	$(MAKE) eco-synth
 	$(SIGNOFF) run $(ECO_CONFIG) --release -j 8 --out build/signoff-release/$(DESIGN_NAME)_eco1
 	$(MAKE) eco-views
 	$(SIGNOFF) run $(GRADE_CONFIG) --release -j 8 --out build/signoff-release/$(DESIGN_NAME)_140
