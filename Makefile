@@ -55,8 +55,8 @@ signoff: layout
 	$(MAKE) check-gates || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN_NAME) || status=1; \
 	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) layout-sums || status=1; \
 	$(MAKE) grade-signoff || status=1; \
+	$(MAKE) layout-sums || status=1; \
 	exit $$status
 
 # release 1.2: the ECO on release 1.1's final layout, the project's own checks on its netlist and layout,
@@ -144,11 +144,11 @@ grade-views: grade-layout eco-views
 	python3 scripts/compare_pins.py $(ECO_FLOW)/views/$(DESIGN_NAME).lef $(GRADE_FLOW)/views/$(DESIGN_NAME).lef \
 	    --reference-def $(ECO_FINAL).def --def $(GRADE_FINAL).def | tee $(GRADE_FLOW)/views/pins.txt
 
-# releases 1.1 and 1.2 rebuild byte for byte: their final DEF and GDS against the sums of release 1.2's
-# sign-off run, seen first to fail on a copy with one sum changed
+# releases 1.1, 1.2 and 1.3 rebuild byte for byte: their final DEF and GDS against the sums of their
+# release runs, seen first to fail on a copy with one sum changed
 LAYOUT_SUMS = tests/cases/layout_sums/releases.md5
 .PHONY: layout-sums
-layout-sums: eco-layout
+layout-sums: eco-layout grade-layout
 	mkdir -p $(CHECK_OUT)
 	sed '1s/^a/b/;t;1s/^./a/' $(LAYOUT_SUMS) > $(CHECK_OUT)/layout_sums_bad.md5
 	! md5sum --quiet -c $(CHECK_OUT)/layout_sums_bad.md5 > $(CHECK_OUT)/layout_sums_bad.txt 2>&1
@@ -170,17 +170,21 @@ release: signoff
 
 # static IR drop with the supplies fed only where a chip's TopMetal2 straps cross the TopMetal1 pins,
 # at two strap pitches (the sign-off feeds the pins over their whole length)
+# (FEED_CONFIG, FEED_DEF and FEED_OUT name another release's configuration, layout and folder)
 FEED_PITCHES ?= 180 540
+FEED_CONFIG ?= $(CONFIG)
+FEED_DEF ?= $(FLOW_OUT)/final/$(DESIGN_NAME).def
+FEED_OUT ?= build/checks
 .PHONY: ir-feeds
 ir-feeds:
-	mkdir -p build/checks
+	mkdir -p $(FEED_OUT)
 	for pitch in $(FEED_PITCHES); do \
-	    python3 scripts/feed_points.py --def $(FLOW_OUT)/final/$(DESIGN_NAME).def --pitch $$pitch \
-	        --out build/checks/feed$$pitch.toml || exit 1; \
-	    $(SIGNOFF) run build/checks/feed$$pitch.toml --only power,ir -j 4 --out build/checks/feed$$pitch \
-	        > build/checks/feed$$pitch.log 2>&1 || { tail -5 build/checks/feed$$pitch.log; exit 1; }; \
-	    python3 scripts/feed_points.py --def $(FLOW_OUT)/final/$(DESIGN_NAME).def --pitch $$pitch --out /dev/null \
-	        --report build/checks/feed$$pitch/report.json || exit 1; \
+	    python3 scripts/feed_points.py --def $(FEED_DEF) --config $(FEED_CONFIG) --pitch $$pitch \
+	        --out $(FEED_OUT)/feed$$pitch.toml || exit 1; \
+	    $(SIGNOFF) run $(FEED_OUT)/feed$$pitch.toml --only power,ir -j 4 --out $(FEED_OUT)/feed$$pitch \
+	        > $(FEED_OUT)/feed$$pitch.log 2>&1 || { tail -5 $(FEED_OUT)/feed$$pitch.log; exit 1; }; \
+	    python3 scripts/feed_points.py --def $(FEED_DEF) --pitch $$pitch --out /dev/null \
+	        --report $(FEED_OUT)/feed$$pitch/report.json || exit 1; \
 	done
 
 # the kit's extra DRC rules on the routed layout, which a sign-off run leaves out at this size
