@@ -16,6 +16,12 @@ top = "load_edge_tb"
 files = ["build/eco1/src/tests/bench/load_edge.sv"]
 plusargs = ["+seed=1"]
 
+# the cases at the bounds of a load that sets S, with the state behind the front end in view
+[[extra_bench]]
+top = "tb"
+files = ["build/eco1/src/tb/corvallis_bsic_tb.sv", "build/eco1/src/tests/bench/search_edge.sv", "build/eco1/src/tests/bench/search_watch.sv"]
+plusargs = ["+test=search_queued,search_held +cases=build/eco1/src/tests/cases +corrections=5 +sb_stages=3"]
+
 # release 1.2 is an ECO on the routed layout of release 1.1, which must keep its pins, outline and placement
 [frozen]
 start = "build/flow/final/corvallis_bsic.def"
