@@ -94,3 +94,20 @@ reason = "scan_mode bypasses the reset synchronizers in test modes"
 # on the routed layout of the first routing run; a release leaves them out too
 [decks]
 extra_rules = false
+
+# S missing from one bit of K, planted in the patched RTL's copy
+[[fault]]
+patch = "eco/faults/coh_blocks_bit0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/coh_blocks_bit1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/coh_blocks_bit2.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/coh_blocks_bit3.patch"
+fails = "bench"
