@@ -119,14 +119,26 @@ workload run, whose figures stay those of release 1.1.
   once. At the first one carrier is capturing, one is reserved and one is
   the waiting carrier; at the second one buffer is in the back end, the
   other is full and a carrier waits. Exactly two SB entries follow the
-  second load. Corrections queued at a load and a report waiting in
-  ``sb_result`` are not reached by any case.
+  second load.
 * ``search_clear``: a load that clears S after three coherent blocks of an
   FCCH (B = 8, K = 2); the carrier declares exactly at the K-th block after
   the load, and FCCH declarations and SB decoding resume.
 * ``search_ring_reset`` and ``search_core_reset``: each reset in mid-traffic
   with S set. After the ring reset the default word clears S; after the
   core reset the resent word keeps it.
+* ``search_queued``: six carriers (B = 8, K = 2) declare in six
+  consecutive beat slots just before a load that sets S. At the load the
+  CORDIC holds the second correction and the queue the other four, so five
+  corrections follow the load, the bound of the specification. The block
+  holds five only after the first correction has left, because beats come
+  at most every four cycles and the CORDIC needs 15 cycles for each
+  correction.
+* ``search_held``: ``rpt_ready`` is low while the RSSI entries fill the
+  queue. Two SB reports are queued, the third waits in ``sb_result``, one
+  burst is in correlation and one buffer is full when a load sets S. All
+  five SB entries leave after the rise, three besides the two queued,
+  which is the bound of the specification, and an FCCH after the load
+  declares nothing.
 
 The locked bench holds traffic back for 3 us after each update, so its cases
 cannot place a beat next to a load. The extra bench ``load_edge_tb``
@@ -136,6 +148,17 @@ finds each load's cycle inside the block. It checks that beats accepted
 before the load are dropped, that the first beat accepted in the load's
 cycle or later starts the new run, and that the first declaration after a
 clearing load comes from exactly the K-th block of that run.
+
+The cases that need beats next to a load give them in ``edge.hex``. The
+patched copy holds a copy of the locked bench with one added instance,
+``search_edge`` (``tests/bench/search_edge.sv``), which gives those beats
+while the ring write shifts, timed to the load that follows it. The bench
+of ``eco/design.json`` runs that copy, and release 1.1 keeps its own. The
+extra bench with ``search_watch`` (``tests/bench/search_watch.sv``) runs
+``search_queued`` and ``search_held`` with the block's inside in view. It
+fails on a declaration at or after a load that sets S, on more than five
+corrections or three SB stages at such a load, and when its run does not
+reach the figures that its arguments name (5 and 3).
 
 The ``ring_status`` case is the only case of release 1.1 that writes bit 45
 (its first and second words, 0xB4B4_A50E_FFFF_FDDF and 0xFFFF_F068_FFFF_FFFF),
@@ -153,3 +176,10 @@ patched copy), and holds a ``[frozen]`` table whose start is the routed DEF
 of release 1.1. It keeps the pins, the pin order, the outline and the
 placement of every start cell, and sets goals on the number of cells added
 and moved and of nets rerouted.
+
+The configuration also plants four faults, each of which drops S from one
+bit of K in the patched RTL (``eco/faults/``), and the bench must fail on
+each. Bit 2 is caught by ``search_sweep`` and ``search_core_reset``, whose
+K fields of 3 and 5 give K = 4 and 6 with S clear, and by ``load_edge_tb``.
+The other cases load K field 0, 1 or 2 with S set, so bit 2 of K stays
+clear there. The faults check takes about two minutes at four jobs.
