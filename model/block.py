@@ -62,10 +62,13 @@ class Event:
     mask: int = 0
     expected: int = 0
     level: int = 0
+    jump: bool = False
 
     def encode(self):
         if self.kind == BEAT:
-            arguments = (self.tag & 31) << 120 | (self.frame & 0xFFFFFF) << 96 | self.data
+            # bit 125 declares a timer jump before the beat
+            arguments = (int(self.jump) << 125 | (self.tag & 31) << 120 | (self.frame & 0xFFFFFF) << 96
+                         | self.data)
         elif self.kind == RING_WRITE:
             arguments = self.word
         elif self.kind == CORE_RESET:

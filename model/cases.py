@@ -40,6 +40,11 @@ def timer_value(position):
     return (position // FRAME_BEATS % FRAME_MODULUS) << 10 | position % FRAME_BEATS
 
 
+def steps_back(earlier, later):
+    """True when the tdma_frame value later lies before earlier, within half a turn of the 24 bits."""
+    return (later - earlier) % (1 << 24) >= 1 << 23
+
+
 def timer_beats(stamp, origin):
     """Beats from a position of the timer to the beat that carried stamp, within one turn of the timer."""
     return ((stamp >> 10) * FRAME_BEATS + (stamp & 1023) - origin) % TIMER_BEATS
@@ -97,12 +102,13 @@ class Carrier:
     def data(self, index):
         return pack_beat(self.samples[4 * index:4 * index + 4])
 
-    def event(self, gap=BEAT_GAP):
+    def event(self, gap=BEAT_GAP, frame=None):
         if self.position >= self.length:
             raise ScenarioError(f"carrier {self.tag} has no beats left")
         index = self.position
         self.position += 1
-        return Event(BEAT, gap, tag=self.tag, frame=self.stamp(index), data=self.data(index))
+        frame = self.stamp(index) if frame is None else frame
+        return Event(BEAT, gap, tag=self.tag, frame=frame, data=self.data(index))
 
 
 def gsm_carrier(tag, rng, bursts, start, radio, align_fcch=False):
@@ -285,8 +291,11 @@ def faded_carrier(tag, seed, config, lead, noise, gain=1.0, delay=0, window=None
 class Schedule:
     """Builds the event list while a late-release model follows it.
 
-    The scanner timer starts at a position drawn from the seed, and clock
-    is the position after the latest beat given.
+    The scanner timer starts at a position drawn from the seed. Every beat
+    carries the timer, which moves up to the beat's own position in its
+    carrier's stream and never goes back, so a carrier that streams behind
+    the others gives the timer's later value, as the chip's one timer does.
+    Only a jump moves it back. Clock is the position after the latest beat.
     """
 
     def __init__(self, seed=0, flags=0):
@@ -295,12 +304,15 @@ class Schedule:
         self.idle = 0
         self.flags = flags
         self.clock = int(np.random.default_rng(seed).integers(0, TIMER_BEATS))
+        self.timer = None
+        self.placed = []
+        self.jumped = False
 
     def emit(self, event):
         if event.gap is not None:
             event.gap += self.idle
         self.idle = 0
-        if event.kind == BEAT:
+        if event.kind == BEAT and not event.jump:
             self.check_timer(event)
         self.block.run(event)
         if event.kind == STATUS:
@@ -322,12 +334,34 @@ class Schedule:
         for carrier in carriers:
             if carrier.origin is None:
                 carrier.origin = (self.clock if position is None else position) - carrier.position
+                self.placed.append(carrier)
+
+    def now(self, carrier, index):
+        """The timer position at which the carrier's beat of the given index would be given."""
+        own = carrier.origin + index
+        return own if self.timer is None else max(self.timer, own)
 
     def beat(self, carrier, gap=BEAT_GAP):
         self.place([carrier])
-        event = carrier.event(gap)
-        self.clock = max(self.clock, carrier.origin + carrier.position)
+        self.timer = self.now(carrier, carrier.position)
+        event = carrier.event(gap, timer_value(self.timer))
+        event.jump, self.jumped = self.jumped, False
+        self.clock = self.timer + 1
         self.emit(event)
+
+    def jump(self, beats=0):
+        """Resynchronise the timer by a number of beats, forward or back, under every placed carrier.
+
+        The next beat declares the jump. A jump before the first beat keeps
+        the case at its own timer values when the testbench chains it after
+        another.
+        """
+        if self.timer is not None:
+            self.timer += beats
+        self.clock += beats
+        for carrier in self.placed:
+            carrier.origin += beats
+        self.jumped = True
 
     def wait(self, cycles):
         self.idle += cycles
@@ -615,8 +649,9 @@ def reset_case(name, reset, writes):
                    f"{name}: carrier {tag} is not mid-window and mid-block at the reset")
         if reset == CORE_RESET:
             schedule.drain()
-            schedule.emit(Event(CORE_RESET, BEAT_GAP, tag=4, frame=carriers[4].stamp(before_beats),
-                                data=carriers[4].data(before_beats), length=24))
+            frame = timer_value(schedule.now(carriers[4], before_beats))
+            schedule.emit(Event(CORE_RESET, BEAT_GAP, tag=4, frame=frame, data=carriers[4].data(before_beats),
+                                length=24))
         else:
             schedule.emit(Event(RING_RESET, BEAT_GAP, length=3))
         last = 4 * before_beats + 760 + 2452 + 40 + 392 + 160
@@ -1247,6 +1282,7 @@ def expiry():
         schedule.place(leading, mark * FRAME_BEATS + phase - waiting_beats[0])
         schedule.place(following, expiry_position - following[1].declare_index)
         schedule.place([late], expiry_position - 1 - late_beats[0])
+        schedule.jump()
         timer_rounds(schedule, leading)
         schedule.drain()
         timer_rounds(schedule, [following[1], following[0], late])
@@ -1266,6 +1302,150 @@ def expiry():
         return case
 
     return with_seeds(build, range(1300, 1340))
+
+
+# timer jumps and wraps
+
+def waiting_group(seed, config, tags, bursts, granted=2):
+    """Frame-aligned carriers, 64 samples apart, of which the first few are granted and the last is refused.
+
+    A granted carrier streams to its full window and a refused one stops at
+    its declaring beat.
+    """
+    carriers = aligned_carriers(seed, tags, bursts, stagger=64)
+    for carrier in carriers[:granted]:
+        windows = standalone(carrier, config)
+        expect(len(windows) == 1, f"carrier {carrier.tag} declares {len(windows)} times alone")
+        carrier.declare_index, carrier.full_index = windows[0][:2]
+        carrier.length = carrier.full_index + 1
+    for carrier in carriers[granted:]:
+        beats = declaring_beats(carrier, config, [False])
+        expect(len(beats) == 1, f"carrier {carrier.tag} declares at beats {beats} alone")
+        carrier.declare_index = beats[0]
+        carrier.length = beats[0] + 1
+    return carriers
+
+
+def stream_with_jump(schedule, carriers, holder, beats):
+    """Round robin to the end, with the timer moved by the given beats in mid-window of the holder."""
+    schedule.place(carriers)
+    jump_at = holder.full_index - 48
+    while any(carrier.position < carrier.length for carrier in carriers):
+        if holder.position == jump_at and beats is not None:
+            schedule.jump(beats)
+            beats = None
+        for carrier in carriers:
+            if carrier.position < carrier.length:
+                schedule.beat(carrier)
+
+
+def window_stamps(case, carriers):
+    """The tdma_frame value of the first beat of each carrier's capture window, by tag."""
+    stamps = {}
+    for event in case.events:
+        for carrier in carriers:
+            if event.kind == BEAT and event.tag == carrier.tag:
+                carrier.seen = getattr(carrier, "seen", -1) + 1
+                if carrier.seen == carrier.full_index - 97:
+                    stamps[carrier.tag] = event.frame
+    return stamps
+
+
+def timer_jumps():
+    """The timer jumps forward and back while a carrier waits and two capture windows are open.
+
+    Three frame-aligned carriers declare in order, the first two take both
+    buffers and the third waits. In mid-window of the first, the timer jumps
+    20 frames forward, and the first beat after the jump clears the waiting
+    carrier. After the drain a frame-aligned pair declares, and its second
+    carrier is granted the last free buffer, which a waiting carrier would
+    have held back. A second group and pair do the same with a jump of three
+    frames back, to before the mark, which also clears the waiting carrier at
+    the first beat. The windows open before the jumps, so their SB entries
+    carry the timer values of before the jumps.
+    """
+    config = Config()
+    bursts = ("normal", "fcch", "sch", "normal")
+    plan = (((4, 12, 19), (7, 30), 20 * FRAME_BEATS), ((2, 15, 27), (9, 22), -3 * FRAME_BEATS))
+
+    def build(seed):
+        schedule = Schedule(seed)
+        groups = []
+        for tags, pair_tags, beats in plan:
+            group = waiting_group(seed, config, tags, bursts)
+            pair = waiting_group(seed, config, pair_tags, bursts, granted=2)
+            stream_with_jump(schedule, group, group[0], beats)
+            schedule.drain()
+            round_robin(schedule, pair, max(carrier.length for carrier in pair))
+            schedule.drain()
+            groups.append((group, pair))
+        schedule.status()
+        carriers = [carrier for group, pair in groups for carrier in group + pair]
+        case = finish_case("timer_jumps", schedule, carriers)
+
+        expected = []
+        for group, pair in groups:
+            expected += [(group[0].tag, True), (group[1].tag, True), (group[2].tag, False)]
+            expected += [(carrier.tag, True) for carrier in pair]
+        expect(outcomes(case) == expected, f"timer_jumps: outcomes {outcomes(case)}")
+        jumps = [index for index, event in enumerate(case.events) if event.jump]
+        cleared = [(waiting, clearing) for waiting, clearing, _ in case.block.expiries]
+        expect(len(jumps) == 2 and cleared == [(group[2].tag, case.events[index].tag)
+                                               for (group, _), index in zip(groups, jumps)],
+               f"timer_jumps: waiting carriers cleared {cleared}")
+        stamps = window_stamps(case, [group[0] for group, _ in groups])
+        for (group, _), index in zip(groups, jumps):
+            before = case.events[index - 1].frame
+            expect(stamps[group[0].tag] >> 10 in ((before >> 10), (before >> 10) - 1),
+                   f"timer_jumps: the window of carrier {group[0].tag} does not open before the jump")
+        expect(decoded_carriers(case, [carrier for group, pair in groups for carrier in group[:2] + pair])
+               == {carrier.tag for group, pair in groups for carrier in group[:2] + pair},
+               "timer_jumps: an SCH was missed")
+        return case
+
+    return with_seeds(build, range(1600, 1640))
+
+
+def timer_wrap():
+    """The timer wraps from frame 16,383 to 0 while a carrier waits and two capture windows are open.
+
+    As in timer_jumps, two carriers take both buffers and a third waits,
+    marked in frame 16,382 or 16,383, and the wrap comes in mid-window of the
+    first carrier. The wrap does not clear the waiting carrier, so the second
+    carrier of the pair that follows within 12 frames of the mark is refused.
+    Both SB entries carry the timer values of before the wrap.
+    """
+    config = Config()
+    bursts = ("normal", "fcch", "sch", "normal")
+
+    def build(seed):
+        group = waiting_group(seed, config, (3, 11, 20), bursts)
+        pair = waiting_group(seed, config, (6, 25), bursts, granted=1)
+        schedule = Schedule(seed)
+        schedule.clock = TIMER_BEATS - (group[0].full_index - 48)
+        schedule.jump()
+        stream_with_jump(schedule, group, group[0], None)
+        schedule.drain()
+        round_robin(schedule, pair, max(carrier.length for carrier in pair))
+        schedule.drain()
+        schedule.status()
+        case = finish_case("timer_wrap", schedule, group + pair)
+
+        expected = [(group[0].tag, True), (group[1].tag, True), (group[2].tag, False), (pair[0].tag, True),
+                    (pair[1].tag, False)]
+        expect(outcomes(case) == expected, f"timer_wrap: outcomes {outcomes(case)}")
+        expect(not case.block.expiries, f"timer_wrap: waiting carrier cleared {case.block.expiries}")
+        stamps = window_stamps(case, group[:2])
+        expect(all(stamp >> 10 == FRAME_MODULUS - 1 for stamp in stamps.values()),
+               f"timer_wrap: windows open at {stamps}")
+        marks = [frame_number(event.frame) for event in case.events
+                 if event.kind == BEAT and event.tag == group[2].tag][-1:]
+        expect(marks and marks[0] >= FRAME_MODULUS - 2, f"timer_wrap: mark {marks}")
+        expect(decoded_carriers(case, group[:2] + pair[:1]) == {group[0].tag, group[1].tag, pair[0].tag},
+               "timer_wrap: an SCH was missed")
+        return case
+
+    return with_seeds(build, range(1700, 1740))
 
 
 # report queue

@@ -3,7 +3,7 @@ import sys
 from pathlib import Path
 
 from model import cases
-from model.block import BEAT, ModelError
+from model.block import BEAT, CORE_RESET, ModelError
 
 ROOT = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -25,6 +25,8 @@ BUILDERS = {
     "turns": cases.turns,
     "expiry": cases.expiry,
     "queue_full": cases.queue_full,
+    "timer_jumps": cases.timer_jumps,
+    "timer_wrap": cases.timer_wrap,
 }
 
 CYCLE_LIMITS = {"workload": 200_000, "aligned": 80_000, "fcch_offsets": 80_000, "marginal": 90_000,
@@ -39,6 +41,11 @@ def check_case(case):
     for previous, event in zip(case.events, case.events[1:]):
         if previous.kind == BEAT and event.kind == BEAT and event.gap < 4:
             raise cases.ScenarioError("beats closer than four cycles")
+    driven = [(index, event) for index, event in enumerate(case.events) if event.kind in (BEAT, CORE_RESET)]
+    for (_, previous), (index, event) in zip(driven, driven[1:]):
+        if cases.steps_back(previous.frame, event.frame) and not event.jump:
+            raise cases.ScenarioError(f"tdma_frame steps back from {previous.frame:06x} to {event.frame:06x} "
+                                      f"at event {index + 1} without a declared jump")
 
 
 def case_files(case):

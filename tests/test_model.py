@@ -395,6 +395,13 @@ def test_mark_wraps_with_the_frame_number():
     assert control.expire(9)
 
 
+@pytest.mark.parametrize("jump, cleared", ((12, True), (5, False), (-1, True), (-(FRAME_MODULUS - 12), True),
+                                           (-(FRAME_MODULUS - 11), False)))
+def test_jump_from_the_mark(jump, cleared):
+    control = waiting_control()
+    assert control.expire((100 + jump) % FRAME_MODULUS) == cleared
+
+
 def test_gap_of_a_whole_timer_turn_hides_the_expiry():
     control = waiting_control(mark=40)
     assert not control.expire((40 + FRAME_MODULUS + 11) % FRAME_MODULUS)
@@ -777,21 +784,67 @@ def timer_positions(case):
     return positions
 
 
+# cases in which a carrier streams behind the timer while others run ahead
+LAGGING = ("workload", "fcch_offsets", "marginal", "levels", "queue_full")
+
+
 @pytest.mark.parametrize("name", list(make_cases.BUILDERS))
 def test_beats_carry_the_scanner_timer(name):
     case = built(name)
+    jumps = [index for index, event in enumerate(case.events) if event.jump]
     for beats in timer_positions(case).values():
-        steps = {(later - earlier) % (FRAME_MODULUS * 625) for (_, earlier), (_, later) in zip(beats, beats[1:])}
+        steps = {(later - earlier) % (FRAME_MODULUS * 625) for (first, earlier), (second, later) in zip(beats, beats[1:])
+                 if not any(first < jump <= second for jump in jumps)}
+        assert max(steps, default=0) < FRAME_MODULUS * 625 // 2
         # ring_status gives carriers 5 and 9 again in later groups
-        assert steps <= {1} or name == "ring_status" and min(steps) == 1
+        assert steps <= {1} or name in LAGGING or name == "ring_status" and min(steps) == 1
 
 
-@pytest.mark.parametrize("name", ("aligned", "turns", "ring_status", "expiry"))
-def test_timer_never_steps_back_where_a_carrier_waits(name):
+@pytest.mark.parametrize("name", list(make_cases.BUILDERS))
+def test_timer_never_steps_back_unless_it_jumps(name):
     case = built(name)
-    beats = sorted(beat for carrier in timer_positions(case).values() for beat in carrier)
-    steps = [(later - earlier) % (FRAME_MODULUS * 625) for (_, earlier), (_, later) in zip(beats, beats[1:])]
-    assert max(steps) < FRAME_MODULUS * 625 // 2
+    driven = [event for event in case.events if event.kind in (BEAT, cases.CORE_RESET)]
+    backward = [later for earlier, later in zip(driven, driven[1:]) if cases.steps_back(earlier.frame, later.frame)]
+    assert all(event.jump for event in backward)
+
+
+@pytest.mark.parametrize("frames", (1, 5000, FRAME_MODULUS - 1))
+def test_whole_frame_shift_changes_only_the_frame_fields(frames):
+    case = built("timer_jumps")
+    shifted = [replace(event, frame=(event.frame + (frames << 10)) % (1 << 24)) if event.kind == BEAT else event
+               for event in case.events]
+    block = cases.run_events(shifted)
+    assert block.declarations == case.block.declarations and block.fc == case.fc
+    moved = [entry & ~0xFFFC00 | (entry + (frames << 10)) & 0xFFFC00 for entry in case.reports]
+    assert block.report_entries() == moved
+
+
+def test_jumps_clear_the_waiting_carrier_at_the_next_beat():
+    case = built("timer_jumps")
+    jumps = [index for index, event in enumerate(case.events) if event.jump]
+    assert [cases.steps_back(case.events[index - 1].frame, case.events[index].frame) for index in jumps] == [False, True]
+    assert [clearing for _, clearing, _ in case.block.expiries] == [case.events[index].tag for index in jumps]
+    assert Event(BEAT, 4, jump=True).encode() >> 125 & 1
+
+
+def test_wrap_keeps_the_waiting_carrier():
+    case = built("timer_wrap")
+    frames = [frame_number(event.frame) for event in case.events if event.kind == BEAT]
+    assert FRAME_MODULUS - 1 in frames and 0 in frames and not case.block.expiries
+    assert case.events[[event.kind for event in case.events].index(BEAT)].jump
+
+
+def test_check_refuses_a_beat_that_steps_back():
+    case = built("levels")
+    beats = [index for index, event in enumerate(case.events) if event.kind == BEAT]
+    index = beats[len(beats) // 2]
+    event = case.events[index]
+    moved = replace(event, frame=((event.frame >> 10) - 1) % FRAME_MODULUS << 10 | event.frame & 1023)
+    broken = replace(case, events=case.events[:index] + [moved] + case.events[index + 1:])
+    with pytest.raises(cases.ScenarioError, match="steps back"):
+        make_cases.check_case(broken)
+    make_cases.check_case(replace(broken, events=broken.events[:index] + [replace(moved, jump=True)]
+                                  + broken.events[index + 1:]))
 
 
 def shift_frames(events, tags, frames):
