@@ -200,6 +200,13 @@ module tb;
   logic [63:0] last_status = '0;
   bit status_read_done = 1'b0;
 
+  // frame timer across the cases of a run
+  bit timer_driven = 1'b0;
+  logic [23:0] timer_last = '0;
+  logic [13:0] timer_shift = '0;
+  logic [13:0] sequence_frame = '0;
+  bit posted_jump = 1'b0;
+
   // ring_clk edge at which the ring loads the status, the one after cfg_capture is sampled
   bit capture_sampled = 1'b0;
   real status_load_ns = 0.0;
@@ -307,9 +314,52 @@ module tb;
     for (int tag = 0; tag < 32; tag++)
       rssi_made_next[tag] = key_head[tag];
 
+    shift_timer();
+
     watchdog_cycles = WATCHDOG_MARGIN + gaps;
     $display("tb: test %s, %0d events, %0d fc values, %0d report entries, RSSI drops allowed: %0d", test_name, event_count, fc_count,
              report_count, rssi_may_drop);
+  endtask
+
+  // frame timer
+
+  // The case is moved by whole frames so that its first beat comes in the
+  // frame after the last beat of the case before it. The block takes only
+  // differences of frame numbers, modulo 16,384, and copies the rest of
+  // tdma_frame into its entries, so the move changes no behaviour as long as
+  // the frame fields (bits 23:10) of the expected entries move alike. A case
+  // whose first beat declares a jump keeps its own values, since it needs a
+  // wrap at a given beat.
+  task automatic shift_timer();
+    int first = -1;
+    for (int i = 0; i < event_count && first < 0; i++)
+      if (events[i][159:152] == KIND_BEAT || events[i][159:152] == KIND_CORE_RESET)
+        first = i;
+    timer_shift = '0;
+    if (first < 0 || !timer_driven || events[first][125])
+      return;
+    timer_shift = timer_last[23:10] + 14'd1 - events[first][119:106];
+    for (int i = 0; i < event_count; i++)
+      if (events[i][159:152] == KIND_BEAT || events[i][159:152] == KIND_CORE_RESET)
+        events[i][119:106] += timer_shift;
+    for (int i = 0; i < report_count; i++)
+      report_expected[i][23:10] += timer_shift;
+  endtask
+
+  // a beat whose frame lies before the last one's, within half a turn of the
+  // 24 bits, steps back, which only a declared jump may do
+  task automatic note_timer(logic [23:0] frame, bit jump);
+    logic [23:0] step = frame - timer_last;
+    if (timer_driven && !jump && step[23])
+      fail($sformatf("tdma_frame steps back from %h (frame %0d) to %h (frame %0d) with no declared jump", timer_last, timer_last[23:10],
+                     frame, frame[23:10]));
+    timer_last = frame;
+    timer_driven = 1'b1;
+  endtask
+
+  // the built-in sequences stream from position 0 of the frame after the last beat
+  task automatic next_sequence_frame();
+    sequence_frame = timer_driven ? timer_last[23:10] + 14'd1 : '0;
   endtask
 
   // output checks
@@ -383,9 +433,13 @@ module tb;
       fail($sformatf("only RSSI entries are expected, got %s", describe(entry)));
       return;
     end
+    if (entry[23:10] != sequence_frame) begin
+      fail($sformatf("RSSI entry %s comes from frame %0d, the sequence streams frame %0d", describe(entry), entry[23:10], sequence_frame));
+      return;
+    end
     if (entry_count[tag] == 0)
-      entry_first[tag] = entry[23:0];
-    entry_last[tag] = entry[23:0];
+      entry_first[tag] = entry[9:0];
+    entry_last[tag] = entry[9:0];
     entry_count[tag]++;
   endtask
 
@@ -501,6 +555,8 @@ module tb;
 
   always @(negedge clk) begin
     if (beat_posted) begin
+      note_timer(posted_frame, posted_jump);
+      posted_jump = 1'b0;
       smp_valid <= 1'b1;
       smp_tag <= posted_tag;
       smp_data <= posted_data;
@@ -579,9 +635,10 @@ module tb;
 
   // event tasks
 
-  task automatic drive_beat(logic [4:0] tag, logic [23:0] frame, logic [95:0] data);
+  task automatic drive_beat(logic [4:0] tag, logic [23:0] frame, logic [95:0] data, bit jump);
     posted_tag = tag;
     posted_frame = frame;
+    posted_jump = jump;
     posted_data = data;
     beat_posted = 1'b1;
     beats_sent++;
@@ -793,14 +850,16 @@ module tb;
     end
   endtask
 
-  // the frame of each beat is its round, so an entry names the beat that
-  // closed its window
+  // the position of each beat in its frame is its round, so an entry names
+  // the beat that closed its window
   task automatic stream_rounds(logic [31:0] carriers, int first, int last);
+    if (first == 0)
+      next_sequence_frame();
     for (int round = first; round < last; round++)
       for (int c = 0; c < 32; c++)
         if (carriers[c]) begin
           posted_tag = c;
-          posted_frame = round;
+          posted_frame = {sequence_frame, 10'(round)};
           posted_data = CUT_SAMPLES;
           beat_posted = 1'b1;
           beats_sent++;
@@ -833,7 +892,7 @@ module tb;
         if (entry_count[c] == 0)
           text = {text, $sformatf("carrier %0d none", c)};
         else
-          text = {text, $sformatf("carrier %0d %0d entries at frames %0d to %0d", c, entry_count[c], entry_first[c], entry_last[c])};
+          text = {text, $sformatf("carrier %0d %0d entries at positions %0d to %0d", c, entry_count[c], entry_first[c], entry_last[c])};
       end
     return text;
   endfunction
@@ -1010,7 +1069,7 @@ module tb;
         begin
           repeat (point + 1) @(posedge clk);
           posted_tag = '0;
-          posted_frame = round;
+          posted_frame = {sequence_frame, 10'(round)};
           posted_data = CUT_SAMPLES;
           beat_posted = 1'b1;
           beats_sent++;
@@ -1187,7 +1246,7 @@ module tb;
         repeat (int'(events[i][151:128]) - 1) @(posedge clk);
 
         case (events[i][159:152])
-          KIND_BEAT: drive_beat(args[124:120], args[119:96], args[95:0]);
+          KIND_BEAT: drive_beat(args[124:120], args[119:96], args[95:0], args[125]);
           KIND_RING_WRITE: ring_write(args[63:0]);
           KIND_CORE_RESET: core_reset(args[31:0], args[124:120], args[119:96], args[95:0]);
           KIND_RING_RESET: ring_reset(args[31:0]);
