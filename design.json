@@ -55,7 +55,7 @@
       "+test=levels",
       "+test=closed_loop",
       "+test=turns",
-      "+test=expiry",
+      "+test=expiry,timer_wrap,timer_jumps",
       "+test=queue_full"
     ]
   },
