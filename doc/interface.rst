@@ -298,6 +298,48 @@ reported one burst time (about 3,300 cycles) later, and a report made after
 the timer has moved on still carries the value of the window. An RSSI entry
 carries the value of the beat that closed its window.
 
+The timer is expected to count up, one frame after another, and to wrap
+from frame 16,383 to frame 0. The wrap is a step of one frame like any
+other, because the expiry compares frame numbers modulo 16,384. A carrier
+marked in frame 16,380 is cleared by the first accepted beat in frame 8 or
+later, and a capture window that spans the wrap is captured and reported as
+any other, with the value of its first beat.
+
+A jump of the timer, when the chip resynchronises it forward or back, is
+neither detected nor counted. The block sees it only in the frame numbers
+of the beats that follow, with the effects below. The age of the mark is
+the frame number of the beat less the mark, modulo 16,384.
+
+.. list-table:: Timer jumps
+   :header-rows: 1
+
+   * - state at the jump
+     - effect
+   * - a carrier waits, jump forward by 12 frames or more
+     - the first accepted beat after the jump clears the waiting carrier,
+       before its own declaration is decided
+   * - a carrier waits, jump forward by fewer than 12 frames
+     - the waiting carrier is cleared at age 12 in the new count, that is,
+       sooner than without the jump
+   * - a carrier waits, jump back to a frame 1 to 16,372 frames before the
+       mark
+     - the age is 12 or more, so the first accepted beat after the jump
+       clears the waiting carrier
+   * - a carrier waits, jump back to the mark or later
+     - the waiting carrier is cleared at age 12 in the new count, that is,
+       later than without the jump
+   * - tone search, no carrier waits
+     - none; the tone detector and the RSSI windows count beats, not frames
+   * - a capture window is open
+     - none on the capture; the SB entry carries the value of the window's
+       first beat, from before the jump
+
+A carrier that a jump clears loses its claim on the next free buffer and
+is served again like any other carrier, and a refusal after the jump marks
+the new frame number. RSSI and SB entries made after a jump carry the
+values of their own beats as stated above, so frame numbers of entries
+from before and after the jump cannot be compared.
+
 Register ring
 -------------
 

@@ -462,6 +462,11 @@ stop. Beats of disabled carriers are not accepted and do not count. A gap
 of 16,384 frames (75 s) or more with no accepted beat at all can hide the
 expiry until the timer has moved on by 12 frames again.
 
+Nothing else in the block reads the frame number, so the tone detector,
+the RSSI windows and the capture windows go on unchanged through a wrap or a
+jump of the timer. How a jump acts on the waiting carrier is given in the
+Corvallis-BSIC interface, section Burst time.
+
 With n carriers whose bursts are frame-aligned and declare in a fixed order,
 and both buffers free again before each occasion, the first carrier in that
 order is served at every occasion and the others in turn through the
