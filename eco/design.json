@@ -75,7 +75,7 @@
       "+test=levels +cases=build/eco1/src/tests/cases",
       "+test=closed_loop,search_set +cases=build/eco1/src/tests/cases",
       "+test=turns +cases=build/eco1/src/tests/cases",
-      "+test=expiry +cases=build/eco1/src/tests/cases",
+      "+test=expiry,timer_wrap,timer_jumps +cases=build/eco1/src/tests/cases",
       "+test=queue_full +cases=build/eco1/src/tests/cases"
     ]
   },

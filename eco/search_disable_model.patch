@@ -58,7 +58,7 @@
  )
  from model.transmitter import (
      FRAME_SAMPLES, channel, fcch_burst, frame_bits, modulate, normal_burst, quantize, sch_burst,
-@@ -480,9 +481,9 @@
+@@ -514,9 +515,9 @@
      raise ScenarioError(f"no seed gives the intended outcomes: {last}")
  
  
@@ -71,7 +71,7 @@
  
  
  # scenarios
-@@ -504,10 +505,10 @@
+@@ -538,10 +539,10 @@
      return case
  
  
@@ -84,7 +84,7 @@
  
  
  def decoded_carriers(case, carriers):
-@@ -645,9 +646,9 @@
+@@ -680,9 +681,9 @@
      differ at H = 0 and H = 2.
      """
      first = raw_config(enable=0xFFFFFFFF & ~(1 << 5 | 1 << 9), window=6, block=1, coherent=2,
@@ -97,7 +97,7 @@
  
      def detuned(offset_hz):
          return lambda rng: replace(random_radio(rng), offset_hz=offset_hz)
-@@ -1345,3 +1346,279 @@
+@@ -1525,3 +1526,279 @@
          return case
  
      return with_seeds(build, range(1400, 1440))
@@ -363,8 +363,8 @@
 +        contexts = contexts_of(schedule)
 +        expect(contexts[16].rssi_cnt and contexts[29].blk_cnt, "search_core_reset: carriers not mid-window at the reset")
 +        schedule.drain()
-+        schedule.emit(Event(CORE_RESET, BEAT_GAP, tag=7, frame=early.stamp(early.position),
-+                            data=early.data(early.position), length=24))
++        frame = timer_value(schedule.now(early, early.position))
++        schedule.emit(Event(CORE_RESET, BEAT_GAP, tag=7, frame=frame, data=early.data(early.position), length=24))
 +        known = len(schedule.block.reports)
 +        round_robin(schedule, group, late.length - before_beats)
 +        schedule.drain()
@@ -379,10 +379,10 @@
 +    return with_seeds(build, range(1900, 1940))
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -25,10 +25,15 @@
-     "turns": cases.turns,
-     "expiry": cases.expiry,
+@@ -27,10 +27,15 @@
      "queue_full": cases.queue_full,
+     "timer_jumps": cases.timer_jumps,
+     "timer_wrap": cases.timer_wrap,
 +    "search_sweep": cases.search_sweep,
 +    "search_set": cases.search_set,
 +    "search_clear": cases.search_clear,
@@ -407,7 +407,7 @@
  )
  from model.receiver import (
      CAPTURE, CODED_POSITIONS, DEFAULT_CONFIG_WORD, EXPIRY_FRAMES, FRAME_MODULUS, RESERVED, TRAINING,
-@@ -691,8 +691,9 @@
+@@ -698,8 +698,9 @@
      assert DEFAULT_CONFIG_WORD == 0x0000_0A44_FFFF_FFFF
      assert Config.from_word(DEFAULT_CONFIG_WORD) == Config()
      assert Config().tap_headroom == 2
@@ -418,7 +418,7 @@
  
  
  @pytest.mark.parametrize("value", range(8))
-@@ -704,6 +705,83 @@
+@@ -711,6 +712,83 @@
      assert config.to_word() == (word if value <= 3 else DEFAULT_CONFIG_WORD | 3 << 42)
  
  
@@ -502,14 +502,14 @@
  # cases of the design review
  
  def decodes_with_fixed_shift(carrier, shift):
-@@ -782,8 +860,8 @@
-     case = built(name)
-     for beats in timer_positions(case).values():
-         steps = {(later - earlier) % (FRAME_MODULUS * 625) for (_, earlier), (_, later) in zip(beats, beats[1:])}
+@@ -796,8 +874,8 @@
+         steps = {(later - earlier) % (FRAME_MODULUS * 625) for (first, earlier), (second, later) in zip(beats, beats[1:])
+                  if not any(first < jump <= second for jump in jumps)}
+         assert max(steps, default=0) < FRAME_MODULUS * 625 // 2
 -        # ring_status gives carriers 5 and 9 again in later groups
--        assert steps <= {1} or name == "ring_status" and min(steps) == 1
+-        assert steps <= {1} or name in LAGGING or name == "ring_status" and min(steps) == 1
 +        # ring_status gives carriers 5 and 9 again in later groups, and search_sweep every carrier
-+        assert steps <= {1} or name in ("ring_status", "search_sweep") and min(steps) == 1
++        assert steps <= {1} or name in LAGGING or name in ("ring_status", "search_sweep") and min(steps) == 1
  
  
- @pytest.mark.parametrize("name", ("aligned", "turns", "ring_status", "expiry"))
+ @pytest.mark.parametrize("name", list(make_cases.BUILDERS))

@@ -75,7 +75,7 @@
       "+test=levels +cases=build/eco1/src/tests/cases +period_ns=7.142",
       "+test=closed_loop,search_set +cases=build/eco1/src/tests/cases +period_ns=7.142",
       "+test=turns +cases=build/eco1/src/tests/cases +period_ns=7.142",
-      "+test=expiry +cases=build/eco1/src/tests/cases +period_ns=7.142",
+      "+test=expiry,timer_wrap,timer_jumps +cases=build/eco1/src/tests/cases +period_ns=7.142",
       "+test=queue_full +cases=build/eco1/src/tests/cases +period_ns=7.142"
     ]
   },
