@@ -208,8 +208,9 @@ RTL.
 
 Results go to `build/`, which may be a link to a cache folder.
 
-Release 1.2 is an ECO, so release 1.1's RTL, model, tests and scripts stay
-as they are and `make` rebuilds release 1.1's layout from them. The changes
+Release 1.2 is an ECO, so release 1.1's RTL and scripts stay as they are
+and `make` rebuilds release 1.1's layout from them, while the model, bench and
+cases, which serve every release, change only for verification. The changes
 of release 1.2 are patches in `eco/` (RTL, model and cases, the extra bench,
 the specification's table of clock gates and the floorplan check), which
 `make eco-src` applies to a copy in `build/eco1/src`. `make eco-layout` runs
