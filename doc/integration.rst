@@ -359,6 +359,10 @@ reads that field to let a waiting carrier's buffer claim expire after twelve
 frames and copies the whole value into its reports: an SB entry carries the
 value of the capture window's first beat, and the SCH lies at the reported
 window sample after that beat (interface document, section Burst time).
+The timer is expected to count up and to wrap from frame 16,383 to 0.
+When the chip resynchronises it, the next beats can clear a waiting carrier
+at once or hold its claim longer, as the same section gives, and entries
+from before and after the jump carry frame numbers that cannot be compared.
 
 The measurement buffer may hold ``rpt_ready`` low for any time. The report
 queue then fills: RSSI entries are dropped from 62 entries on and counted in
