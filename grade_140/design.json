@@ -56,7 +56,8 @@
   "bench": {
     "top": "tb",
     "files": [
-      "tb/corvallis_bsic_tb.sv"
+      "build/eco1/src/tb/corvallis_bsic_tb.sv",
+      "build/eco1/src/tests/bench/search_edge.sv"
     ],
     "inc": [],
     "data": [
@@ -72,9 +73,9 @@
       "+test=ring_reset_even,ring_reset_odd,ring_status,ring_cut,status_age,search_ring_reset +cases=build/eco1/src/tests/cases +period_ns=7.142",
       "+test=saturation,marginal,interference +cases=build/eco1/src/tests/cases +period_ns=7.142",
       "+test=fcch_offsets,search_clear +cases=build/eco1/src/tests/cases +period_ns=7.142",
-      "+test=levels +cases=build/eco1/src/tests/cases +period_ns=7.142",
+      "+test=levels,search_held +cases=build/eco1/src/tests/cases +period_ns=7.142",
       "+test=closed_loop,search_set +cases=build/eco1/src/tests/cases +period_ns=7.142",
-      "+test=turns +cases=build/eco1/src/tests/cases +period_ns=7.142",
+      "+test=turns,search_queued +cases=build/eco1/src/tests/cases +period_ns=7.142",
       "+test=expiry,timer_wrap,timer_jumps +cases=build/eco1/src/tests/cases +period_ns=7.142",
       "+test=queue_full +cases=build/eco1/src/tests/cases +period_ns=7.142"
     ]

@@ -23,6 +23,12 @@ top = "tb"
 files = ["tb/corvallis_bsic_tb.sv"]
 plusargs = ["+test=core_reset_even,core_reset_odd,search_core_reset +cases=build/eco1/src/tests/cases +period_ns=7.3", "+test=ring_reset_even,ring_reset_odd,ring_status,ring_cut,status_age,search_ring_reset +cases=build/eco1/src/tests/cases +period_ns=7.3"]
 
+# the bounds at a load that sets S, watched inside the block, at the grade's period
+[[extra_bench]]
+top = "tb"
+files = ["build/eco1/src/tb/corvallis_bsic_tb.sv", "build/eco1/src/tests/bench/search_edge.sv", "build/eco1/src/tests/bench/search_watch.sv"]
+plusargs = ["+test=search_queued,search_held +cases=build/eco1/src/tests/cases +corrections=5 +sb_stages=3 +period_ns=7.142"]
+
 # the speed grade drops into release 1.2's place: same pins, pin order and outline, new placement and routing
 [frozen]
 start = "build/eco1/flow/final/corvallis_bsic.def"
