@@ -1,6 +1,6 @@
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -356,3 +356,40 @@
+@@ -389,3 +389,40 @@
  sample of an SCH of ``aligned`` between eight samples before its true
  position and one sample after it. The two bursts of one occasion carry
  timer values at most a detector block (eight beats) apart.
@@ -49,10 +49,10 @@
  
 -from model import cases
 +from model import cases, search_bounds
- from model.block import BEAT, ModelError
+ from model.block import BEAT, CORE_RESET, ModelError
  
  ROOT = Path(__file__).resolve().parent.parent / "tests" / "cases"
-@@ -30,6 +30,8 @@
+@@ -32,6 +32,8 @@
      "search_clear": cases.search_clear,
      "search_ring_reset": cases.search_ring_reset,
      "search_core_reset": cases.search_core_reset,
@@ -61,7 +61,7 @@
  }
  
  CYCLE_LIMITS = {"workload": 200_000, "aligned": 80_000, "fcch_offsets": 80_000, "marginal": 90_000,
-@@ -54,6 +56,7 @@
+@@ -61,6 +63,7 @@
          "meta.hex": [f"{value:08x}" for value in
                       (len(case.events), len(case.fc), len(case.reports), case.flags)],
      }
@@ -262,7 +262,7 @@
 +    return with_seeds(build, range(2100, 2140))
 --- a/tb/corvallis_bsic_tb.sv
 +++ b/tb/corvallis_bsic_tb.sv
-@@ -1214,4 +1214,7 @@
+@@ -1273,4 +1273,7 @@
      end
    end
  
@@ -462,15 +462,17 @@
 +);
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
-@@ -860,8 +860,9 @@
-     case = built(name)
-     for beats in timer_positions(case).values():
-         steps = {(later - earlier) % (FRAME_MODULUS * 625) for (_, earlier), (_, later) in zip(beats, beats[1:])}
+@@ -874,8 +874,11 @@
+         steps = {(later - earlier) % (FRAME_MODULUS * 625) for (first, earlier), (second, later) in zip(beats, beats[1:])
+                  if not any(first < jump <= second for jump in jumps)}
+         assert max(steps, default=0) < FRAME_MODULUS * 625 // 2
 -        # ring_status gives carriers 5 and 9 again in later groups, and search_sweep every carrier
--        assert steps <= {1} or name in ("ring_status", "search_sweep") and min(steps) == 1
+-        assert steps <= {1} or name in LAGGING or name in ("ring_status", "search_sweep") and min(steps) == 1
 +        # ring_status gives carriers 5 and 9 again in later groups, and search_sweep every carrier;
-+        # search_queued gives its declaring beats in edge.hex, outside the events
-+        assert steps <= {1} or name in ("ring_status", "search_sweep", "search_queued") and min(steps) == 1
++        # search_held and search_queued stream carriers behind one another, and search_queued
++        # gives its declaring beats in edge.hex, outside the events
++        assert steps <= {1} or name in LAGGING + ("search_held", "search_queued") or \
++            name in ("ring_status", "search_sweep") and min(steps) == 1
  
  
- @pytest.mark.parametrize("name", ("aligned", "turns", "ring_status", "expiry"))
+ @pytest.mark.parametrize("name", list(make_cases.BUILDERS))
