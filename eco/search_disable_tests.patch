@@ -272,7 +272,7 @@
  endmodule
 --- a/tests/bench/search_edge.sv
 +++ b/tests/bench/search_edge.sv
-@@ -0,0 +1,114 @@
+@@ -0,0 +1,116 @@
 +`timescale 1ns / 1ps
 +
 +// beats given during a ring write of the main bench, timed to the load that follows it
@@ -367,7 +367,9 @@
 +        if (remaining == lead + 4 * (count - 1 - posted) + 1) begin
 +          automatic logic [127:0] args = lines[posted + 1][127:0];
 +          tb.posted_tag = args[124:120];
-+          tb.posted_frame = args[119:96];
++          // the frame moves with the rest of the case when the bench shifts its timer
++          tb.posted_frame = {args[119:106] + tb.timer_shift, args[105:96]};
++          tb.posted_jump = 1'b0;
 +          tb.posted_data = args[95:0];
 +          tb.beat_posted = 1'b1;
 +          tb.beats_sent++;
