@@ -16,7 +16,7 @@ ECO_START := $(FLOW_OUT)/final/$(DESIGN_NAME).def
 
 # patched copy of the sources, with the cases that the patched model writes
 $(ECO_DIR)/src.inputs: flow-stamps
-	$(call flow_stamp,$(shell find $(ECO_TREE) -type f | sort) $(ECO_PATCHES) tools/eco.mk,,)
+	$(call flow_stamp,$(shell find $(ECO_TREE) -type f -not -path '*/__pycache__/*' | sort) $(ECO_PATCHES) tools/eco.mk,,)
 
 eco-src: $(ECO_SRC)/ready
 
