@@ -45,8 +45,10 @@ ci: model-test check-cases mutants check-floorplan equivalence check-gates early
 # the routed netlist, then the sign-off command (SIGNOFF_ARGS=--record renews
 # runs/signoff.csv)
 # A failing check of our own does not stop the sign-off command, so that one
-# run shows every miss; the target fails at the end.
-signoff: layout
+# run shows every miss; the target fails at the end. The further draws of
+# mutants run beside the rest, on three cores each.
+signoff: layout eco-src
+	$(MAKE) mutant-draws > build/draws.txt 2>&1 & draws=$$!; \
 	status=0; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_OUT)/final/$(DESIGN_NAME).v || status=1; \
 	$(MAKE) reset-x RESET_NETLIST=$(FLOW_OUT)/final/$(DESIGN_NAME).v || status=1; \
@@ -57,6 +59,8 @@ signoff: layout
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) grade-signoff || status=1; \
 	$(MAKE) layout-sums || status=1; \
+	wait $$draws || status=1; \
+	cat build/draws.txt; \
 	exit $$status
 
 # release 1.2: the ECO on release 1.1's final layout, the project's own checks on its netlist and layout,
@@ -154,6 +158,26 @@ layout-sums: eco-layout grade-layout
 	! md5sum --quiet -c $(CHECK_OUT)/layout_sums_bad.md5 > $(CHECK_OUT)/layout_sums_bad.txt 2>&1
 	grep -q 'corvallis_bsic.def: FAILED' $(CHECK_OUT)/layout_sums_bad.txt
 	md5sum -c $(LAYOUT_SUMS)
+
+# further draws of mutants on release 1.1's RTL and on release 1.2's patched copy, two runs side by side;
+# each draw must meet both bars of the mutants check (the default draw is judged in the whole runs)
+MUTANT_SEEDS ?= 2 3
+MUTANT_DRAWS = $(foreach seed,$(MUTANT_SEEDS),$(foreach config,$(CONFIG) $(ECO_CONFIG),$(basename $(notdir $(config)))-$(seed)))
+.PHONY: mutant-draws $(addprefix build/draws/,$(MUTANT_DRAWS))
+mutant-draws: eco-src
+	mkdir -p build/draws
+	$(MAKE) -j 2 $(addprefix build/draws/,$(MUTANT_DRAWS)) > build/draws/draws.log 2>&1; \
+	status=0; \
+	for draw in $(MUTANT_DRAWS); do \
+	    line=$$(grep -E '^(PASS|FAIL|ERROR|OPEN) +mutants ' build/draws/$$draw.log); \
+	    echo "$$draw: $${line:-mutants check did not report}"; \
+	    case "$$line" in PASS*) ;; *) status=1 ;; esac; \
+	done; \
+	exit $$status
+
+$(addprefix build/draws/,$(MUTANT_DRAWS)):
+	$(SIGNOFF) run signoff/$(subst -$(lastword $(subst -, ,$(@F))),,$(@F)).toml --only lock,design,bench,mutants \
+	    --seed $(lastword $(subst -, ,$(@F))) -j 3 --out $@ > $@.log 2>&1 || true
 
 # release: the whole sign-off, the release run with its bars (nothing may be open) and the hand-off views;
 # release 1.2's synthesis is made again by its own settings (a no-op when its inputs are unchanged) ahead of
