@@ -39,7 +39,7 @@
   ],
   "bench": {
     "top": "tb",
-    "files": ["tb/corvallis_bsic_tb.sv"],
+    "files": ["tb/corvallis_bsic_tb.sv", "tb/corvallis_bsic_checks.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",

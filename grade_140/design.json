@@ -56,7 +56,8 @@
   "bench": {
     "top": "tb",
     "files": [
-      "tb/corvallis_bsic_tb.sv"
+      "tb/corvallis_bsic_tb.sv",
+      "tb/corvallis_bsic_checks.sv"
     ],
     "inc": [],
     "data": [

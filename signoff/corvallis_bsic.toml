@@ -8,7 +8,7 @@ gds = "build/flow/final/corvallis_bsic.gds"
 
 [[extra_bench]]
 top = "tb"
-files = ["tb/corvallis_bsic_tb.sv", "tests/bench/gate_watch.sv"]
+files = ["tb/corvallis_bsic_tb.sv", "tb/corvallis_bsic_checks.sv", "tests/bench/gate_watch.sv"]
 plusargs = ["+test=workload", "+test=expiry,ring_status,queue_full"]
 
 [[mode]]

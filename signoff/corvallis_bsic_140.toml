@@ -8,7 +8,7 @@ gds = "build/grade_140/flow/final/corvallis_bsic.gds"
 
 [[extra_bench]]
 top = "tb"
-files = ["tb/corvallis_bsic_tb.sv", "build/eco1/src/tests/bench/gate_watch.sv"]
+files = ["tb/corvallis_bsic_tb.sv", "tb/corvallis_bsic_checks.sv", "build/eco1/src/tests/bench/gate_watch.sv"]
 plusargs = ["+test=workload +cases=build/eco1/src/tests/cases +period_ns=7.142", "+test=expiry,ring_status,queue_full +cases=build/eco1/src/tests/cases +period_ns=7.142"]
 
 [[extra_bench]]
@@ -20,7 +20,7 @@ plusargs = ["+seed=1"]
 # clocks slide through every phase.
 [[extra_bench]]
 top = "tb"
-files = ["tb/corvallis_bsic_tb.sv"]
+files = ["tb/corvallis_bsic_tb.sv", "tb/corvallis_bsic_checks.sv"]
 plusargs = ["+test=core_reset_even,core_reset_odd,search_core_reset +cases=build/eco1/src/tests/cases +period_ns=7.3", "+test=ring_reset_even,ring_reset_odd,ring_status,ring_cut,status_age,search_ring_reset +cases=build/eco1/src/tests/cases +period_ns=7.3"]
 
 # the speed grade drops into release 1.2's place: same pins, pin order and outline, new placement and routing

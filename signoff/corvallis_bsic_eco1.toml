@@ -8,7 +8,7 @@ gds = "build/eco1/flow/final/corvallis_bsic.gds"
 
 [[extra_bench]]
 top = "tb"
-files = ["tb/corvallis_bsic_tb.sv", "build/eco1/src/tests/bench/gate_watch.sv"]
+files = ["tb/corvallis_bsic_tb.sv", "tb/corvallis_bsic_checks.sv", "build/eco1/src/tests/bench/gate_watch.sv"]
 plusargs = ["+test=workload +cases=build/eco1/src/tests/cases", "+test=expiry,ring_status,queue_full +cases=build/eco1/src/tests/cases"]
 
 [[extra_bench]]

@@ -124,6 +124,8 @@ module tb;
     .scan_out(scan_out)
   );
 
+  corvallis_bsic_checks checks (.*);
+
   string test_name;
   string case_root;
   string case_dir;
@@ -705,7 +707,7 @@ module tb;
     ring_rst_n = 1'b1;
     cfg_shift = 1'b1;
     cfg_si = 1'b1;
-    @(negedge ring_clk);
+    repeat (2) @(negedge ring_clk);
     cfg_shift = 1'b0;
     cfg_si = 1'b0;
     ring_known = 1'b0;
@@ -921,6 +923,11 @@ module tb;
 
       @(negedge ring_clk);
       ring_rst_n = 1'b1;
+      cfg_shift = 1'b1;
+      cfg_si = 1'b1;
+      repeat (2) @(negedge ring_clk);
+      cfg_shift = 1'b0;
+      cfg_si = 1'b0;
       #(RELEASE_SETTLE_NS);
       @(posedge clk);
       when = $sformatf("after the release of cut %0d", k);
