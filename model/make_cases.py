@@ -2,7 +2,7 @@ import argparse
 import sys
 from pathlib import Path
 
-from model import cases
+from model import cases, faint_cases
 from model.block import BEAT, ModelError
 
 ROOT = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -20,6 +20,7 @@ BUILDERS = {
     "fcch_offsets": cases.fcch_offsets,
     "marginal": cases.marginal,
     "interference": cases.interference,
+    "faint": faint_cases.faint,
     "levels": cases.levels,
     "closed_loop": cases.closed_loop,
     "turns": cases.turns,
