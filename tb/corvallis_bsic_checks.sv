@@ -58,8 +58,8 @@ module corvallis_bsic_checks (
     end
   end
 
-  // Shadow of the ring. It leaves reset two ring_clk edges after the rise,
-  // as the interface document gives, and each bit is known or holds the
+  // shadow of the ring, which leaves reset two ring_clk edges after the
+  // rise, as the interface document gives. Each bit is known or holds the
   // index of the status bit that a capture put there.
   logic ring_sync_meta = 1'b0;
   logic ring_sync = 1'b0;
