@@ -39,7 +39,7 @@
   ],
   "bench": {
     "top": "tb",
-    "files": ["tb/corvallis_bsic_tb.sv"],
+    "files": ["tb/corvallis_bsic_tb.sv", "tb/corvallis_bsic_checks.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
@@ -50,7 +50,7 @@
       "+test=aligned",
       "+test=core_reset_even,core_reset_odd",
       "+test=ring_reset_even,ring_reset_odd,ring_status,ring_cut,status_age",
-      "+test=saturation,marginal,interference",
+      "+test=saturation,marginal,interference,faint",
       "+test=fcch_offsets",
       "+test=levels",
       "+test=closed_loop",

@@ -391,22 +391,93 @@
 +
 --- a/tests/bench/search_watch.sv
 +++ b/tests/bench/search_watch.sv
-@@ -0,0 +1,70 @@
+@@ -0,0 +1,160 @@
 +`timescale 1ns / 1ps
 +
 +// what a load that sets S leaves behind the front end, and no declaration after it
-+module search_watch (
-+  input logic       clk,
-+  input logic       rst_n,
-+  input logic       cfg_load,
-+  input logic       search,
++
++// Taps bound to the units put their signals here. The mutant check simulates a
++// flattened design with no unit to bind to, and the watcher then judges nothing.
++package search_watch_pkg;
++  logic       search;
++  logic       cfg_load;
++  logic       decl_valid;
++  logic [2:0] queue_count;
++  logic       cordic_busy;
++  logic       sb_waiting;
++  logic       front_busy;
++  logic [1:0] full_waiting;
++  int         taps = 0;
++endpackage
++
++module search_ring_tap (
++  input logic search,
++  input logic cfg_load
++);
++  initial search_watch_pkg::taps++;
++  always_comb begin
++    search_watch_pkg::search = search;
++    search_watch_pkg::cfg_load = cfg_load;
++  end
++endmodule
++
++module search_cordic_tap (
 +  input logic       decl_valid,
 +  input logic [2:0] queue_count,
-+  input logic       cordic_busy,
-+  input logic       sb_waiting,
-+  input logic       front_busy,
-+  input logic [1:0] full_waiting
++  input logic       busy
 +);
++  initial search_watch_pkg::taps++;
++  always_comb begin
++    search_watch_pkg::decl_valid = decl_valid;
++    search_watch_pkg::queue_count = queue_count;
++    search_watch_pkg::cordic_busy = busy;
++  end
++endmodule
++
++module search_result_tap (
++  input logic sb_valid
++);
++  initial search_watch_pkg::taps++;
++  always_comb search_watch_pkg::sb_waiting = sb_valid;
++endmodule
++
++module search_sequencer_tap (
++  input logic       front_busy,
++  input logic [1:0] waiting
++);
++  initial search_watch_pkg::taps++;
++  always_comb begin
++    search_watch_pkg::front_busy = front_busy;
++    search_watch_pkg::full_waiting = waiting;
++  end
++endmodule
++
++module search_watch (
++  input logic clk,
++  input logic rst_n
++);
++
++  localparam int TAPS = 4;
++
++  logic       cfg_load;
++  logic       search;
++  logic       decl_valid;
++  logic [2:0] queue_count;
++  logic       cordic_busy;
++  logic       sb_waiting;
++  logic       front_busy;
++  logic [1:0] full_waiting;
++
++  always_comb begin
++    cfg_load = search_watch_pkg::cfg_load;
++    search = search_watch_pkg::search;
++    decl_valid = search_watch_pkg::decl_valid;
++    queue_count = search_watch_pkg::queue_count;
++    cordic_busy = search_watch_pkg::cordic_busy;
++    sb_waiting = search_watch_pkg::sb_waiting;
++    front_busy = search_watch_pkg::front_busy;
++    full_waiting = search_watch_pkg::full_waiting;
++  end
 +
 +  bit searching = 1'b0;
 +  int loads = 0;
@@ -441,26 +512,45 @@
 +  final begin
 +    int corrections;
 +    int stages;
-+    if ($value$plusargs("corrections=%d", corrections) && most_corrections != corrections)
-+      $display("BENCH FAIL: search_watch: at most %0d corrections at a load that sets S, the run expects %0d", most_corrections,
-+               corrections);
-+    if ($value$plusargs("sb_stages=%d", stages) && most_stages != stages)
-+      $display("BENCH FAIL: search_watch: at most %0d SB stages at a load that sets S, the run expects %0d", most_stages, stages);
++    if (search_watch_pkg::taps == 0)
++      $display("search_watch: the design is flattened, so no load was watched");
++    else begin
++      if (search_watch_pkg::taps != TAPS)
++        $display("BENCH FAIL: search_watch: %0d of %0d unit taps are bound", search_watch_pkg::taps, TAPS);
++      if ($value$plusargs("corrections=%d", corrections) && most_corrections != corrections)
++        $display("BENCH FAIL: search_watch: at most %0d corrections at a load that sets S, the run expects %0d",
++                 most_corrections, corrections);
++      if ($value$plusargs("sb_stages=%d", stages) && most_stages != stages)
++        $display("BENCH FAIL: search_watch: at most %0d SB stages at a load that sets S, the run expects %0d", most_stages,
++                 stages);
++    end
 +  end
 +
 +endmodule
 +
 +bind corvallis_bsic search_watch u_search_watch (
-+  .clk          (clk),
-+  .rst_n        (rst_n),
-+  .cfg_load     (cfg_load),
-+  .search       (u_config_ring.transfer_word[45]),
-+  .decl_valid   (u_arctan_cordic.decl_valid),
-+  .queue_count  (u_arctan_cordic.queue_count),
-+  .cordic_busy  (u_arctan_cordic.busy),
-+  .sb_waiting   (u_sb_result.sb_valid),
-+  .front_busy   (u_burst_sequencer.front_busy),
-+  .full_waiting (u_burst_sequencer.waiting)
++  .clk   (clk),
++  .rst_n (rst_n)
++);
++
++bind config_ring search_ring_tap u_search_ring_tap (
++  .search   (transfer_word[45]),
++  .cfg_load (cfg_load)
++);
++
++bind arctan_cordic search_cordic_tap u_search_cordic_tap (
++  .decl_valid  (decl_valid),
++  .queue_count (queue_count),
++  .busy        (busy)
++);
++
++bind sb_result search_result_tap u_search_result_tap (
++  .sb_valid (sb_valid)
++);
++
++bind burst_sequencer search_sequencer_tap u_search_sequencer_tap (
++  .front_busy (front_busy),
++  .waiting    (waiting)
 +);
 --- a/tests/test_model.py
 +++ b/tests/test_model.py

@@ -8,7 +8,7 @@ gds = "build/eco1/flow/final/corvallis_bsic.gds"
 
 [[extra_bench]]
 top = "tb"
-files = ["tb/corvallis_bsic_tb.sv", "build/eco1/src/tests/bench/gate_watch.sv"]
+files = ["tb/corvallis_bsic_tb.sv", "tb/corvallis_bsic_checks.sv", "build/eco1/src/tests/bench/gate_watch.sv"]
 plusargs = ["+test=workload +cases=build/eco1/src/tests/cases", "+test=expiry,ring_status,queue_full +cases=build/eco1/src/tests/cases"]
 
 [[extra_bench]]
@@ -19,7 +19,7 @@ plusargs = ["+seed=1"]
 # the cases at the bounds of a load that sets S, with the state behind the front end in view
 [[extra_bench]]
 top = "tb"
-files = ["build/eco1/src/tb/corvallis_bsic_tb.sv", "build/eco1/src/tests/bench/search_edge.sv", "build/eco1/src/tests/bench/search_watch.sv"]
+files = ["build/eco1/src/tb/corvallis_bsic_tb.sv", "build/eco1/src/tb/corvallis_bsic_checks.sv", "build/eco1/src/tests/bench/search_edge.sv", "build/eco1/src/tests/bench/search_watch.sv"]
 plusargs = ["+test=search_queued,search_held +cases=build/eco1/src/tests/cases +corrections=5 +sb_stages=3"]
 
 # release 1.2 is an ECO on the routed layout of release 1.1, which must keep its pins, outline and placement
