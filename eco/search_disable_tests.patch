@@ -47,12 +47,12 @@
  import sys
  from pathlib import Path
  
--from model import cases
-+from model import cases, search_bounds
+-from model import cases, faint_cases
++from model import cases, faint_cases, search_bounds
  from model.block import BEAT, CORE_RESET, ModelError
  
  ROOT = Path(__file__).resolve().parent.parent / "tests" / "cases"
-@@ -32,6 +32,8 @@
+@@ -33,6 +33,8 @@
      "search_clear": cases.search_clear,
      "search_ring_reset": cases.search_ring_reset,
      "search_core_reset": cases.search_core_reset,
@@ -61,7 +61,7 @@
  }
  
  CYCLE_LIMITS = {"workload": 200_000, "aligned": 80_000, "fcch_offsets": 80_000, "marginal": 90_000,
-@@ -61,6 +63,7 @@
+@@ -62,6 +64,7 @@
          "meta.hex": [f"{value:08x}" for value in
                       (len(case.events), len(case.fc), len(case.reports), case.flags)],
      }
@@ -262,7 +262,7 @@
 +    return with_seeds(build, range(2100, 2140))
 --- a/tb/corvallis_bsic_tb.sv
 +++ b/tb/corvallis_bsic_tb.sv
-@@ -1273,4 +1273,7 @@
+@@ -1280,4 +1280,7 @@
      end
    end
  
