@@ -161,7 +161,7 @@ layout-sums: eco-layout grade-layout
 
 # further draws of mutants on release 1.1's RTL and on release 1.2's patched copy, two runs side by side;
 # each draw must meet both bars of the mutants check (the default draw is judged in the whole runs)
-MUTANT_SEEDS ?= 2 3
+MUTANT_SEEDS ?= 1 2 3
 MUTANT_DRAWS = $(foreach seed,$(MUTANT_SEEDS),$(foreach config,$(CONFIG) $(ECO_CONFIG),$(basename $(notdir $(config)))-$(seed)))
 .PHONY: mutant-draws $(addprefix build/draws/,$(MUTANT_DRAWS))
 mutant-draws: eco-src

@@ -346,15 +346,22 @@ Not checked or open
 * The default draw no longer draws the gated clocks and the read enable
   of the run record Closure (its mutants 21 and 23 are now other, caught
   faults), and its one survivor is still 26, the estimator's
-  ``best_start`` without reset. Every read of ``best_start`` (the surplus
-  reads at ``start_reads`` and ``est_start``) follows ``corr_done`` of a
-  burst whose first pass, at base 84, cleared ``have_best``, and the first
-  ready window after that is taken while ``have_best`` is low, which loads
-  ``best_start``. A core reset restarts from the handover, so the register
-  is always loaded since the last reset before it is read. ``est_start``
-  becomes the timing field of the SB entry, which the bench compares with
-  the model's, so a burst that read the register unloaded would fail. This
-  is reasoned from the RTL and not proved.
+  ``best_start`` without reset. No port shows it: every read of
+  ``best_start`` (the surplus reads at ``start_reads`` and the copy into
+  ``est_start``) follows ``corr_done`` of a burst whose first pass, at base
+  84, cleared ``have_best``, and the first ready window after that is taken
+  while ``have_best`` is low, which loads ``best_start``. A core reset
+  restarts from the handover, so the register is always loaded since the
+  last reset before it is read. This invariant is now a bench assertion,
+  ``tests/bench/estimator_watch.sv``, an extra bench of each configuration
+  bound to the estimator (workload, and the two core-reset cases). It
+  watched 265 loads, 32 surplus reads and 32 copies in the workload and 48,
+  6 and 6 in the reset cases, each after a load. On a copy of the RTL in
+  which the first window after a clear is never taken it fails with
+  ``estimator_watch: surplus reads from best_start before a window loaded
+  it since the reset (test workload, cycle 6833, 59.409 us)``. The
+  assertion is not a proof, and it binds to the estimator, so it judges
+  nothing in the mutant check's flattened design.
 * Mutant 97 of the default draw (capture buffer A's output gate held open)
   is still caught only by the gate-watch bench. The gate decides which
   edges clock buffer A's output register, which takes the macro's output.

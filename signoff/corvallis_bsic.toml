@@ -11,6 +11,12 @@ top = "tb"
 files = ["tb/corvallis_bsic_tb.sv", "tb/corvallis_bsic_checks.sv", "tests/bench/gate_watch.sv"]
 plusargs = ["+test=workload", "+test=expiry,ring_status,queue_full"]
 
+# every read of the estimator's best_start, which has no reset, follows a load since the last reset
+[[extra_bench]]
+top = "tb"
+files = ["tb/corvallis_bsic_tb.sv", "tb/corvallis_bsic_checks.sv", "tests/bench/estimator_watch.sv"]
+plusargs = ["+test=workload", "+test=core_reset_even,core_reset_odd"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

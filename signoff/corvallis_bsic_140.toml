@@ -29,6 +29,12 @@ top = "tb"
 files = ["build/eco1/src/tb/corvallis_bsic_tb.sv", "build/eco1/src/tb/corvallis_bsic_checks.sv", "build/eco1/src/tests/bench/search_edge.sv", "build/eco1/src/tests/bench/search_watch.sv"]
 plusargs = ["+test=search_queued,search_held +cases=build/eco1/src/tests/cases +corrections=5 +sb_stages=3 +period_ns=7.142"]
 
+# every read of the estimator's best_start, which has no reset, follows a load since the last reset
+[[extra_bench]]
+top = "tb"
+files = ["tb/corvallis_bsic_tb.sv", "tb/corvallis_bsic_checks.sv", "build/eco1/src/tests/bench/estimator_watch.sv"]
+plusargs = ["+test=workload +cases=build/eco1/src/tests/cases +period_ns=7.142", "+test=core_reset_even,core_reset_odd +cases=build/eco1/src/tests/cases +period_ns=7.142"]
+
 # the speed grade drops into release 1.2's place: same pins, pin order and outline, new placement and routing
 [frozen]
 start = "build/eco1/flow/final/corvallis_bsic.def"

@@ -22,6 +22,12 @@ top = "tb"
 files = ["build/eco1/src/tb/corvallis_bsic_tb.sv", "build/eco1/src/tb/corvallis_bsic_checks.sv", "build/eco1/src/tests/bench/search_edge.sv", "build/eco1/src/tests/bench/search_watch.sv"]
 plusargs = ["+test=search_queued,search_held +cases=build/eco1/src/tests/cases +corrections=5 +sb_stages=3"]
 
+# every read of the estimator's best_start, which has no reset, follows a load since the last reset
+[[extra_bench]]
+top = "tb"
+files = ["tb/corvallis_bsic_tb.sv", "tb/corvallis_bsic_checks.sv", "build/eco1/src/tests/bench/estimator_watch.sv"]
+plusargs = ["+test=workload +cases=build/eco1/src/tests/cases", "+test=core_reset_even,core_reset_odd +cases=build/eco1/src/tests/cases"]
+
 # release 1.2 is an ECO on the routed layout of release 1.1, which must keep its pins, outline and placement
 [frozen]
 start = "build/flow/final/corvallis_bsic.def"
