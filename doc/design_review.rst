@@ -24,7 +24,10 @@ requirements and the grade's limits found R42 to R54. Its cases were
 worked on the documents, the kit's SRAM Liberty and the logs of trial
 layouts of the grade, which had been placed, clocked and in part routed
 to size the path classes. The grade's layout of record was built after
-the fixes.
+the fixes. A reading of the run records of releases 1.2 and 1.3 found R55
+to R62, gaps in the testbench, its cases and the sign-off configurations
+rather than in the design. Release 1.4 closes them with no change of RTL
+or layout.
 Each case was worked through the design as it then stood, and a test that
 shows it was added and run. R14 failed and R15 failed in part, so the
 design was changed for them. R16 to R18 were left open by the plan and were
@@ -567,3 +570,97 @@ already settled by the specification, which now states them in full.
      - CI adds the grade's synthesis, placement, early sign-off and
        equivalence; ``runs/signoff.csv`` gets the grade's figures.
      - CI; the sign-off's record check in the grade's release run.
+   * - R55
+     - Release 1.2's release run failed twice on the sign-off's equivalence
+       check, with 31 registers of ``u_sample_frontend.product_iq``
+       undecided, while the whole run of the same commit proved all 5,683.
+       ``signoff/pending`` held it as a fault of the sign-off command.
+     - major
+     - The runs' inputs differ in the synthesised netlist: the whole run
+       read release 1.2's (43,500 cells, sha256 3c94f569), the release runs
+       one of 43,719 cells at high effort and 7.14 ns (7d44013e). The grade's
+       equivalence target had named release 1.2's synthesis as a
+       prerequisite, and under the grade's settings that rule made it again
+       in release 1.2's folder. Against the right netlist the proof's first
+       pass (conflict limit 1,000) left nothing; against the grade's, its
+       last pass (limit 50,000) ran out of time at about 600 s. The grade's
+       target now reads its own synthesis folder, the release target makes
+       release 1.2's synthesis again before its release run, and the pending
+       row is dropped. A longer ``patience`` was not needed.
+     - Release run of release 1.4.
+   * - R56
+     - Cases that bring carriers up one after another let ``tdma_frame``
+       step back by up to a frame between carriers, and chained cases began
+       at their own timer positions, so the timer also jumped between
+       cases. The chip's TDMA timer only counts up and wraps.
+     - moderate
+     - The model gives every beat one timer that never steps back, and the
+       bench moves each chained case by whole frames (frame fields of the
+       expected entries alike) so that it starts in the frame after the
+       previous case. The bench fails any beat whose frame steps back
+       without a declared jump. The interface document states the block's
+       behaviour at a wrap and at a jump during a search and a capture.
+     - Every bench run of the three configurations; cases ``timer_jumps``
+       and ``timer_wrap``.
+   * - R57
+     - R33's bound of three SB entries after a load that sets S was not
+       tested with a report waiting in ``sb_result``.
+     - moderate
+     - Case ``search_held`` holds ``rpt_ready`` low so that two SB entries
+       are queued, a third waits in ``sb_result``, a burst is in
+       correlation and a buffer is full at the load. All three leave after
+       the load, and an FCCH after it declares nothing.
+     - Case ``search_held`` (releases 1.2 and 1.3), and the watcher bench,
+       which fails unless exactly three SB stages are held at the load.
+   * - R58
+     - R39's bound of five corrections after a load that sets S was not
+       tested with corrections queued in the arctangent unit.
+     - moderate
+     - Case ``search_queued`` gives six declaring beats during the ring
+       write, the last 12 cycles before the load, so that four corrections
+       are queued and one is in the CORDIC at the load. All five are
+       delivered and no declaration follows the load.
+     - Case ``search_queued`` (releases 1.2 and 1.3), and the watcher
+       bench, which fails unless exactly five corrections are held.
+   * - R59
+     - Bit 2 of K without S had not been tried as a fault.
+     - minor
+     - Tried: ``search_sweep``, ``search_core_reset`` and ``load_edge_tb``
+       fail on it. S missing from each of the four bits of K is now a
+       planted fault of release 1.2's sign-off.
+     - The faults check of release 1.2.
+   * - R60
+     - The chip-feed IR drop was not run on releases 1.2 and 1.3, and the
+       layout sums held releases 1.1 and 1.2 only.
+     - minor
+     - ``make ir-feeds`` ran on both, and release 1.3's DEF and GDS sums
+       joined the list.
+     - Runs recorded in run release-1.4; ``make layout-sums``.
+   * - R61
+     - Further draws of mutants (``--seed 1``, ``2`` and ``3``) missed the
+       bar of 26 of 30 on the RTL and on release 1.2's patched copy, with
+       23, 25 and 25 caught, so the default draw's 29 overstated the bench.
+     - moderate
+     - A checker of the top's ports (a shadow of the ring against
+       ``cfg_so``, the status figures against a burst's reads and the
+       latency table), the ring's two ignored edges after each ring reset,
+       and case ``faint`` catch eleven survivors. Three more are proved or
+       argued to change no output, and eleven stay open, each with its
+       reason. The draws now catch 26, 29 and 28 of 30, and 16 to 18 of 20
+       in control logic, on both.
+     - ``make signoff`` runs the three draws on both (run record Mutant
+       draws 1 to 3).
+   * - R62
+     - The default draw's mutant 26 (the estimator's ``best_start``
+       without reset) stood on a written argument, and its mutant 97
+       (capture buffer A's output gate held open) was caught only by the
+       gate-watch bench, which does not count at a release.
+     - minor
+     - The invariant behind 26, every read of ``best_start`` after a load
+       since the last reset, is a bench assertion bound to the estimator,
+       seen to fail on a copy whose first window is never taken. 97 changes
+       no value at any port, so the design's bench, which watches only the
+       ports, cannot catch it. The argument is in the run record, and the
+       gate-watch bench still catches it.
+     - Extra bench of each configuration (estimator watch); gate-watch
+       bench.

@@ -11,8 +11,7 @@ behaviour are specified in the Corvallis-BSIC interface document, and the
 function in the Corvallis-BSIC specification. Figures below come from the
 release runs named in the README. Those of the clock tree, port timing,
 power and IR drop were taken on release 1.1's layout, and release 1.2's
-sign-off gives the same within the amounts stated in section Release 1.2;
-``make ir-feeds`` was not run again on release 1.2.
+sign-off gives the same within the amounts stated in section Release 1.2.
 
 Release 1.2
 -----------
@@ -104,9 +103,8 @@ Release 1.3 draws 26.8 mW on the workload run at 140 MHz at the typical
 corner (1.20 V, 25 C), about 22 mA, of which 9.0 mW in the SRAMs and 4.5 mW
 in the clock trees, against 21.9 mW for release 1.2 at 115 MHz: per cycle
 the two releases take the same energy, 191 pJ. Its static IR drop over the
-TopMetal1 pins is 0.109% (1.31 mV), against 0.082%. ``make ir-feeds`` was
-not run on release 1.3, so the drop with the chip's crossings rests on
-release 1.1's table below, scaled by the current.
+TopMetal1 pins is 0.109% (1.31 mV), against 0.082%. With the chip's
+crossings it is given in the table of section Power.
 
 Views
 -----
@@ -198,13 +196,22 @@ TopMetal2 straps cross them, which drops more inside the block
    :header-rows: 1
 
    * - feed
-     - static IR drop inside the block
+     - releases 1.1 and 1.2
+     - release 1.3
    * - every TopMetal1 strap over its whole length (sign-off)
      - 0.082% (0.99 mV)
+     - 0.109% (1.31 mV)
    * - TopMetal2 straps every 180 um, joined to every strap they cross
      - 0.084% (1.00 mV)
+     - 0.114% (1.37 mV)
    * - TopMetal2 straps every 540 um (three crossings on each strap)
      - 0.140% (1.68 mV)
+     - 0.153% (1.84 mV)
+
+Release 1.2's figures with the crossings were computed again on its own
+layout and equal release 1.1's. Both were taken with the bench's workload
+before the frame timer of release 1.4 (see the run record Release 1.4),
+which changes only the ``tdma_frame`` values of the workload.
 
 Every TopMetal1 strap must be joined at least once near each end and once
 near the middle. The drop in the chip's own grid up to the crossings comes on
