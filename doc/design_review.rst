@@ -388,7 +388,8 @@ already settled by the specification, which now states them in full.
        waiting report), besides entries already queued.
      - Case ``search_set`` (a full buffer and a burst in the back end at a
        load that sets S, and exactly two SB entries after it). A report
-       waiting in ``sb_result`` at the load is not covered by a test.
+       waiting in ``sb_result`` at the load was first covered in release
+       1.4, by case ``search_held`` (R57).
    * - R34
      - K = 0 never declares only if the test ``coh_cnt + 1 = K`` is made in
        four bits; in three bits it would declare on the eighth coherent
@@ -435,10 +436,10 @@ already settled by the specification, which now states them in full.
      - The bound is five (four queued, one in the CORDIC), and no
        declaration is made at or after the load (R32). The cycle figure is
        dropped.
-     - Not covered by a test: no case has corrections queued at a load,
-       since the locked bench holds beats back for 3.2 us before an update
-       and ``load_edge_tb`` streams one carrier. The bound rests on R32's
-       bench and on reasoning.
+     - Until release 1.4 no case had corrections queued at a load, since
+       the bench holds beats back for 3.2 us before an update and
+       ``load_edge_tb`` streams one carrier. Case ``search_queued`` (R58)
+       now reaches the bound.
    * - R40
      - The insertion of the new flip-flops into chain 8 was not defined,
        and the last flip-flop of the chain could have been chosen.
