@@ -47,6 +47,11 @@ the same run and stands in. Release 1.2 is therefore signed off by its
 release run on 3bdbfb2 and by this run's whole sign-off, not by this run's
 release run.
 
+The cause given here is wrong. The release runs read another synthesised
+netlist than the whole run, which the grade's sign-off had made again in
+release 1.2's folder at the grade's settings (run record Release 1.4,
+design review R55).
+
 The three sign-off runs renewed ``runs/signoff.csv``, which now holds the
 figures of all three configurations.
 

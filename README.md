@@ -189,10 +189,10 @@ RTL.
 | `make synth`, `make floorplan`, `make place` | the flow's stages, each rerun only when its inputs change |
 | `make equivalence`, `make early`, `make check-floorplan` | the checks of the placed design |
 | `make layout` | the whole flow from the RTL to the GDS, with the congestion map |
-| `make signoff` | the layouts, the project's own checks and the whole sign-off runs of releases 1.1, 1.2 and 1.3 |
+| `make signoff` | the layouts, the project's own checks, the whole sign-off runs of releases 1.1, 1.2 and 1.3, the layout sums and the further mutant draws |
 | `make views` | the hand-off views and their check |
 | `make release` | `make signoff`, the release runs and the views of the three releases |
-| `make ir-feeds` | the IR drop with the supplies fed only at TopMetal2 crossings |
+| `make ir-feeds` | the IR drop with the supplies fed only at TopMetal2 crossings (`FEED_CONFIG`, `FEED_DEF` and `FEED_OUT` name another release) |
 | `make check-gates` | the synthesized netlist's clock gates against the specification's table |
 | `make extra-drc` | the kit's extra DRC rules through the sign-off's drc check (about 50 minutes; `EXTRA_DRC_CONFIG` names the release's configuration) |
 | `make picture` | a picture of a stage's DEF |
@@ -203,7 +203,8 @@ RTL.
 | `make grade-ci`, `make grade-layout` | release 1.3: synthesis, placement and their checks; the whole layout (`make GRADE=140 TARGET` runs any flow target for it) |
 | `make grade-checks`, `make grade-signoff` | release 1.3: the project's own checks on its layout; with the equivalence of its routed netlist and the whole sign-off run |
 | `make grade-views`, `make grade-mutants` | release 1.3: the hand-off views with the comparison against release 1.2's; bench, mutants and coverage |
-| `make layout-sums` | the DEF and GDS of releases 1.1 and 1.2 against the sums of release 1.2's sign-off run |
+| `make layout-sums` | the DEF and GDS of releases 1.1, 1.2 and 1.3 against the sums of their release runs |
+| `make mutant-draws` | the mutants check with `--seed 1`, `2` and `3` on the RTL and on release 1.2's patched copy, each held to both bars |
 | `make density` | the kit's density rules on a GDS (`DENSITY_GDS`), with a report of each rule |
 
 Results go to `build/`, which may be a link to a cache folder.
@@ -227,9 +228,12 @@ Release 1.3 builds with every rule of the flow: `make GRADE=140` reads
 1.2's patched sources and the grade's constraints and settings, and writes
 to `build/grade_140`. The shared scripts take the grade's values only
 through variables whose defaults leave releases 1.1 and 1.2 as they were.
-`make signoff` signs off releases 1.1 and 1.2, checks their layout sums and
-then runs `make grade-signoff`, and `make release` adds the release runs and
-views of all three.
+`make signoff` signs off releases 1.1 and 1.2, runs `make grade-signoff`,
+checks the layout sums of all three and, beside all that, the further
+mutant draws, and `make release` adds the release runs and views of all
+three. Before release 1.2's release run it makes release 1.2's synthesis
+again by its own settings, which is a no-op unless another target has
+replaced it.
 
 ## Tools
 
