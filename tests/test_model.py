@@ -785,7 +785,7 @@ def timer_positions(case):
 
 
 # cases in which a carrier streams behind the timer while others run ahead
-LAGGING = ("workload", "fcch_offsets", "marginal", "levels", "queue_full")
+LAGGING = ("workload", "fcch_offsets", "marginal", "levels", "queue_full", "faint")
 
 
 @pytest.mark.parametrize("name", list(make_cases.BUILDERS))
