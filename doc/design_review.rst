@@ -645,10 +645,11 @@ already settled by the specification, which now states them in full.
      - A checker of the top's ports (a shadow of the ring against
        ``cfg_so``, the status figures against a burst's reads and the
        latency table), the ring's two ignored edges after each ring reset,
-       and case ``faint`` catch eleven survivors. Three more are proved or
-       argued to change no output, and eleven stay open, each with its
-       reason. The draws now catch 26, 29 and 28 of 30, and 16 to 18 of 20
-       in control logic, on both.
+       and case ``faint`` catch eleven survivors. Thirteen more are proved
+       or argued to change no output. Three (2/99, 3/6, 3/102) stay open:
+       scratch cases show each at a port, but the bench does not hold them
+       yet. The draws now catch 26, 29 and 28 of 30, and 16 to 18 of 20 in
+       control logic, on both.
      - ``make signoff`` runs the three draws on both (run record Mutant
        draws 1 to 3).
    * - R62

@@ -14,7 +14,9 @@ bench runs.
 Two additions catch eleven of them: a checker in the bench that watches
 the top's ports, and a new case, ``faint``. Both belong to the design's own
 bench, which is what counts at a release, and the bench stays at twelve
-runs.
+runs. Thirteen more are proved or argued to change no output. Three stay
+open (2/99, 3/6 and 3/102): scratch cases show each at a port, but the
+bench does not hold such cases yet.
 
 Checker on the ports
 --------------------
@@ -121,7 +123,7 @@ Survivors
      - 99
      - configuration ring
      - dropped-correction count not saturating
-     - open
+     - open: shown at a port by a scratch case, below
    * - 2
      - 103
      - burst sequencer
@@ -136,7 +138,7 @@ Survivors
      - 6
      - capture control
      - ``full_valid`` raised by a last write in the cycle of a load
-     - open
+     - open: shown at a port by a scratch case, below
    * - 3
      - 13
      - correlator lane 1
@@ -166,7 +168,7 @@ Survivors
      - 102
      - equalizer branch metrics
      - table entry 0's Q part written except at its own write
-     - open
+     - open: shown at a port by a scratch case, below
    * - 1
      - 0
      - burst sequencer
@@ -181,12 +183,12 @@ Survivors
      - 9, 11, 12
      - equalizer, correlator, channel estimator
      - a valid pipeline register never reset
-     - open
+     - argued below
    * - 1
      - 18
      - survivor store
      - read enable held high during writes
-     - open
+     - argued below
    * - 1
      - 30
      - soft-output exchange
@@ -197,7 +199,7 @@ Survivors
      - correlator lane, channel estimator, decoder, burst sequencer (control)
      - gate enable held, ``est_valid`` never reset, load held, ``dec_tail``
        cleared
-     - open
+     - argued below
 
 Failures on the mutants, from the runs of the sign-off's draws:
 
@@ -328,21 +330,70 @@ after on the patched copy.
 Not checked or open
 -------------------
 
-* 2/99 needs eight dropped corrections before a status read. The model
-  refuses any case in which a correction could be dropped, and the bench
-  expects every correction, so a case needs both to allow drops first.
-* 3/6 needs a configuration load in the cycle of a capture's last write.
-  The bench holds traffic back for 3 us after every load, so only a bench
-  that drives the block itself across loads can reach it, as the patched
-  copy's load-edge bench does for tone beats.
-* 3/102 writes entry 0's Q part with the values of groups 1 to 3 while the
-  table is built, and with group 0's again from the fifth cycle. Read from
-  the RTL, the first position's branch metric of beta 0 is taken while the
-  entry still holds group 3's value. Position 0 is a known bit, so only
-  state 0's first step sees it. No window was searched for this fault.
-* Draw 1's valid registers without reset (9, 11, 12, 107), the survivor
-  store's read enable (18), and the gate and load enables held (91, 110,
-  111) were not analysed beyond a first reading.
+* 2/99 (the 3-bit count of dropped corrections wraps at the eighth drop
+  instead of holding 7) shows in the status word after eight drops. A drop
+  needs about seven declarations in consecutive beats, since the CORDIC
+  queues four and takes one every 15 cycles. No case drops a correction:
+  the model refuses any declaration that could find four waiting, and the
+  bench expects every correction. A scratch case of 32 carriers with
+  aligned FCCH bursts, built from the model with that refusal turned off,
+  gave 14 drops and a status field of 7 on the RTL and 6 on a copy with the
+  change. A case for the bench needs a model that counts drops and a bench
+  that accepts the missing corrections. Open.
+* 3/6 (``full_valid`` raised by a capture's last write in the cycle of a
+  load) hands a cut capture to the back end, so an extra SB entry leaves.
+  The load moves in steps of one ``ring_clk`` period, so the stimulus is a
+  ring write during traffic swept over one period around a window's last
+  beat. A scratch copy of the bench that writes the ring during a
+  one-carrier case showed it: with the load in the cycle of the last write
+  the RTL sent no SB entry and a copy with the change sent
+  ``96b18ce02a68b431``. The design's bench holds traffic for 3 us after
+  every ring write, so it cannot reach the case. Open.
+* 3/102 (table entry 0's Q part written in every cycle but its own) gives
+  beta 0 at position 0 the Q part of entry 12, so only state 0's first
+  step changes. The model with this fault changed the SB entry of 1 of
+  4,020 faint windows drawn as case ``faint`` draws them (seed
+  ``[4343, 3414]``). A one-window case built from it passed on draw 3's
+  mutated netlist with no mutant selected and failed with mutant 102
+  (``expected 96b18ce02a68b431, got 96491ee02a68b431``). The window is not
+  yet in case ``faint``. Open.
+* 1/9, 1/12 and 1/107 (``read_pipe``, ``valid1`` and ``est_valid`` without
+  reset) change no output with ``scan_mode`` low. Their inputs are held
+  constant by reset registers during a reset, the core reset lasts at
+  least two ``clk`` edges (``reset_sync``), and every unit clock gate
+  passes the edges of a reset, so each register leaves the reset at its
+  reset value and follows the design's next-state function. Argued from
+  the RTL, not proved by a tool.
+* 1/11 (the correlator's ``control_pipe`` without reset) can leave lane 1's
+  stage active after a reset and clock lane 1's sum once when
+  ``corr_clk_en`` rises. The first entry of every pass replaces the sum,
+  and ``pass_corr`` is read only after the pass's last entry. Argued.
+* 1/18 (the survivor store's read enable held high) lets a write show
+  through on the macro's output. The traceback uses the output only two
+  cycles after its own reads, and no write falls in such a cycle, since the
+  next burst's writes follow ``decode``, which waits for the SB entry.
+  Argued.
+* 1/91 (lane 0's sum gate opened by an active entry alone) differs only
+  while an entry is active with ``corr_clk_en`` low, which the order of
+  handover, ``corr_start``, ``corr_done`` and ``est_valid`` excludes.
+  Argued.
+* 1/110 (the decoder's branch metrics loaded in every cycle) changes no
+  output: every use of ``bm`` (``step`` and ``store_write``) falls in the
+  cycle after a ``pair_valid`` cycle, after the load that the design makes
+  too. Argued from the decoder's RTL alone.
+* 1/111 (``dec_tail`` held at zero) keeps the decoder's clock running
+  between bursts, where every register holds because its condition is low
+  and the survivor store is not accessed. Argued, as 2/108 for the
+  equalizer.
+* A watch bound to the top in scratch runs of all twelve bench runs
+  supported these arguments: every core reset gave at least 21 edges of
+  ``corr_clk`` and ``eq_clk``, no active lane entry came with the
+  correlator gate closed (872,448 checked), no store write fell in the
+  cycle of a traceback read (5,538 and 4,970), and the decoder was at rest
+  at all 1,215,021 edges that its gate held back. Its lane and decoder
+  checks were seen to fail on broken copies; the store check and the reset
+  edge counts were not. These runs are evidence, not proofs, and the watch
+  is not part of the project.
 * The default draw no longer draws the gated clocks and the read enable
   of the run record Closure (its mutants 21 and 23 are now other, caught
   faults), and its one survivor is still 26, the estimator's
