@@ -244,10 +244,28 @@ and fast corners where the run had a clock tree.
      - 2,015,399 (die)
    * - release-1.3 (record release-1.3)
      - fd69b31
-     - whole sign-off of releases 1.1, 1.2 and 1.3 (SIGNOFF PASS each); release runs of 1.1 and 1.3 (SIGNOFF PASS), of 1.2 (SIGNOFF FAIL on an undecided equivalence proof, tool)
+     - whole sign-off of releases 1.1, 1.2 and 1.3 (SIGNOFF PASS each); release runs of 1.1 and 1.3 (SIGNOFF PASS), of 1.2 (SIGNOFF FAIL on an undecided equivalence proof, against a synthesised netlist that the grade's sign-off had replaced; record release-1.4)
      - +0.198 (1.3), +1.227 (1.1, 1.2)
      - 0
      - +0.118 (1.3, fast), +0.117 (1.1, 1.2, fast)
      - 0
      - 0, extra rules 0 (1.2, 1.3; record DRC and density)
+     - 2,015,399 (die)
+   * - mutant draws (record mutant draws)
+     - f09cfba (before the new tests), 2775793 (after, in run release-1.4)
+     - mutants check, ``--seed 1``, ``2`` and ``3`` on release 1.1's RTL and release 1.2's patched copy: 23, 25 and 25 of 30 before the new tests, 26, 29 and 28 after
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+   * - release-1.4 (record release-1.4)
+     - 2775793
+     - whole sign-off and release runs of releases 1.1, 1.2 and 1.3 (SIGNOFF PASS each), draws 1 to 3 of the mutants check on releases 1.1 and 1.2 (PASS each), layouts byte for byte
+     - +0.198 (1.3), +1.227 (1.1, 1.2)
+     - 0
+     - +0.118 (1.3, fast), +0.117 (1.1, 1.2, fast)
+     - 0
+     - 0 (extra rules not run again)
      - 2,015,399 (die)

@@ -10,7 +10,7 @@ corvallis_bsic,exceptions,26
 corvallis_bsic,hold_slack_ns,0.116772
 corvallis_bsic,max_delays_ns,8.695
 corvallis_bsic,period_ns,8.695
-corvallis_bsic,power_mw,21.925
+corvallis_bsic,power_mw,21.9047
 corvallis_bsic,setup_slack_ns,1.22727
 corvallis_bsic,synth_cells,43539
 corvallis_bsic,timed_endpoints,34114
@@ -26,7 +26,7 @@ corvallis_bsic_140,exceptions,26
 corvallis_bsic_140,hold_slack_ns,0.118137
 corvallis_bsic_140,max_delays_ns,7.142
 corvallis_bsic_140,period_ns,7.142
-corvallis_bsic_140,power_mw,26.7634
+corvallis_bsic_140,power_mw,26.7402
 corvallis_bsic_140,setup_slack_ns,0.198018
 corvallis_bsic_140,synth_cells,43714
 corvallis_bsic_140,timed_endpoints,34124
@@ -42,7 +42,7 @@ corvallis_bsic_eco1,exceptions,26
 corvallis_bsic_eco1,hold_slack_ns,0.116772
 corvallis_bsic_eco1,max_delays_ns,8.695
 corvallis_bsic_eco1,period_ns,8.695
-corvallis_bsic_eco1,power_mw,21.9251
+corvallis_bsic_eco1,power_mw,21.9048
 corvallis_bsic_eco1,setup_slack_ns,1.22727
 corvallis_bsic_eco1,synth_cells,43495
 corvallis_bsic_eco1,timed_endpoints,34124

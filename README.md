@@ -17,19 +17,26 @@ at 140 MHz, both at the slow corner.
 
 ## Release
 
-Release 1.2 and release 1.3 are the hand-offs. Their figures come from one
-`make release SIGNOFF_ARGS=--record` in a clean checkout of fd69b31 (run
-[release-1.3](runs/release-1.3.rst)). It rebuilt the layouts of releases
-1.1 and 1.2 byte for byte and gave **SIGNOFF PASS** for releases 1.1, 1.2
-and 1.3 in the whole sign-off, and 17 of 17 in the views' check of each.
-The release runs gave **SIGNOFF PASS** for releases 1.1 and 1.3. Release
-1.2's release run ended in SIGNOFF FAIL on one item, twice: the sign-off's
-equivalence proof left 31 multiplier registers undecided, which the whole
-run of the same bytes had proved, as had release 1.2's own release run on
-3bdbfb2. It stands in `signoff/pending` as a fault of the tool, and the
-equivalence checker's proof of the routed netlist against the patched RTL
-stands in for it.
+Release 1.2 (115 MHz) and release 1.3 (140 MHz) are the hand-offs. Release
+1.4 (commit 2775793) changes no RTL and no layout: it closes gaps of the
+testbench, its cases and the sign-off configurations, and signs the three
+layouts off again. Its figures come from one
+`make release SIGNOFF_ARGS=--record` in a clean checkout of 2775793 (run
+[release-1.4](runs/release-1.4.rst)). It rebuilt the layouts of releases
+1.1, 1.2 and 1.3 byte for byte and gave **SIGNOFF PASS** for all three in
+the whole sign-off and in the release runs, 17 of 17 in the views' check of
+each, and every further mutant draw within both bars.
 
+- **Release 1.4** (commit 2775793, record [release-1.4](runs/release-1.4.rst))
+  drives `tdma_frame` as the chip's timer, one timer for all carriers that
+  never steps back, across chained cases too, with cases of a timer jump
+  and a wrap; tests the bounds of a load that sets the search disable with
+  corrections queued and a report waiting; plants S missing from each bit
+  of K as a fault; adds a checker of the top's ports, case `faint` and an
+  assertion bound to the estimator from three further mutant draws (record
+  [mutant draws](runs/mutant-draws.rst)); and finds the cause of release
+  1.2's failed release run in the build, not in the sign-off command
+  (design review R55).
 - **Release 1.3** (140 MHz, commit fd69b31) is release 1.2's function laid
   out anew for `clk` at 7.142 ns: release 1.2's patched sources, its own
   constraints (`constraints/grade_140`), synthesis at high effort, the two
@@ -48,8 +55,9 @@ stands in for it.
 - Release 1.0 is commit 4a17819 (record [release-1.0](runs/release-1.0.rst)).
 
 A clone carries no tags, so releases are named by commit. The commits
-after fd69b31 change only documents, run records (with
-`runs/signoff.csv`) and `signoff/pending`.
+after 2775793 change only documents, run records (with
+`runs/signoff.csv`) and the model's own test of timer positions
+(`tests/test_model.py`, which `make ci` runs and the sign-off does not).
 
 The requirements end the job when the final run signs off and the netlist
 matches the reference model bit for bit on a back-to-back workload of 32
@@ -69,60 +77,63 @@ reference model's (gatesim, 24 of 24 items). All 32 bursts decode.
 | port budgets | 3.5, 3.9 and 20 ns from the mean clock arrival | met; port skew 0.055 ns | met; port skew 0.056 ns |
 | burst cycles | at most 3,300 | 3,295 | 3,295 |
 | latency, estimate to report | at most 300 cycles | 210 | 210 |
-| power, workload run, typical corner | at most 26.8 mW (1.2), 32.6 mW (1.3) | 21.93 mW | 26.76 mW (191 pJ a cycle for both) |
+| power, workload run, typical corner | at most 26.8 mW (1.2), 32.6 mW (1.3) | 21.90 mW | 26.74 mW (about 190 pJ a cycle for both) |
 | die area | at most 2,015,400 um2 | 2,015,399 um2 (1,795.20 x 1,122.66 um) | the same outline and pins |
 | cells | ceiling 64,000 | 43,495 synthesized from the patched RTL; 50,083 placed | 43,714 synthesized at high effort; 50,955 placed |
 | clock gates | (reported) | 62 bank and 7 unit gates; 5,294 of 5,682 flip-flops behind a gate | the same |
-| static IR drop | at most 3% per rail | 0.082% | 0.109% |
+| static IR drop | at most 3% per rail | 0.082%; 0.084% and 0.140% fed at TopMetal2 straps every 180 and 540 um | 0.109%; 0.114% and 0.153% |
 | DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules clean too (run once, 3,328 s) | clean; the kit's extra DRC rules clean too (run once, 2,938 s) |
 | density (kit's rules, block alone) | (run once each) | 12 rules under their minimum: the block has no fill | the same 12 rules |
 | clock tree (own check) | insertion at most 1.5 ns, skew at most 0.3 ns | 1.446 ns, 0.148 ns | 1.458 ns, 0.141 ns; capture-buffer SRAMs 0.457 and 0.472 ns ahead of their read registers (0.40 to 0.80) |
 | scan (own check) | every chain shifts | nine chains, 680 or 681 on `clk`, 236 on `ring_clk` | the same |
 | reset (own check) | no control output unknown after reset | passes | passes |
-| coverage | 90% of lines and branches | 99.6%, 98.9% | 99.6%, 98.9% |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (29 and 19 in the release run) | 29 of 30, 20 of 20 (29 and 19 in the release run) |
+| coverage | 90% of lines and branches | 99.8%, 99.3% | 99.8%, 99.3% |
+| mutants, default draw | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (29 and 19 by the design's own bench) | 29 of 30, 20 of 20 (29 and 19 by the design's own bench) |
+| mutants, draws 1, 2 and 3 (`--seed`) | each within both bars | 26, 29 and 28 of 30; 17, 17 and 18 of 20 (release 1.1's RTL: 26, 29, 28; 16, 17, 18) | release 1.2's RTL, as for release 1.2 |
 | drop-in | pins, pin order and outline of 1.2 | (reference) | equal (frozen check); abstract pins and SRAM places equal |
-| sign-off | SIGNOFF PASS | whole run SIGNOFF PASS, 30 checks; release run FAIL on an undecided equivalence proof (tool, pending) | whole run SIGNOFF PASS, 30 checks; release run SIGNOFF PASS, 31 checks |
+| sign-off | SIGNOFF PASS | whole run SIGNOFF PASS, 31 checks; release run SIGNOFF PASS, 32 checks | whole run SIGNOFF PASS, 30 checks; release run SIGNOFF PASS, 31 checks |
 
 The power figure is the sign-off's, on the activity of the bench's
 `workload` run (a beat every four cycles and 32 SCH bursts back to back)
-on the routed netlist, with `clk` at the configuration's period. Every
-figure comes from run release-1.3, whose release 1.2 figures equal those of
-run release-1.2 (record ECO 1), except the extra DRC rules and the density
-check, which ran once on the same GDS bytes in a working build (record
-[DRC and density](runs/drc-density.rst)). The [run table](runs/index.rst)
+on the routed netlist, with `clk` at the configuration's period; since
+release 1.4 the workload's `tdma_frame` counts as the chip's timer does.
+Every figure comes from run release-1.4, except the extra DRC rules and the
+density check, which ran once on the same GDS bytes in a working build
+(record [DRC and density](runs/drc-density.rst)), and the IR drop with the
+chip's feeds, which ran once on the same layouts in a working build with
+the workload before release 1.4 (record release-1.4). The [run table](runs/index.rst)
 lists the runs that led there, and `runs/signoff.csv` holds the sign-off's
 own figures of each configuration.
 
 ## Status
 
-**Release 1.3 (140 MHz) is signed off, and release 1.2 (115 MHz) stays
-signed off by its release run of 3bdbfb2; both are the hand-offs.** One
-`make release` from a clean checkout of fd69b31 gives SIGNOFF PASS for
-release 1.1 (`signoff/corvallis_bsic.toml`), release 1.2
-(`signoff/corvallis_bsic_eco1.toml`) and release 1.3
-(`signoff/corvallis_bsic_140.toml`, whose frozen check holds its pins, pin
-order and outline to release 1.2's layout) in the whole sign-off, and for
-releases 1.1 and 1.3 in the release runs. Release 1.2's release run failed
-on the sign-off's equivalence proof alone, which left 31 registers of
-`u_sample_frontend.product_iq` undecided after 857 and 911 s in two runs
-on the same bytes that the whole run and the earlier release run had
-proved. The row `corvallis_bsic_eco1:equiv:registers` in
-`signoff/pending` holds it as the tool's, and `make eco-equivalence`, in
-which the equivalence checker proves release 1.2's routed netlist equal to
-the patched RTL, stands in. The project's own checks pass on all three layouts: scan
-shift through the nine chains, the four-state reset simulation, the
-floorplan and scan targets, clock insertion and skew (and the lead of the
-early SRAM clocks on release 1.3), utilization, the timing exceptions and
-the clock gates against the specification's table. `make layout-sums`
-holds the rebuilt DEF and GDS of releases 1.1 and 1.2 to the sums of
-release 1.2's sign-off run. The equivalence checker proves the routed
+**Releases 1.2 (115 MHz) and 1.3 (140 MHz) are signed off on the
+testbench of release 1.4, and both are the hand-offs.** One `make release`
+from a clean checkout of 2775793 gave SIGNOFF PASS for release 1.1
+(`signoff/corvallis_bsic.toml`), release 1.2
+(`signoff/corvallis_bsic_eco1.toml`, whose faults check plants S missing
+from each bit of K) and release 1.3 (`signoff/corvallis_bsic_140.toml`,
+whose frozen check holds its pins, pin order and outline to release 1.2's
+layout), in the whole sign-off and in every release run. `signoff/pending`
+is empty. The mutants check passed on the default draw in each run and on
+draws 1, 2 and 3 of release 1.1's RTL and release 1.2's patched copy. The
+project's own checks pass on all three layouts: scan shift through the nine
+chains, the four-state reset simulation, the floorplan and scan targets,
+clock insertion and skew (and the lead of the early SRAM clocks on release
+1.3), utilization, the timing exceptions and the clock gates against the
+specification's table. `make layout-sums` holds the rebuilt DEF and GDS of
+all three releases to their sums. The equivalence checker proves the routed
 netlists of releases 1.2 and 1.3 equal to the patched RTL.
 
 Left open, and written down in the run records:
 
-- Release 1.2's release run: the sign-off's equivalence proof is undecided
-  in some runs (above; `signoff/pending`).
+- Mutants: three survivors of the further draws (the dropped-correction
+  count past seven, a load in the cycle of a capture's last write, table
+  entry 0's Q part) are shown at a port by scratch cases that the bench does
+  not hold yet. Draw 1 catches 26 of 30, exactly the bar. Mutant 26 of the
+  default draw rests on a bench assertion, not a proof, and mutant 97 is
+  caught only by the gate-watch bench, since no port shows it (record
+  [mutant draws](runs/mutant-draws.rst)).
 - Density: the block carries no fill, so on its own it misses the kit's
   minimum densities on Activ, Metal1 to Metal5 and TopMetal1 (and
   TopMetal2, which it leaves to the chip), in both hand-offs. The chip's
@@ -132,18 +143,15 @@ Left open, and written down in the run records:
 - Release 1.3's clock insertion is 1.458 ns against the bound of 1.5 ns,
   and holds only at a routability target of 75%, with a tap of the tree
   1,320 um from the SRAMs.
-- `make ir-feeds` was not run on releases 1.2 and 1.3.
+- Timer jumps forward by fewer than 12 frames, and back to a frame at or
+  after the mark, are covered by the model's tests only, not by a bench
+  case.
 - The cell count is about 43,500 at two correlator lanes, against the
   32,000 first planned for four.
-- The rtl check rests part of its compare points on random cycles (915 of
-  18,157 on release 1.3).
-- Mutant 26 survives in all three releases, with a written reason; the
-  gate-watch bench's limits are in the record Release 1.1.
+- The rtl check rests part of its compare points on random cycles (899 of
+  18,151 on release 1.1, 908 and 915 of 18,157 on releases 1.2 and 1.3).
 - No proof relates the gated netlist to release 1.0's RTL; function rests
   on the bench, gatesim and the equivalence of each netlist with the RTL.
-- Release 1.2: no case has corrections queued or a report waiting at a
-  load that sets the search disable, so the bounds that the specification
-  gives for them rest on reasoning (record ECO 1).
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -248,9 +256,9 @@ steps they run are described in the [tool notes](tools/README.rst).
 | document | content |
 |---|---|
 | [Specification](doc/specification.rst) | units, formats, arithmetic, budgets, clocking, floorplan, the 140 MHz grade |
-| [Interface](doc/interface.rst) | ports, register ring, report formats, resets, contention |
+| [Interface](doc/interface.rst) | ports, the frame timer, register ring, report formats, resets, contention |
 | [Integration notes](doc/integration.rst) | placement, power, clocks, port timing, resets, ring, scan |
-| [Design review](doc/design_review.rst) | the review findings R1 to R54 and their coverage |
+| [Design review](doc/design_review.rst) | the review findings R1 to R62 and their coverage |
 | [Reference model](model/README.rst) | the model and the test cases |
 | [Layout flow](flow/README.rst) | the layout flow's stages and settings |
 | [Runs](runs/index.rst) | the runs and their records |
