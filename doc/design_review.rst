@@ -27,7 +27,11 @@ to size the path classes. The grade's layout of record was built after
 the fixes. A reading of the run records of releases 1.2 and 1.3 found R55
 to R62, gaps in the testbench, its cases and the sign-off configurations
 rather than in the design. Release 1.4 closes them with no change of RTL
-or layout.
+or layout. A reading of the compact outline's plan (Compact outline in the
+specification) against the requirements and the compact limits, before
+its first placement, found R63 to R76. Its cases were worked on the
+documents and the kit's SRAM views and Liberty, and the plan was fixed
+before the first placement.
 Each case was worked through the design as it then stood, and a test that
 shows it was added and run. R14 failed and R15 failed in part, so the
 design was changed for them. R16 to R18 were left open by the plan and were
@@ -666,3 +670,130 @@ already settled by the specification, which now states them in full.
        gate-watch bench still catches it.
      - Extra bench of each configuration (estimator watch); gate-watch
        bench.
+   * - R63
+     - The outline was derived from a cell area and a utilization, with one
+       margin for every side. The platform's margin of 17.5 um gives
+       1,761,207 um2, over the goal, and one more row adds 6,251 um2 against
+       a margin of 333 um2.
+     - major
+     - The plan gives the core and die as fixed figures on the site and row
+       grid (1,633.44 by 1,020.60 um inside 1,653.60 by 1,035.72 um, release
+       1.2's margins of 10.08 and 7.56 um, no ring). The settings reproduce
+       them, and the utilization is a check.
+     - The floorplan check of the compact settings (core size, in CI), seen
+       to fail on a copy of the settings at 54%; the sign-off's die-area
+       goal.
+   * - R64
+     - The requirements start the outline from 54% utilization, which gives
+       1.969 mm2 with release 1.2's cells, 15% over the compact goal. The
+       plan moved to 62% without saying so.
+     - major
+     - The plan states that the compact outline starts from the goal, not
+       from 54%, and why. The floorplan check holds the compact layout to its
+       own target of 62.05%.
+     - Floorplan check of the compact layout (CI and ``make compact-
+       checks``).
+   * - R65
+     - The halos set the density of the free rows: with 40 um on every edge
+       the cells fill 64.3% of them at placement, against 62.8% with 20 um on
+       the edges without pins.
+     - major
+     - The edges without pins get halos of 20 um (``MACRO_EDGE_HALO``), which
+       the floorplan script and the floorplan check both read. The pin edges
+       keep 40 um and the capture buffers' channel 120 um.
+     - Floorplan check (keep-outs by edge); attempts at placement and global
+       route in the run record Compact outline.
+   * - R66
+     - A target density of 0.74, meant to pack the middle, lets the placer
+       crowd the equalizer, which the plan itself expects to be the first to
+       overflow.
+     - major
+     - The density is chosen at the first global route between 0.70 (the
+       equalizer near release 1.2's local density) and 0.78 (release 1.2's
+       ratio of cap to mean), by the routing budget and the worst paths.
+     - Attempts A and B in the run record Compact outline.
+   * - R67
+     - The routing budget of the equalizer's region named no region,
+       threshold or baseline, and mixed raw and adjusted capacity.
+     - major
+     - The budget gives shares of adjusted capacity by layer, the crowded
+       edges of the congestion report in total and in a named box (the
+       central 90% of the equalizer's flip-flops), with release 1.1's counts
+       (19 and 13), and no overflow after the rounds.
+     - The congestion map and report of each attempt, counted in the run
+       record.
+   * - R68
+     - The scale-up of routing demand took 15.2% fewer tracks, but the SRAMs
+       block Metal2 to Metal4 over 17.8% of the compact core.
+     - minor
+     - The estimate uses 17.8%: about 36.5% of Metal2 and Metal3 and 26.5% of
+       Metal4. Strap widths are given.
+     - First global route of each attempt.
+   * - R69
+     - The pin-escape count took 110 signal pins on the 512x32's edge. It has
+       188, 78 of them BIST and test inputs, as close as 0.51 um, and the
+       five SRAMs have 479 test inputs to tie.
+     - minor
+     - The plan counts every pin and the tie cells. The escape uses the
+       block's own Metal3 grid (0.42 um), 95 tracks across a 40 um halo.
+     - Detailed routing's pin-access errors (none allowed) and the sign-off's
+       DRC.
+   * - R70
+     - The channel's derivation left out the SRAM read path: the 512x32 gives
+       its data 6.38 to 6.52 ns after the clock, about 1.0 ns before setup
+       with the derate. Its hold arithmetic counted the 208 output registers
+       of all five SRAMs beside one edge.
+     - minor
+     - The read path is part of the derivation, and the output registers
+       belong in the first rows past the halo. The row figures are split by
+       SRAM.
+     - The sign-off's setup at the slow corner (SRAM read paths among the
+       worst paths of the run record).
+   * - R71
+     - The clock bounds had no corner or derate: with the 5% late derate
+       release 1.2's 1.446 ns of insertion reads 1.518 ns.
+     - major
+     - The plan states the specification's bounds as the project's clock
+       report measures them (slow corner, no derate, insertion at most 1.5
+       ns, skew at most 0.3 ns). The builder's 0.15 ns is its own aim, not
+       the bound. The report runs on the routed layout.
+     - ``make compact-checks`` (clock report).
+   * - R72
+     - The timing budget named no path class and would accept the loss of
+       1.31 ns without warning.
+     - major
+     - The plan names the classes that hold release 1.2's slack (equalizer
+       branch metrics at +1.227 ns, reset recovery at +2.153 ns, hold into
+       the survivor store at +0.117 ns) and reports the worst path of each
+       class at placement and after the tree.
+     - Worst paths of each attempt in the run record; the sign-off's timing.
+   * - R73
+     - The mouth of the capture buffers' channel carries about 216 nets and
+       the clock through about 130 usable Metal3 and 240 Metal5 tracks, and
+       the pockets beside the survivor store were 17.76 um wide.
+     - minor
+     - The mouth is named as the second place to watch. The narrower halos
+       widen the pockets to 57.76 um.
+     - Congestion map of each attempt.
+   * - R74
+     - Pins judged against the platform's tracks (0.42 um in x on Metal2)
+       fall off the grid.
+     - minor
+     - The plan names the block's own track grid (0.48 um in x, 0.42 um in y,
+       no offset), on which every pin lies.
+     - Detailed routing's pin-access errors; the views' check of pin layers.
+   * - R75
+     - The IR estimate with the chip's feeds was low (0.166% by the
+       reviewer's arithmetic against 0.15%), and strap widths and the chip's
+       share were missing.
+     - note
+     - The plan gives 0.15 to 0.17%, the strap widths, and leaves the chip
+       the rest of the 3%.
+     - The sign-off's IR check; ``make ir-feeds`` on the compact layout.
+   * - R76
+     - Smaller points: the die's aspect (1.597) against the core's (1.600),
+       mixed baselines, the clock gates among the sinks, and where the 512x32
+       and 256x16 views come from.
+     - note
+     - The plan states each.
+     - Reading of the plan after the fixes.

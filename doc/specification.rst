@@ -1721,3 +1721,272 @@ integration notes.
 At 7.142 ns the core clock is almost exactly seven ring clocks, so the
 bench at the grade's period sees the ring crossings at nearly one phase.
 The ring and reset cases therefore also run at 7.3 ns as an extra bench.
+
+Compact outline
+---------------
+
+Release 1.5 is a third implementation of release 1.2's function, for the
+smaller slot of the chip's second floorplan: the same RTL (release 1.2's
+patched sources), the same constraints (``clk`` at 8.695 ns at the slow
+corner, scan shift at 25 MHz, the ring at 20 MHz), the same five SRAMs and
+the same ports on the same edges in the same order, in a die of at most
+1,713,000 um2, 85% of release 1.2's. Its limits are the block's with that
+die-area goal. It has its own floorplan, placement, clock tree and
+routing. Releases 1.2 (115 MHz) and 1.3 (140 MHz) stay as they are.
+
+Outline
+~~~~~~~
+
+The block's outline started from 54% utilization. The compact outline
+starts from the die-area goal instead, which no outline at 54% can meet
+(1.969 mm2 with release 1.2's cells). Its core is the largest at 1.6:1 on
+the kit's site and row grid whose die, with release 1.2's margins of
+10.08 um east and west and 7.56 um north and south, stays under the goal.
+The floorplan script derives it from the cell area of release 1.2's
+synthesized netlist, which is also the compact layout's (43,495 cells of
+746,215 um2 with every flip-flop counted as a scan flip-flop), the SRAMs'
+288,545 um2 and a utilization of 62.05%. The project's floorplan check
+holds the core to exactly these settings, and the sign-off holds the die
+to the goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.5
+   * - core (um)
+     - 1,775.04 x 1,107.54
+     - 1,633.44 x 1,020.60 (3,403 sites, 270 rows)
+   * - die (um)
+     - 1,795.20 x 1,122.66
+     - 1,653.60 x 1,035.72
+   * - die area (um2)
+     - 2,015,399
+     - 1,712,667 (goal 1,713,000)
+   * - utilization after scan placement
+     - 54.2%
+     - about 63.9%
+   * - utilization after the tree and repair
+     - 56.3%
+     - about 66.3%
+
+The utilization is the project's measure (cell area and SRAM area over the
+core), here with release 1.2's placed and routed cell areas. One more row
+would add 6,251 um2 and break the goal, so the margin of 333 um2 is fixed
+by the grid. The core is 1.600:1 and the die 1.597:1.
+
+Macros
+~~~~~~
+
+The data flow and the pins set the places as for release 1.2, and the
+smaller die changes none of the reasons:
+
+- the carrier context feeds the front end, whose outputs travel to the
+  capture buffers and the correlator, so it stays at the north-west corner
+  beside the ring and the west pins;
+- the two capture buffers stand at the east edge, facing each other across
+  one channel whose west mouth opens towards the correlator and the
+  channel estimator;
+- the survivor store stays above the decoder in the north row;
+- the report queue stays on the south edge at the east end (MX, pins
+  facing north), next to the report pins.
+
+At 1,633 um the north row still takes the context (784.48 um), the
+survivor store (236.80 um) and buffer A (416.64 um), with 97.76 um of
+rows on either side of the survivor store. The second 64x64 cannot share
+that row, so it stays on the south edge. No macro is rotated, since their
+pins are on one long edge. The layout reads the 64x64's view from the flow
+platform and the 512x32's and the 256x16's from the kit, as release 1.2
+does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - lower-left corner (um)
+   * - ``u_sample_frontend.u_context.u_macro``
+     - R0
+     - 10.08, 963.80
+   * - ``u_decoder.u_survivor_store.u_macro``
+     - R0
+     - 892.32, 909.38
+   * - ``u_capture_control.u_buffer_a.u_macro``
+     - R0
+     - 1,226.88, 836.82
+   * - ``u_capture_control.u_buffer_b.u_macro``
+     - MX
+     - 1,226.88, 525.48
+   * - ``u_report_queue.u_queue_store.u_macro``
+     - MX
+     - 858.72, 7.56
+
+The equalizer, about half of the logic (24,100 of 43,500 cells), keeps
+the open middle between the north row, the capture buffers and the south
+band.
+
+Halos and channels
+~~~~~~~~~~~~~~~~~~
+
+A halo is a placement blockage round an SRAM. On the pin edge it must
+hold the pin escape, and the rows beyond it the SRAM's output registers,
+hold-delay cells and tie cells:
+
+- output load: an SRAM output may drive 64 fF. At 0.173 fF/um of routed
+  signal wire and about 3 fF for a flip-flop's input, its register may
+  stand up to about 350 um away, so the load rule does not set the width;
+- read timing: the 512x32 gives its data 6.38 to 6.52 ns after the clock
+  at the slow corner. With 0.26 ns of uncertainty, 5% derate and the
+  register's setup, about 1.0 ns is left for the wire, so the registers
+  belong in the first rows past the halo, as in release 1.2;
+- pin escape: the 512x32 has 188 pins on its lower edge (78 of them BIST
+  and test inputs tied inactive), 2.2 um apart on average and 0.51 um at
+  the closest. Each leaves on Metal2 and turns onto Metal3 within the
+  halo. A halo of 40 um crosses 95 Metal3 tracks of the block's own grid
+  (0.42 um), enough for every signal pin of an edge to turn on its own
+  track;
+- rows: release 1.2's routed netlist holds 339 delay cells on the SRAM
+  inputs and 208 output registers (14,300 um2) over the five SRAMs, plus
+  the tie cells of 479 test inputs. The largest share, beside a 64x64's
+  784 um edge, is about 7,200 um2, five rows at 60% density (19 um).
+
+The pin edges therefore keep halos of 40 um, and the channel between the
+facing capture buffers stays at 120 um (two halos and 40 um of rows),
+because about 216 nets leave it through its west mouth. The other edges
+carry no pins and need only room for the tap cells and the straps, so
+their halos narrow to 20 um (``MACRO_EDGE_HALO``). In the compact
+floorplan that returns 29,000 um2 of rows (1,237,000 um2 are left free,
+against 1,208,000 um2 with halos of 40 um all round), opens the two
+pockets beside the survivor store from 17.76 um to 57.76 um, and lowers
+the cells' share of the free rows from 64.3% to 62.8% at placement and
+from 67.7% to 66.1% once routed, with release 1.2's cell areas.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The placer's target density caps the local density. Release 1.2 placed at
+0.65 with its cells at about 52% of the free rows, a cap 1.25 times the
+mean. At 62.8% the block's 0.65 would leave the placer almost no room for
+its routability-driven inflation. The first placements try 0.70, which
+keeps the equalizer's local density near release 1.2's, and 0.78,
+release 1.2's ratio, which shortens the wires. The first global route of
+each decides between them, by the budget below and the worst paths.
+
+Pins
+~~~~
+
+The 214 south pins keep release 1.2's order from west to east and end
+just west of the report queue's halo. The span of 808.6 um left for them
+gives a pitch of 3.36 um (seven Metal2 tracks of the block's grid at 0.48
+um), against 4.32 um in release 1.2, so they stand from x = 99.84 um to
+815.52 um. The 29 west pins spread below the context SRAM's halo by the
+same rule as before, at 30.24 um from y = 37.80 um to 884.52 um. Every pin
+lies on the block's track grid. Each keeps its edge, its layer and its
+order, and the sign-off compares the edge and order of every pin with
+release 1.2's routed layout. The positions differ from release 1.2's, so
+the chip reconnects them at the new outline.
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 1.2's at the same pitch: Metal1 rails, Metal5 straps
+of 1.2 um every 75.6 um, TopMetal1 straps of 2.2 um every 75.6 um that
+carry the supply pins, and Metal5 straps of 2.0 um every 16 um over the
+SRAMs. The core has 43 TopMetal1 straps for both supplies, against 47. At
+the same power (21.9 mW, 20.3 mA) each strap carries about 10% more
+current over a length 8% shorter, so the static drop is estimated at about
+0.09% of the supply with the straps fed over their length, as the
+sign-off feeds them, and about 0.15 to 0.17% with the chip's TopMetal2
+feeds at 540 um (release 1.2: 0.084% and 0.140%). The block keeps well
+under a fifth of the 3% budget, and the rest is the chip's.
+
+Routing budget
+~~~~~~~~~~~~~~
+
+Release 1.1's first global route of the clock-tree database used 32.5% of
+Metal2, 32.6% of Metal3, 23.6% of Metal4 and 19.2% of Metal5, each as a
+share of the capacity left after the layer adjustments (0.65, 0.5 and
+0.15). Its congestion report listed 19 crowded gcell edges, 13 of them
+inside the box that holds the central 90% of the equalizer's flip-flops.
+The SRAMs block Metal2 to Metal4 over 17.8% of the compact core, so those
+layers lose that share of their tracks while the wire length falls by
+about 8% with the linear size: the same routing uses about 12% more of
+each, about 36.5% of Metal2 and Metal3 and 26.5% of Metal4. The budget at
+the first global route of the compact layout's clock-tree database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - budget
+   * - Metal2 and Metal3, share of adjusted capacity
+     - 32.5%, 32.6%
+     - at most 40% each
+   * - Metal4 and Metal5, share of adjusted capacity
+     - 23.6%, 19.2%
+     - at most 30% each
+   * - crowded gcell edges in the report
+     - 19
+     - at most 40
+   * - of them in the equalizer's box
+     - 13
+     - at most 26
+   * - overflow after the router's rounds
+     - 0
+     - 0
+
+The mouth of the channel between the capture buffers is the second place
+to watch: its 120 um give about 130 usable Metal3 and 240 usable Metal5
+tracks for about 216 nets and the clock.
+
+Timing budget
+~~~~~~~~~~~~~
+
+Release 1.2 signs off with +1.227 ns of setup slack at the slow corner (in
+the equalizer, ``received_q`` to ``bm``), +2.153 ns of reset recovery and
++0.117 ns of hold slack at the fast corner (into the survivor store's
+data inputs). The compact layout keeps release 1.2's synthesis byte for
+byte, so the equivalence hints and the rtl check hold as they stand, and
+it spends none of the slack on area recovery in synthesis: the outline is
+set by the goal, and the cells' share of the rows is not what limits it.
+The slack pays for the denser placement instead, in detours round the
+equalizer. The gates before detailed routing are the block's: setup at the
+slow corner no worse than -0.087 ns after the repair at global route,
+with global-route parasitics and without derates, and the worst path of
+each class (equalizer, front end, capture buffers, reset recovery)
+reported at placement and after the tree.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as for release 1.2: the kit's fanout limit of 8 on every
+net, the builder's own skew aim of 0.15 ns and the same buffers. The
+specification's bounds, which the project's clock report checks at the
+slow corner without derates, are an insertion delay of at most 1.5 ns and
+a skew of at most 0.3 ns. Release 1.2's report gives 1.446 ns and 0.148
+ns over 5,451 sinks. The sinks and the clock gates are the same, and the
+longest run from the west clock pin to the east column is 142 um shorter,
+so the insertion is expected about 0.03 ns lower. The clock gates of the
+equalizer and decoder add a stage on their branches, as in release 1.2.
+The margin of about 0.08 ns is thin, so the clock report runs after the
+tree and on the routed layout.
+
+Settings by stage
+~~~~~~~~~~~~~~~~~
+
+``make GRADE=compact`` reads the compact layout's settings over the
+block's and builds into its own folder. What differs from release 1.2, by
+stage:
+
+- floorplan: the cell area of release 1.2's netlist (746,215 um2) and a
+  utilization of 62.05%, for the outline above, and halos of 20 um on the
+  edges without pins;
+- placement: a target density of 0.70;
+- everything else (synthesis, scan, clock tree, routing, repair margins)
+  is release 1.2's.
+
+The sign-off configuration of release 1.5 holds the edge and order of
+every pin to release 1.2's routed layout. The compact layout has its own
+hand-off views and its own section in the integration notes.
