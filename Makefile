@@ -37,8 +37,19 @@ eco-mutants: eco-src
 # continuous integration: model, bench, flow through placement, equivalence,
 # early sign-off and the floorplan targets; for the ECO, its bench and mutants
 # and the equivalence of the patched RTL with its synthesis; for the speed grade,
-# its synthesis and placement, early sign-off and equivalence
-ci: model-test check-cases mutants check-floorplan equivalence check-gates early scan-shift reset-x \
+# its synthesis and placement, early sign-off and equivalence; for the compact layout, its synthesis,
+# placement, floorplan targets and equivalence
+# The compact layout's synthesis, placement and equivalence run beside the rest, on four cores.
+.PHONY: ci-main
+ci: eco-src
+	$(MAKE) compact-ci > build/compact-ci.log 2>&1 & compact=$$!; \
+	status=0; \
+	$(MAKE) ci-main || status=1; \
+	wait $$compact || { tail -30 build/compact-ci.log; status=1; }; \
+	grep -E '^(utilization|check_floorplan):' build/compact-ci.log; \
+	exit $$status
+
+ci-main: model-test check-cases mutants check-floorplan equivalence check-gates early scan-shift reset-x \
     eco-mutants eco-equivalence-synth grade-ci
 
 # the whole sign-off from the RTL: the layout, the project's own checks on
@@ -58,6 +69,7 @@ signoff: layout eco-src
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN_NAME) || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) grade-signoff || status=1; \
+	$(MAKE) compact-signoff || status=1; \
 	$(MAKE) layout-sums || status=1; \
 	wait $$draws || status=1; \
 	cat build/draws.txt; \
@@ -148,11 +160,78 @@ grade-views: grade-layout eco-views
 	python3 scripts/compare_pins.py $(ECO_FLOW)/views/$(DESIGN_NAME).lef $(GRADE_FLOW)/views/$(DESIGN_NAME).lef \
 	    --reference-def $(ECO_FINAL).def --def $(GRADE_FINAL).def | tee $(GRADE_FLOW)/views/pins.txt
 
+# release 1.5: release 1.2's patched sources and constraints in the compact outline, with its own floorplan and layout
+COMPACT_MAKE = $(MAKE) GRADE=compact
+COMPACT_DIR := build/grade_compact
+COMPACT_FLOW := $(COMPACT_DIR)/flow
+COMPACT_FINAL = $(COMPACT_FLOW)/final/$(DESIGN_NAME)
+COMPACT_CONFIG := signoff/$(DESIGN_NAME)_compact.toml
+COMPACT_CHECKS := $(COMPACT_DIR)/checks
+COMPACT_SETTINGS := $(COMPACT_DIR)/settings.mk
+.PHONY: compact-ci compact-floorplan compact-layout compact-checks compact-signoff compact-views
+
+# the floorplan and scan targets against the compact layout's own settings
+$(COMPACT_SETTINGS): flow/config.mk flow/grade_compact.mk
+	mkdir -p $(@D)
+	printf 'include flow/config.mk\ninclude flow/grade_compact.mk\n' > $@
+
+# (it reads the patched copy of the sources, but leaves making it to the caller, so that it can run beside
+# another make that reads the copy)
+compact-floorplan: $(COMPACT_SETTINGS)
+	test -f $(ECO_SRC)/ready
+	$(COMPACT_MAKE) place
+	printf 'include $(COMPACT_SETTINGS)\nexport CORE_UTILIZATION = 54\n' > $(COMPACT_DIR)/settings_bad.mk
+	! python3 scripts/check_floorplan.py --def $(COMPACT_FLOW)/placed.def --config $(COMPACT_DIR)/settings_bad.mk \
+	    > $(COMPACT_DIR)/floorplan_bad.txt
+	grep -q '^FAIL utilization: the core is 1633.44 x 1020.60 um, but the settings give' $(COMPACT_DIR)/floorplan_bad.txt
+	python3 scripts/check_floorplan.py --def $(COMPACT_FLOW)/placed.def --config $(COMPACT_SETTINGS)
+
+# synthesis, placement and the floorplan targets, then the equivalence of the placed netlist with the patched RTL
+compact-ci: compact-floorplan
+	$(COMPACT_MAKE) equivalence
+
+compact-layout: eco-src $(COMPACT_SETTINGS)
+	$(COMPACT_MAKE) layout -o check-floorplan
+
+# the project's own checks on the compact layout's routed netlist and layout
+compact-checks: compact-layout $(COMPACT_SETTINGS)
+	mkdir -p $(COMPACT_CHECKS)
+	status=0; \
+	$(COMPACT_MAKE) scan-shift SCAN_NETLIST=$(COMPACT_FINAL).v CHECK_OUT=$(COMPACT_CHECKS) || status=1; \
+	$(COMPACT_MAKE) reset-x RESET_NETLIST=$(COMPACT_FINAL).v CHECK_OUT=$(COMPACT_CHECKS) || status=1; \
+	$(COMPACT_MAKE) clock-report CHECK_OUT=$(COMPACT_CHECKS) || status=1; \
+	$(COMPACT_MAKE) exceptions CHECK_OUT=$(COMPACT_CHECKS) || status=1; \
+	$(COMPACT_MAKE) check-gates GATES_NETLIST=$(COMPACT_FINAL).v GATES_SPEC=$(ECO_SRC)/doc/specification.rst \
+	    CHECK_OUT=$(COMPACT_CHECKS) || status=1; \
+	python3 $(ECO_SRC)/scripts/check_floorplan.py --def $(COMPACT_FLOW)/placed.def --config $(COMPACT_SETTINGS) || status=1; \
+	python3 $(ECO_SRC)/scripts/check_floorplan.py --def $(COMPACT_FINAL).def --config $(COMPACT_SETTINGS) || status=1; \
+	exit $$status
+
+# the sign-off of release 1.5 holds the edge and order of every pin to release 1.2's final layout
+compact-signoff: compact-layout eco-layout
+	status=0; \
+	$(COMPACT_MAKE) equivalence-final || status=1; \
+	$(MAKE) compact-checks || status=1; \
+	$(SIGNOFF) run $(COMPACT_CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN_NAME)_compact || status=1; \
+	exit $$status
+
+# hand-off views of the compact layout, by the same rules as release 1.2's, with the pin order file and the
+# abstract's pins held to release 1.2's edges and order (seen first to fail on release 1.2's damaged abstract)
+compact-views: compact-layout eco-views
+	$(COMPACT_MAKE) views
+	cmp $(ECO_FLOW)/views/$(notdir $(PIN_ORDER_FILE)) $(COMPACT_FLOW)/views/$(notdir $(PIN_ORDER_FILE))
+	! python3 scripts/compare_pins.py --order $(ECO_FLOW)/views/$(DESIGN_NAME).lef $(ECO_FLOW)/views/bad/$(DESIGN_NAME).lef \
+	    > $(COMPACT_FLOW)/views/order_bad.txt
+	grep -q '^FAIL pin rpt_valid missing$$' $(COMPACT_FLOW)/views/order_bad.txt
+	grep -q '^FAIL pin smp_valid: (.north.' $(COMPACT_FLOW)/views/order_bad.txt
+	python3 scripts/compare_pins.py --order $(ECO_FLOW)/views/$(DESIGN_NAME).lef $(COMPACT_FLOW)/views/$(DESIGN_NAME).lef \
+	    | tee $(COMPACT_FLOW)/views/order.txt
+
 # releases 1.1, 1.2 and 1.3 rebuild byte for byte: their final DEF and GDS against the sums of their
 # release runs, seen first to fail on a copy with one sum changed
 LAYOUT_SUMS = tests/cases/layout_sums/releases.md5
 .PHONY: layout-sums
-layout-sums: eco-layout grade-layout
+layout-sums: eco-layout grade-layout compact-layout
 	mkdir -p $(CHECK_OUT)
 	sed '1s/^a/b/;t;1s/^./a/' $(LAYOUT_SUMS) > $(CHECK_OUT)/layout_sums_bad.md5
 	! md5sum --quiet -c $(CHECK_OUT)/layout_sums_bad.md5 > $(CHECK_OUT)/layout_sums_bad.txt 2>&1
@@ -191,6 +270,8 @@ release: signoff
 	$(MAKE) eco-views
 	$(SIGNOFF) run $(GRADE_CONFIG) --release -j 8 --out build/signoff-release/$(DESIGN_NAME)_140
 	$(MAKE) grade-views
+	$(SIGNOFF) run $(COMPACT_CONFIG) --release -j 8 --out build/signoff-release/$(DESIGN_NAME)_compact
+	$(MAKE) compact-views
 
 # static IR drop with the supplies fed only where a chip's TopMetal2 straps cross the TopMetal1 pins,
 # at two strap pitches (the sign-off feeds the pins over their whole length)

@@ -116,13 +116,16 @@ def main():
 
     # Rows stop 2 um from each SRAM, and pieces under 80 um go because they could miss the TopMetal1 straps.
     # The halos are placement blockages instead, so that the rows between the north SRAMs keep the core at its full height.
+    # MACRO_EDGE_HALO narrows the halos on the edges without pins; every SRAM has its pins on its lower edge.
     design.evalTclString("cut_rows -halo_width_x 2 -halo_width_y 2 -row_min_width 80")
+    edge_halo = setting("MACRO_EDGE_HALO", float) if os.environ.get("MACRO_EDGE_HALO") else halo
     for inst in macros:
         box = inst.getBBox()
-        odb.dbBlockage_create(block, max(box.xMin() - round(halo * dbu), round(left * dbu)),
-                              max(box.yMin() - round(halo * dbu), round(bottom * dbu)),
-                              min(box.xMax() + round(halo * dbu), round(right * dbu)),
-                              min(box.yMax() + round(halo * dbu), round(top * dbu)))
+        below, above = (halo, edge_halo) if inst.getOrient() == "R0" else (edge_halo, halo)
+        odb.dbBlockage_create(block, max(box.xMin() - round(edge_halo * dbu), round(left * dbu)),
+                              max(box.yMin() - round(below * dbu), round(bottom * dbu)),
+                              min(box.xMax() + round(edge_halo * dbu), round(right * dbu)),
+                              min(box.yMax() + round(above * dbu), round(top * dbu)))
 
     # pins in the committed order
     edges = {"south": [], "west": []}

@@ -12,7 +12,7 @@ from fnmatch import fnmatchcase
 from pathlib import Path
 
 SETTINGS = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "CELL_AREA", "CORE_UTILIZATION", "CORE_ASPECT_RATIO",
-            "MACRO_PLACE_HALO", "MACRO_CHANNEL", "CONTEXT_SRAM", "PIN_ORDER_FILE", "SCAN_FLOP", "SCAN_CHAINS",
+            "MACRO_PLACE_HALO", "MACRO_EDGE_HALO", "MACRO_CHANNEL", "CONTEXT_SRAM", "PIN_ORDER_FILE", "SCAN_FLOP", "SCAN_CHAINS",
             "CLOCK_GATE_CELL", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"]
 SRAM_64X64 = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 SRAM_512X32 = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -252,15 +252,21 @@ def check_macros(report, design, lef, settings, macros):
                     report.check("channels", across[1] >= channel,
                                  f"{first} faces {second} across {across[1]:.2f} um, under the channel of {channel:g}")
 
-    # keep-outs
+    # keep-outs, the full halo on the pin edge and MACRO_EDGE_HALO, where it is set, on the others
+    edge_halo = float(settings["MACRO_EDGE_HALO"].split()[0]) if settings.get("MACRO_EDGE_HALO", "").strip() else halo
+    keep_outs = {}
+    for macro, box in boxes.items():
+        side = facing(pin_edge(lef[design["components"][macro]["master"]]), design["components"][macro]["orient"])
+        widths = {edge: halo if edge == side else edge_halo for edge in ("west", "south", "east", "north")}
+        keep_outs[macro] = (box[0] - widths["west"], box[1] - widths["south"], box[2] + widths["east"], box[3] + widths["north"])
     crowded = []
     for name, component in design["components"].items():
         if name in boxes or component["location"] is None or lef.get(component["master"], {}).get("class") != "CORE":
             continue
         cell = box_of(component, lef)
-        for macro, box in boxes.items():
-            dx, dy = gap(cell, box)
-            if dx < halo - 1e-6 and dy < halo - 1e-6:
+        for macro, keep_out in keep_outs.items():
+            dx, dy = gap(cell, keep_out)
+            if dx < -1e-6 and dy < -1e-6:
                 crowded.append(f"{name} ({macro})")
                 break
     report.check("keep-outs", not crowded, f"{len(crowded)} cells lie within a halo, such as {', '.join(crowded[:3])}")

@@ -1,5 +1,6 @@
 """Compare the size and pins of two abstract LEF views (each pin's direction, use and port shapes),
-and the SRAM macros' places and orientations in their DEF files."""
+and the SRAM macros' places and orientations in their DEF files. With --order, a view of another
+outline is compared by each signal pin's edge and its rank along that edge instead."""
 
 import argparse
 import re
@@ -43,6 +44,22 @@ def read_view(path):
     return size, pins
 
 
+def edge_order(size, pins):
+    """{pin: (edge, rank)} for the signal pins, by the first shape's centre; ranks run west to east and south to north"""
+    width, _, height = size.split()
+    width, height = float(width), float(height)
+    edges = {}
+    for name, entry in pins.items():
+        if entry["use"] in ("POWER", "GROUND") or not entry["shapes"]:
+            continue
+        x0, y0, x1, y1 = entry["shapes"][0][1]
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        distances = {"west": x, "east": width - x, "south": y, "north": height - y}
+        edge = min(distances, key=distances.get)
+        edges.setdefault(edge, []).append((y if edge in ("west", "east") else x, name))
+    return {name: (edge, rank) for edge, entries in edges.items() for rank, (_, name) in enumerate(sorted(entries))}
+
+
 def read_macros(path):
     macros = {}
     with open(path) as def_file:
@@ -61,11 +78,25 @@ def main():
     parser.add_argument("view", help="LEF to compare with it")
     parser.add_argument("--reference-def", help="DEF of the released layout")
     parser.add_argument("--def", dest="layout", help="DEF to compare with it")
+    parser.add_argument("--order", action="store_true", help="compare edges and order, not size and shapes")
     args = parser.parse_args()
 
     reference_size, reference = read_view(args.reference)
     size, pins = read_view(args.view)
     faults = []
+    if args.order:
+        reference_order, order = edge_order(reference_size, reference), edge_order(size, pins)
+        for name in sorted(set(reference) | set(pins)):
+            if name not in pins or name not in reference:
+                faults.append(f"pin {name} {'missing' if name not in pins else 'is new'}")
+            elif pins[name]["direction"] != reference[name]["direction"]:
+                faults.append(f"pin {name}: direction differs")
+            elif order.get(name) != reference_order.get(name):
+                faults.append(f"pin {name}: {order.get(name)} against {reference_order.get(name)}")
+        for fault in faults:
+            print(f"FAIL {fault}")
+        print(f"pin order: {len(order)} signal pins compared with {len(reference_order)}, {len(faults)} differences")
+        return 1 if faults else 0
     if size != reference_size:
         faults.append(f"size {size} against {reference_size}")
     for name in sorted(set(reference) | set(pins)):
