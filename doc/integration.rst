@@ -106,6 +106,98 @@ the two releases take the same energy, 191 pJ. Its static IR drop over the
 TopMetal1 pins is 0.109% (1.31 mV), against 0.082%. With the chip's
 crossings it is given in the table of section Power.
 
+Release 1.5, compact outline
+----------------------------
+
+Release 1.5 is release 1.2's function at 115 MHz in a smaller outline, for
+the chip's second floorplan, with its own views in
+``build/grade_compact/flow/views``. Its die is 1,653.60 by 1,035.72 um
+(1,712,667 um2) and its core 1,633.44 by 1,020.60 um, inset by 10.08 um
+east and west and 7.56 um north and south. Every port stays on release
+1.2's edge, on the same layer, in the same order, which its sign-off holds
+to release 1.2's layout and the views' pin order file repeats unchanged.
+The positions are new:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - edge
+     - pins
+     - positions (um from the die's lower-left corner)
+   * - south, Metal2
+     - 214, ``smp_*`` at the west end to ``rpt_*`` at the east end
+     - x = 99.84 to 815.52, every 3.36 um (release 1.2: 36.00 to 956.16,
+       every 4.32 um)
+   * - west, Metal3
+     - 29, clocks, resets, ring and scan
+     - y = 37.80 to 884.52, every 30.24 um (release 1.2: 40.74 to 969.78,
+       every 33.18 um)
+
+The five SRAMs keep release 1.2's arrangement and orientations, moved with
+the outline: the carrier context (R0) at the north-west corner with its
+lower-left corner at (10.08, 963.80), the survivor store (R0) at
+(892.32, 909.38), capture buffer A (R0) at the north-east corner at
+(1,226.88, 836.82), capture buffer B (MX) below it at (1,226.88, 525.48)
+and the report queue (MX) at the south-east corner at (858.72, 7.56). The
+supply straps keep their layers, widths and pitch: 43 TopMetal1 straps of
+2.2 um every 75.6 um, against 47 in release 1.2. The ring, the resets, the
+scan hookup (the same chain lengths as release 1.2) and the interface
+document hold unchanged.
+
+The chip times the block with release 1.5's Liberty views and release 1.2's
+constraints. Its port timing stays within 0.3 ns of release 1.2's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ports, release 1.5 (release 1.2 in brackets)
+     - slow corner
+     - fast corner
+   * - ``smp_*``, ``tdma_frame``
+     - setup 0.255 (0.266), hold 0.916 (0.897)
+     - setup -0.003 (0.021), hold 0.452 (0.419)
+   * - ``rpt_ready``
+     - setup 1.077 (1.194), hold 0.678 (0.638)
+     - setup 0.365 (0.388), hold 0.373 (0.372)
+   * - ``cfg_si``, ``cfg_shift``, ``cfg_update``, ``cfg_capture``
+     - setup 0.136 (0.184), hold 0.268 (0.263)
+     - setup -0.010 (-0.004), hold 0.161 (0.156)
+   * - ``scan_in[7:0]``
+     - setup 0.511 (0.214), hold 0.899 (0.836)
+     - setup 0.030 (-0.055), hold 0.441 (0.411)
+   * - ``scan_in[8]``
+     - setup 0.722 (0.943), hold -0.273 (-0.447)
+     - setup 0.179 (0.247), hold -0.001 (-0.055)
+   * - ``fc_valid``, ``fc_data``
+     - 1.945 to 2.384 (1.937 to 2.325)
+     - 0.844 to 1.032 (0.840 to 1.012)
+   * - ``rpt_valid``, ``rpt_data``
+     - 1.944 to 2.427 (1.942 to 2.381)
+     - 0.844 to 1.055 (0.828 to 1.018)
+   * - ``cfg_so``
+     - 1.693 to 2.046 (1.635 to 1.963)
+     - 0.675 to 0.816 (0.659 to 0.793)
+   * - ``scan_out[7:0]``
+     - 2.227 to 3.405 (2.077 to 3.471)
+     - 0.939 to 1.369 (0.882 to 1.411)
+   * - ``scan_out[8]``
+     - 2.045 to 2.479 (2.205 to 2.675)
+     - 0.802 to 0.976 (0.858 to 1.041)
+
+``clk`` reaches the registers 1.341 to 1.491 ns after the clock pin at the
+slow corner (mean 1.437 ns, skew 0.149 ns), and ``ring_clk`` 0.965 to
+1.002 ns (project's clock report, no derates), so the chip's tree must
+allow for about 0.04 ns more insertion than release 1.2's.
+Release 1.5 draws 22.1 mW on the workload run at the typical corner, of
+which 7.4 mW in the SRAMs and 3.8 mW in the clock trees, against 21.9 mW
+for release 1.2: the cells are the same and the wires about 2% shorter,
+but the tree has 17 more buffers. Its static IR drop over the TopMetal1
+pins is 0.115% (1.38 mV), against 0.082%, because each of its 43 straps
+carries more current. With the chip's crossings it is given in the table
+of section Power.
+
 Views
 -----
 

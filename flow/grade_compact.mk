@@ -11,9 +11,13 @@ export CORE_UTILIZATION = 62.05
 export MACRO_EDGE_HALO = 20
 
 # placement
-# The cells fill about 60% of the free rows, so the block's target density of 0.65 would leave the placer almost
-# no room for its routability-driven inflation.
+# The cells fill about 63% of the free rows, so the block's target density of 0.65 would leave the placer almost
+# no room for its routability-driven inflation. At 0.78 the first global route had more crowded gcell edges.
 export PLACE_DENSITY = 0.70
+
+# At the block's 80% the first global route left 59 crowded gcell edges, against a budget of 40, most of them on
+# Metal2 round the front end and at the mouth of the capture buffers' channel.
+export PLACE_ROUTABILITY_TARGET = 0.75
 
 # sign-off configuration for the early check
 EARLY_CONFIG = signoff/$(DESIGN_NAME)_compact.toml

@@ -1,0 +1,158 @@
+Compact outline: layout of release 1.5
+======================================
+
+Release 1.5 builds release 1.2's patched sources into a die of 1,653.60 by
+1,035.72 um (1,712,667 um2, goal 1,713,000 um2) on release 1.2's pins and
+pin order (plan in the specification, section Compact outline; design
+review R63 to R76). This record covers the attempts that set the placement
+and the layout of record. Each attempt ran from synthesis to the first
+global route of the clock-tree database in a scratch folder of the build
+tree, with the flow of commit 5ac260c and the settings given. Synthesis is
+release 1.2's netlist byte for byte (43,495 cells).
+
+Attempts
+--------
+
+All three used the plan's outline and halos (40 um on the pin edges, 20 um
+elsewhere). The budget is the plan's: at most 40% of the adjusted capacity
+of Metal2 and Metal3 and 30% of Metal4 and Metal5, at most 40 crowded
+gcell edges in the congestion report and 26 of them in the equalizer's box
+(the central 90% of its flip-flops), and no overflow after the router's
+rounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - attempt
+     - settings
+     - result
+   * - A
+     - target density 0.70, routability target 80% (the block's)
+     - Setup +0.493 ns placed and +0.788 ns after the tree. Metal2 to
+       Metal5 at 38.9%, 37.7%, 30.0% and 21.1%. 59 crowded edges, 28 in the
+       equalizer's box, 7 over capacity; first routes 1,457 tracks over on
+       1,229 edges. Over the budget in crowded edges. Routed in a scratch
+       run with no overflow left: setup +0.843 ns slow, hold +0.057 ns
+       fast before the ECO round, clock insertion 1.475 ns.
+   * - B
+     - target density 0.78 (release 1.2's ratio of cap to mean)
+     - Setup +0.091 ns placed, +0.916 ns after the tree. 3.4% less wire
+       (Metal2 35.4%, Metal3 36.6%), but 61 crowded edges, 35 in the
+       equalizer's box, 10 over capacity, and 1,882 tracks over at the
+       first routes. Dropped: the denser middle crowds Metal2 more.
+   * - C
+     - target density 0.70, routability target 75%
+     - Setup +0.466 ns placed, +0.810 ns after the tree. Metal2 to Metal5 at
+       38.8%, 37.3%, 30.1% and 21.5%. 41 crowded edges, 21 in the
+       equalizer's box, 6 over capacity; 1,453 tracks over on 1,136 edges
+       at the first routes. Within the budget but for one edge and 0.1
+       point of Metal4. Taken as the layout of record.
+
+The crowded edges of A lay mostly on Metal2, in two places that the plan's
+review had named: round the front end at the south-west, behind the
+``smp_*`` pins, and at the west mouth of the capture buffers' channel
+(x = 1,209 um, y = 684 to 712 um), and scattered over the equalizer. A
+routability target of 75%, as the 140 MHz grade uses, inflated the cells
+there and cut the crowded edges by a third for 0.3% more wire.
+
+Layout of record
+----------------
+
+``make compact-layout`` at commit @COMMIT@ (attempt C's settings) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup slack, slow
+     - hold slack, fast
+     - other
+   * - placement
+     - +0.466 ns
+     - (no tree)
+     - 47,667 cells, 63.9% utilization
+   * - clock tree
+     - +0.810 ns
+     - +0.100 ns
+     - 1,028 clock buffers and inverters
+   * - routing
+     - +0.646 ns
+     - +0.074 ns
+     - no overflow; wire 2.243 m (release 1.1: 2.294 m)
+   * - ECO round
+     - +0.646 ns
+     - +0.117 ns
+     - 66.3% utilization
+
+The wire is only 2.2% shorter than release 1.1's, against the 8% that the
+plan's linear scaling gave: the detours round the denser middle take back
+most of the shorter distances.
+
+The clock tree came out later than the plan expected. The project's clock
+report gives 1.341 to 1.491 ns of insertion (mean 1.437 ns) and 0.149 ns
+of skew at the slow corner without derates, against 1.298 to 1.446 ns
+(mean 1.393 ns) for release 1.2. The whole distribution moved by about
+0.044 ns, which points at the levels above the leaves rather than at single
+branches, but the cause was not analysed further. Attempt A's routed tree
+read 1.475 ns. The bound of 1.5 ns is met with 9 ps to spare.
+
+Own checks
+----------
+
+``make compact-checks`` on the layout of record:
+
+.. code-block:: text
+
+   scan: 9 passed, 0 failed            (chains of 680 or 681 on clk, 236 on ring_clk)
+   reset: 104 passed, 0 failed
+   clk insertion (ns)     1.491 <= 1.500  pass
+   clk skew (ns)          0.149 <= 0.300  pass
+   ring_clk insertion (ns) 1.002 <= 1.500  pass
+   utilization (%)        66.301 >= 50.000 pass
+   func exceptions pass: 12
+   shift exceptions pass: 14
+   gates: 62 bank gates match the table, 7 unit gates
+   check_floorplan: 0 failures (placed and final DEF)
+
+The floorplan check reads the compact settings, which give the core size,
+the utilization target and the narrower halos. It was seen to fail on a
+copy of the settings at 54% (``the core is 1633.44 x 1020.60 um, but the
+settings give ...``), and its keep-outs by edge passed on the layouts of
+releases 1.1 and 1.3 and on the check's own bad case, unchanged.
+
+Sign-off in the working build
+-----------------------------
+
+``signoff run signoff/corvallis_bsic_compact.toml`` on the layout of
+record, before its first ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL corvallis_bsic_compact (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+   ERROR record  runs/signoff.csv has no row for corvallis_bsic_compact: run once with --record, and commit it
+   PASS  frozen  pin_order | 0 changes
+   PASS  slack   setup/func/slow 0.87626 ns, u_sample_frontend.phase[1] to u_sample_frontend.product_ii[22]
+   PASS  slack   hold/func/fast 0.11435 ns
+   PASS  power   22.05 mW on the run test=workload, corner typ_1p20V_25C
+   PASS  ir      drop/VDD 0.11508 % (at most 3), 1.38 mV at u_sample_frontend.product_ii[7] (19.597, 170.619)
+
+Every other check passed, the record check only lacks the configuration's
+first row, which the release run writes. The sign-off's worst setup path
+is now in the front end (+0.876 ns) rather than in the equalizer (release
+1.2: +1.227 ns in ``received_q`` to ``bm``), since the front end sits at
+the crowded south-west corner behind the ``smp_*`` pins. The IR drop of
+0.115% is higher than the plan's estimate of about 0.09%: its worst point
+lies 9.5 um from the core's west edge, among the front end's product
+registers, outside the stretch of rows that the first TopMetal1 strap
+serves best. The estimate scaled release 1.2's drop by the strap count and
+length only.
+
+Not checked or open
+-------------------
+
+* The clock insertion of 1.491 ns leaves 9 ps under the bound, and the
+  plan's estimate (about 0.03 ns below release 1.2's) was wrong by 0.075
+  ns. The cause was not analysed.
+* The routing budget was met within one crowded edge and 0.1 point of
+  Metal4, not in full.
