@@ -53,7 +53,7 @@
       "+test=saturation,marginal,interference,faint",
       "+test=fcch_offsets",
       "+test=levels",
-      "+test=closed_loop",
+      "+test=closed_loop,correction_drops",
       "+test=turns",
       "+test=expiry,timer_wrap,timer_jumps",
       "+test=queue_full"

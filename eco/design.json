@@ -75,7 +75,7 @@
       "+test=saturation,marginal,interference,faint +cases=build/eco1/src/tests/cases",
       "+test=fcch_offsets,search_clear +cases=build/eco1/src/tests/cases",
       "+test=levels,search_held +cases=build/eco1/src/tests/cases",
-      "+test=closed_loop,search_set +cases=build/eco1/src/tests/cases",
+      "+test=closed_loop,search_set,correction_drops +cases=build/eco1/src/tests/cases",
       "+test=turns,search_queued +cases=build/eco1/src/tests/cases",
       "+test=expiry,timer_wrap,timer_jumps +cases=build/eco1/src/tests/cases",
       "+test=queue_full +cases=build/eco1/src/tests/cases"

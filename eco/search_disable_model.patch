@@ -97,7 +97,7 @@
  
      def detuned(offset_hz):
          return lambda rng: replace(random_radio(rng), offset_hz=offset_hz)
-@@ -1525,3 +1526,279 @@
+@@ -1566,3 +1567,279 @@
          return case
  
      return with_seeds(build, range(1400, 1440))
@@ -379,7 +379,7 @@
 +    return with_seeds(build, range(1900, 1940))
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -27,10 +27,15 @@
+@@ -29,10 +29,15 @@
      "queue_full": cases.queue_full,
      "timer_jumps": cases.timer_jumps,
      "timer_wrap": cases.timer_wrap,
@@ -402,12 +402,12 @@
  
  from model import cases, make_cases, receiver
  from model.block import (
--    BEAT, DRAIN, EARLY, LATE, NOMINAL, RING_RESET, RING_WRITE, Block, Event, ModelError,
-+    BEAT, CORE_RESET, DRAIN, EARLY, LATE, NOMINAL, RING_RESET, RING_WRITE, Block, Event, ModelError,
+-    BEAT, DRAIN, EARLY, LATE, NOMINAL, RING_RESET, RING_WRITE, Block, CorrectionQueue, Event, ModelError,
++    BEAT, CORE_RESET, DRAIN, EARLY, LATE, NOMINAL, RING_RESET, RING_WRITE, Block, CorrectionQueue, Event, ModelError,
  )
  from model.receiver import (
      CAPTURE, CODED_POSITIONS, DEFAULT_CONFIG_WORD, EXPIRY_FRAMES, FRAME_MODULUS, RESERVED, TRAINING,
-@@ -698,8 +698,9 @@
+@@ -721,8 +721,9 @@
      assert DEFAULT_CONFIG_WORD == 0x0000_0A44_FFFF_FFFF
      assert Config.from_word(DEFAULT_CONFIG_WORD) == Config()
      assert Config().tap_headroom == 2
@@ -418,7 +418,7 @@
  
  
  @pytest.mark.parametrize("value", range(8))
-@@ -711,6 +712,83 @@
+@@ -734,6 +735,83 @@
      assert config.to_word() == (word if value <= 3 else DEFAULT_CONFIG_WORD | 3 << 42)
  
  
@@ -502,7 +502,7 @@
  # cases of the design review
  
  def decodes_with_fixed_shift(carrier, shift):
-@@ -796,8 +874,8 @@
+@@ -819,8 +897,8 @@
          steps = {(later - earlier) % (FRAME_MODULUS * 625) for (first, earlier), (second, later) in zip(beats, beats[1:])
                   if not any(first < jump <= second for jump in jumps)}
          assert max(steps, default=0) < FRAME_MODULUS * 625 // 2

@@ -1,6 +1,6 @@
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -389,3 +389,40 @@
+@@ -407,3 +407,40 @@
  sample of an SCH of ``aligned`` between eight samples before its true
  position and one sample after it. The two bursts of one occasion carry
  timer values at most a detector block (eight beats) apart.
@@ -52,7 +52,7 @@
  from model.block import BEAT, CORE_RESET, ModelError
  
  ROOT = Path(__file__).resolve().parent.parent / "tests" / "cases"
-@@ -33,6 +33,8 @@
+@@ -34,6 +34,8 @@
      "search_clear": cases.search_clear,
      "search_ring_reset": cases.search_ring_reset,
      "search_core_reset": cases.search_core_reset,
@@ -61,7 +61,7 @@
  }
  
  CYCLE_LIMITS = {"workload": 200_000, "aligned": 80_000, "fcch_offsets": 80_000, "marginal": 90_000,
-@@ -62,6 +64,7 @@
+@@ -63,6 +65,7 @@
          "meta.hex": [f"{value:08x}" for value in
                       (len(case.events), len(case.fc), len(case.reports), case.flags)],
      }
@@ -554,7 +554,7 @@
 +);
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
-@@ -874,8 +874,11 @@
+@@ -897,8 +897,11 @@
          steps = {(later - earlier) % (FRAME_MODULUS * 625) for (first, earlier), (second, later) in zip(beats, beats[1:])
                   if not any(first < jump <= second for jump in jumps)}
          assert max(steps, default=0) < FRAME_MODULUS * 625 // 2

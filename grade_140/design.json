@@ -75,7 +75,7 @@
       "+test=saturation,marginal,interference,faint +cases=build/eco1/src/tests/cases +period_ns=7.142",
       "+test=fcch_offsets,search_clear +cases=build/eco1/src/tests/cases +period_ns=7.142",
       "+test=levels,search_held +cases=build/eco1/src/tests/cases +period_ns=7.142",
-      "+test=closed_loop,search_set +cases=build/eco1/src/tests/cases +period_ns=7.142",
+      "+test=closed_loop,search_set,correction_drops +cases=build/eco1/src/tests/cases +period_ns=7.142",
       "+test=turns,search_queued +cases=build/eco1/src/tests/cases +period_ns=7.142",
       "+test=expiry,timer_wrap,timer_jumps +cases=build/eco1/src/tests/cases +period_ns=7.142",
       "+test=queue_full +cases=build/eco1/src/tests/cases +period_ns=7.142"

@@ -16,9 +16,10 @@ IDLE_CYCLES = 200
 RING_WRITE_CYCLES = (700, 800)
 STATUS_CYCLES = (380, 460)
 
-# a correction is taken to need at most 40 cycles, and a declaration that could
-# find four waiting is rejected rather than modelled as dropped
+# a correction is taken to leave within 40 cycles of its turn
 FC_SERVICE_CYCLES = 40
+
+CORDIC_CYCLES = 15
 FC_QUEUE = 4
 
 HELD_REPORTS = 3
@@ -101,6 +102,51 @@ class ModelError(Exception):
     pass
 
 
+class CorrectionQueue:
+    """The arctangent unit's queue and CORDIC, cycle by cycle.
+
+    A declaration comes a fixed time after its beat's read slot, and the
+    slots come every four cycles at a phase that a case does not fix, so the
+    queue is followed for all four phases and the outcome must not depend on
+    it. The testbench keeps the exact spacing of beats and ready events
+    only. Every other event lasts far longer than the 75 cycles in which a
+    full queue empties, so it restarts the queue.
+    """
+
+    def __init__(self):
+        self.restart()
+
+    def restart(self):
+        # per phase: last cycle followed, declarations waiting, CORDIC busy, its step
+        self.phases = [(None, 0, False, 0) for _ in range(4)]
+
+    @staticmethod
+    def follow(state, cycle):
+        last, waiting, busy, step = state
+        if last is None or (waiting == 0 and not busy):
+            last = cycle - 1
+        pushed = False
+        for edge in range(last + 1, cycle + 1):
+            take = waiting > 0 and (not busy or step == CORDIC_CYCLES - 1)
+            pushed = edge == cycle and (waiting < FC_QUEUE or take)
+            waiting += pushed - take
+            if take:
+                busy, step = True, 0
+            elif busy:
+                busy, step = step != CORDIC_CYCLES - 1, step + 1
+        return (cycle, waiting, busy, step), pushed
+
+    def offer(self, time, tag):
+        """Queue the declaration of a beat given at time; False when it is dropped."""
+        outcomes = set()
+        for phase, state in enumerate(self.phases):
+            self.phases[phase], pushed = self.follow(state, time + (phase - time) % 4)
+            outcomes.add(pushed)
+        if len(outcomes) > 1:
+            raise ModelError(f"whether the correction of carrier {tag} is dropped depends on the read slots' phase")
+        return outcomes.pop()
+
+
 class Block:
     def __init__(self, timing=NOMINAL):
         self.timing = timing
@@ -111,6 +157,7 @@ class Block:
         self.declarations = []
         self.statuses = []
         self.fc_done = []
+        self.exact_time = 0
         self.expiries = []
         self.bursts = []
         self.holds = []
@@ -132,6 +179,8 @@ class Block:
         self.backend_free = 0
         self.sb_reports = 0
         self.crc_errors = 0
+        self.fc_drops = 0
+        self.corrections = CorrectionQueue()
 
     def load(self, word):
         self.config = Config.from_word(word)
@@ -197,10 +246,10 @@ class Block:
         return buffer
 
     def arctangent(self, tag, lag_re, lag_im, time):
-        waiting = [done for done in self.fc_done if done > time]
-        if len(waiting) >= FC_QUEUE:
-            raise ModelError(f"correction of carrier {tag} at cycle {time} may be dropped")
-        start = max([time] + waiting)
+        if not self.corrections.offer(self.exact_time, tag):
+            self.fc_drops += 1
+            return
+        start = max([time] + [done for done in self.fc_done if done > time])
         self.fc_done.append(start + FC_SERVICE_CYCLES)
         self.fc.append(fc_word(tag, cordic(lag_re, lag_im)))
 
@@ -249,7 +298,7 @@ class Block:
 
     def status_word(self):
         return status_word(sb_reports=self.sb_reports, crc_errors=self.crc_errors,
-                           refusals=self.capture.refusals)
+                           refusals=self.capture.refusals, fc_drops=self.fc_drops)
 
     def run(self, event):
         """Apply one event; a drain or end with gap None gets the gap it needs."""
@@ -258,6 +307,9 @@ class Block:
             event.gap = max(IDLE_CYCLES, self.pending_until() - self.end + 1)
         start = self.end + event.gap
         self.advance(start)
+        self.exact_time += event.gap
+        if event.kind not in (BEAT, READY):
+            self.corrections.restart()
         if self.held_since is not None and event.kind in (CORE_RESET, DRAIN, STATUS, END):
             raise ModelError(f"event {event.kind:02x} at cycle {start} while rpt_ready is low")
 

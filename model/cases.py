@@ -1209,6 +1209,47 @@ def turns():
     return with_seeds(build, range(1200, 1240))
 
 
+def correction_drops():
+    """Twenty frame-aligned carriers whose FCCH declarations fall in one round, four cycles apart.
+
+    The CORDIC takes a correction every 15 cycles behind a queue of four, so
+    about half of the corrections are dropped, more than the 7 at which the
+    status word's count holds. Only the carriers granted a buffer stream on
+    after the round, until their windows are full.
+    """
+    config = Config()
+    tags = list(range(6, 26))
+
+    def build(seed):
+        carriers = aligned_carriers(seed, tags, ("normal", "fcch", "sch", "normal"))
+        for carrier in carriers:
+            carrier.declare_index, carrier.full_index, _, _ = standalone(carrier, config)[0]
+        declaring = {carrier.declare_index for carrier in carriers}
+        expect(len(declaring) == 1, f"correction_drops: declaring beats {sorted(declaring)}")
+
+        schedule = Schedule(seed)
+        for carrier in carriers:
+            carrier.length = carrier.declare_index + 1
+        round_robin(schedule, carriers, carriers[0].length)
+        granted = [tag for tag, taken, *_ in schedule.block.declarations if taken]
+        expect(len(granted) == 2, f"correction_drops: carriers {granted} granted")
+        streaming = [carrier for carrier in carriers if carrier.tag in granted]
+        for carrier in streaming:
+            carrier.length = carrier.full_index + 1
+        round_robin(schedule, streaming, streaming[0].length)
+        schedule.drain()
+        schedule.status()
+        case = finish_case("correction_drops", schedule, carriers)
+
+        drops = case.block.fc_drops
+        expect(len(case.block.declarations) == len(tags) and 7 < drops and drops % 8 != 7,
+               f"correction_drops: {len(case.block.declarations)} declarations, {drops} dropped")
+        expect(decoded_carriers(case, streaming) == set(granted), "correction_drops: an SCH was missed")
+        return case
+
+    return with_seeds(build, range(2200, 2240))
+
+
 def declaring_beats(carrier, config, grants):
     """The beats at which a carrier alone declares, when its declarations get the given answers."""
     context = Context()

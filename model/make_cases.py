@@ -24,6 +24,7 @@ BUILDERS = {
     "levels": cases.levels,
     "closed_loop": cases.closed_loop,
     "turns": cases.turns,
+    "correction_drops": cases.correction_drops,
     "expiry": cases.expiry,
     "queue_full": cases.queue_full,
     "timer_jumps": cases.timer_jumps,

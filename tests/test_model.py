@@ -12,7 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model import cases, make_cases, receiver
 from model.block import (
-    BEAT, DRAIN, EARLY, LATE, NOMINAL, RING_RESET, RING_WRITE, Block, Event, ModelError,
+    BEAT, DRAIN, EARLY, LATE, NOMINAL, RING_RESET, RING_WRITE, Block, CorrectionQueue, Event, ModelError,
 )
 from model.receiver import (
     CAPTURE, CODED_POSITIONS, DEFAULT_CONFIG_WORD, EXPIRY_FRAMES, FRAME_MODULUS, RESERVED, TRAINING,
@@ -323,6 +323,29 @@ def test_report_queue_drops_rssi_at_62():
     assert not queue.offer_sb(65)
     assert queue.dropped == 1
     assert queue.pop() == 0
+
+
+# arctangent queue
+
+def test_correction_queue_drops_behind_four():
+    # takes at cycles 1, 16, 31, 46, 61 and 76; the declarations at 16 and 76 meet one
+    queue = CorrectionQueue()
+    queued = [queue.offer(4 * index, index) for index in range(20)]
+    assert [index for index, taken in enumerate(queued) if not taken] == [6, 7, 9, 10, 11, 13, 14, 15, 17, 18]
+
+
+def test_correction_queue_outcome_must_not_depend_on_the_slot_phase():
+    queue = CorrectionQueue()
+    with pytest.raises(ModelError):
+        for index in range(7):
+            queue.offer(5 * index, index)
+
+
+def test_correction_drops_saturate_the_status_count():
+    case = built("correction_drops")
+    assert len(case.block.declarations) == 20 and len(case.fc) == 10 and case.block.fc_drops == 10
+    assert case.block.statuses[-1] >> 61 == 7
+    assert all(run.fc == case.fc and run.fc_drops == 10 for run in case.runs.values())
 
 
 # reservation rule
