@@ -89,6 +89,29 @@ def odd_square_entry(buffer, headroom):
         receiver.equalizer_branch_metrics = exact_metrics
 
 
+# Table entry 0 with the Q part of entry 12 at position 0 only. A register of
+# entry 0 that also takes the writes of groups 1 to 3 holds that value when
+# the first sample arrives, and its own value again from the next one.
+
+def early_table_metrics():
+    calls = []
+
+    def metrics(sample, table, known=None):
+        if not calls:
+            table = [(table[0][0], table[12][1])] + list(table[1:])
+        calls.append(known)
+        return exact_metrics(sample, table, known)
+    return metrics
+
+
+def early_table_entry(buffer, headroom):
+    receiver.equalizer_branch_metrics = early_table_metrics()
+    try:
+        return entry_of(buffer, headroom)
+    finally:
+        receiver.equalizer_branch_metrics = exact_metrics
+
+
 # the decoder's state 9 deciding on its metric difference with bit 1 inverted
 
 def state_nine_survivors(soft):
@@ -154,7 +177,7 @@ def faint_window(draw):
 
 
 def faint():
-    """Four faint SCH windows at headroom 0, with amplitudes of 10 to 21 and noise of 53 to 77% of that.
+    """Five faint SCH windows at headroom 0, with amplitudes of 10 to 26 and noise of 53 to 77% of that.
 
     The windows come from fixed draws. The first three decode with CRC
     errors whose information bits change when the exchange's read row comes
@@ -164,11 +187,13 @@ def faint():
     held high, and when the decoder's state 9 decides on a metric difference
     with bit 1 inverted. The fourth decodes cleanly, and its CRC fails when
     bit 0 of the odd lane's Q sum is read inverted, which moves its taps by
-    one step.
+    one step. The fifth fails its CRC, and its information bits change when
+    table entry 0 carries the Q part of entry 12 at position 0.
     """
     config = Config.from_word(config_word(headroom=0))
     rows_windows = [faint_window([4343, 58]), faint_window([4343, 35]), faint_window([4343, 2507])]
     lanes_window = faint_window([4242, 172])
+    table_window = faint_window([4343, 3414])
 
     references = [entry_of(window, 0) for window in rows_windows]
     for fault in ROW_FAULTS:
@@ -186,19 +211,22 @@ def faint():
     expect(reference >> 56 & 1 and entry_of(lanes_window, 0, odd_lane_correlate(lanes_window)) != reference
            and correlate(lanes_window) != odd_lane_correlate(lanes_window),
            "faint: the third window does not turn on the odd lane's Q sum")
+    expect(early_table_entry(table_window, 0) != entry_of(table_window, 0),
+           "faint: the fifth window does not turn on table entry 0 at position 0")
 
     def build(seed):
         rows = [faded_carrier(11 + k, seed, config, 80 - 7 * k, 3.0, window=window)
                 for k, window in enumerate(rows_windows)]
         lanes = faded_carrier(14, seed, config, 70, 3.0, window=lanes_window)
+        table = faded_carrier(15, seed, config, 63, 3.0, window=table_window)
         schedule = Schedule(seed)
         schedule.ring_write(config.to_word())
-        pipeline(schedule, rows + [lanes])
+        pipeline(schedule, rows + [lanes, table])
         schedule.drain()
         schedule.status()
         case = finish_case("faint", schedule)
         entries = {entry >> 57 & 31: entry for entry in sb_entries(case)}
-        expect(sorted(entries) == [11, 12, 13, 14] and entries[14] >> 56 & 1,
+        expect(sorted(entries) == [11, 12, 13, 14, 15] and entries[14] >> 56 & 1,
                f"faint: SB entries {[hex(entry) for entry in sb_entries(case)]}")
         return case
 
