@@ -646,10 +646,12 @@ already settled by the specification, which now states them in full.
        ``cfg_so``, the status figures against a burst's reads and the
        latency table), the ring's two ignored edges after each ring reset,
        and case ``faint`` catch eleven survivors. Thirteen more are proved
-       or argued to change no output. Three (2/99, 3/6, 3/102) stay open:
-       scratch cases show each at a port, but the bench does not hold them
-       yet. The draws now catch 26, 29 and 28 of 30, and 16 to 18 of 20 in
-       control logic, on both.
+       or argued to change no output. A model that counts dropped
+       corrections with case ``correction_drops``, and a fifth window in
+       ``faint``, catch 2/99 and 3/102. 3/6 stays open, because the bench
+       gives no case a load in the cycle of a capture's last write. The
+       draws now catch 26, 29 and 28 of 30, and 16 to 19 of 20 in control
+       logic, on both.
      - ``make signoff`` runs the three draws on both (run record Mutant
        draws 1 to 3).
    * - R62

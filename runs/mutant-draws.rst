@@ -14,9 +14,11 @@ bench runs.
 Two additions catch eleven of them: a checker in the bench that watches
 the top's ports, and a new case, ``faint``. Both belong to the design's own
 bench, which is what counts at a release, and the bench stays at twelve
-runs. Thirteen more are proved or argued to change no output. Three stay
-open (2/99, 3/6 and 3/102): scratch cases show each at a port, but the
-bench does not hold such cases yet.
+runs. Thirteen more are proved or argued to change no output. Three were
+left open at first (2/99, 3/6 and 3/102). A further case,
+``correction_drops``, and a fifth window of ``faint`` now catch 2/99 and
+3/102 (section Dropped corrections and table entry 0). 3/6 stays open,
+because no case that the bench can run places a load where it shows.
 
 Checker on the ports
 --------------------
@@ -57,9 +59,9 @@ requires the ring to ignore both.
 Case faint
 ----------
 
-``faint`` holds four SCH windows at headroom 0, with amplitudes of 10 to
-21 and noise of 53 to 77% of the amplitude, drawn from fixed seeds of the
-model's linear channel. Three decode with CRC errors and one cleanly. The
+``faint`` holds five SCH windows at headroom 0, with amplitudes of 10 to
+26 and noise of 53 to 77% of the amplitude, drawn from fixed seeds of the
+model's linear channel. Four decode with CRC errors and one cleanly. The
 case builder (``model/faint_cases.py``) runs each window through the model
 with the fault that it must show, and fails unless the SB entry changes:
 
@@ -71,7 +73,9 @@ with the fault that it must show, and fails unless the SB entry changes:
 * the decoder's state 9 deciding on its metric difference with bit 1
   inverted;
 * bit 0 of the odd correlator lane's Q sum read inverted, which moves the
-  clean window's taps by one step and fails its CRC.
+  clean window's taps by one step and fails its CRC;
+* table entry 0 with the Q part of entry 12 at position 0, in the fifth
+  window (seed ``[4343, 3414]``).
 
 The case runs chained after ``interference``. The run record Release 1.1
 found no burst that shows a wrong read row in about 11,000 noisy bursts.
@@ -123,7 +127,7 @@ Survivors
      - 99
      - configuration ring
      - dropped-correction count not saturating
-     - open: shown at a port by a scratch case, below
+     - case ``correction_drops``
    * - 2
      - 103
      - burst sequencer
@@ -138,7 +142,7 @@ Survivors
      - 6
      - capture control
      - ``full_valid`` raised by a last write in the cycle of a load
-     - open: shown at a port by a scratch case, below
+     - open: no case can reach it, below
    * - 3
      - 13
      - correlator lane 1
@@ -168,7 +172,7 @@ Survivors
      - 102
      - equalizer branch metrics
      - table entry 0's Q part written except at its own write
-     - open: shown at a port by a scratch case, below
+     - case ``faint``, fifth window
    * - 1
      - 0
      - burst sequencer
@@ -327,36 +331,119 @@ them in parallel beside other jobs, reported 12.4 to 15.3 s before and 11.9
 to 14.3 s after on the RTL, and 16.7 to 18.9 s before and 14.6 to 16.3 s
 after on the patched copy.
 
+Dropped corrections and table entry 0
+-------------------------------------
+
+The model now follows the arctangent unit cycle by cycle. The CORDIC takes
+a correction every 15 cycles and four more can wait, so a declaration that
+finds four waiting is dropped unless the head leaves in that very cycle.
+The model counts the drops into the status word's 3-bit field, which holds
+at 7. Because a case does not fix the phase of the read slots, the queue
+is followed for all four phases, and the model refuses a case whose
+outcome depends on it. The bench compares the fc values in order and the
+status word under its mask, so a case can leave the dropped corrections
+out of ``fc.hex`` and check the count without a change to the bench.
+Every other case but ``faint`` came out byte for byte as before.
+
+Case ``correction_drops`` streams twenty frame-aligned carriers whose FCCH
+declarations fall in one round, four cycles apart. Ten corrections are
+dropped and ten leave in order, the status check reads 7 in bits 63:61, and
+the two carriers granted a buffer decode their SCH. It runs chained after
+``closed_loop`` on all three releases, so the bench stays at twelve runs.
+Before the draws it passed on the RTL alone and chained after ``levels``,
+``faint``, ``queue_full`` and ``closed_loop``, which start it at other
+slot phases, and failed on a copy of the RTL whose count wraps, with the
+field at 2.
+
+Mutant 3/102 writes table entry 0's Q part in every cycle but its own, so
+beta 0 at position 0 takes the Q part of entry 12 and only state 0's first
+step changes. Of 4,020 faint windows drawn as case ``faint`` draws them,
+the model with this fault changed the SB entry of one (seed
+``[4343, 3414]``). It is now the fifth window of ``faint``, and the case
+builder fails unless the fault changes its entry.
+
+Draws 2 and 3 were run again with both cases, each on two cores
+(``signoff run CONFIG --only lock,design,bench,mutants --seed N``,
+outputs ``build/draw2-rtl``, ``build/draw3-rtl``, ``build/draw2-eco`` and
+``build/draw3-eco``). Their lock check failed on a locked limits file of
+another configuration (``corvallis_bsic_compact``) that this tree does not
+hold. The design, bench and mutants checks passed in all four.
+
+.. code-block:: text
+
+   2/99   status check (events.hex line 2784): read 402400059b8d2cdf, expected e024000400000000 under mask fffffffe00000000, differing bits a000000000000000 (test correction_drops)
+   3/102  wrong report entry: expected 9eb18ce02a3c814e (SB carrier 15 crc 0 bits 16319c0 timing 42 frame 3c814e), got 9e491ee02a3c814e (... bits 0923dc0 ...) (test faint)
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before, all
+     - before, control
+     - with the cases, all
+     - with the cases, control
+   * - 2, RTL
+     - 29 of 30
+     - 17 of 20
+     - 29 of 30
+     - 18 of 20
+   * - 2, patched copy
+     - 29 of 30
+     - 17 of 20
+     - 29 of 30
+     - 18 of 20
+   * - 3, RTL
+     - 28 of 30
+     - 18 of 20
+     - 28 of 30
+     - 19 of 20
+   * - 3, patched copy
+     - 28 of 30
+     - 18 of 20
+     - 28 of 30
+     - 19 of 20
+
+Both mutants count as control logic. The design's own bench alone now
+catches 27 of 30 in draws 2 and 3, and 18 and 19 of 20 in control logic.
+The draws left the survivors above, less 2/99 and 3/102, and 3/6 is the
+one that no proof or argument covers. The bench check passed in each of
+these runs and in bench-only runs of all three releases (``make bench``,
+and ``--only lock,design,bench`` on the configurations of releases 1.2 and
+1.3), with the workload's figures unchanged (burst cycles 3,295, latency
+210).
+
 Not checked or open
 -------------------
 
-* 2/99 (the 3-bit count of dropped corrections wraps at the eighth drop
-  instead of holding 7) shows in the status word after eight drops. A drop
-  needs about seven declarations in consecutive beats, since the CORDIC
-  queues four and takes one every 15 cycles. No case drops a correction:
-  the model refuses any declaration that could find four waiting, and the
-  bench expects every correction. A scratch case of 32 carriers with
-  aligned FCCH bursts, built from the model with that refusal turned off,
-  gave 14 drops and a status field of 7 on the RTL and 6 on a copy with the
-  change. A case for the bench needs a model that counts drops and a bench
-  that accepts the missing corrections. Open.
 * 3/6 (``full_valid`` raised by a capture's last write in the cycle of a
   load) hands a cut capture to the back end, so an extra SB entry leaves.
-  The load moves in steps of one ``ring_clk`` period, so the stimulus is a
-  ring write during traffic swept over one period around a window's last
-  beat. A scratch copy of the bench that writes the ring during a
-  one-carrier case showed it: with the load in the cycle of the last write
-  the RTL sent no SB entry and a copy with the change sent
-  ``96b18ce02a68b431``. The design's bench holds traffic for 3 us after
-  every ring write, so it cannot reach the case. Open.
-* 3/102 (table entry 0's Q part written in every cycle but its own) gives
-  beta 0 at position 0 the Q part of entry 12, so only state 0's first
-  step changes. The model with this fault changed the SB entry of 1 of
-  4,020 faint windows drawn as case ``faint`` draws them (seed
-  ``[4343, 3414]``). A one-window case built from it passed on draw 3's
-  mutated netlist with no mutant selected and failed with mutant 102
-  (``expected 96b18ce02a68b431, got 96491ee02a68b431``). The window is not
-  yet in case ``faint``. Open.
+  A scratch copy of the bench that writes the ring during a one-carrier
+  case showed it: with the load in the cycle of the last write the RTL sent
+  no SB entry and a copy with the change sent ``96b18ce02a68b431``. The
+  design's bench cannot place a load there, whatever a case holds, because
+  it gives the events of a case one at a time. A load comes only from a
+  ring write, a ring reset or the first transfer after a core reset:
+
+  * A ring write shifts for 64 ``ring_clk`` periods (3.2 us) after the
+    last beat before ``cfg_update`` rises, and the next event waits 3 us
+    after that, which covers the load.
+  * A ring reset holds the ring for at least one period, and the load
+    follows the release through the ring's reset synchronizer, its request
+    and the core's synchronizer. The next event again waits 3 us. In
+    scratch runs of case ``levels`` with a ring reset of one period put one
+    cycle after a beat, at 15 places, the load came 29 to 34 cycles after
+    the last accepted beat.
+  * After a core reset no beat is accepted before the first load, so no
+    capture is open then.
+  * The sequences ``ring_cut`` and ``status_age`` stream samples whose Q
+    part is zero. They never declare, so they capture nothing.
+
+  A capture's last write came at most 10 cycles after the acceptance of
+  the window's last beat in all twelve bench runs, seen by a watch in a
+  scratch build. This agrees with the RTL, where the write frame follows
+  the read slot by four cycles and the four writes of the beat follow it.
+  Catching 3/6 needs a bench that writes the ring while beats flow, and
+  the bench is locked. Open.
 * 1/9, 1/12 and 1/107 (``read_pipe``, ``valid1`` and ``est_valid`` without
   reset) change no output with ``scan_mode`` low. Their inputs are held
   constant by reset registers during a reset, the core reset lasts at
