@@ -59,7 +59,7 @@ there and cut the crowded edges by a third for 0.3% more wire.
 Layout of record
 ----------------
 
-``make compact-layout`` at commit @COMMIT@ (attempt C's settings) gave:
+``make compact-layout`` at commit 650561f (attempt C's settings) gave:
 
 .. list-table::
    :header-rows: 1
