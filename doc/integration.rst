@@ -290,20 +290,26 @@ TopMetal2 straps cross them, which drops more inside the block
    * - feed
      - releases 1.1 and 1.2
      - release 1.3
+     - release 1.5
    * - every TopMetal1 strap over its whole length (sign-off)
      - 0.082% (0.99 mV)
      - 0.109% (1.31 mV)
+     - 0.115% (1.38 mV)
    * - TopMetal2 straps every 180 um, joined to every strap they cross
      - 0.084% (1.00 mV)
      - 0.114% (1.37 mV)
-   * - TopMetal2 straps every 540 um (three crossings on each strap)
+     - 0.125% (1.50 mV)
+   * - TopMetal2 straps every 540 um (three crossings on each strap, two
+       on release 1.5's shorter straps)
      - 0.140% (1.68 mV)
      - 0.153% (1.84 mV)
+     - 0.143% (1.72 mV)
 
 Release 1.2's figures with the crossings were computed again on its own
 layout and equal release 1.1's. Both were taken with the bench's workload
 before the frame timer of release 1.4 (see the run record Release 1.4),
-which changes only the ``tdma_frame`` values of the workload.
+which changes only the ``tdma_frame`` values of the workload. Release 1.5's were taken on its layout of record in a working build with
+the workload of release 1.4 (run record Compact outline).
 
 Every TopMetal1 strap must be joined at least once near each end and once
 near the middle. The drop in the chip's own grid up to the crossings comes on

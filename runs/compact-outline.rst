@@ -148,6 +148,25 @@ registers, outside the stretch of rows that the first TopMetal1 strap
 serves best. The estimate scaled release 1.2's drop by the strap count and
 length only.
 
+Further checks on the layout of record
+--------------------------------------
+
+In the same working build, on the GDS of MD5 9c330da8e1cb964d6bafd9bbac10369f:
+
+.. code-block:: text
+
+   make ir-feeds (FEED_CONFIG=signoff/corvallis_bsic_compact.toml)
+       TopMetal2 straps every 180 um, static IR drop 0.125% (1.50 mV)
+       TopMetal2 straps every 540 um, static IR drop 0.143% (1.72 mV)
+   make extra-drc: PASS  drc  3 of 3 items passed, 2282 s (862 KLayout rules, 0 markers)
+   make density: 19 rules, 12 violated, 40 markers (the same 12 rules as releases 1.2 and 1.3)
+   make compact-views: views: 17 passed, 0 failed
+                       pin order: 243 signal pins compared with 243, 0 differences
+
+The figures with the chip's feeds came out close to the plan's 0.15 to
+0.17% at 540 um, because the shorter straps get two crossings each. The
+density record is DRC and density.
+
 Not checked or open
 -------------------
 

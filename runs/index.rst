@@ -269,3 +269,30 @@ and fast corners where the run had a clock tree.
      - 0
      - 0 (extra rules not run again)
      - 2,015,399 (die)
+   * - compact attempt A (record compact outline)
+     - 5ac260c
+     - first global route of the clock-tree database; routed in a scratch run
+     - +0.788 (tree), +0.843 (routed)
+     - 0
+     - +0.057 (fast, before the ECO round)
+     - 7 edges over at the first route, 59 crowded; 0 after the rounds
+     - not run
+     - 1,712,667 (die)
+   * - compact attempt B (record compact outline)
+     - 5ac260c
+     - first global route of the clock-tree database
+     - +0.916 (tree)
+     - 0
+     - +0.100 (fast)
+     - 10 edges over at the first route, 61 crowded
+     - not run
+     - 1,712,667 (die)
+   * - compact attempt C, layout of record (record compact outline)
+     - 650561f
+     - routing, ECO round and whole sign-off in the working build (SIGNOFF FAIL on the record check only: no row yet)
+     - +0.876 (sign-off)
+     - 0
+     - +0.114 (fast)
+     - 6 edges over at the first route, 41 crowded; 0 after the rounds
+     - 0, extra rules 0 (record DRC and density)
+     - 1,712,667 (die)
