@@ -93,9 +93,15 @@ The clock tree came out later than the plan expected. The project's clock
 report gives 1.341 to 1.491 ns of insertion (mean 1.437 ns) and 0.149 ns
 of skew at the slow corner without derates, against 1.298 to 1.446 ns
 (mean 1.393 ns) for release 1.2. The whole distribution moved by about
-0.044 ns, which points at the levels above the leaves rather than at single
-branches, but the cause was not analysed further. Attempt A's routed tree
-read 1.475 ns. The bound of 1.5 ns is met with 9 ps to spare.
+0.044 ns. The tree has the same depth as release 1.1's (path depth 9 to
+10 on ``clk``, 981 buffers against 964), so the added delay lies in
+the levels themselves and not in an extra level, but its cause was not
+analysed further. Attempt A's routed tree read 1.475 ns. The bound of
+1.5 ns is met with 9 ps to spare.
+
+The ECO round on the routed database (``flow/eco.tcl``, the block's
+scripted last repair) took fast-corner hold from +0.074 ns to +0.117 ns
+and left setup unchanged.
 
 Own checks
 ----------
