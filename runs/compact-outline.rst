@@ -49,12 +49,23 @@ rounds.
        at the first routes. Within the budget but for one edge and 0.1
        point of Metal4. Taken as the layout of record.
 
+At placement the worst paths of every attempt ended in the equalizer's
+branch metrics (``bm[113]``, ``bm[232]`` and ``bm[123]`` for A, B and C),
+the class that holds release 1.2's worst slack, at +0.493, +0.091 and
++0.466 ns. The router's first report gave the same maximum overflow by
+layer for all three (one gcell edge over by one track on Metal3, two
+vertical on Metal2, one on Metal4; C also one on Metal5), and totals of
+61, 63 and 42 edges at or over capacity; the rounds that followed removed
+every one.
+
 The crowded edges of A lay mostly on Metal2, in two places that the plan's
 review had named: round the front end at the south-west, behind the
 ``smp_*`` pins, and at the west mouth of the capture buffers' channel
 (x = 1,209 um, y = 684 to 712 um), and scattered over the equalizer. A
 routability target of 75%, as the 140 MHz grade uses, inflated the cells
-there and cut the crowded edges by a third for 0.3% more wire.
+there and cut the crowded edges by a third for 0.3% more wire. The
+congestion maps of A and of the layout of record are
+``runs/congestion-compact-a.png`` and ``runs/congestion-compact.png``.
 
 Layout of record
 ----------------
