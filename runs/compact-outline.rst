@@ -52,11 +52,10 @@ rounds.
 At placement the worst paths of every attempt ended in the equalizer's
 branch metrics (``bm[113]``, ``bm[232]`` and ``bm[123]`` for A, B and C),
 the class that holds release 1.2's worst slack, at +0.493, +0.091 and
-+0.466 ns. The router's first report gave the same maximum overflow by
-layer for all three (one gcell edge over by one track on Metal3, two
-vertical on Metal2, one on Metal4; C also one on Metal5), and totals of
-61, 63 and 42 edges at or over capacity; the rounds that followed removed
-every one.
++0.466 ns. The router's first report gave the same worst overflow by layer
+for all three, two tracks on Metal2 and one on Metal3 and Metal4 (C also
+one on Metal5), and totals of 61, 63 and 42 congested edges. The rounds
+that followed removed every overflow.
 
 The crowded edges of A lay mostly on Metal2, in two places that the plan's
 review had named: round the front end at the south-west, behind the
