@@ -105,8 +105,27 @@ of skew at the slow corner without derates, against 1.298 to 1.446 ns
 (mean 1.393 ns) for release 1.2. The whole distribution moved by about
 0.044 ns. The tree has the same depth as release 1.1's (path depth 9 to
 10 on ``clk``, 981 buffers against 964), so the added delay lies in
-the levels themselves and not in an extra level, but its cause was not
-analysed further. Attempt A's routed tree read 1.475 ns. The bound of
+the levels themselves and not in an extra level. A trace of the latest
+sink's clock path (a scratch script on the routed DEF and the clock
+report's parasitics, at the slow corner without derates) shows where:
+
+.. code-block:: text
+
+   release 1.5: u_equalizer.u_branch_metrics.expected_i[1][0] 1.491 ns
+     clkbuf_2_0__f_clk (844.8, 457.4) 0.463 -> clkbuf_3_0__f_clk (1395.8, 366.7) 0.628
+     -> clkbuf_leaf_6_clk (1319.0, 419.6) 0.755 -> u_eq_table_gate (1103.0, 491.4) 0.979
+     -> clkbuf_0__00346_ (1094.4, 502.7) 1.179 -> clkbuf_3_1__f__00346_ (1066.6, 536.8) 1.336
+     -> clkbuf_leaf_8__00346_, sg13g2_buf_4 (931.2, 517.9) 1.490
+   release 1.2: u_capture_control.write_samples[66] 1.446 ns, behind u_write_gate
+
+The latest registers of release 1.5 sit behind the equalizer table's
+clock gate. The tree feeds that gate from a branch that first runs about
+550 um east and then comes back west, and the gate itself stands about
+170 um east of its registers, so its subtree spends about 0.5 ns from the
+gate to the leaves, against about 0.5 ns behind release 1.2's write gate
+over shorter wires. Placing the gate next to its registers, or feeding it
+from the west branch, would likely recover the margin; neither was tried,
+since the bound is met. Attempt A's routed tree read 1.475 ns. The bound of
 1.5 ns is met with 9 ps to spare.
 
 The ECO round on the routed database (``flow/eco.tcl``, the block's
@@ -188,6 +207,7 @@ Not checked or open
 
 * The clock insertion of 1.491 ns leaves 9 ps under the bound, and the
   plan's estimate (about 0.03 ns below release 1.2's) was wrong by 0.075
-  ns. The cause was not analysed.
+  ns. The latest path runs behind the equalizer table's clock gate, fed
+  from a branch that detours east; no fix was tried.
 * The routing budget was met within one crowded edge and 0.1 point of
   Metal4, not in full.
