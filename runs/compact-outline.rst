@@ -119,13 +119,14 @@ report's parasitics, at the slow corner without derates) shows where:
    release 1.2: u_capture_control.write_samples[66] 1.446 ns, behind u_write_gate
 
 The latest registers of release 1.5 sit behind the equalizer table's
-clock gate. The tree feeds that gate from a branch that first runs about
-550 um east and then comes back west, and the gate itself stands about
-170 um east of its registers, so its subtree spends about 0.5 ns from the
-gate to the leaves, against about 0.5 ns behind release 1.2's write gate
-over shorter wires. Placing the gate next to its registers, or feeding it
-from the west branch, would likely recover the margin; neither was tried,
-since the bound is met. Attempt A's routed tree read 1.475 ns. The bound of
+clock gate, fed from a trunk branch that first runs about 550 um east. The
+trunk reaches the last buffer before the gate at 0.755 ns (release 1.2:
+0.765 ns before its write gate), and both subtrees spend about 0.51 ns from
+the gate to the leaves. The difference lies in the hop into the gate:
+216 um west and 72 um north to a gate that stands about 170 um east of
+its registers, 0.224 ns against 0.175 ns. Placing the gate next to its
+registers, or feeding it from the west branch, would likely recover the
+margin. Neither was tried, since the bound is met. Attempt A's routed tree read 1.475 ns. The bound of
 1.5 ns is met with 9 ps to spare.
 
 The ECO round on the routed database (``flow/eco.tcl``, the block's
