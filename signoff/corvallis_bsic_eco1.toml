@@ -102,18 +102,24 @@ reason = "scan_mode bypasses the reset synchronizers in test modes"
 extra_rules = false
 
 # S missing from one bit of K, planted in the patched RTL's copy
+# Past 3 GB of project and build, a fault's copy holds built files over 1 MB only where they are named: the two
+# case files of the patched copy over 1 MB, which the bench reads through +cases, are named under needs.
 [[fault]]
 patch = "eco/faults/coh_blocks_bit0.patch"
 fails = "bench"
+needs = ["build/eco1/src/tests/cases/search_sweep/events.hex", "build/eco1/src/tests/cases/turns/events.hex"]
 
 [[fault]]
 patch = "eco/faults/coh_blocks_bit1.patch"
 fails = "bench"
+needs = ["build/eco1/src/tests/cases/search_sweep/events.hex", "build/eco1/src/tests/cases/turns/events.hex"]
 
 [[fault]]
 patch = "eco/faults/coh_blocks_bit2.patch"
 fails = "bench"
+needs = ["build/eco1/src/tests/cases/search_sweep/events.hex", "build/eco1/src/tests/cases/turns/events.hex"]
 
 [[fault]]
 patch = "eco/faults/coh_blocks_bit3.patch"
 fails = "bench"
+needs = ["build/eco1/src/tests/cases/search_sweep/events.hex", "build/eco1/src/tests/cases/turns/events.hex"]
