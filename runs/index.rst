@@ -296,3 +296,12 @@ and fast corners where the run had a clock tree.
      - 6 edges over at the first route, 41 crowded; 0 after the rounds
      - 0, extra rules 0 (record DRC and density)
      - 1,712,667 (die)
+   * - release-1.5 (record release-1.5)
+     - 8d7be44; 473ca3b from release 1.2's release run on
+     - whole sign-off of releases 1.1, 1.2, 1.3 and 1.5 (SIGNOFF PASS each); release run of 1.1 (SIGNOFF PASS); release run of 1.2 at 8d7be44 (SIGNOFF FAIL, faults 3 of 4: the fault copies of a project over 3 GB lacked two case files); release runs of 1.2, 1.3 and 1.5 at 473ca3b in the same checkout (SIGNOFF PASS each); views 17 of 17 each; layouts byte for byte, 1.5 equal to the working build
+     - +0.876 (1.5), +0.198 (1.3), +1.227 (1.1, 1.2)
+     - 0
+     - +0.114 (1.5, fast), +0.118 (1.3, fast), +0.117 (1.1, 1.2, fast)
+     - 0
+     - 0 (extra rules not run again)
+     - 1,712,667 (1.5 die), 2,015,399 (1.1 to 1.3 die)

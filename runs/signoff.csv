@@ -31,6 +31,22 @@ corvallis_bsic_140,setup_slack_ns,0.198018
 corvallis_bsic_140,synth_cells,43714
 corvallis_bsic_140,timed_endpoints,34124
 corvallis_bsic_140,wire_length_um,2.32203e+06
+corvallis_bsic_compact,bench_burst_cycles,3295
+corvallis_bsic_compact,bench_latency_cycles,210
+corvallis_bsic_compact,bench_wait_cycles,612
+corvallis_bsic_compact,cell_area_um2,816743
+corvallis_bsic_compact,core_area_um2,1.66709e+06
+corvallis_bsic_compact,die_area_um2,1.71267e+06
+corvallis_bsic_compact,excepted_endpoints,11567
+corvallis_bsic_compact,exceptions,26
+corvallis_bsic_compact,hold_slack_ns,0.114352
+corvallis_bsic_compact,max_delays_ns,8.695
+corvallis_bsic_compact,period_ns,8.695
+corvallis_bsic_compact,power_mw,22.0519
+corvallis_bsic_compact,setup_slack_ns,0.876261
+corvallis_bsic_compact,synth_cells,43495
+corvallis_bsic_compact,timed_endpoints,34124
+corvallis_bsic_compact,wire_length_um,2.2479e+06
 corvallis_bsic_eco1,bench_burst_cycles,3295
 corvallis_bsic_eco1,bench_latency_cycles,210
 corvallis_bsic_eco1,bench_wait_cycles,612
