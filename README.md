@@ -6,27 +6,49 @@ channelizer, reports each carrier's RSSI in quarter-dB steps, detects the
 frequency-correction burst and returns its frequency offset, captures the
 synchronization burst one frame later, equalizes it with a 16-state
 soft-output Viterbi equalizer, decodes it, checks its CRC and reports the
-BSIC and reduced frame number. It is one flat IHP SG13G2 hard macro of
-1,795.20 by 1,122.66 um with five SRAM macros, delivered in two speed
-grades on the same pins and outline: release 1.2 at 115 MHz and release 1.3
-at 140 MHz, both at the slow corner.
+BSIC and reduced frame number. It is one flat IHP SG13G2 hard macro with
+five SRAM macros, delivered in three implementations of one function, all
+at the slow corner: release 1.2 at 115 MHz and release 1.3 at 140 MHz on
+the same pins and outline of 1,795.20 by 1,122.66 um, and release 1.5 at
+115 MHz on the same pins and pin order in a compact outline of 1,653.60 by
+1,035.72 um, 85% of the area.
 
-| release 1.2, 115 MHz | release 1.3, 140 MHz |
-|---|---|
-| ![Routed layout of release 1.2](runs/layout.png) | ![Routed layout of release 1.3](runs/layout-140.png) |
+| release 1.2, 115 MHz | release 1.3, 140 MHz | release 1.5, 115 MHz, compact |
+|---|---|---|
+| ![Routed layout of release 1.2](runs/layout.png) | ![Routed layout of release 1.3](runs/layout-140.png) | ![Routed layout of release 1.5](runs/layout-compact.png) |
 
 ## Release
 
-Release 1.2 (115 MHz) and release 1.3 (140 MHz) are the hand-offs. Release
-1.4 (commit 2775793) changes no RTL and no layout: it closes gaps of the
-testbench, its cases and the sign-off configurations, and signs the three
-layouts off again. Its figures come from one
-`make release SIGNOFF_ARGS=--record` in a clean checkout of 2775793 (run
-[release-1.4](runs/release-1.4.rst)). It rebuilt the layouts of releases
-1.1, 1.2 and 1.3 byte for byte and gave **SIGNOFF PASS** for all three in
-the whole sign-off and in the release runs, 17 of 17 in the views' check of
-each, and every further mutant draw within both bars.
+Releases 1.2 (115 MHz), 1.3 (140 MHz) and 1.5 (115 MHz, compact) are the
+hand-offs. Release 1.5 (commit 473ca3b) adds a third layout of release
+1.2's function, in a die of 1,712,667 um2 against the goal of 1,713,000
+um2 (85% of release 1.2's), on release 1.2's pin edges and pin order. Its
+figures come from `make release SIGNOFF_ARGS=--record` in a clean
+checkout of 8d7be44 (run [release-1.5](runs/release-1.5.rst)). That run
+rebuilt the layouts of releases 1.1, 1.2 and 1.3 byte for byte, gave
+SIGNOFF PASS for all four releases in the whole sign-off and for release
+1.1 in its release run, and then stopped: release 1.2's release run caught
+3 of its 4 planted faults, since with release 1.5's build the project
+passed 3 GB and the sign-off's copies of it left out two case files that
+the bench reads. 473ca3b names those files in release 1.2's faults, and
+nothing else in its configuration changed. The rest of the release target
+ran by hand in the same checkout at 473ca3b: release 1.2's release run
+then gave SIGNOFF PASS with 4 of 4 faults caught, and so did the release
+runs of releases 1.3 and 1.5. The views' check gave 17 of 17 for each
+release, and `make layout-sums` held all eight sums.
 
+- **Release 1.5** (commit 473ca3b, records
+  [compact outline](runs/compact-outline.rst) and
+  [release-1.5](runs/release-1.5.rst)) builds release 1.2's patched sources
+  and constraints into the compact outline (plan in the specification,
+  section Compact outline; design review R63 to R76): release 1.2's
+  synthesized netlist, the same macro arrangement in a core of 1,633.44 by
+  1,020.60 um, halos narrowed to 20 um on the SRAM edges without pins, a
+  target density of 0.70 and a routability target of 75%, chosen from
+  three attempts at the first global route. Its layout is
+  `build/grade_compact/flow/final`. It also adds case `correction_drops`
+  with a model of dropped corrections, and a fifth window of case `faint`,
+  which catch two survivors of the further mutant draws.
 - **Release 1.4** (commit 2775793, record [release-1.4](runs/release-1.4.rst))
   drives `tdma_frame` as the chip's timer, one timer for all carriers that
   never steps back, across chained cases too, with cases of a timer jump
@@ -55,9 +77,9 @@ each, and every further mutant draw within both bars.
 - Release 1.0 is commit 4a17819 (record [release-1.0](runs/release-1.0.rst)).
 
 A clone carries no tags, so releases are named by commit. The commits
-after 2775793 change only documents, run records (with
-`runs/signoff.csv`) and the model's own test of timer positions
-(`tests/test_model.py`, which `make ci` runs and the sign-off does not).
+after 473ca3b change only documents, run records (with
+`runs/signoff.csv`) and the list of layout sums, which gained release
+1.5's DEF and GDS (`tests/cases/layout_sums/releases.md5`).
 
 The requirements end the job when the final run signs off and the netlist
 matches the reference model bit for bit on a back-to-back workload of 32
@@ -69,77 +91,96 @@ reference model's (gatesim, 24 of 24 items). All 32 bursts decode.
 
 ## Targets and results
 
-| target | specification | release 1.2 (115 MHz) | release 1.3 (140 MHz) |
-|---|---|---|---|
-| core clock, slow corner | 8.695 ns (1.2), 7.142 ns (1.3) | setup slack +1.227 ns slow, +3.360 ns fast | +0.198 ns slow, +2.044 ns fast |
-| hold | not negative, slow and fast | +0.346 ns slow, +0.117 ns fast | +0.337 ns slow, +0.118 ns fast |
-| ring clock, scan shift | 50 ns; 25 MHz | met (shift setup +2.604 ns slow) | met (shift setup +2.079 ns slow) |
-| port budgets | 3.5, 3.9 and 20 ns from the mean clock arrival | met; port skew 0.055 ns | met; port skew 0.056 ns |
-| burst cycles | at most 3,300 | 3,295 | 3,295 |
-| latency, estimate to report | at most 300 cycles | 210 | 210 |
-| power, workload run, typical corner | at most 26.8 mW (1.2), 32.6 mW (1.3) | 21.90 mW | 26.74 mW (about 190 pJ a cycle for both) |
-| die area | at most 2,015,400 um2 | 2,015,399 um2 (1,795.20 x 1,122.66 um) | the same outline and pins |
-| cells | ceiling 64,000 | 43,495 synthesized from the patched RTL; 50,083 placed | 43,714 synthesized at high effort; 50,955 placed |
-| clock gates | (reported) | 62 bank and 7 unit gates; 5,294 of 5,682 flip-flops behind a gate | the same |
-| static IR drop | at most 3% per rail | 0.082%; 0.084% and 0.140% fed at TopMetal2 straps every 180 and 540 um | 0.109%; 0.114% and 0.153% |
-| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules clean too (run once, 3,328 s) | clean; the kit's extra DRC rules clean too (run once, 2,938 s) |
-| density (kit's rules, block alone) | (run once each) | 12 rules under their minimum: the block has no fill | the same 12 rules |
-| clock tree (own check) | insertion at most 1.5 ns, skew at most 0.3 ns | 1.446 ns, 0.148 ns | 1.458 ns, 0.141 ns; capture-buffer SRAMs 0.457 and 0.472 ns ahead of their read registers (0.40 to 0.80) |
-| scan (own check) | every chain shifts | nine chains, 680 or 681 on `clk`, 236 on `ring_clk` | the same |
-| reset (own check) | no control output unknown after reset | passes | passes |
-| coverage | 90% of lines and branches | 99.8%, 99.3% | 99.8%, 99.3% |
-| mutants, default draw | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (29 and 19 by the design's own bench) | 29 of 30, 20 of 20 (29 and 19 by the design's own bench) |
-| mutants, draws 1, 2 and 3 (`--seed`) | each within both bars | 26, 29 and 28 of 30; 17, 17 and 18 of 20 (release 1.1's RTL: 26, 29, 28; 16, 17, 18) | release 1.2's RTL, as for release 1.2 |
-| drop-in | pins, pin order and outline of 1.2 | (reference) | equal (frozen check); abstract pins and SRAM places equal |
-| sign-off | SIGNOFF PASS | whole run SIGNOFF PASS, 31 checks; release run SIGNOFF PASS, 32 checks | whole run SIGNOFF PASS, 30 checks; release run SIGNOFF PASS, 31 checks |
+| target | specification | release 1.2 (115 MHz) | release 1.3 (140 MHz) | release 1.5 (115 MHz, compact) |
+|---|---|---|---|---|
+| core clock, slow corner | 8.695 ns (1.2, 1.5), 7.142 ns (1.3) | setup slack +1.227 ns slow, +3.360 ns fast | +0.198 ns slow, +2.044 ns fast | +0.876 ns slow, +3.377 ns fast |
+| hold | not negative, slow and fast | +0.346 ns slow, +0.117 ns fast | +0.337 ns slow, +0.118 ns fast | +0.388 ns slow, +0.114 ns fast |
+| ring clock, scan shift | 50 ns; 25 MHz | met (shift setup +2.604 ns slow) | met (shift setup +2.079 ns slow) | met (shift setup +2.624 ns slow) |
+| port budgets | 3.5, 3.9 and 20 ns from the mean clock arrival | met; port skew 0.055 ns | met; port skew 0.056 ns | met; port skew 0.066 ns |
+| burst cycles | at most 3,300 | 3,295 | 3,295 | 3,295 |
+| latency, estimate to report | at most 300 cycles | 210 | 210 | 210 |
+| power, workload run, typical corner | at most 26.8 mW (1.2, 1.5), 32.6 mW (1.3) | 21.90 mW | 26.74 mW (about 190 pJ a cycle for both) | 22.05 mW |
+| die area | at most 2,015,400 um2 (1.2, 1.3), 1,713,000 um2 (1.5) | 2,015,399 um2 (1,795.20 x 1,122.66 um) | the same outline and pins | 1,712,667 um2 (1,653.60 x 1,035.72 um; goal at most 1,713,000) |
+| cells | ceiling 64,000 | 43,495 synthesized from the patched RTL; 50,083 placed | 43,714 synthesized at high effort; 50,955 placed | 43,495 synthesized (release 1.2's netlist); 50,261 placed |
+| clock gates | (reported) | 62 bank and 7 unit gates; 5,294 of 5,682 flip-flops behind a gate | the same | the same |
+| static IR drop | at most 3% per rail | 0.082%; 0.084% and 0.140% fed at TopMetal2 straps every 180 and 540 um | 0.109%; 0.114% and 0.153% | 0.115%; 0.125% and 0.143% |
+| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules clean too (run once, 3,328 s) | clean; the kit's extra DRC rules clean too (run once, 2,938 s) | clean; the kit's extra DRC rules clean too (run once, 2,282 s) |
+| density (kit's rules, block alone) | (run once each) | 12 rules under their minimum: the block has no fill | the same 12 rules | the same 12 rules |
+| clock tree (own check) | insertion at most 1.5 ns, skew at most 0.3 ns | 1.446 ns, 0.148 ns | 1.458 ns, 0.141 ns; capture-buffer SRAMs 0.457 and 0.472 ns ahead of their read registers (0.40 to 0.80) | 1.491 ns, 0.149 ns |
+| scan (own check) | every chain shifts | nine chains, 680 or 681 on `clk`, 236 on `ring_clk` | the same | the same |
+| reset (own check) | no control output unknown after reset | passes | passes | passes |
+| coverage | 90% of lines and branches | 99.9%, 99.5% (release 1.1's RTL: 99.8%, 99.1%) | 99.9%, 99.5% | 99.9%, 99.5% |
+| mutants, default draw | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (29 and 19 by the design's own bench) | 29 of 30, 20 of 20 (29 and 19 by the design's own bench) | 29 of 30, 20 of 20 |
+| mutants, draws 1, 2 and 3 (`--seed`) | each within both bars | 26, 29 and 28 of 30; 17, 18 and 19 of 20 (release 1.1's RTL: 26, 29, 28; 16, 18, 19) | release 1.2's RTL, as for release 1.2 | release 1.2's RTL, as for release 1.2 |
+| drop-in | pins, pin order and outline of 1.2 | (reference) | equal (frozen check); abstract pins and SRAM places equal | pin edges and order of 1.2 (frozen check, 0 changes); abstract pins in 1.2's order, 243 of 243 |
+| sign-off | SIGNOFF PASS | whole run SIGNOFF PASS, 31 checks; release run SIGNOFF PASS, 32 checks | whole run SIGNOFF PASS, 30 checks; release run SIGNOFF PASS, 31 checks | whole run SIGNOFF PASS, 30 checks; release run SIGNOFF PASS, 31 checks |
 
 The power figure is the sign-off's, on the activity of the bench's
 `workload` run (a beat every four cycles and 32 SCH bursts back to back)
 on the routed netlist, with `clk` at the configuration's period; since
 release 1.4 the workload's `tdma_frame` counts as the chip's timer does.
-Every figure comes from run release-1.4, except the extra DRC rules and the
+Every figure comes from run release-1.5, except the extra DRC rules and the
 density check, which ran once on the same GDS bytes in a working build
 (record [DRC and density](runs/drc-density.rst)), and the IR drop with the
-chip's feeds, which ran once on the same layouts in a working build with
-the workload before release 1.4 (record release-1.4). The [run table](runs/index.rst)
+chip's feeds, which ran once on the same layouts in working builds, for
+releases 1.2 and 1.3 with the workload before release 1.4 (records
+release-1.4 and [compact outline](runs/compact-outline.rst)). The [run table](runs/index.rst)
 lists the runs that led there, and `runs/signoff.csv` holds the sign-off's
 own figures of each configuration.
 
 ## Status
 
-**Releases 1.2 (115 MHz) and 1.3 (140 MHz) are signed off on the
-testbench of release 1.4, and both are the hand-offs.** One `make release`
-from a clean checkout of 2775793 gave SIGNOFF PASS for release 1.1
-(`signoff/corvallis_bsic.toml`), release 1.2
-(`signoff/corvallis_bsic_eco1.toml`, whose faults check plants S missing
-from each bit of K) and release 1.3 (`signoff/corvallis_bsic_140.toml`,
+**Releases 1.2 (115 MHz), 1.3 (140 MHz) and 1.5 (115 MHz, compact) are
+the hand-offs.** `make release SIGNOFF_ARGS=--record` from a clean
+checkout of 8d7be44, completed by hand at 473ca3b (record release-1.5),
+gave SIGNOFF PASS for release 1.1 (`signoff/corvallis_bsic.toml`), release
+1.2 (`signoff/corvallis_bsic_eco1.toml`, whose faults check plants S
+missing from each bit of K), release 1.3 (`signoff/corvallis_bsic_140.toml`,
 whose frozen check holds its pins, pin order and outline to release 1.2's
-layout), in the whole sign-off and in every release run. `signoff/pending`
-is empty. The mutants check passed on the default draw in each run and on
-draws 1, 2 and 3 of release 1.1's RTL and release 1.2's patched copy. The
-project's own checks pass on all three layouts: scan shift through the nine
-chains, the four-state reset simulation, the floorplan and scan targets,
-clock insertion and skew (and the lead of the early SRAM clocks on release
-1.3), utilization, the timing exceptions and the clock gates against the
-specification's table. `make layout-sums` holds the rebuilt DEF and GDS of
-all three releases to their sums. The equivalence checker proves the routed
-netlists of releases 1.2 and 1.3 equal to the patched RTL.
+layout) and release 1.5 (`signoff/corvallis_bsic_compact.toml`, whose
+frozen check holds its pin order to release 1.2's layout and whose goal is
+a die of at most 1,713,000 um2), in the whole sign-off and in the release
+runs, after a first release run of release 1.2 failed on its faults check
+(3 of 4). `signoff/pending` is empty. The mutants check
+passed on the default draw in each run and on draws 1, 2 and 3 of release
+1.1's RTL and release 1.2's patched copy. The project's own checks pass on
+all four layouts: scan shift through the nine chains, the four-state reset
+simulation, the floorplan and scan targets, clock insertion and skew (and
+the lead of the early SRAM clocks on release 1.3), utilization, the timing
+exceptions and the clock gates against the specification's table. `make
+layout-sums` holds the rebuilt DEF and GDS of all four releases to their
+sums. The equivalence checker proves the routed netlists of releases 1.2,
+1.3 and 1.5 equal to the patched RTL.
 
 Left open, and written down in the run records:
 
-- Mutants: three survivors of the further draws (the dropped-correction
-  count past seven, a load in the cycle of a capture's last write, table
-  entry 0's Q part) are shown at a port by scratch cases that the bench does
-  not hold yet. Draw 1 catches 26 of 30, exactly the bar. Mutant 26 of the
+- Release run: no single `make release` from a clean checkout ran from
+  start to end for release 1.5. The one at 8d7be44 stopped at release
+  1.2's release run, on the faults check, and the rest of the target ran
+  by hand at 473ca3b in the same checkout (record release-1.5).
+- Release 1.2's configuration gained `needs` lines in its four faults, so
+  that the sign-off's copies of a project over 3 GB hold the two case files
+  over 1 MB that the bench reads. Its checks and bars are unchanged.
+- Mutants: survivor 3/6 of the further draws (a load in the cycle of a
+  capture's last write) is shown at a port by a scratch case but has no
+  case in `tests/cases`, because the locked bench gives every case's
+  events alone. Draw 1 catches 26 of 30, exactly the bar. Mutant 26 of the
   default draw rests on a bench assertion, not a proof, and mutant 97 is
   caught only by the gate-watch bench, since no port shows it (record
   [mutant draws](runs/mutant-draws.rst)).
+- Release 1.5: clock insertion of 1.491 ns against the bound of 1.5 ns (9
+  ps of margin); the plan's routing budget met within one crowded edge and
+  0.1 point of Metal4; IR drop of 0.115%, above the plan's estimate of
+  about 0.09%; the outline sized from the area goal, not from the
+  requirements' starting utilization of 54%, which would need 15% more
+  area (record [compact outline](runs/compact-outline.rst), design review
+  R64).
 - Density: the block carries no fill, so on its own it misses the kit's
   minimum densities on Activ, Metal1 to Metal5 and TopMetal1 (and
-  TopMetal2, which it leaves to the chip), in both hand-offs. The chip's
-  fill must cover it (integration notes, Placement). The kit's density
-  rules are not among the sign-off's checks, which note that density was
-  not checked.
+  TopMetal2, which it leaves to the chip), in all three hand-offs. The
+  chip's fill must cover it (integration notes, Placement). The kit's
+  density rules are not among the sign-off's checks, which note that
+  density was not checked.
 - Release 1.3's clock insertion is 1.458 ns against the bound of 1.5 ns,
   and holds only at a routability target of 75%, with a tap of the tree
   1,320 um from the SRAMs.
@@ -148,8 +189,9 @@ Left open, and written down in the run records:
   case.
 - The cell count is about 43,500 at two correlator lanes, against the
   32,000 first planned for four.
-- The rtl check rests part of its compare points on random cycles (899 of
-  18,151 on release 1.1, 908 and 915 of 18,157 on releases 1.2 and 1.3).
+- The rtl check rests part of its compare points on random cycles (in run
+  release-1.5's whole runs: 899 of 18,151 on release 1.1, 908, 915 and 895
+  of 18,157 on releases 1.2, 1.3 and 1.5).
 - No proof relates the gated netlist to release 1.0's RTL; function rests
   on the bench, gatesim and the equivalence of each netlist with the RTL.
 
@@ -166,14 +208,16 @@ port arcs of both clocks, the routed netlist, SPEF at both corners, the SDC
 of each mode and the pin order file. Its own check holds every Liberty arc
 to the routed timing within the larger of 10 ps and 1%, the LEF's pins to
 the pin order file and the routed DEF, and fails first on damaged copies.
-`make eco-views` builds release 1.2's views into `build/eco1/flow/views/`
-and `make grade-views` release 1.3's into `build/grade_140/flow/views/`, by
-the same rules. The latter also compares release 1.3's abstract view pin by
+`make eco-views` builds release 1.2's views into `build/eco1/flow/views/`,
+`make grade-views` release 1.3's into `build/grade_140/flow/views/` and
+`make compact-views` release 1.5's into `build/grade_compact/flow/views/`,
+by the same rules. Release 1.5's pin order file equals release 1.2's, and
+its abstract's pins are compared with release 1.2's by edge and order. The latter also compares release 1.3's abstract view pin by
 pin, supply pins included, and its SRAM places with release 1.2's, after a
 first run on a damaged view and a moved SRAM. The
 [integration notes](doc/integration.rst) give placement, power, clocks,
-port timing, resets, the ring and scan hookup, and what release 1.3
-changes for the chip.
+port timing, resets, the ring and scan hookup, and what releases 1.3 and
+1.5 change for the chip.
 
 ## Building and testing
 
@@ -186,9 +230,10 @@ check, the synthesized netlist's clock gates against the specification's
 table, the scan shift and four-state reset simulations of the placed
 netlist, for release 1.2 the testbench with mutants and coverage on the
 patched copy and the equivalence of the patched RTL with its synthesized
-netlist, and for release 1.3 its synthesis and placement, the early
-sign-off run and the equivalence of its placed netlist with the patched
-RTL.
+netlist, for release 1.3 its synthesis and placement, the early sign-off
+run and the equivalence of its placed netlist with the patched RTL, and,
+on four cores beside all that, for release 1.5 its synthesis and
+placement, its floorplan check and the equivalence of its placed netlist.
 
 | target | what it does |
 |---|---|
@@ -197,9 +242,9 @@ RTL.
 | `make synth`, `make floorplan`, `make place` | the flow's stages, each rerun only when its inputs change |
 | `make equivalence`, `make early`, `make check-floorplan` | the checks of the placed design |
 | `make layout` | the whole flow from the RTL to the GDS, with the congestion map |
-| `make signoff` | the layouts, the project's own checks, the whole sign-off runs of releases 1.1, 1.2 and 1.3, the layout sums and the further mutant draws |
+| `make signoff` | the layouts, the project's own checks, the whole sign-off runs of releases 1.1, 1.2, 1.3 and 1.5, the layout sums and the further mutant draws |
 | `make views` | the hand-off views and their check |
-| `make release` | `make signoff`, the release runs and the views of the three releases |
+| `make release` | `make signoff`, the release runs and the views of the four releases |
 | `make ir-feeds` | the IR drop with the supplies fed only at TopMetal2 crossings (`FEED_CONFIG`, `FEED_DEF` and `FEED_OUT` name another release) |
 | `make check-gates` | the synthesized netlist's clock gates against the specification's table |
 | `make extra-drc` | the kit's extra DRC rules through the sign-off's drc check (about 50 minutes; `EXTRA_DRC_CONFIG` names the release's configuration) |
@@ -211,7 +256,10 @@ RTL.
 | `make grade-ci`, `make grade-layout` | release 1.3: synthesis, placement and their checks; the whole layout (`make GRADE=140 TARGET` runs any flow target for it) |
 | `make grade-checks`, `make grade-signoff` | release 1.3: the project's own checks on its layout; with the equivalence of its routed netlist and the whole sign-off run |
 | `make grade-views`, `make grade-mutants` | release 1.3: the hand-off views with the comparison against release 1.2's; bench, mutants and coverage |
-| `make layout-sums` | the DEF and GDS of releases 1.1, 1.2 and 1.3 against the sums of their release runs |
+| `make compact-ci`, `make compact-layout` | release 1.5: synthesis, placement, the floorplan check with its own settings and the equivalence of the placed netlist; the whole layout (`make GRADE=compact TARGET` runs any flow target for it) |
+| `make compact-checks`, `make compact-signoff` | release 1.5: the project's own checks on its layout; with the equivalence of its routed netlist and the whole sign-off run |
+| `make compact-views` | release 1.5: the hand-off views, with the pin order file and the abstract's pin edges and order held to release 1.2's |
+| `make layout-sums` | the DEF and GDS of each release against the sums of its release run |
 | `make mutant-draws` | the mutants check with `--seed 1`, `2` and `3` on the RTL and on release 1.2's patched copy, each held to both bars |
 | `make density` | the kit's density rules on a GDS (`DENSITY_GDS`), with a report of each rule |
 
@@ -243,6 +291,12 @@ three. Before release 1.2's release run it makes release 1.2's synthesis
 again by its own settings, which is a no-op unless another target has
 replaced it.
 
+Release 1.5 builds the same way: `make GRADE=compact` reads
+`flow/grade_compact.mk`, takes release 1.2's patched sources and
+constraints, and writes to `build/grade_compact`. `make signoff` runs
+`make compact-signoff` after release 1.3's, and `make release` its release
+run and views.
+
 ## Tools
 
 The project needs the sign-off command `signoff`, which judges the design
@@ -255,10 +309,10 @@ steps they run are described in the [tool notes](tools/README.rst).
 
 | document | content |
 |---|---|
-| [Specification](doc/specification.rst) | units, formats, arithmetic, budgets, clocking, floorplan, the 140 MHz grade |
+| [Specification](doc/specification.rst) | units, formats, arithmetic, budgets, clocking, floorplan, the 140 MHz grade, the compact outline |
 | [Interface](doc/interface.rst) | ports, the frame timer, register ring, report formats, resets, contention |
-| [Integration notes](doc/integration.rst) | placement, power, clocks, port timing, resets, ring, scan |
-| [Design review](doc/design_review.rst) | the review findings R1 to R62 and their coverage |
+| [Integration notes](doc/integration.rst) | placement, power, clocks, port timing, resets, ring, scan, and what releases 1.3 and 1.5 change |
+| [Design review](doc/design_review.rst) | the review findings R1 to R76 and their coverage |
 | [Reference model](model/README.rst) | the model and the test cases |
 | [Layout flow](flow/README.rst) | the layout flow's stages and settings |
 | [Runs](runs/index.rst) | the runs and their records |
