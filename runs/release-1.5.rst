@@ -185,7 +185,9 @@ CI
 --
 
 ``.ci/run`` passed with an empty HOME on a clean clone of 8d7be44 in 1,151
-s (19.2 minutes), beside this release run. It runs release 1.5's
+s (19.2 minutes), beside this release run, and on a clean clone of
+fb6cf03, after the fix and the records, in 1,121 s (18.7 minutes) on an
+otherwise idle machine. It runs release 1.5's
 synthesis, placement, floorplan check and equivalence of the placed
 netlist on four cores beside the rest.
 
