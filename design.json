@@ -50,7 +50,7 @@
       "+test=aligned",
       "+test=core_reset_even,core_reset_odd",
       "+test=ring_reset_even,ring_reset_odd,ring_status,ring_cut,status_age",
-      "+test=saturation,marginal,interference,faint",
+      "+test=saturation,marginal,interference,faint,tail_tie",
       "+test=fcch_offsets",
       "+test=levels",
       "+test=closed_loop,correction_drops",

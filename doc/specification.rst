@@ -673,11 +673,20 @@ and the other predecessor q, ``r = min(15, delta >> 5)`` and
 After position n (n >= 15) the entry 15 of the row of state arg(n) gives
 position n - 15. The row of a state other than the best one, such as
 arg(n - 2), can belong to a path that has not merged with the best path
-within 15 positions after clamped steps, and then gives wrong bits. After position 147, positions 133 to 147 are taken from the
-row of state arg(147). Only the 78 coded positions are passed on, in order:
-c(0..38) from positions 3 to 41 and c(39..77) from positions 106 to 144.
-Each leaves as a 5-bit signed soft bit, ``+rel`` for hard bit 0 and ``-rel``
-for hard bit 1 (a reliability of 0 gives 0).
+within 15 positions after clamped steps, and then gives wrong bits.
+
+After position 147, positions 133 to 147 are taken from the row of state
+arg(147), with one exception. Position 144 takes the reliability ``min(15,
+d >> 5)``, where d is the modulo difference of m(0) and m(1) after position
+147 (``(m(0) - m(1)) mod 4096``, or 4096 less that when it is 2048 or
+more). States 0 and 1 are the two whose bits 145 to 147 are the tail, and
+they differ only in position 144, which entry 3 of every row holds at
+reliability 15 by construction.
+
+Only the 78 coded positions are passed on, in order: c(0..38) from
+positions 3 to 41 and c(39..77) from positions 106 to 144. Each leaves as a
+5-bit signed soft bit, ``+rel`` for hard bit 0 and ``-rel`` for hard bit 1
+(a reliability of 0 gives 0).
 
 Decoder
 -------

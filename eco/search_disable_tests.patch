@@ -1,6 +1,6 @@
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -407,3 +407,40 @@
+@@ -412,3 +412,40 @@
  sample of an SCH of ``aligned`` between eight samples before its true
  position and one sample after it. The two bursts of one occasion carry
  timer values at most a detector block (eight beats) apart.
@@ -47,12 +47,12 @@
  import sys
  from pathlib import Path
  
--from model import cases, faint_cases
-+from model import cases, faint_cases, search_bounds
+-from model import cases, faint_cases, tail_cases
++from model import cases, faint_cases, search_bounds, tail_cases
  from model.block import BEAT, CORE_RESET, ModelError
  
  ROOT = Path(__file__).resolve().parent.parent / "tests" / "cases"
-@@ -34,6 +34,8 @@
+@@ -36,6 +36,8 @@
      "search_clear": cases.search_clear,
      "search_ring_reset": cases.search_ring_reset,
      "search_core_reset": cases.search_core_reset,
@@ -61,7 +61,7 @@
  }
  
  CYCLE_LIMITS = {"workload": 200_000, "aligned": 80_000, "fcch_offsets": 80_000, "marginal": 90_000,
-@@ -63,6 +65,7 @@
+@@ -65,6 +67,7 @@
          "meta.hex": [f"{value:08x}" for value in
                       (len(case.events), len(case.fc), len(case.reports), case.flags)],
      }

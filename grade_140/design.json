@@ -72,7 +72,7 @@
       "+test=aligned,search_sweep +cases=build/eco1/src/tests/cases +period_ns=7.142",
       "+test=core_reset_even,core_reset_odd,search_core_reset +cases=build/eco1/src/tests/cases +period_ns=7.142",
       "+test=ring_reset_even,ring_reset_odd,ring_status,ring_cut,status_age,search_ring_reset +cases=build/eco1/src/tests/cases +period_ns=7.142",
-      "+test=saturation,marginal,interference,faint +cases=build/eco1/src/tests/cases +period_ns=7.142",
+      "+test=saturation,marginal,interference,faint,tail_tie +cases=build/eco1/src/tests/cases +period_ns=7.142",
       "+test=fcch_offsets,search_clear +cases=build/eco1/src/tests/cases +period_ns=7.142",
       "+test=levels,search_held +cases=build/eco1/src/tests/cases +period_ns=7.142",
       "+test=closed_loop,search_set,correction_drops +cases=build/eco1/src/tests/cases +period_ns=7.142",

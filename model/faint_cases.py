@@ -10,7 +10,7 @@ from model import receiver
 from model.receiver import (
     BRANCH_LIMIT, CODED_POSITIONS, FIRST_OFFSET, METRIC_HALF, METRIC_MASK, OFFSETS, best_state, correlate,
     correlation, decode, decoder_branch_metrics, equalize, equalizer_trace, estimate, exchange_step, initial_rows,
-    sb_entry, soft_bit, traceback, training_product,
+    sb_entry, soft_bit, tail_reliability, traceback, training_product,
 )
 
 
@@ -144,7 +144,8 @@ def state_nine_entry(buffer, headroom):
 
 
 # Positions 133 to 144 as the flush reads them, one shift of every row a
-# step, from the row of (flush_state >> 1) xor flip
+# step, from the row of (flush_state >> 1) xor flip; the entry that enters
+# the stored part (entry 4) takes the reliability of position 144
 
 def flush_entry(buffer, headroom, flip=0):
     start, taps, shift = estimate(buffer, headroom)
@@ -154,8 +155,10 @@ def flush_entry(buffer, headroom, flip=0):
         rows = exchange_step(rows, step["decisions"], step["deltas"])
     decided = list(trace["decided"])
     state = trace["steps"][-1]["current_best_state"]
+    enter = tail_reliability(trace["steps"][-1]["metrics"])
     for position in range(133, 145):
         rows = [[((row >> 3) & 1, 15)] + rows[2 * (row % 8) + (state & 1)][:15] for row in range(16)]
+        rows = [row[:4] + [(row[4][0], enter)] + row[5:] for row in rows]
         decided[position] = rows[(state >> 1) ^ flip][15]
         state >>= 1
     soft = [soft_bit(decided[position]) for position in CODED_POSITIONS]
@@ -191,7 +194,7 @@ def faint():
     table entry 0 carries the Q part of entry 12 at position 0.
     """
     config = Config.from_word(config_word(headroom=0))
-    rows_windows = [faint_window([4343, 58]), faint_window([4343, 35]), faint_window([4343, 2507])]
+    rows_windows = [faint_window([4343, 58]), faint_window([4343, 35]), faint_window([4343, 4016])]
     lanes_window = faint_window([4242, 172])
     table_window = faint_window([4343, 3414])
 

@@ -2,7 +2,7 @@ import argparse
 import sys
 from pathlib import Path
 
-from model import cases, faint_cases
+from model import cases, faint_cases, tail_cases
 from model.block import BEAT, CORE_RESET, ModelError
 
 ROOT = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -21,6 +21,7 @@ BUILDERS = {
     "marginal": cases.marginal,
     "interference": cases.interference,
     "faint": faint_cases.faint,
+    "tail_tie": tail_cases.tail_tie,
     "levels": cases.levels,
     "closed_loop": cases.closed_loop,
     "turns": cases.turns,

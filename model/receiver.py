@@ -619,6 +619,15 @@ def initial_rows():
     ]
 
 
+def tail_reliability(metrics):
+    """Reliability of position 144: the metric difference after position 147
+    of states 0 and 1, the two states that end in the tail."""
+    difference = (metrics[0] - metrics[1]) & METRIC_MASK
+    if difference >= METRIC_HALF:
+        difference = 4096 - difference
+    return min(15, difference >> 5)
+
+
 def soft_bit(entry):
     hard, reliability = entry
     return -reliability if hard else reliability
@@ -656,6 +665,7 @@ def equalizer_trace(buffer, start, taps, shift, clamp=True, bound=INPUT_BOUND, s
             decided[n - 15] = rows[state][15]
     for i in range(15):
         decided[BURST_SYMBOLS - 1 - i] = rows[state][i]
+    decided[BURST_SYMBOLS - 4] = (decided[BURST_SYMBOLS - 4][0], tail_reliability(metrics))
     return {
         "table": table,
         "steps": steps,

@@ -107,6 +107,7 @@ module equalizer (
   );
 
   // trellis
+  logic [191:0] metrics;
   logic [15:0]  decision;
   logic [175:0] delta;
   logic [3:0]   current_best_state;
@@ -120,7 +121,7 @@ module equalizer (
     .init_metrics       ('0),
     .step               (bm_valid),
     .bm                 (bm),
-    .metrics            (),
+    .metrics            (metrics),
     .decision           (decision),
     .delta              (delta),
     .best_state         (),
@@ -152,18 +153,28 @@ module equalizer (
 
   assign last_row = row_update && row_position == 8'd147;
 
-  // positions 133 to 144 leave from the row of arg(147), one shift at a time
-  logic [3:0] flush_count;
-  logic       flush;
-  logic [3:0] flush_state;
+  // positions 133 to 144 leave from the row of arg(147), one shift at a time.
+  // Position 144 takes min(15, |m(0) - m(1)| >> 5) after position 147, the
+  // metrics of the two states that end in the tail.
+  logic [3:0]  flush_count;
+  logic        flush;
+  logic [3:0]  flush_state;
+  logic [11:0] tail_difference;
+  logic [11:0] tail_magnitude;
+  logic [3:0]  flush_bound;
+
+  assign tail_difference = metrics[11:0] - metrics[23:12];
+  assign tail_magnitude  = tail_difference[11] ? -tail_difference : tail_difference;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_count <= '0;
       flush_state <= '0;
+      flush_bound <= '0;
     end else if (last_row) begin
       flush_count <= 4'd12;
       flush_state <= current_best_state;
+      flush_bound <= tail_magnitude >= 12'd480 ? 4'd15 : tail_magnitude[8:5];
     end else if (flush) begin
       flush_count <= flush_count - 4'd1;
       flush_state <= {1'b0, flush_state[3:1]};
@@ -184,6 +195,7 @@ module equalizer (
     .best_state       (current_best_state),
     .flush            (flush),
     .flush_state      (flush_state),
+    .flush_bound      (flush_bound),
     .tail_hard        (tail_hard),
     .tail_reliability (tail_reliability)
   );

@@ -7,6 +7,7 @@ module sova_exchange (
   input  logic [3:0]   best_state,
   input  logic         flush,
   input  logic [3:0]   flush_state,
+  input  logic [3:0]   flush_bound,
   output logic         tail_hard,
   output logic [3:0]   tail_reliability
 );
@@ -25,6 +26,7 @@ module sova_exchange (
     logic        pick;
     logic [10:0] difference;
     logic [3:0]  bound;
+    logic [3:0]  enter;
     logic [10:0] chosen_hard;
     logic [43:0] chosen_reliability;
     logic [10:0] differ;
@@ -32,7 +34,8 @@ module sova_exchange (
     logic [47:0] next_reliability;
 
     // a flush moves the row of flush_state one entry on, into state
-    // flush_state >> 1, with reliability 15 for the bit that enters
+    // flush_state >> 1: the bit that enters takes flush_bound, and no entry
+    // is lowered
     assign pick = flush ? flush_state[0] : decision[s];
 
     assign difference = delta[11*s +: 11];
@@ -45,13 +48,15 @@ module sova_exchange (
       end
     end
 
+    assign enter = flush ? flush_bound : bound;
+
     assign chosen_hard        = pick ? hard[P+1][10:0] : hard[P][10:0];
     assign chosen_reliability = pick ? reliability[P+1][43:0] : reliability[P][43:0];
     assign differ             = hard[P][10:0] ^ hard[P+1][10:0];
 
     // entry 4 takes over entry 3 of the predecessors, which always differ
     assign next_hard[0]          = pick;
-    assign next_reliability[3:0] = bound;
+    assign next_reliability[3:0] = enter;
 
     for (genvar i = 1; i < 12; i++) begin : g_entry
       logic [3:0] kept;

@@ -10,7 +10,7 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
-from model import cases, make_cases, receiver
+from model import cases, make_cases, receiver, tail_cases
 from model.block import (
     BEAT, DRAIN, EARLY, LATE, NOMINAL, RING_RESET, RING_WRITE, Block, CorrectionQueue, Event, ModelError,
 )
@@ -991,3 +991,32 @@ def test_interference_catches_a_stuck_group_metric_bit(monkeypatch):
     assert len(expected) == len(mutated) == 1
     (before,), (after,) = expected, mutated
     assert before >> 56 & 1 and not after >> 56 & 1
+
+
+# reliability of position 144 from the two states that end in the tail
+
+@pytest.mark.parametrize("first, second, reliability", [
+    (14, 14, 0), (0, 31, 0), (0, 32, 1), (4080, 16, 1), (16, 4080, 1), (0, 480, 15), (2048, 0, 15),
+])
+def test_tail_reliability_spot_values(first, second, reliability):
+    assert receiver.tail_reliability([first, second] + [1037] * 14) == reliability
+
+
+def test_tail_tie_leaves_position_144_unreliable():
+    window = tail_cases.tail_window()
+    start, taps, shift = estimate(window, 2)
+    assert (start, shift, taps) == (92, 12, [(1, 0), (0, 0), (1, 0), (0, 0), (-16, 7)])
+    trace = equalizer_trace(window, start, taps, shift)
+    metrics = trace["steps"][-1]["metrics"]
+    assert metrics[0] == metrics[1] and receiver.tail_reliability(metrics) == 0
+    assert trace["decided"][144] == (0, 0)
+    assert equalize(window, start, taps, shift)[76:] == [-2, 0]
+    assert back_end(window, 0, 0, 2) == tail_cases.TIE_ENTRY == 0x81F63ED988000000
+
+
+def test_tail_tie_catches_a_fixed_tail_reliability(monkeypatch):
+    case = built("tail_tie")
+    (expected,) = cases.sb_entries(case)
+    monkeypatch.setattr(receiver, "tail_reliability", lambda metrics: 15)
+    (mutated,) = [entry for entry in cases.run_events(case.events).report_entries() if entry >> 62 == 2]
+    assert expected >> 56 & 1 and mutated == expected & ~(1 << 56)
