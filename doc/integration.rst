@@ -428,7 +428,8 @@ A core reset clears the core's state, buffers, counters and report queue,
 and the core then waits for a configuration, which the ring sends by
 itself. A ring reset restores the default configuration word and sends it
 to the core, which restarts its carriers; a load that the ring reset cuts is
-taken whole or not at all. Neither reset disturbs the other side, so the
+taken whole or not at all. The status copy goes on through a core reset, so
+the ring never loads part of a copy. Neither reset disturbs the other side, so the
 resets may be released in either order. After power-up both resets must be
 asserted once.
 

@@ -437,8 +437,10 @@ Status word
    * - 63:61
      - dropped frequency corrections, saturating at 7
 
-All counters are cleared by the core reset. A capture shows a copy that is
-renewed every six ``ring_clk`` cycles (with ``clk`` faster than three times
+All counters are cleared by the core reset. The copy goes on through a core
+reset, so a capture shows either a copy from before the reset or the
+cleared counters. A capture shows a copy that is renewed every six
+``ring_clk`` cycles (with ``clk`` faster than three times
 ``ring_clk``). The ring loads the status at the ``ring_clk`` edge after the
 one that samples ``cfg_capture`` high, and the loaded status counts every
 event made 9 ``ring_clk`` cycles less 2 ``clk`` cycles (433 ns) or more

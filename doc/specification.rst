@@ -780,7 +780,10 @@ The status word crosses the other way by a second four-phase handshake
 that repeats continuously: the core copies its counters into a snapshot when
 it sees the request, and the ring copies the snapshot into its status
 register when it sees the acknowledge. The status that a capture shifts out
-is therefore at most a few hundred nanoseconds old.
+is therefore at most a few hundred nanoseconds old. The snapshot and its
+acknowledge take no reset, so the handshake goes on through a core reset and
+the snapshot holds from its copy until the ring has loaded it. The first copy
+in or after a core reset holds the cleared counters.
 
 Clocks and resets
 -----------------
@@ -788,8 +791,9 @@ Clocks and resets
 ``clk`` (115 MHz) runs everything but the ring. ``ring_clk`` (20 MHz) runs
 the ring and is asynchronous to ``clk``. Each reset is asserted
 asynchronously and released through its own ``reset_sync`` (two flip-flops),
-which ``scan_mode`` bypasses. A core reset clears all core state and the
-report queue, and makes the core wait for a configuration load. A ring reset
+which ``scan_mode`` bypasses. A core reset clears all core state but the
+status snapshot and its acknowledge, clears the report queue, and makes the
+core wait for a configuration load. A ring reset
 restores the default configuration, which then reaches the core by one
 transfer. The ring crossings are the only clock-domain crossings, and all go
 through ``sync_2ff``.
@@ -851,7 +855,8 @@ The rules for every gate:
 Bank clock gates
 ~~~~~~~~~~~~~~~~
 
-Every gate below but ``u_transfer_word_gate`` also opens in reset. Gates in
+Every gate below but ``u_transfer_word_gate`` and ``u_snapshot_gate`` also
+opens in reset. Gates in
 ``u_correlator`` and ``u_channel_estimator`` take the free clock and the
 unit enable ``corr_clk_en``, so that no register sits behind two gates. An
 enable is computed in the cycle that ends with the edge that it passes, from
@@ -1179,7 +1184,7 @@ exchange.
      - ``u_snapshot_gate``
      - snapshot
      - 64
-     - status_req_sync and not status_ack
+     - status_req_sync and not status_ack, with no reset term
      - registers
    * - ``u_config_ring``
      - ``u_sb_count_gate``

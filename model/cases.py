@@ -672,6 +672,47 @@ def reset_case(name, reset, writes):
     return with_seeds(build, range(400, 440))
 
 
+def status_reset():
+    """Core resets at clk offsets spread over a round of the status handshake.
+
+    Before each reset three carriers declare their FCCH, the last while the
+    first two hold both buffers, so the refusal count makes the snapshot
+    nonzero. The status check before each reset ends on a ring_clk edge,
+    and each reset follows its check by 3 clk cycles more than the one
+    before. The offsets span 42 clk cycles, which is a round of six ring_clk
+    cycles at the fastest grade's clock and more at the nominal one.
+    """
+    tags = (3, 14, 25)
+    leads = (40, 60, 80)
+    offsets = range(4, 47, 3)
+
+    def build(seed):
+        schedule = Schedule(seed)
+        for number, gap in enumerate(offsets):
+            group = []
+            for tag, lead in zip(tags, leads):
+                rng = np.random.default_rng([seed, number, tag])
+                group.append(gsm_carrier(tag, rng, ("normal", "fcch", "normal"), FRAME_SAMPLES - lead,
+                                         random_radio(rng)))
+            schedule.place(group)
+            while schedule.block.capture.refusals == 0:
+                carrier = min(group, key=lambda carrier: carrier.position)
+                expect(carrier.position < carrier.length, f"status_reset: no refusal before reset {number}")
+                schedule.beat(carrier)
+            schedule.drain()
+            schedule.status()
+            expect(schedule.block.statuses[-1] >> 49 & 63 == 1, f"status_reset: refusals before reset {number}")
+
+            # the beat offered in reset is the next one of the first carrier
+            first = group[0]
+            frame = timer_value(schedule.now(first, first.position))
+            schedule.emit(Event(CORE_RESET, gap, tag=first.tag, frame=frame, data=first.data(first.position),
+                                length=24))
+        return finish_case("status_reset", schedule)
+
+    return with_seeds(build, range(1600, 1640))
+
+
 def ring_status():
     """Ring writes with clamped and ignored fields, and status checks.
 

@@ -13,6 +13,7 @@ BUILDERS = {
     "aligned": cases.aligned,
     "core_reset_even": lambda: cases.reset_case("core_reset_even", cases.CORE_RESET, 2),
     "core_reset_odd": lambda: cases.reset_case("core_reset_odd", cases.CORE_RESET, 3),
+    "status_reset": cases.status_reset,
     "ring_reset_even": lambda: cases.reset_case("ring_reset_even", cases.RING_RESET, 2),
     "ring_reset_odd": lambda: cases.reset_case("ring_reset_odd", cases.RING_RESET, 3),
     "ring_status": cases.ring_status,

@@ -334,29 +334,25 @@ module config_ring (
   end
 
   // status snapshot
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      status_ack <= 1'b0;
-    end else begin
-      status_ack <= status_req_sync;
-    end
+  // The snapshot and its acknowledge take no reset, like the synchronizers, so
+  // that the snapshot holds from its copy until the ring has loaded it, through
+  // a core reset too; the handshake goes on in a core reset and copies the
+  // cleared counters.
+  always_ff @(posedge clk) begin
+    status_ack <= status_req_sync;
   end
 
   logic snapshot_clk;
 
   clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      ((status_req_sync && !status_ack) | !rst_n),
+    .enable      (status_req_sync && !status_ack),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );
 
-  always_ff @(posedge snapshot_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      snapshot <= '0;
-    end else begin
-      snapshot <= {fc_drop_count, rssi_drop_count, refusal_count, crc_fail_count, sb_count, max_wait, max_latency, max_burst};
-    end
+  always_ff @(posedge snapshot_clk) begin
+    snapshot <= {fc_drop_count, rssi_drop_count, refusal_count, crc_fail_count, sb_count, max_wait, max_latency, max_burst};
   end
 
 endmodule

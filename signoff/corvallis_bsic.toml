@@ -17,6 +17,12 @@ top = "tb"
 files = ["tb/corvallis_bsic_tb.sv", "tb/corvallis_bsic_checks.sv", "tests/bench/estimator_watch.sv"]
 plusargs = ["+test=workload", "+test=core_reset_even,core_reset_odd"]
 
+# the snapshot holds while the ring loads it, through core resets at every phase of the status handshake
+[[extra_bench]]
+top = "tb"
+files = ["tb/corvallis_bsic_tb.sv", "tb/corvallis_bsic_checks.sv", "tests/bench/snapshot_watch.sv"]
+plusargs = ["+test=core_reset_even,core_reset_odd,status_reset"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

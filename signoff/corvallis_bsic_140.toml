@@ -35,6 +35,12 @@ top = "tb"
 files = ["tb/corvallis_bsic_tb.sv", "tb/corvallis_bsic_checks.sv", "build/eco1/src/tests/bench/estimator_watch.sv"]
 plusargs = ["+test=workload +cases=build/eco1/src/tests/cases +period_ns=7.142", "+test=core_reset_even,core_reset_odd +cases=build/eco1/src/tests/cases +period_ns=7.142"]
 
+# the snapshot holds while the ring loads it, through core resets at every phase of the status handshake
+[[extra_bench]]
+top = "tb"
+files = ["tb/corvallis_bsic_tb.sv", "tb/corvallis_bsic_checks.sv", "build/eco1/src/tests/bench/snapshot_watch.sv"]
+plusargs = ["+test=core_reset_even,core_reset_odd,status_reset +cases=build/eco1/src/tests/cases +period_ns=7.142", "+test=core_reset_even,core_reset_odd,status_reset +cases=build/eco1/src/tests/cases +period_ns=7.3"]
+
 # the speed grade drops into release 1.2's place: same pins, pin order and outline, new placement and routing
 [frozen]
 start = "build/eco1/flow/final/corvallis_bsic.def"

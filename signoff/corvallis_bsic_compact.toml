@@ -28,6 +28,12 @@ top = "tb"
 files = ["tb/corvallis_bsic_tb.sv", "tb/corvallis_bsic_checks.sv", "build/eco1/src/tests/bench/estimator_watch.sv"]
 plusargs = ["+test=workload +cases=build/eco1/src/tests/cases", "+test=core_reset_even,core_reset_odd +cases=build/eco1/src/tests/cases"]
 
+# the snapshot holds while the ring loads it, through core resets at every phase of the status handshake
+[[extra_bench]]
+top = "tb"
+files = ["tb/corvallis_bsic_tb.sv", "tb/corvallis_bsic_checks.sv", "build/eco1/src/tests/bench/snapshot_watch.sv"]
+plusargs = ["+test=core_reset_even,core_reset_odd,status_reset +cases=build/eco1/src/tests/cases"]
+
 # release 1.5 takes release 1.2's function, pins and pin order into a smaller outline, with its own placement and routing
 [frozen]
 start = "build/eco1/flow/final/corvallis_bsic.def"

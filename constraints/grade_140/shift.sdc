@@ -79,6 +79,7 @@ set_false_path -hold -from [get_cells {*transfer_word*}] -to [get_clocks clk]
 # the acknowledges and the loaded flag enter sync_2ff first stages on ring_clk
 set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {*u_config_ack_sync.meta*/D *u_loaded_sync.meta*/D *u_status_ack_sync.meta*/D}]
 set_false_path -hold -from [get_clocks clk] -to [get_pins {*u_config_ack_sync.meta*/D *u_loaded_sync.meta*/D *u_status_ack_sync.meta*/D}]
-# the status snapshot holds still from its copy until the next request, and the ring copies it only under the synchronized acknowledge
+# the status snapshot holds still from its copy until the next request, through a core reset too, and the ring copies it only under
+# the synchronized acknowledge
 set_max_delay 7.142 -ignore_clock_latency -from [get_cells {*snapshot*}] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_cells {*snapshot*}] -to [get_clocks ring_clk]

@@ -597,7 +597,9 @@ bind config_ring gate_watch #(.GATE("u_cfg_gate"), .ENABLE("config_take")) u_cfg
   .gated_clock (u_cfg_gate.gated_clk)
 );
 
-bind config_ring gate_watch #(.GATE("u_snapshot_gate"), .ENABLE("status_req_sync and not status_ack"))
+// the snapshot must hold from its copy until the ring has loaded it, through a core reset too, so its gate
+// follows the handshake in reset as out of it
+bind config_ring gate_watch #(.GATE("u_snapshot_gate"), .ENABLE("status_req_sync and not status_ack"), .RESET_OPENS(1'b0))
   u_snapshot_watch (
   .clock (clk), .reset_n (rst_n), .scan_en (scan_en),
   .enable (status_req_sync && !status_ack),
