@@ -419,10 +419,20 @@ Resets
 
 ``rst_n`` resets the core and ``ring_rst_n`` the register ring. Each is
 asserted asynchronously and released inside the block through its own
-two-flip-flop synchronizer, so either may be asserted at any time and
-released without regard to the clock. The release takes effect in the
-block two cycles of its clock after the pin rises, so the clock must run
-then.
+two-flip-flop synchronizer, so the release needs no timing to the clock.
+The release takes effect in the block two cycles of its clock after the pin
+rises, so the clock must run then.
+
+The assertion clears output registers at once: ``rst_n`` clears
+``rpt_valid``, ``rpt_data``, ``fc_valid`` and ``fc_data`` (and scan
+outputs whose chains end on core registers, which carry no functional
+traffic), and ``ring_rst_n`` clears ``cfg_so``. While the channelizer or the measurement
+buffer runs, ``rst_n`` must therefore be asserted from a register on
+``clk``, and while the ring master runs, ``ring_rst_n`` from one on
+``ring_clk``. The Liberty views carry these paths as arcs from each reset
+pin to the outputs that it clears, at both corners, so the chip times them
+as paths from that register to its neighbours' registers. Where no
+neighbour samples the outputs, either reset may be asserted at any time.
 
 A core reset clears the core's state, buffers, counters and report queue,
 and the core then waits for a configuration, which the ring sends by

@@ -17,6 +17,8 @@ TOLERANCE_NS, TOLERANCE_SHARE = 0.010, 0.01
 # clock transition and output load at which the clock-to-output figures are quoted; the load is that of the constraints
 FIGURE_SLEW, FIGURE_LOAD = 0.1, 0.02
 FIGURE_PORTS = ["rpt_valid", "fc_valid", "cfg_so"]
+# outputs that each reset clears at least, by port name of the interface document
+RESET_OUTPUTS = {"rst_n": ["rpt_valid", "rpt_data", "fc_valid", "fc_data"], "ring_rst_n": ["cfg_so"]}
 SHOWN_FAULTS = 100
 LEF_KEYWORDS = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "UNITS", "DATABASE", "END", "MACRO", "FOREIGN", "CLASS", "ORIGIN",
                 "SIZE", "SYMMETRY", "PIN", "DIRECTION", "USE", "SHAPE", "PORT", "LAYER", "RECT", "OBS"}
@@ -254,8 +256,9 @@ def read_liberty(path):
 
 
 def read_routed(path):
-    """port figures of the timing session: {"derates", "untimed": {port: reason}, "figures": {key: {point: (a, b, value)}}}"""
-    routed = {"derates": {}, "untimed": {}, "figures": {}}
+    """port figures of the timing session: {"derates", "untimed": {port: reason}, "unchecked": {port: reason},
+    "figures": {key: {point: (a, b, value)}}}"""
+    routed = {"derates": {}, "untimed": {}, "unchecked": {}, "figures": {}}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.split()
         if not words or words[0] == "#":
@@ -268,8 +271,8 @@ def read_routed(path):
             if side and kind and len(value) == 1:
                 routed["derates"][(side, kind)] = float(value[0])
                 continue
-        elif words[0] == "untimed" and len(words) >= 3:
-            routed["untimed"][words[1]] = " ".join(words[2:])
+        elif words[0] in ("untimed", "unchecked") and len(words) >= 3:
+            routed[words[0]][words[1]] = " ".join(words[2:])
             continue
         elif len(words) == 9 and words[0] in ("constrained", "inside"):
             point, kind, pin, related, transition, side, first, second, value = words
@@ -442,11 +445,19 @@ ARC_TABLES = {
     ("min_clock_tree_path", "cell_fall"): ("insertion", "fall", "early", "input_net_transition", None, True),
     ("max_clock_tree_path", "cell_rise"): ("insertion", "rise", "late", "input_net_transition", None, True),
     ("max_clock_tree_path", "cell_fall"): ("insertion", "fall", "late", "input_net_transition", None, True),
+    ("combinational", "cell_rise"): ("reset-to-output", "rise", None, "input_net_transition", "total_output_net_capacitance",
+                                      True),
+    ("combinational", "cell_fall"): ("reset-to-output", "fall", None, "input_net_transition", "total_output_net_capacitance",
+                                      True),
+    ("combinational", "rise_transition"): ("output transition", "rise", None, "input_net_transition",
+                                           "total_output_net_capacitance", False),
+    ("combinational", "fall_transition"): ("output transition", "fall", None, "input_net_transition",
+                                           "total_output_net_capacitance", False),
     ("minimum_period", "rise_constraint"): ("period", "-", "-", None, None, False),
     ("minimum_period", "fall_constraint"): ("period", "-", "-", None, None, False),
 }
 REPORT_KINDS = {"setup": "setup_rising", "hold": "hold_rising", "clock-to-output": "rising_edge",
-                "output transition": "transition", "period": "minimum_period"}
+                "reset-to-output": "combinational", "output transition": "transition", "period": "minimum_period"}
 # The model's pulse widths leave out the reconvergence credit of the two edges, and the timer reports pulse widths only
 # for the worst pin of the block, so they are listed and not compared.
 UNCOMPARED = {"min_pulse_width"}
@@ -475,6 +486,8 @@ def check_arcs(report, corner, liberty, routed):
     for pin, data in sorted(liberty["pins"].items()):
         if data["timing"] and pin in routed["untimed"]:
             faults.append(f"{pin} has arcs, but the routed timing has none ({routed['untimed'][pin]})")
+        if data["timing"] and pin in routed["unchecked"]:
+            faults.append(f"{pin} has checks, but the routed timing has none ({routed['unchecked'][pin]})")
         for arc in data["timing"]:
             if arc["type"] in UNCOMPARED:
                 uncompared.append(f"{arc['type']} of {pin}")
@@ -528,10 +541,73 @@ def check_arcs(report, corner, liberty, routed):
     details.append(f"tolerance the larger of {TOLERANCE_NS * 1000:.0f} ps and {TOLERANCE_SHARE:.0%}; "
                    f"delays and insertion with the derates {', '.join(late) or 'none'}")
     details += [f"no arcs: {pin} ({reason})" for pin, reason in sorted(routed["untimed"].items())]
+    details += [f"no checks: {pin} ({reason})" for pin, reason in sorted(routed["unchecked"].items())]
     if uncompared:
         details.append(f"not compared: {', '.join(uncompared)}")
     report.check(f"liberty {corner} arcs", faults, f"{sum(tables.values())} tables held to the routed timing at two "
                  f"points each", details)
+
+
+def bus_names(bits):
+    """rpt_data[63:0] for a full run of bits, names of single bits as they are"""
+    buses = {}
+    for name in bits:
+        match = re.fullmatch(r"(.+)\[(\d+)\]", name)
+        if match:
+            buses.setdefault(match[1], []).append(int(match[2]))
+        else:
+            buses[name] = []
+    names = []
+    for base, indices in sorted(buses.items()):
+        if indices and sorted(indices) == list(range(len(indices))):
+            names.append(f"{base}[{len(indices) - 1}:0]")
+        else:
+            names += [f"{base}[{index}]" for index in sorted(indices)] or [base]
+    return ", ".join(names)
+
+
+def check_resets(report, corner, liberty, routed, ports):
+    """an early and a late arc from each reset to every output that it clears, and no check at the reset pin"""
+    faults = []
+    reached = {}
+    if routed is None:
+        faults.append("no routed timing, so the outputs that each reset reaches are not known")
+    else:
+        for kind, pin, related, transition, side in routed["figures"]:
+            if kind == "combinational":
+                reached.setdefault(related, set()).add(pin)
+    required = {reset: set(pins) for reset, pins in reached.items()}
+    for reset, names in RESET_OUTPUTS.items():
+        bits = [bit for name in names for bit in ports if bit == name or bit.startswith(f"{name}[")]
+        if not bits:
+            faults.append(f"none of {', '.join(names)} is a port of the interface document")
+        if routed is not None:
+            faults += [f"{bit} is not reached from {reset} in the routed timing" for bit in bits
+                       if bit not in reached.get(reset, set())]
+        required.setdefault(reset, set()).update(bits)
+    for reset in sorted(required):
+        data = liberty["pins"].get(reset)
+        if data is None:
+            faults.append(f"{reset} missing")
+            continue
+        faults += [f"{reset} has a {arc['type']} arc from {arc['related']}" for arc in data["timing"]]
+        for pin in sorted(required[reset]):
+            arcs = liberty["pins"].get(pin, {"timing": []})["timing"]
+            for side in ("late", "early"):
+                if not any(arc["related"] == reset and arc["type"] == "combinational" and arc["side"] == side and
+                           {"cell_rise", "cell_fall"} & arc["tables"].keys() for arc in arcs):
+                    faults.append(f"{pin} has no {side} arc from {reset}")
+    latest = []
+    for reset, pins in sorted(reached.items()):
+        figures = [(value, key[1]) for key, points in routed["figures"].items() if key[0] == "combinational" and
+                   key[2] == reset and key[4] == "late" for point, (first, second, value) in points.items()
+                   if point == "constrained"]
+        if figures:
+            value, pin = max(figures)
+            latest.append(f"{reset} to {len(pins)} output{'s' if len(pins) > 1 else ''}, latest {value:.3f} ns ({pin})")
+    details = [f"{reset} clears {bus_names(pins)}" for reset, pins in sorted(reached.items())]
+    report.check(f"liberty {corner} resets", faults, f"late and early arcs; {'; '.join(latest)} at the constrained point",
+                 details)
 
 
 def clock_arcs(liberty, pin):
@@ -696,6 +772,7 @@ def main():
             libraries[corner] = liberty
             if routed:
                 report.guard(f"liberty {corner} arcs", check_arcs, report, corner, liberty, routed)
+            report.guard(f"liberty {corner} resets", check_resets, report, corner, liberty, routed, ports)
     if len(libraries) == 2:
         report.guard("clock-to-output", check_clock_to_output, report, libraries["slow"], libraries["fast"], ports)
 
