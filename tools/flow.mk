@@ -223,7 +223,8 @@ FLOW_VIEW_FAULTS = 'lef size: (1000.0, 1000.0)' 'lef pins: rpt_valid missing' 'l
     'lef supplies: VDD has a shape on Metal5' 'lef obstructions: none on Metal3' 'liberty slow ports: cfg_si missing' \
     'liberty slow directions: rpt_ready is output' 'liberty slow arcs: cannot be read' \
     'liberty fast arcs: rpt_valid cell_rise (late) from clk at constrained' 'clock-to-output: fc_valid' \
-    'spef fast nets:' 'spef corners: the fast corner' 'netlist: fill cell'
+    'liberty fast resets: rpt_data[0] has no late arc from rst_n' 'spef fast nets:' 'spef corners: the fast corner' \
+    'netlist: fill cell'
 
 $(FLOW_OUT)/views.inputs: flow-stamps | $(FLOW_FINAL)/$(DESIGN_NAME).gds
 	$(call flow_stamp,$(FLOW_FINAL)/$(DESIGN_NAME).def $(FLOW_FINAL)/$(DESIGN_NAME).v flow/views.tcl flow/timing_view.tcl \
@@ -251,7 +252,9 @@ $(FLOW_VIEWS)/checked: $(FLOW_OUT)/views.inputs | $(FLOW_FINAL)/$(DESIGN_NAME).g
 	sed -e 's/pin("cfg_si")/pin("cfg_sx")/' -e '/pin("rpt_ready")/,/direction/s/input/output/' \
 	    $(FLOW_VIEWS)/$(DESIGN_NAME)_slow.lib > $(FLOW_VIEWS)/bad/$(DESIGN_NAME)_slow.lib
 	perl -pe '$$shift = 0; $$shift = 0.1 if /pin\("rpt_valid"\)/ .. /^    }$$/; $$shift = 2 if /pin\("fc_valid"\)/ .. /^    }$$/;' \
-	    -e 's/(-?\d+\.\d+)/$$1 + $$shift/ge if $$shift && /^ (values\(|")/' \
+	    -e 's/(-?\d+\.\d+)/$$1 + $$shift/ge if $$shift && /^ (values\(|")/;' \
+	    -e 'if ((/pin\("rpt_data\[0\]"\)/ .. /^    }$$/) && (/^      timing\(\)/ .. /^      }$$/)) {' \
+	    -e '    $$arc .= $$_; $$last = /^      }$$/; $$_ = ""; if ($$last) { $$_ = $$arc unless $$arc =~ /"rst_n"/; $$arc = "" } }' \
 	    $(FLOW_VIEWS)/$(DESIGN_NAME)_fast.lib > $(FLOW_VIEWS)/bad/$(DESIGN_NAME)_fast.lib
 	{ cat $(FLOW_VIEWS)/work/ports_slow.txt; echo 'constrained setup_rising smp_valid clk'; } > $(FLOW_VIEWS)/bad/ports_slow.txt
 	sed '/^\*D_NET \*3 /,/^\*END/d' $(FLOW_VIEWS)/$(DESIGN_NAME)_slow.spef > $(FLOW_VIEWS)/bad/$(DESIGN_NAME)_fast.spef
