@@ -32,8 +32,11 @@ proc early_macro_capture {} {
     return [lindex [lsort -real $arrivals] 0]
 }
 
-# The tap is the tree buffer nearest to the SRAMs whose output rises with the clock at the wanted arrival,
-# within 100 ps, and that drives at most six pins. One buffer stands beside the SRAMs and one every 350 um
+# The tap is the buffer of the free clk tree nearest to the SRAMs whose output rises with the clock at the wanted
+# arrival, within 150 ps, and that drives at most six pins. A buffer of the ring_clk tree or behind a clock gate can
+# arrive in that window too, so the tap's fan-in must hold clock buffers alone and start at the clk port. The
+# trunk's arrivals move by about 0.1 ns from one netlist to the next, which a window of 100 ps did not always meet;
+# the clock report holds the lead that results to its bounds after routing. One buffer stands beside the SRAMs and one every 350 um
 # on the way back to the tap; each stage is taken as 0.17 ns.
 proc attach_early_macros {lead report_file} {
     set block [ord::get_db_block]
@@ -71,7 +74,20 @@ proc attach_early_macros {lead report_file} {
         set stages [expr {max(1, int(ceil(double($distance) / $stage_length)))}]
         set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
         set wanted [expr {$capture - $lead - $stages * $stage_delay}]
-        if {$arrival eq "" || $arrival > $half_period || abs($arrival - $wanted) > 0.1} {
+        if {$arrival eq "" || $arrival > $half_period || abs($arrival - $wanted) > 0.15} {
+            continue
+        }
+        set sources [get_fanin -to [get_pins [$inst getName]/A] -startpoints_only -flat]
+        if {[llength $sources] != 1 || [get_full_name [lindex $sources 0]] ne "clk"} {
+            continue
+        }
+        set gated 0
+        foreach cell [get_fanin -to [get_pins [$inst getName]/A] -only_cells -flat] {
+            if {[get_full_name $cell] ne "" && ![string match sg13g2_buf_* [get_property $cell ref_name]]} {
+                set gated 1
+            }
+        }
+        if {$gated} {
             continue
         }
         if {$tap eq "" || $distance < $tap_distance} {

@@ -257,7 +257,8 @@ foreach inst $locked {
 }
 
 # scan chains, traced from each scan input through buffers to the scan output
-# Each link is the input pin on a flip-flop's output net that carries the chain towards the next one.
+# Each link is the input pin on a flip-flop's output net that carries the chain towards the next one. Timing repair
+# can put seven buffers and inverters between two flip-flops of a chain, so a hop may pass up to twelve.
 proc chain_hop {net index depth} {
     foreach term [$net getBTerms] {
         if {[$term getName] eq "scan_out\[$index\]"} {
@@ -293,7 +294,7 @@ proc trace_chain {index} {
     set flops {}
     set links {}
     while {1} {
-        lassign [chain_hop $net $index 6] next link
+        lassign [chain_hop $net $index 12] next link
         if {$next eq "end"} {
             return [list $flops $links]
         }
