@@ -449,9 +449,9 @@ Register ring
 The ring is written by 64 shifts on ``cfg_si`` with ``cfg_shift`` high,
 bit 0 first, followed by one cycle of ``cfg_update``, and read by one cycle
 of ``cfg_capture`` followed by 64 shifts on ``cfg_so``. A configuration
-reaches the core within 6 ``ring_clk`` and 6 ``clk`` cycles after the update
-(400 ns) and restarts every carrier. A further update given before that is
-sent when the transfer ends, so only the last value is sure to take effect.
+restarts every carrier once it reaches the core (interface document,
+section Configuration word). A further update given before then is sent
+when the transfer ends, so only the last value is sure to take effect.
 The status that a capture reads is at most a few hundred nanoseconds old.
 The default word, ``0x0000_0A44_FFFF_FFFF``, enables all 32 carriers.
 
@@ -459,8 +459,8 @@ Channelizer and measurement buffer
 ----------------------------------
 
 The channelizer offers one beat of four samples of a carrier at a time,
-with at least four cycles between beats, and streams every enabled carrier
-without pause, since the block cannot stall the samples.
+with at least four cycles between beats, and streams the carriers without
+stopping an enabled carrier, since the block cannot stall the samples.
 
 Each frequency-correction word on ``fc_data`` is a residual offset measured
 on samples that are already corrected. The channelizer must add it to the

@@ -184,6 +184,10 @@ A beat is offered by holding ``smp_valid`` high for one cycle with
 must be at least four cycles apart (``smp_valid`` high in cycles t and t + 4
 at the closest), whatever their carriers, and two beats of one carrier may
 be that close. ``tdma_frame`` of the same cycle belongs to the beat.
+An enabled carrier may pause but must not stop for good. A carrier is
+stopped by clearing its enable bit in a configuration load, because a
+buffer that it has reserved is held until its window is written or the
+next load.
 
 A beat is ignored when the core is in reset, when no configuration has been
 loaded since the core reset, or when its carrier is disabled. Beats of each
@@ -194,9 +198,9 @@ Frequency-correction output
 
 ``fc_valid`` is high for one cycle for each FCCH declaration, with
 ``fc_data = {tag, offset}``. The offset is the measured phase advance a
-sample less pi/4, in units of pi/32768 radians, signed. It appears some
-20 to 100 cycles after the declaring beat, later when declarations queue,
-and corrections keep the order of their declarations. When four
+sample less pi/4, in units of pi/32768 radians, signed. It appears 20 to
+100 cycles after the declaring beat, queued or not, and corrections keep
+the order of their declarations. When four
 declarations are already waiting, a further one gives no correction and is
 counted in the status word.
 
@@ -358,6 +362,8 @@ So a configuration is written by 64 shifts, bit 0 first, followed by an
 update, and the status is read by a capture followed by 64 shifts, bit 0
 first on ``cfg_so``. A shift and an update may not be given in the same
 cycle. In ring reset ``cfg_so`` is low and the controls are ignored.
+``ring_clk`` may stop while ``clk`` runs. The core keeps its configuration,
+and the status age rule counts ``ring_clk`` edges.
 
 Configuration word
 ~~~~~~~~~~~~~~~~~~
@@ -403,10 +409,12 @@ The default word is ``0x0000_0A44_FFFF_FFFF``. Each burst's taps are scaled
 by a shift derived from the burst itself, and the headroom sets how far the
 largest tap stays below full scale (see the specification, section Channel
 estimator). A burst takes the headroom in effect when its estimate is
-registered.
+registered, so a load that changes H while a burst's buffer is full or in
+the back end may or may not apply to that burst.
 
 The configuration reaches the core within 6 ``ring_clk`` and 6 ``clk``
-cycles after the update (400 ns), and usually within about 100 ns. A
+cycles after the ``ring_clk`` edge that samples ``cfg_update`` high
+(400 ns), and usually within about 100 ns. A
 configuration load restarts every carrier (see the specification). A further
 update given before the previous one has reached the core is sent when that
 transfer ends, so only the last value is sure to take effect.
@@ -427,9 +435,10 @@ Status word
    * - 32:21
      - largest wait cycles, full buffer to handover, saturating
    * - 40:33
-     - SB reports made, modulo 256
+     - SB reports made, modulo 256, counted when the entry is made, before
+       it waits for room in the queue
    * - 48:41
-     - SB reports with a CRC error, modulo 256
+     - SB reports with a CRC error, modulo 256, counted as bits 40:33
    * - 54:49
      - refused buffer reservations, saturating at 63
    * - 60:55
@@ -462,8 +471,10 @@ Resets
        keeps its configuration.
    * - ``rst_n`` rises
      - the core leaves reset two ``clk`` cycles later and waits for a
-       configuration load, which the ring sends unasked. Beats before the
-       load lands are ignored, including one in the first cycle after the
+       configuration load, which the ring sends unasked. The load lands
+       within 6 ``ring_clk`` and 6 ``clk`` cycles after the rise, also
+       after a short reset that cuts a transfer. Beats before the load
+       lands are ignored, including one in the first cycle after the
        rise.
    * - ``ring_rst_n`` low
      - ring, configuration register and ring status cleared to defaults;
@@ -474,8 +485,9 @@ Resets
    * - ``ring_rst_n`` rises
      - the ring leaves reset two ``ring_clk`` cycles later and, one cycle
        after that, sends the default configuration to the core, which
-       restarts its carriers. A
-       control in the first two cycles after the rise is ignored.
+       restarts its carriers. A control sampled at the first or second
+       ``ring_clk`` edge after the rise is ignored, and one sampled at the
+       third acts at the fourth.
 
 The number of updates given before either reset does not matter.
 
@@ -507,7 +519,7 @@ Where requests meet
    * - report queue, full
      - RSSI entries dropped at 62 or more and counted, SB entries wait and
        stop the back end
-   * - capture buffers, waiting carrier silent or no longer streamed
+   * - capture buffers, waiting carrier silent or paused
      - the waiting carrier is cleared by the first accepted beat, of any
        carrier, 12 or more frames after its mark
    * - configuration load, ring reset

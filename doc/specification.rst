@@ -348,8 +348,9 @@ B/4, the block ends and is coherent when
 all evaluated on the sums that include the current beat. A clean FCCH tone
 advances by pi/4 a sample (a quarter of the symbol rate at two samples a
 symbol), so its lag sum is ``pow_acc * exp(j pi/4)`` and passes with a
-frequency offset of up to 15 degrees a sample. GMSK data gives lag sums near
-the real axis and noise gives small ones, and both fail.
+frequency offset of up to 15 degrees a sample. Noise gives small lag sums and
+fails. A block of GMSK data still passes in about 9% of blocks at B = 8, 2%
+at 16 and 0.15% at 32, so short blocks with a small K declare on data.
 
 At the end of a block:
 
@@ -449,7 +450,7 @@ A grant takes buffer A if it is free, else B. Every refusal is counted in the
 status word.
 
 The waiting carrier expires when it stops declaring, for example because its
-signal has faded or the channelizer no longer streams it, so that it cannot
+signal has faded or its stream pauses, so that it cannot
 hold a buffer back for good. Capture control marks the frame number
 (``tdma_frame[23:10]``) of the beat with which the carrier becomes the
 waiting carrier, and marks it again whenever that carrier declares and is
