@@ -227,8 +227,8 @@ compact-views: compact-layout eco-views
 	python3 scripts/compare_pins.py --order $(ECO_FLOW)/views/$(DESIGN_NAME).lef $(COMPACT_FLOW)/views/$(DESIGN_NAME).lef \
 	    | tee $(COMPACT_FLOW)/views/order.txt
 
-# releases 1.1, 1.2 and 1.3 rebuild byte for byte: their final DEF and GDS against the sums of their
-# release runs, seen first to fail on a copy with one sum changed
+# every release rebuilds byte for byte: its final DEF and GDS against the listed sums, seen first to fail on a
+# copy with one sum changed
 LAYOUT_SUMS = tests/cases/layout_sums/releases.md5
 .PHONY: layout-sums
 layout-sums: eco-layout grade-layout compact-layout

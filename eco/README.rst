@@ -8,8 +8,8 @@ detector declares no FCCH, and RSSI entries are made as before. The
 default word 0x0000_0A44_FFFF_FFFF has S clear, so every configuration
 with bit 45 clear behaves as in release 1.1.
 
-Release 1.1 stays frozen. Its RTL and scripts are not edited, and ``make``
-still rebuilds its routed layout from them. The model, testbench and cases
+Release 1.1's RTL and scripts take only changes that every release
+shares, and ``make`` rebuilds its routed layout from them. The model, testbench and cases
 serve every release and change only for verification. Every change of the
 RTL, the model, the cases and the specification that belongs to release 1.2
 is a patch in this folder, which make applies to a copy of the tree in
