@@ -512,8 +512,11 @@ def check_arcs(report, corner, liberty, routed):
                 factor = derates.get((side, "cell_delay"), 1.0) if derated else 1.0
                 for point, (first, second, value) in figures.items():
                     # The model keeps the wire from the output buffer to the pin as the pin's capacitance, and its
-                    # load index is the whole net, so that wire comes on top of the port's load.
-                    load = None if second is None else second + data["capacitance"][transition]
+                    # load index is the whole net, so that wire comes on top of the port's load. An input's second
+                    # figure is its transition, which takes nothing.
+                    load = second
+                    if second_axis == "total_output_net_capacitance" and second is not None:
+                        load = second + data["capacitance"][transition]
                     model = lookup(table, {first_axis: first, second_axis: load}) * factor
                     difference = model - value
                     if abs(difference) > max(TOLERANCE_NS, TOLERANCE_SHARE * abs(value)):
