@@ -1661,9 +1661,10 @@ the slow corner with the derates:
 
 - their clock pins leave ``clk``'s net before the tree is built;
 - after the tree, a chain of ``sg13g2_buf_8`` drives both pins: one
-  beside the macros and one every 350 um back to a buffer of the tree
-  whose output arrives early enough, chosen nearest to the macros among
-  those with room under the fanout limit of 8;
+  beside the macros and one every 350 um back to a buffer of the free
+  ``clk`` tree (no clock gate and no ``ring_clk`` buffer ahead of it) whose
+  output arrives early enough, within 150 ps, chosen nearest to the macros
+  among those with room under the fanout limit of 8;
 - the chain may delay the other sinks of that tree buffer by at most
   25 ps, so the registers on port paths stay near the mean arrival from
   which the port budgets count;
@@ -1710,19 +1711,17 @@ macro places with release 1.2's. What changes, by stage:
 - synthesis: the grade's own constraints (functional and shift mode) at
   its period, the scan ports of the functional mode at half of 7.142 ns,
   and high effort;
-- placement: a routability target of 75% of the routing capacity, against
-  80% for the block, because global routing of the high-effort netlist,
-  repaired against the grade's period, ended one track over the adjusted
-  capacity at 80%; at 70% the cells spread so far that the clock tree took
-  one more level and missed the insertion bound;
+- placement: the block's routability target of 80% of the routing
+  capacity; at 75% and below the cells spread so far that the clock tree
+  took one more level and missed the insertion bound (1.547 ns at 75%);
 - clock tree: the capture-buffer clocking above;
 - repair: every step works against 7.142 ns, so the cell count rises; the
   64,000-cell limit and the die area bound stay.
 
 Each shared script takes these values through a variable whose default
 gives releases 1.1 and 1.2 exactly as before: ``SYNTH_EFFORT`` (unset),
-``PLACE_ROUTABILITY_TARGET`` (unset, 80%), ``EARLY_MACROS`` (none) and
-``EARLY_MACRO_LEAD``, and for the clock report ``CLOCK_EARLY_PINS`` (none).
+``EARLY_MACROS`` (none) and ``EARLY_MACRO_LEAD``, and for the clock report
+``CLOCK_EARLY_PINS`` (none).
 ``make signoff`` compares the DEF and GDS of both releases with the sums of
 release 1.2's sign-off run.
 

@@ -6,11 +6,6 @@ FLOW_RTL = $(ECO_RTL)
 export SDC_FILE = constraints/grade_140/func.sdc
 export SHIFT_SDC_FILE = constraints/grade_140/shift.sdc
 
-# After repair against the grade's period, global routing of the high-effort netlist ended one track over the
-# adjusted capacity at the block's routability target of 80%. At 70% the spread cells took the clock tree one
-# level deeper, to 1.566 ns of insertion.
-export PLACE_ROUTABILITY_TARGET = 0.75
-
 # capture buffers clocked ahead of their read registers
 export EARLY_MACROS = u_capture_control.u_buffer_a.u_macro u_capture_control.u_buffer_b.u_macro
 export EARLY_MACRO_LEAD = 0.55
