@@ -8,10 +8,12 @@ Corvallis-BSIC is delivered as one flat hard macro in IHP SG13G2, 1,795.20 by
 from TopMetal1 straps that the chip's TopMetal2 grid crosses. These notes
 give what chip integration needs beside the views. The ports and their
 behaviour are specified in the Corvallis-BSIC interface document, and the
-function in the Corvallis-BSIC specification. Figures below come from the
-release runs named in the README. Those of the clock tree, port timing,
-power and IR drop were taken on release 1.1's layout, and release 1.2's
-sign-off gives the same within the amounts stated in section Release 1.2.
+function in the Corvallis-BSIC specification. Figures below come from run
+release-1.6, each taken on its own release's layout; the densities and the
+IR drop with the chip's feeds come from the same layouts, byte for byte, in
+a working build. Those of sections Clocks, Port timing and Power are
+release 1.1's, and release 1.2's differ from them by the amounts stated in
+section Release 1.2.
 
 Release 1.2
 -----------
@@ -23,8 +25,9 @@ placed in free sites of release 1.1's layout. Nothing changes at the pins:
 ports, pin shapes, pin order, outline, supply pins and every cell of
 release 1.1 stay where they were, which the ECO's sign-off holds to release
 1.1's layout. The routed port timing of the two releases differs by at most
-0.6 ps (the clock to output of ``scan_out[8]``), the insertion delays and
-skews below are the same, and the power figure rose by 0.01 mW. Chain 8
+13 ps at ``scan_in[8]`` and by at most 1.9 ps at every other port (the clock
+to output of ``fc_data[3]``), the insertion delays and skews below are the
+same, and the power figure rose by less than 0.001 mW. Chain 8
 grows from 234 to 236 flip-flops, so scan patterns must be generated on the
 release 1.2 netlist. A chip whose software never sets bit 45 sees the
 behaviour of release 1.1.
@@ -56,55 +59,55 @@ block with them and with ``func.sdc`` of release 1.3, whose ``clk`` is
      - slow corner
      - fast corner
    * - ``smp_*``, ``tdma_frame``
-     - setup 0.035 (0.266), hold 0.895 (0.897)
-     - setup -0.043 (0.021), hold 0.424 (0.419)
+     - setup 0.474 (0.158), hold 0.831 (0.723)
+     - setup 0.073 (-0.033), hold 0.429 (0.399)
    * - ``rpt_ready``
-     - setup 1.016 (1.194), hold 0.757 (0.638)
-     - setup 0.297 (0.388), hold 0.378 (0.372)
+     - setup 1.029 (1.670), hold 0.423 (0.594)
+     - setup 0.318 (0.550), hold 0.344 (0.353)
    * - ``cfg_si``, ``cfg_shift``, ``cfg_update``, ``cfg_capture``
-     - setup 0.127 (0.184), hold 0.175 (0.263)
-     - setup 0.011 (-0.004), hold 0.106 (0.156)
+     - setup -0.043 (0.049), hold 0.347 (0.282)
+     - setup -0.068 (-0.021), hold 0.191 (0.156)
    * - ``scan_in[7:0]``
-     - setup 0.200 (0.214), hold 0.830 (0.836)
-     - setup -0.062 (-0.055), hold 0.420 (0.411)
+     - setup 0.306 (0.544), hold 0.740 (0.742)
+     - setup -0.035 (0.030), hold 0.415 (0.380)
    * - ``scan_in[8]``
-     - setup 0.635 (0.943), hold -0.250 (-0.447)
-     - setup 0.158 (0.247), hold -0.005 (-0.055)
+     - setup 0.102 (0.623), hold 0.221 (-0.214)
+     - setup -0.029 (0.148), hold 0.162 (0.013)
    * - ``fc_valid``, ``fc_data``
-     - 1.926 to 2.402 (1.937 to 2.325)
-     - 0.823 to 1.009 (0.840 to 1.012)
+     - 1.993 to 2.702 (1.964 to 2.493)
+     - 0.865 to 1.143 (0.858 to 1.117)
    * - ``rpt_valid``, ``rpt_data``
-     - 1.887 to 2.348 (1.942 to 2.381)
-     - 0.812 to 1.008 (0.828 to 1.018)
+     - 1.953 to 3.312 (1.927 to 2.354)
+     - 0.863 to 1.333 (0.849 to 1.044)
    * - ``cfg_so``
-     - 1.339 to 1.601 (1.635 to 1.963)
-     - 0.549 to 0.657 (0.659 to 0.793)
+     - 1.634 to 1.947 (1.424 to 1.701)
+     - 0.663 to 0.792 (0.585 to 0.701)
    * - ``scan_out[7:0]``
-     - 2.171 to 3.543 (2.077 to 3.471)
-     - 0.907 to 1.448 (0.882 to 1.411)
+     - 2.135 to 3.517 (2.015 to 3.289)
+     - 0.906 to 1.442 (0.843 to 1.362)
    * - ``scan_out[8]``
-     - 1.901 to 2.309 (2.205 to 2.675)
-     - 0.740 to 0.899 (0.858 to 1.041)
+     - 1.773 to 2.110 (1.814 to 2.196)
+     - 0.712 to 0.849 (0.703 to 0.857)
 
 The figures are those of the Port timing section below, taken the same
 way from each release's views. At 7.142 ns the channelizer keeps 7.142 less
 3.5 ns for its own clock to output and wire.
 
-``clk`` reaches the registers 1.316 to 1.458 ns after the clock pin at the
-slow corner (mean 1.408 ns, skew 0.141 ns), and ``ring_clk`` 0.754 to
-0.796 ns (project's clock report, no derates). The two capture-buffer SRAMs
-are clocked about 0.46 ns ahead of their read registers on purpose
+``clk`` reaches the registers 1.272 to 1.494 ns after the clock pin at the
+slow corner (mean 1.416 ns, skew 0.221 ns), and ``ring_clk`` 0.948 to
+0.982 ns (project's clock report, no derates). The two capture-buffer SRAMs
+are clocked about 0.49 ns ahead of their read registers on purpose
 (Speed grade 140 MHz in the specification), so the Liberty's shortest clock
-tree path of ``clk`` (0.92 ns at the slow corner, 0.40 ns at the fast) is
-theirs; the latest is 1.566 ns and 0.718 ns. Nothing outside the block
+tree path of ``clk`` (0.86 ns at the slow corner, 0.41 ns at the fast) is
+theirs; the latest is 1.469 ns and 0.696 ns. Nothing outside the block
 depends on these two pins.
 
-Release 1.3 draws 26.8 mW on the workload run at 140 MHz at the typical
-corner (1.20 V, 25 C), about 22 mA, of which 9.0 mW in the SRAMs and 4.5 mW
-in the clock trees, against 21.9 mW for release 1.2 at 115 MHz: per cycle
-the two releases take the same energy, 191 pJ. Its static IR drop over the
-TopMetal1 pins is 0.109% (1.31 mV), against 0.082%. With the chip's
-crossings it is given in the table of section Power.
+Release 1.3 draws 26.9 mW on the workload run at 140 MHz at the typical
+corner (1.20 V, 25 C), about 22 mA, of which 9.0 mW in the SRAMs and 4.8 mW
+in the clock trees, against 22.0 mW for release 1.2 at 115 MHz: per cycle
+the two releases take about the same energy, 192 and 191 pJ. Its static IR
+drop over the TopMetal1 pins is 0.089% (1.07 mV), against 0.073%. With the
+chip's crossings it is given in the table of section Power.
 
 Release 1.5, compact outline
 ----------------------------
@@ -146,7 +149,8 @@ scan hookup (the same chain lengths as release 1.2) and the interface
 document hold unchanged.
 
 The chip times the block with release 1.5's Liberty views and release 1.2's
-constraints. Its port timing stays within 0.3 ns of release 1.2's:
+constraints. Its port timing stays within 0.38 ns of release 1.2's at the
+functional ports and within 0.52 ns at the scan ports:
 
 .. list-table::
    :header-rows: 1
@@ -156,45 +160,45 @@ constraints. Its port timing stays within 0.3 ns of release 1.2's:
      - slow corner
      - fast corner
    * - ``smp_*``, ``tdma_frame``
-     - setup 0.255 (0.266), hold 0.916 (0.897)
-     - setup -0.003 (0.021), hold 0.452 (0.419)
+     - setup 0.076 (0.158), hold 0.701 (0.723)
+     - setup -0.040 (-0.033), hold 0.365 (0.399)
    * - ``rpt_ready``
-     - setup 1.077 (1.194), hold 0.678 (0.638)
-     - setup 0.365 (0.388), hold 0.373 (0.372)
+     - setup 1.555 (1.670), hold 0.381 (0.594)
+     - setup 0.515 (0.550), hold 0.290 (0.353)
    * - ``cfg_si``, ``cfg_shift``, ``cfg_update``, ``cfg_capture``
-     - setup 0.136 (0.184), hold 0.268 (0.263)
-     - setup -0.010 (-0.004), hold 0.161 (0.156)
+     - setup 0.112 (0.049), hold 0.312 (0.282)
+     - setup -0.058 (-0.021), hold 0.217 (0.156)
    * - ``scan_in[7:0]``
-     - setup 0.511 (0.214), hold 0.899 (0.836)
-     - setup 0.030 (-0.055), hold 0.441 (0.411)
+     - setup 0.290 (0.544), hold 0.652 (0.742)
+     - setup -0.020 (0.030), hold 0.367 (0.380)
    * - ``scan_in[8]``
-     - setup 0.722 (0.943), hold -0.273 (-0.447)
-     - setup 0.179 (0.247), hold -0.001 (-0.055)
+     - setup 0.927 (0.623), hold -0.429 (-0.214)
+     - setup 0.235 (0.148), hold -0.041 (0.013)
    * - ``fc_valid``, ``fc_data``
-     - 1.945 to 2.384 (1.937 to 2.325)
-     - 0.844 to 1.032 (0.840 to 1.012)
+     - 1.935 to 2.364 (1.964 to 2.493)
+     - 0.854 to 1.044 (0.858 to 1.117)
    * - ``rpt_valid``, ``rpt_data``
-     - 1.944 to 2.427 (1.942 to 2.381)
-     - 0.844 to 1.055 (0.828 to 1.018)
+     - 1.844 to 2.726 (1.927 to 2.354)
+     - 0.816 to 1.118 (0.849 to 1.044)
    * - ``cfg_so``
-     - 1.693 to 2.046 (1.635 to 1.963)
-     - 0.675 to 0.816 (0.659 to 0.793)
+     - 1.639 to 1.951 (1.424 to 1.701)
+     - 0.669 to 0.800 (0.585 to 0.701)
    * - ``scan_out[7:0]``
-     - 2.227 to 3.405 (2.077 to 3.471)
-     - 0.939 to 1.369 (0.882 to 1.411)
+     - 2.107 to 2.911 (2.015 to 3.289)
+     - 0.891 to 1.220 (0.843 to 1.362)
    * - ``scan_out[8]``
-     - 2.045 to 2.479 (2.205 to 2.675)
-     - 0.802 to 0.976 (0.858 to 1.041)
+     - 2.245 to 2.710 (1.814 to 2.196)
+     - 0.880 to 1.065 (0.703 to 0.857)
 
-``clk`` reaches the registers 1.341 to 1.491 ns after the clock pin at the
-slow corner (mean 1.437 ns, skew 0.149 ns), and ``ring_clk`` 0.965 to
-1.002 ns (project's clock report, no derates), so the chip's tree must
-allow for about 0.04 ns more insertion than release 1.2's.
-Release 1.5 draws 22.1 mW on the workload run at the typical corner, of
-which 7.4 mW in the SRAMs and 3.8 mW in the clock trees, against 21.9 mW
-for release 1.2: the cells are the same and the wires about 2% shorter,
-but the tree has 17 more buffers. Its static IR drop over the TopMetal1
-pins is 0.115% (1.38 mV), against 0.082%, because each of its 43 straps
+``clk`` reaches the registers 1.183 to 1.412 ns after the clock pin at the
+slow corner (mean 1.341 ns, skew 0.229 ns), and ``ring_clk`` 0.865 to
+0.913 ns (project's clock report, no derates), so the mean insertion of
+``clk`` equals release 1.2's within 1 ps and its skew is 0.073 ns larger.
+Release 1.5 draws 21.9 mW on the workload run at the typical corner, of
+which 7.4 mW in the SRAMs and 3.7 mW in the clock trees, against 22.0 mW
+for release 1.2: the cells are the same, the wires about 2% shorter and
+the tree has 92 more buffers. Its static IR drop over the TopMetal1
+pins is 0.080% (0.96 mV), against 0.073%, because each of its 43 straps
 carries more current. With the chip's crossings it is given in the table
 of section Power.
 
@@ -252,10 +256,11 @@ The block uses Metal1 to Metal5 and TopMetal1 everywhere inside its outline,
 and the chip may route only TopMetal2 across it.
 
 The block carries no fill. The kit's density rules, run on the GDS of
-release 1.2 and of release 1.3 alone (``make density``), find the global
-densities under their minimum of 35% (Activ 32.6%, Metal1 27.5%, Metal2 to
-Metal5 10 to 14%), the coverage of 800 um windows under 25% on Metal2 to
-Metal5 (7 to 19%), and TopMetal1 at 5.7% and TopMetal2 at 0% against 25%.
+releases 1.2, 1.3 and 1.5 alone (``make density``), find the global
+densities under their minimum of 35% (Activ 32.6 to 33.9%, Metal1 27.5 to
+30.3%, Metal2 to Metal5 10.7 to 16.4%), the coverage of 800 um windows
+under 25% on Metal2 to Metal5 (7.3 to 19.3%), and TopMetal1 at 5.6 to 5.7%
+and TopMetal2 at 0% against 25%.
 The chip's fill step must bring the block's area up to these densities on
 the merged layout.
 
@@ -275,8 +280,8 @@ VDD and VSS leave the block as vertical TopMetal1 straps, 2.2 um wide, over
 the full height of the core, one of each net every 75.6 um (23 of VDD and
 24 of VSS). The chip's TopMetal2 straps run horizontally across the block and
 must be joined by vias to every TopMetal1 strap that they cross. The block
-draws 21.9 mW at the workload's activity at the typical corner (1.20 V,
-25 C), about 18 mA, of which 7.4 mW in the SRAMs and 3.7 mW in the clock
+draws 22.0 mW at the workload's activity at the typical corner (1.20 V,
+25 C), about 18 mA, of which 7.4 mW in the SRAMs and 3.8 mW in the clock
 trees (sign-off power figures).
 
 The sign-off's static IR drop assumes that every TopMetal1 strap is fed
@@ -292,24 +297,23 @@ TopMetal2 straps cross them, which drops more inside the block
      - release 1.3
      - release 1.5
    * - every TopMetal1 strap over its whole length (sign-off)
-     - 0.082% (0.99 mV)
-     - 0.109% (1.31 mV)
-     - 0.115% (1.38 mV)
+     - 0.073% (0.88 mV)
+     - 0.089% (1.07 mV)
+     - 0.080% (0.96 mV)
    * - TopMetal2 straps every 180 um, joined to every strap they cross
-     - 0.084% (1.00 mV)
-     - 0.114% (1.37 mV)
-     - 0.125% (1.50 mV)
+     - 0.081% (0.98 mV)
+     - 0.098% (1.18 mV)
+     - 0.090% (1.09 mV)
    * - TopMetal2 straps every 540 um (three crossings on each strap, two
        on release 1.5's shorter straps)
-     - 0.140% (1.68 mV)
-     - 0.153% (1.84 mV)
-     - 0.143% (1.72 mV)
+     - 0.119% (1.43 mV)
+     - 0.122% (1.46 mV)
+     - 0.108% (1.29 mV)
 
-Release 1.2's figures with the crossings were computed again on its own
-layout and equal release 1.1's. Both were taken with the bench's workload
-before the frame timer of release 1.4 (see the run record Release 1.4),
-which changes only the ``tdma_frame`` values of the workload. Release 1.5's were taken on its layout of record in a working build with
-the workload of release 1.4 (run record Compact outline).
+Release 1.2's figures with the crossings were computed on its own layout
+and equal release 1.1's. All of them were taken in a working build that
+holds the layouts of run release-1.6 byte for byte, with that run's
+workload.
 
 Every TopMetal1 strap must be joined at least once near each end and once
 near the middle. The drop in the chip's own grid up to the crossings comes on
@@ -327,18 +331,18 @@ Clocks
      - skew
    * - ``clk``
      - 8.695 ns
-     - 1.298, 1.393, 1.446 ns
-     - 0.148 ns
+     - 1.229, 1.342, 1.385 ns
+     - 0.156 ns
    * - ``ring_clk``
      - 50 ns
-     - 1.014, 1.025, 1.036 ns
-     - 0.022 ns
+     - 0.864, 0.882, 0.900 ns
+     - 0.036 ns
 
 Most of the block's registers are clocked through its own clock gates
 (Clock gating in the specification). The figures include the gates, and the
 clock tree balances the gated branches against the free ones, so the chip
 sees one insertion delay for each clock pin. The gates on the ring's
-registers put ``ring_clk`` at about 1.0 ns, against 0.57 ns in release 1.0.
+registers put ``ring_clk`` at about 0.9 ns, against 0.57 ns in release 1.0.
 The figures are the project's clock report on the routed block.
 
 The port budgets of the interface document (3.5 ns input delay on the
@@ -348,7 +352,7 @@ arrival at the block's registers, so the chip's clock tree must deliver the
 clock edge at the clock pin that much earlier than it reaches the chip's
 own registers on these interfaces. The Liberty views state the insertion
 delay of each clock pin. The skew among the port registers themselves is
-0.055 ns (sign-off port skew). ``clk`` and ``ring_clk`` are unrelated, and
+0.070 ns (sign-off port skew). ``clk`` and ``ring_clk`` are unrelated, and
 the block needs no phase relation between them.
 
 Port timing
@@ -371,35 +375,35 @@ and insertion arcs carry no derates, so the chip applies its own.
      - slow corner
      - fast corner
    * - ``smp_*``, ``tdma_frame``
-     - setup 0.266, hold 0.897
-     - setup 0.021, hold 0.419
+     - setup 0.159, hold 0.723
+     - setup -0.033, hold 0.399
    * - ``rpt_ready``
-     - setup 1.194, hold 0.638
-     - setup 0.388, hold 0.372
+     - setup 1.670, hold 0.594
+     - setup 0.550, hold 0.353
    * - ``cfg_si``, ``cfg_shift``, ``cfg_update``, ``cfg_capture``
-     - setup 0.184, hold 0.263
-     - setup -0.004, hold 0.156
+     - setup 0.049, hold 0.282
+     - setup -0.021, hold 0.156
    * - ``scan_in[7:0]``
-     - setup 0.214, hold 0.836
-     - setup -0.055, hold 0.411
+     - setup 0.544, hold 0.742
+     - setup 0.030, hold 0.380
    * - ``scan_in[8]``
-     - setup 0.943, hold -0.447
-     - setup 0.247, hold -0.055
+     - setup 0.610, hold -0.202
+     - setup 0.144, hold 0.017
    * - ``fc_valid``, ``fc_data``
-     - 1.937 to 2.325
-     - 0.840 to 1.011
+     - 1.963 to 2.493
+     - 0.858 to 1.117
    * - ``rpt_valid``, ``rpt_data``
-     - 1.942 to 2.381
-     - 0.828 to 1.018
+     - 1.927 to 2.354
+     - 0.849 to 1.044
    * - ``cfg_so``
-     - 1.635 to 1.963
-     - 0.659 to 0.793
+     - 1.424 to 1.701
+     - 0.585 to 0.701
    * - ``scan_out[7:0]``
-     - 2.077 to 3.471
-     - 0.882 to 1.411
+     - 2.015 to 3.289
+     - 0.843 to 1.362
    * - ``scan_out[8]``
-     - 2.204 to 2.675
-     - 0.858 to 1.040
+     - 1.814 to 2.196
+     - 0.703 to 0.857
 
 The chip must meet the outside part of each budget. At the slow corner a
 channelizer register's clock to output and the wire must leave the setup
@@ -409,10 +413,10 @@ scan ports are timed in functional mode too, at half the chain clock's
 period outside the block; they carry no functional traffic.
 
 Each output pin of the Liberty views carries the block's own wire from its
-output buffer to the pin as pin capacitance (up to 5.1 fF), and the delay
+output buffer to the pin as pin capacitance (up to 3.8 fF), and the delay
 tables count it in the load. A tool that leaves a driver pin's capacitance
-out of the load reads clock to output up to 24 ps short at the slow corner
-and 8 ps at the fast corner.
+out of the load reads clock to output up to 18 ps short at the slow corner
+and 5.5 ps at the fast corner.
 
 Resets
 ------
@@ -433,6 +437,19 @@ buffer runs, ``rst_n`` must therefore be asserted from a register on
 pin to the outputs that it clears, at both corners, so the chip times them
 as paths from that register to its neighbours' registers. Where no
 neighbour samples the outputs, either reset may be asserted at any time.
+
+The latest reset-to-output arcs at the slow corner, taken as in section
+Port timing, are 6.754 ns from ``rst_n`` and 2.470 ns from ``ring_rst_n``
+in releases 1.1 and 1.2, 5.446 ns and 2.650 ns in release 1.3, and
+6.872 ns and 2.687 ns in release 1.5. At the fast corner they are 2.633 and
+0.972 ns, 2.133 and 1.036 ns, and 2.669 and 1.053 ns. The latest arc from
+``rst_n`` ends on ``rpt_data[61]`` in releases 1.1 and 1.2 and on
+``scan_out[7]`` in releases 1.3 and 1.5, whose latest arcs to a functional
+output are 5.268 ns and 6.621 ns. After the latest arc one ``clk`` cycle
+leaves 1.941 ns in releases 1.1 and 1.2 and 1.823 ns in release 1.5 at
+115 MHz (8.695 ns), and 1.696 ns in release 1.3 at 140 MHz (7.142 ns), for
+the clock to output of the register that asserts the reset, the wires and
+the setup of the register that samples the output.
 
 A core reset clears the core's state, buffers, counters and report queue,
 and the core then waits for a configuration, which the ring sends by
