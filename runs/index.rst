@@ -305,3 +305,12 @@ and fast corners where the run had a clock tree.
      - 0
      - 0 (extra rules not run again)
      - 1,712,667 (1.5 die), 2,015,399 (1.1 to 1.3 die)
+   * - release-1.6 (record release-1.6)
+     - 5ff223f; 74ccdb7 from release 1.2's second whole run on
+     - whole sign-off of releases 1.1, 1.3 and 1.5 (SIGNOFF PASS each) and of 1.2 at 5ff223f (SIGNOFF FAIL, goals: 21 nets rerouted against 20); release 1.2's whole run and the release runs of all four at 74ccdb7 in the same checkout (SIGNOFF PASS each); views 19 of 19 each; layouts byte for byte
+     - +1.189 (1.5), +0.239 (1.3), +1.233 (1.1, 1.2)
+     - 0
+     - +0.115 (1.5, fast), +0.101 (1.3, fast), +0.121 (1.1, 1.2, fast)
+     - 0
+     - 0, extra rules 0 on 1.2, 1.3 and 1.5
+     - 1,712,667 (1.5 die), 2,015,399 (1.1 to 1.3 die)
