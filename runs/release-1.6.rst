@@ -262,7 +262,9 @@ CI
 --
 
 ``.ci/run`` passed with an empty HOME on a clean clone of f6d0965 in 826 s
-while the first release run shared the machine. @@CI@@
+while the first release run shared the machine, and on a clean clone of
+eb3d708, which holds every change and the records but this line, in 676 s
+(11.3 minutes) on an otherwise idle machine.
 
 Not checked or open
 -------------------
