@@ -215,9 +215,8 @@ already settled by the specification, which now states them in full.
        get different times, and one near a frame boundary the next frame.
      - moderate
      - The timer value of the window's first beat is kept with the buffer
-       and reported with the burst timing, the window sample of the SCH's
-       first symbol. The interface document, section Burst time, defines
-       both.
+       and reported with the burst timing. The interface document, section
+       Burst time, defines both.
      - Model test that frame-aligned bursts of one occasion carry equal
        frames and that timer value and timing locate the SCH; every bench
        run compares both fields with the model.

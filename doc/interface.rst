@@ -266,8 +266,9 @@ entries in the queue are lost.
      - information bits d(0) (bit 55) to d(24) (bit 31): BSIC and reduced
        frame number in the order of 3GPP TS 45.003, section 4.7
    * - 30:24
-     - burst timing: the window sample of the SCH burst's first symbol
-       (its training sequence starts 84 samples later)
+     - burst timing: the window sample of the first tap of the channel
+       estimate (d - 84 in the specification), up to four symbols before the
+       SCH burst's strongest path
    * - 23:0
      - ``tdma_frame`` of the first beat of the capture window
 
@@ -295,11 +296,12 @@ carrier (see the specification, section Capture control) and otherwise copies
 the whole value. The capture window opens with a beat, and the value that came with that beat
 is kept with the buffer and reported in the SB entry together with the burst
 timing. Sample 0 of the window is the oldest sample of that beat, and the
-SCH burst's first symbol lies at the window sample given by the timing (two
-samples a symbol). Both fields are fixed when the window opens, so bursts
-that arrive together carry the same timer value even though the second is
-reported one burst time (about 3,300 cycles) later, and a report made after
-the timer has moved on still carries the value of the window. An RSSI entry
+SCH burst's first symbol lies from one sample before to eight samples after
+the window sample given by the timing (two samples a symbol). Both fields
+are fixed when the window opens, so bursts that arrive together carry the
+same timer value even though the second is reported one burst time (about
+3,300 cycles) later, and a report made after the timer has moved on still
+carries the value of the window. An RSSI entry
 carries the value of the beat that closed its window.
 
 The timer is expected to count up, one frame after another, and to wrap

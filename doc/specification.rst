@@ -369,9 +369,10 @@ state search.
 The block count runs from the carrier's first accepted beat after its
 context became invalid, so blocks start at beat boundaries and the first
 coherent block of the run starts at the detector's estimate of the FCCH
-start. That estimate lies within one block of the true start: a block that
-the burst covers only in part can pass or fail, depending on how much of it
-the burst covers.
+start. That estimate lies within one block of the true start, or a block
+earlier for each block of data just before the burst that passes the test: a
+block that the burst covers only in part can pass or fail, depending on how
+much of it the burst covers.
 
 Declaration
 ~~~~~~~~~~~
@@ -402,7 +403,9 @@ estimate equals the FCCH start, the SCH (one frame, 1,250 symbols, after the
 FCCH) starts at sample 48 of the window. The estimate can be up to 39
 samples early or late, which places the SCH between samples 9 and 87 of the
 window, and the correlator's search range covers all of these (see below).
-The RSSI accumulation and the previous sample continue in every state.
+A block of data that passes just before the FCCH puts the SCH one block
+later in the window, where it can lie past the search range and fail its
+CRC. The RSSI accumulation and the previous sample continue in every state.
 
 Frequency correction
 --------------------

@@ -1,6 +1,6 @@
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -1205,13 +1205,13 @@
+@@ -1223,13 +1223,13 @@
     * - ``u_config_ring (ring_clk)``
       - ``u_config_word_gate``
       - config_word
@@ -16,7 +16,7 @@
       - config_start, with no reset term
       - ring registers
     * - ``u_config_ring (ring_clk)``
-@@ -1221,9 +1221,9 @@
+@@ -1239,9 +1239,9 @@
       - status_req and status_ack_sync
       - ring registers
  
