@@ -74,9 +74,13 @@ The script (``flow/eco_search_disable.tcl``) reads the final DEF of release
 
 1. Remove the fill cells.
 2. Create the cells of the table and connect them.
-3. Place each new cell at the free site nearest the centre of the pins that
-   it connects to, with every cell of release 1.1 locked, so that no start
-   cell moves.
+3. Place each new cell on the free sites nearest the register that it
+   serves (``config_word[44]``, ``transfer_word[44]``, or the bit of
+   ``cfg_coh_blocks`` that a gate feeds) where no wire or via of another net
+   on Metal1 or Metal2, the layers through which its pins are reached,
+   covers its footprint widened by one Metal2 pitch. Every cell of release
+   1.1 is locked, so that no start cell moves, and the router reaches the
+   new pins without moving a neighbour's wires.
 4. Stitch both flip-flops into the ``ring_clk`` chain (chain 8): the
    configuration bit after the flip-flop of the chain nearest to it that is
    not the chain's last, so that ``scan_out[8]`` keeps its driver, and the

@@ -95,12 +95,55 @@ proc spare_net {bank pin anchor} {
     return $best
 }
 
-# The nearest run of fill cells, within a few rows of an anchor, that is wide enough for a cell.
-# Its fill cells go, and the fill comes back around the new cell after routing.
+# The wire of other nets on the layers through which a cell's pins are reached, within a box: the
+# x ranges that it covers in each row, widened by one pitch of the lowest routing layer on both sides.
+# A wire or via landing that lies over a new cell's pins makes the router move that net to reach them.
+proc covered {box rows_y height} {
+    lassign $box bx0 by0 bx1 by1
+    set tech [ord::get_db_tech]
+    set access_layers [list [$tech findLayer Metal1] [$tech findLayer $::env(MIN_ROUTING_LAYER)]]
+    set margin [[lindex $access_layers 1] getPitch]
+    set covered [dict create]
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire eq "NULL"} {
+            continue
+        }
+        set bounds [$wire getBBox]
+        if {[$bounds xMax] < $bx0 || [$bounds xMin] > $bx1 || [$bounds yMax] < $by0 || [$bounds yMin] > $by1} {
+            continue
+        }
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                set layers [list [$via getBottomLayer] [$via getTopLayer]]
+            } else {
+                set layers [list [$shape getTechLayer]]
+            }
+            if {[llength [lmap layer $layers {expr {$layer in $access_layers ? 1 : [continue]}}]] == 0} {
+                continue
+            }
+            foreach y $rows_y {
+                if {[$shape yMax] > $y && [$shape yMin] < $y + $height} {
+                    dict lappend covered $y [list [expr {[$shape xMin] - $margin}] [expr {[$shape xMax] + $margin}]]
+                }
+            }
+        }
+    }
+    return $covered
+}
+
+# The nearest place on a run of fill cells, within a few rows of an anchor, that is wide enough for a
+# cell and lies under no wire of another net on the layers of its pins. Its fill cells go, and the
+# fill comes back around the new cell after routing.
 proc free_place {width anchor} {
     lassign [$anchor getLocation] ax ay
     set reach [expr {60 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
     set rows [dict create]
+    set row_height 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
             continue
@@ -108,11 +151,16 @@ proc free_place {width anchor} {
         lassign [$inst getLocation] x y
         if {abs($y - $ay) <= $reach && abs($x - $ax) <= 4 * $reach} {
             dict lappend rows $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] $inst]
+            set row_height [[$inst getMaster] getHeight]
         }
     }
+    set site [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+    set box [list [expr {$ax - 4 * $reach - $width}] [expr {$ay - $reach}] [expr {$ax + 5 * $reach}] [expr {$ay + 2 * $reach}]]
+    set covered [covered $box [dict keys $rows] $row_height]
     set best ""
     dict for {y cells} $rows {
         set cells [lsort -integer -index 0 $cells]
+        set wires [expr {[dict exists $covered $y] ? [dict get $covered $y] : {}}]
         set run_start -1
         set run_end -1
         set run {}
@@ -123,10 +171,19 @@ proc free_place {width anchor} {
                 lappend run $inst
                 continue
             }
-            if {$run_end - $run_start >= $width} {
-                set x [expr {min(max($ax, $run_start), $run_end - $width)}]
+            for {set x $run_start} {$run_start >= 0 && $x + $width <= $run_end} {incr x $site} {
                 set d [expr {abs($x - $ax) + abs($y - $ay)}]
-                if {$best eq "" || $d < [lindex $best 0]} {
+                if {$best ne "" && $d >= [lindex $best 0]} {
+                    continue
+                }
+                set free 1
+                foreach span $wires {
+                    if {[lindex $span 1] > $x && [lindex $span 0] < $x + $width} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
                     set best [list $d $x $y $run]
                 }
             }
@@ -136,10 +193,9 @@ proc free_place {width anchor} {
         }
     }
     if {$best eq ""} {
-        error "no run of fill near [$anchor getName] fits a cell [expr {$width}] wide"
+        error "no run of fill near [$anchor getName] fits a cell [expr {$width}] wide clear of other wires"
     }
     lassign $best d x y run
-    set site [[lindex $run 0] getMaster]
     set orient [[lindex $run 0] getOrient]
     set removed 0
     foreach inst $run {

@@ -48,10 +48,9 @@ max = 6
 figure = "cells_moved"
 max = 0
 
-# the 18 nets whose pins change on release 1.1's layout, and three neighbours that the router moves
 [[goal]]
 figure = "nets_rerouted"
-max = 21
+max = 20
 
 [[mode]]
 name = "func"
