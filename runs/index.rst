@@ -314,3 +314,12 @@ and fast corners where the run had a clock tree.
      - 0
      - 0, extra rules 0 on 1.2, 1.3 and 1.5
      - 1,712,667 (1.5 die), 2,015,399 (1.1 to 1.3 die)
+   * - release-1.7 (record release-1.7)
+     - 5f5b782
+     - whole sign-off of releases 1.1, 1.2, 1.3 and 1.5 (SIGNOFF PASS each; 1.2 with 18 nets rerouted, at most 20) and the release runs of all four, in one run
+     - +1.189 (1.5), +0.239 (1.3), +1.233 (1.1, 1.2)
+     - 0
+     - +0.115 (1.5, fast), +0.101 (1.3, fast), +0.121 (1.1, 1.2, fast)
+     - 0
+     - 0, extra rules 0 on 1.2
+     - 1,712,667 (1.5 die), 2,015,399 (1.1 to 1.3 die)

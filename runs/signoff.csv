@@ -58,8 +58,8 @@ corvallis_bsic_eco1,exceptions,26
 corvallis_bsic_eco1,hold_slack_ns,0.120931
 corvallis_bsic_eco1,max_delays_ns,8.695
 corvallis_bsic_eco1,period_ns,8.695
-corvallis_bsic_eco1,power_mw,21.9998
+corvallis_bsic_eco1,power_mw,21.9997
 corvallis_bsic_eco1,setup_slack_ns,1.23289
 corvallis_bsic_eco1,synth_cells,43747
 corvallis_bsic_eco1,timed_endpoints,34018
-corvallis_bsic_eco1,wire_length_um,2.33658e+06
+corvallis_bsic_eco1,wire_length_um,2.33663e+06

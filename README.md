@@ -20,22 +20,21 @@ the same pins and outline of 1,795.20 by 1,122.66 um, and release 1.5 at
 ## Release
 
 Releases 1.2 (115 MHz), 1.3 (140 MHz) and 1.5 (115 MHz, compact) are the
-hand-offs, each in the layout of release 1.6 (commit 74ccdb7), which mends
-three faults in all of them and lays each one out again. Its figures come
-from `make release SIGNOFF_ARGS=--record` in a clean checkout of 5ff223f
-(run [release-1.6](runs/release-1.6.rst)). That run rebuilt all four
-layouts byte for byte against the sums of the working build, gave SIGNOFF
-PASS for releases 1.1, 1.3 and 1.5 in the whole sign-off and passed the
-further mutant draws, and then stopped: release 1.2's whole run failed its
-ECO goal of at most 20 rerouted nets with 21. 74ccdb7 raises that goal to
-21 and changes nothing else. In the same checkout, pulled to 74ccdb7,
-release 1.2's whole run then gave SIGNOFF PASS, and the rest of the release
-target ran by hand: the release runs of all four releases gave SIGNOFF
-PASS (release 1.2's with 4 of 4 faults caught), the views' check gave 19 of
-19 for each release, release 1.3's abstract equals release 1.2's in all 245
-pins and 5 SRAM places, and release 1.5's pins keep release 1.2's order,
-243 of 243.
+hand-offs, in the layouts of release 1.7 (commit 5f5b782): releases 1.3 and
+1.5 as release 1.6 laid them out, release 1.2 by its ECO placed anew. The
+figures come from one `make release SIGNOFF_ARGS=--record` on a clean
+checkout of 5f5b782 (run [release-1.7](runs/release-1.7.rst)), which ran
+from start to end. Its `make signoff` gave SIGNOFF PASS for releases 1.1,
+1.2, 1.3 and 1.5, with release 1.2's ECO goals met (18 nets rerouted, at
+most 20), held all eight layout sums and passed the further mutant draws;
+and the release runs that followed gave SIGNOFF PASS for all four, with
+the views' check passing on each.
 
+- **Release 1.7** (commit 5f5b782, record [release-1.7](runs/release-1.7.rst))
+  places release 1.2's new cells where no wire of another net on Metal1 or
+  Metal2 covers them, so that the router moves no neighbour, and holds the
+  ECO's goal of rerouted nets at 20 again. Release 1.2's DEF and GDS
+  change; the other layouts and every figure but the wire stay.
 - **Release 1.6** (commit 74ccdb7, record [release-1.6](runs/release-1.6.rst))
   gives c(77), burst position 144, the reliability of the metric
   difference of the two states that end in the tail, where it always
@@ -47,8 +46,8 @@ pins and 5 SRAM places, and release 1.5's pins keep release 1.2's order,
   at both corners, which the views' check requires. The integration notes
   state the rule for asserting the resets while the neighbours run. On the
   way, release 1.3's early SRAM clocks take their tap from the free `clk`
-  tree, release 1.3 places at the block's routability target of 80%, and
-  release 1.2's ECO goal allows 21 rerouted nets. The interface and the
+  tree and release 1.3 places at the block's routability target of 80%.
+  The interface and the
   specification also state or correct nine rules (ring controls after a
   ring reset, load times, SB counts, a stopped `ring_clk`, correction
   latency, headroom of a burst in flight, carriers that pause, and the tone
@@ -93,8 +92,8 @@ pins and 5 SRAM places, and release 1.5's pins keep release 1.2's order,
 - Release 1.0 is commit 4a17819 (record [release-1.0](runs/release-1.0.rst)).
 
 A clone carries no tags, so releases are named by commit. The commits
-after 74ccdb7 change only documents, run records (with
-`runs/signoff.csv`) and the layout pictures.
+after 5f5b782 change only documents and run records (with
+`runs/signoff.csv`).
 
 The requirements end the job when the final run signs off and the netlist
 matches the reference model bit for bit on a back-to-back workload of 32
@@ -119,7 +118,7 @@ reference model's (gatesim, 24 of 24 items). All 32 bursts decode.
 | cells | ceiling 64,000 | 43,747 synthesized from the patched RTL; 50,462 in the final layout, fill aside | 44,076 synthesized at high effort; 51,946 | 43,747 (release 1.2's netlist); 50,686 |
 | clock gates | (reported) | 62 bank and 7 unit gates | the same | the same |
 | static IR drop | at most 3% per rail | 0.073%; 0.081% and 0.119% fed at TopMetal2 straps every 180 and 540 um | 0.089%; 0.098% and 0.122% | 0.080%; 0.090% and 0.108% |
-| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules clean too (run once, 2,288 s) | clean; the kit's extra DRC rules clean too (run once, 2,275 s) | clean; the kit's extra DRC rules clean too (run once, 2,178 s) |
+| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules clean too (run once, 1,709 s) | clean; the kit's extra DRC rules clean too (run once, 2,275 s) | clean; the kit's extra DRC rules clean too (run once, 2,178 s) |
 | density (kit's rules, block alone) | (run once each) | 12 rules under their minimum: the block has no fill | the same 12 rules | the same 12 rules |
 | clock tree (own check) | insertion at most 1.5 ns, skew at most 0.3 ns | 1.385 ns, 0.156 ns | 1.494 ns, 0.221 ns; capture-buffer SRAMs 0.491 and 0.488 ns ahead of their read registers (0.40 to 0.80) | 1.412 ns, 0.229 ns |
 | scan (own check) | every chain shifts | nine chains, 681 or 682 on `clk`, 236 on `ring_clk` | the same | the same |
@@ -134,18 +133,19 @@ The power figure is the sign-off's, on the activity of the bench's
 `workload` run (a beat every four cycles and 32 SCH bursts back to back)
 on the routed netlist, with `clk` at the configuration's period; since
 release 1.4 the workload's `tdma_frame` counts as the chip's timer does.
-Every figure comes from run release-1.6, except the extra DRC rules, the
+Every figure comes from run release-1.7, except the extra DRC rules, the
 density check and the IR drop with the chip's feeds, which ran once on the
-same DEF and GDS bytes in a working build (record release-1.6). The [run table](runs/index.rst)
+same DEF and GDS bytes in a working build (records release-1.6 for
+releases 1.3 and 1.5, release-1.7 for release 1.2). The [run table](runs/index.rst)
 lists the runs that led there, and `runs/signoff.csv` holds the sign-off's
 own figures of each configuration.
 
 ## Status
 
 **Releases 1.2 (115 MHz), 1.3 (140 MHz) and 1.5 (115 MHz, compact) are
-the hand-offs, in the layouts of release 1.6.** `make release
-SIGNOFF_ARGS=--record` from a clean checkout of 5ff223f, completed by hand
-at 74ccdb7 (record release-1.6), gave SIGNOFF PASS for release 1.1
+the hand-offs, in the layouts of release 1.7.** One `make release
+SIGNOFF_ARGS=--record` from a clean checkout of 5f5b782 (record
+release-1.7) ran from start to end and gave SIGNOFF PASS for release 1.1
 (`signoff/corvallis_bsic.toml`), release 1.2
 (`signoff/corvallis_bsic_eco1.toml`, whose faults check plants S missing
 from each bit of K and whose frozen check holds release 1.1's placement,
@@ -154,8 +154,8 @@ frozen check holds its pins, pin order and outline to release 1.2's
 layout) and release 1.5 (`signoff/corvallis_bsic_compact.toml`, whose
 frozen check holds its pin order to release 1.2's layout and whose goal is
 a die of at most 1,713,000 um2), in the whole sign-off and in the release
-runs, after release 1.2's first whole run failed its goal of rerouted nets
-(21 against 20). `signoff/pending` is empty. The mutants check passed on
+runs, with release 1.2's goal of at most 20 rerouted nets met (18).
+`signoff/pending` is empty. The mutants check passed on
 the default draw in each run and on draws 1, 2 and 3 of release 1.1's RTL
 and release 1.2's patched copy. The project's own checks pass on all four
 layouts: scan shift through the nine chains, the four-state reset
@@ -169,11 +169,6 @@ releases' views, reset arcs included.
 
 Left open, and written down in the run records:
 
-- Release run: no single `make release` from a clean checkout ran from
-  start to end. The one at 5ff223f stopped after `make signoff`, on release
-  1.2's goal, and the rest ran by hand at 74ccdb7 in the same checkout.
-- Release 1.2's goal of rerouted nets was raised from 20 to 21 after the
-  run that missed it; the ECO script and its other goals are unchanged.
 - Reset-to-output paths: the block's own constraints bound no path from a
   reset pin to an output. The views carry them, and at the slow corner the
   latest takes 6.754 ns in release 1.2 (6.872 ns in release 1.5, 5.446 ns
@@ -185,8 +180,8 @@ Left open, and written down in the run records:
   of the free `clk` tree 1,020 um from the SRAMs.
 - Mutants: survivor 3/6 of the further draws (a load in the cycle of a
   capture's last write) has no case in `tests/cases`, because the locked
-  bench gives every case's events alone. Draw 1 of release 1.2's patched
-  copy catches 26 of 30, exactly the bar. Mutant 26 of the default draw
+  bench gives every case's events alone. Draw 1 of release 1.1's RTL and of
+  release 1.2's patched copy each catch 26 of 30, exactly the bar. Mutant 26 of the default draw
   rests on a bench assertion, not a proof, and mutant 97 is caught only by
   the gate-watch bench, since no port shows it (record
   [mutant draws](runs/mutant-draws.rst)).
@@ -208,8 +203,9 @@ Left open, and written down in the run records:
 - The cell count is about 43,700 at two correlator lanes, against the
   32,000 first planned for four.
 - The rtl check rests part of its compare points on random cycles (in run
-  release-1.6's whole runs: 892 of 18,163 on release 1.1, 105, 119 and 103
-  of 18,169 on releases 1.2, 1.3 and 1.5).
+  release-1.7's whole runs: 892 of 18,163 on release 1.1, 886, 910 and 890
+  of 18,169 on releases 1.2, 1.3 and 1.5, against 105, 119 and 103 on the
+  same netlists in run release-1.6; the cause was not looked into).
 - No proof relates the gated netlist to release 1.0's RTL; function rests
   on the bench, gatesim and the equivalence of each netlist with the RTL.
 
