@@ -127,7 +127,8 @@ In the working build, whose release 1.2 DEF and GDS have this run's sums:
 CI
 --
 
-@CI@
+``bash .ci/run`` on a clean clone of 108bca2, with an empty HOME and a
+minimal environment, passed (exit 0) in 861 s.
 
 Not checked or open
 -------------------
